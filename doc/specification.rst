@@ -1,0 +1,405 @@
+Fennec-DPD specification
+========================
+
+Fennec-DPD is the beam-domain digital predistortion tile of a mmWave hybrid-beamforming radio.
+It takes eight RF chains of 12-bit I/Q at 281.25 MS/s, forms four beams, corrects each beam with a
+memory polynomial, precodes the corrected beams back onto the eight chains, and writes the sum of
+the four contributions to the converter FIFO. The radio carries two tiles, one per polarization.
+
+The tile ``dpd_tile`` is built in ASAP7 at 1.125 GHz (888.9 ps) and holds four identical hardened
+slices ``dpd_slice``, one per beam. The top level broadcasts the chain samples, exchanges the beam
+envelopes between the slices, sums the slice contributions, runs the sequencer, the AHB-Lite
+control port and the two capture buffers, and carries the receive beamformer's 257-bit bus across
+the tile. Ports and registers are specified in the Fennec-DPD interface document.
+
+This document is the reference for the RTL, the bit-exact model (``model/``) and the testbench.
+Where it gives a figure, the RTL, the model and the testbench follow it exactly.
+
+Data flow
+---------
+
+Sample stream
+~~~~~~~~~~~~~
+
+A chain sample group takes four clk_dsp cycles. In group phase ``p`` (0 to 3) ``ch_data`` carries
+chains ``2p`` and ``2p+1``. The stream has no gaps. ``ch_sync`` is asserted in phase 0 of the first
+sample of each symbol, so it marks both the group phase and the symbol boundary.
+
+- The input stage keeps a two-bit phase counter. ``ch_sync`` restarts it at phase 0.
+- Before the first ``ch_sync`` after reset no group exists: nothing reaches the slices and nothing
+  is written to the FIFO.
+- A ``ch_sync`` that arrives in phase 1, 2 or 3 sets the sticky flag SYNC_MISPLACED and restarts the
+  counter. The interrupted group is dropped: it forms no sample and produces no FIFO word. The
+  ``ch_sync`` still marks a symbol boundary.
+- Symbols are at least 16 samples long. Symbol lengths may change from symbol to symbol.
+
+A sample ``n`` is one complete group: eight complex chain values ``x[c]``, ``c`` = 0 to 7.
+
+Number formats and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All values are two's complement integers. Two operators are used everywhere:
+
+- ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)`` for ``s >= 1`` (round half up, arithmetic shift).
+- ``sat(v, n)`` clamps ``v`` to ``[-2^(n-1), 2^(n-1) - 1]``. ``usat(v, n)`` clamps to ``[0, 2^n - 1]``.
+
+Complex products are ``(a.I*b.I - a.Q*b.Q, a.I*b.Q + a.Q*b.I)`` computed exactly, and a rounded
+complex value applies ``rnd`` and ``sat`` to each part.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits (each of I and Q)
+     - Fraction bits
+   * - Chain sample x
+     - 12 signed
+     - 11
+   * - Weight w, precoder entry p
+     - 10 signed
+     - 8
+   * - Beam sample y, basis values, corrected sample z
+     - 16 signed
+     - 11
+   * - Envelope e (real)
+     - 13 unsigned
+     - 8
+   * - Coefficient a, coupling coefficient c
+     - 16 signed
+     - 14
+   * - Slice contribution d
+     - 16 signed
+     - 11
+   * - Output sample (to the converter)
+     - 12 signed
+     - 11 (a quarter of the sum)
+
+Beamformer
+~~~~~~~~~~
+
+Each slice ``s`` forms its beam from its active weights ``w[0..7]``::
+
+    acc  = sum over c of x[c]*w[c]                      (exact complex sum)
+    y    = (sat(rnd(acc.I, 8), 16), sat(rnd(acc.Q, 8), 16))
+
+Envelope
+~~~~~~~~
+
+::
+
+    e = isqrt(floor((y.I^2 + y.Q^2) / 64))
+
+``isqrt`` is the integer square root (the largest ``r`` with ``r*r <= v``). The result is at most
+5792 and always fits 13 bits, so no saturation is needed. This equals ``floor(|y| / 8)``.
+
+Corrector
+~~~~~~~~~
+
+The corrector is a memory polynomial of odd orders 1, 3 and 5 with ``TAPS`` taps (``TAPS`` is the
+package parameter, 3 as built), plus one coupling term for each of the three other beams.
+
+Basis, once per sample::
+
+    m2 = min(rnd(y.I^2 + y.Q^2, 11), 32767)
+    m4 = min(rnd(m2*m2, 11), 32767)
+    b1 = y
+    b3 = (sat(rnd(y.I*m2, 11), 16), sat(rnd(y.Q*m2, 11), 16))
+    b5 = (sat(rnd(y.I*m4, 11), 16), sat(rnd(y.Q*m4, 11), 16))
+
+A delay line keeps ``b1``, ``b3`` and ``b5`` of the previous ``TAPS-1`` samples of the slice.
+
+Coupling, for the other beams ``j`` in the order of ``env_in`` (``r`` = 0, 1, 2 for beams
+``(s+1) mod 4``, ``(s+2) mod 4``, ``(s+3) mod 4``)::
+
+    u[r] = (sat(rnd((c[r]*y).I, 14), 16), sat(rnd((c[r]*y).Q, 14), 16))
+    t[r] = (u[r].I * e_j * 64, u[r].Q * e_j * 64)
+
+``e_j`` is the envelope of the same sample ``n`` from beam ``j`` as received on ``env_in``. It is 0
+while slice ``j`` is not live (see "Slice enable").
+
+Sum and rounding::
+
+    acc = sum over m = 0..TAPS-1 of  a[1,m]*b1(n-m) + a[3,m]*b3(n-m) + a[5,m]*b5(n-m)
+        + t[0] + t[1] + t[2]
+    z   = (sat(rnd(acc.I, 14), 16), sat(rnd(acc.Q, 14), 16))
+
+The sum is exact. Every product in it carries 25 fraction bits, so the accumulator needs no
+intermediate rounding.
+
+Coefficient order in a coefficient set: entry ``3*m + i`` holds ``a[2i+1, m]`` (``i`` = 0, 1, 2 for
+orders 1, 3, 5), and entry ``3*TAPS + r`` holds ``c[r]``. A set has 16 entries, of which
+``3*TAPS + 3`` are used (12 as built).
+
+Precoder
+~~~~~~~~
+
+For each chain ``c`` the slice's contribution is::
+
+    d[c] = (sat(rnd((z*p[c]).I, 8), 16), sat(rnd((z*p[c]).Q, 8), 16))
+
+The slice sends ``d`` two chains a cycle on ``con_data`` in the same phase order as the input.
+
+Summer and output
+~~~~~~~~~~~~~~~~~
+
+For each chain the top adds the four slices' contributions and rounds::
+
+    out[c] = (sat(rnd(sum over slices of d[c].I, 2), 12), sat(rnd(sum of d[c].Q, 2), 12))
+
+One 192-bit word of the eight output chains is written to the converter FIFO for every sample.
+
+Configuration and coefficient sets
+----------------------------------
+
+Each slice holds two macros behind wrappers:
+
+- A 256x64 configuration memory with 48 beam configurations. Configuration ``g`` occupies words
+  ``5g`` to ``5g+4`` (words 240 to 255 are free). Its 16 entries of 20 bits (I in bits 9:0, Q in
+  bits 19:10) are packed densely: entry ``i`` is bits ``20i+19 .. 20i`` of the 320-bit value
+  ``{word 5g+4, ..., word 5g}``. Entries 0 to 7 are the weights ``w[0..7]``, entries 8 to 15 the
+  precoder column ``p[0..7]``.
+- A 256x128 coefficient memory with 64 coefficient sets. Set ``k`` occupies words ``4k`` to
+  ``4k+3``. Entry ``j`` is in word ``4k + j/4``, bits ``32(j mod 4)+31 .. 32(j mod 4)``, with I in the
+  lower 16 bits and Q in the upper 16 bits.
+
+The slice holds an active and a shadow copy of its configuration and coefficient set in registers.
+The datapath reads only the active copy. The active copies reset to zero, so a slice that has never
+swapped computes ``y = 0``. The shadow is loaded from the macros by ``seq_load`` and moved to the
+active copy by ``seq_swap``.
+
+Sequencer
+---------
+
+Loading
+~~~~~~~
+
+The COMMAND register's LOAD bit asks for a set change. The sequencer then sends ``seq_load`` with
+the slice's NEXT_SET indices to every enabled slice, and remembers that a swap is wanted.
+
+- A slice lowers ``seq_ready`` no later than two cycles after ``seq_load`` and raises it when both
+  sets are in its shadow. A load completes within 24 clk_dsp cycles, unless a swap is still
+  travelling down the slice's pipeline, in which case the load starts after it.
+- The sequencer counts a loaded slice as not ready from the cycle in which it issues ``seq_load``
+  until it has seen ``seq_ready`` low and then high again. A slice is ready for a swap only after a
+  load that follows its last enable.
+- If a symbol boundary falls in the cycle in which a load would be issued, the swap (if due) goes
+  first and the load is issued in the next cycle.
+- A new LOAD while a swap is still wanted replaces the wanted sets: the swap then waits for the new
+  load, so a swap never takes part of one load and part of another.
+
+Swapping
+~~~~~~~~
+
+At each symbol boundary, if a swap is wanted and every enabled slice is ready, one registered
+``seq_swap`` reaches all four slices in the same cycle, together with phase 0 of the first sample of
+the new symbol. If a swap is wanted but some enabled slice is not ready, the sequencer sets the
+sticky flag LATE_SWAP and tries again at the next boundary.
+
+The swap travels down each slice's pipeline with that sample. The beamformer weights, the
+coefficient set and the precoder column each change from shadow to active when that sample reaches
+their stage, so every sample is processed with exactly one configuration and one coefficient set.
+The delay line keeps the basis values of the older samples as they were computed. The shadow stays
+unchanged and ``seq_ready`` stays low until the precoder has taken its part.
+
+Slice enable
+~~~~~~~~~~~~
+
+A slice is live for a sample when it contributes to the output with it. Liveness travels with the
+samples down the pipeline:
+
+- After reset every slice is disabled and not live.
+- Setting a slice's bit in SLICE_ENABLE opens its clock gate and raises ``seq_enable``. The slice
+  becomes live with the first sample of the first swap after the enable (which needs a load after
+  the enable).
+- Clearing the bit takes effect at the next symbol boundary: ``seq_enable`` falls beside phase 0 of
+  that boundary's sample, and the slice is not live from that sample on. The slice also forgets its
+  shadow, so a later enable needs a new load.
+- A slice that is not live drives ``env_out``, ``con_data`` and ``con_sync`` to zero for that sample,
+  so its peers see a zero envelope and the summer adds zero.
+- The top closes the gate 48 cycles after ``seq_enable`` falls, once the last live sample has left
+  the slice. The gate is also open while the slice's reset is asserted and while a configuration
+  access or a load for it is pending, so a disabled slice can be reset, configured and loaded. The
+  gate opens two cycles before the access reaches the slice.
+
+The output words are framed by the top's own group marker, delayed by the fixed pipeline latency.
+``con_sync`` is used only as a check: a ``con_sync`` in a cycle that is not phase 0 of the top's
+marker sets the sticky flag CON_SYNC_MISMATCH.
+
+Configuration accesses
+~~~~~~~~~~~~~~~~~~~~~~
+
+AHB writes and reads of a slice's macros reach the slice as one cycle pulses on the ``cfg_*`` bus.
+The slice combines 32-bit writes into macro words: a write to a lower lane of a word is held in the
+slice's lane buffer for that macro, and the write to the highest lane (lane 1 of a configuration
+word, lane 3 of a coefficient word) writes the whole word to the macro, taking the lower lanes from
+the buffer. The buffer is not tied to an address, so firmware writes the lanes of one word in
+ascending order. A read returns the addressed lane from the macro, not from the buffer.
+
+A configuration access and a shadow load that meet on one macro are served in a fixed order: the
+load's reads go first, and the access is made after the load's last read of that macro. A load
+therefore sees the word as it was before the write.
+
+Latency
+-------
+
+Latency is counted from the port cycle ``T`` in which ``ch_data`` carries chains 0 and 1 of a sample
+to the cycle in which the sample's word is written to the converter FIFO. It is exactly 34 clk_dsp
+cycles, against the specification's limit of 40.
+
+.. list-table:: Latency
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Port cycle of chains 0/1 after it
+   * - Input register and broadcast register (top)
+     - 2
+     - ``smp_data`` at the slice in T+2
+   * - Slice, from ``smp_data`` to ``con_data``
+     - 25
+     - ``con_data`` in T+27, chains 6/7 in T+30
+   * - Top input register, adder, rounding, word assembly, FIFO write
+     - 4 after chains 6/7
+     - FIFO write in T+34
+
+Inside the slice the split is: input register, beamformer products and accumulation with rounding
+(``y`` complete), envelope (square, add, square root, ``env_out`` register, 1 cycle to the peers),
+coupling products and corrector accumulation, precoder and ``con_data`` register. All slices have
+the same schedule, so the envelope exchange is exactly one cycle, ``env_out`` register to the
+peers' ``env_in`` registers through the top with buffers only.
+
+Converter FIFO
+--------------
+
+The FIFO crosses from clk_dsp to clk_dac with eight words of 192 bits and Gray-coded pointers.
+clk_dac must be frequency-locked to clk_dsp (one word every 3555.6 ps on both sides); its phase is
+free.
+
+- The read side starts when it sees four words in the FIFO. It then reads one word per clk_dac
+  cycle and drives it on ``dac_data`` with ``dac_valid`` high.
+- If the FIFO is empty when a word is due, ``dac_valid`` is low and ``dac_data`` is zero for that
+  cycle, the sticky flag FIFO_UNDERFLOW is set, and the read side waits until it sees four words
+  again.
+- If the FIFO is full when a word is to be written, the word is dropped whole and FIFO_OVERFLOW is
+  set.
+
+An offset between the clocks therefore gives whole-word slips, never torn words.
+
+Captures
+--------
+
+Both captures start from one trigger. ARM (COMMAND bit 1) asks for a trigger; the sequencer issues
+it at the next symbol boundary, and records the FIFO level (0 to 8 words, as seen by the write side)
+in STATUS.
+
+- Transmit capture. The observed chain (CAPTURE_CONTROL) is recorded at the FIFO write point: 1,024
+  samples, starting with the word of the boundary sample, one sample per word, in the two 256x64
+  macros. Sample ``k`` is in macro ``k/512``, word ``(k mod 512)/2``, bits 23:0 for even ``k`` and
+  55:32 for odd ``k``. Words are recorded whether or not the FIFO drops them.
+- Observation capture. The trigger crosses to clk_obs as a toggle through a synchronizer. After the
+  programmed delay of ``D`` clk_obs cycles, the next 1,024 samples with ``obs_valid`` high are
+  written into the four 128x64 two-clock macros: sample ``k`` is in macro ``k/256``, word
+  ``(k mod 256)/2``, bits 23:0 for even ``k`` and 55:32 for odd ``k``. A done toggle returns to
+  clk_dsp.
+- Each capture reports done in STATUS. A new ARM is accepted only when both are done (or none was
+  ever armed); otherwise it is ignored and ARM_WHILE_BUSY is set.
+- The observation start is aligned to the trigger to within one clk_obs cycle. Firmware refines the
+  alignment by correlation.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk_dsp
+     - tile pin (chip PLL)
+     - 888.9 ps
+     - top datapath, register bank, pass-through, transmit capture, capture read ports, FIFO write
+   * - clk_sl0 .. clk_sl3
+     - one ICG each at the top, master clk_dsp
+     - 888.9 ps
+     - slice N, timed both ways to clk_dsp and to each other
+   * - clk_dac
+     - tile pin, asynchronous
+     - 3555.6 ps
+     - FIFO read, ``dac_*``
+   * - clk_obs
+     - tile pin, asynchronous
+     - 1777.8 ps
+     - observation capture write, ``obs_*``
+   * - clk_fab
+     - tile pin, asynchronous
+     - 2666.7 ps
+     - AHB-Lite slave
+
+Every crossing uses a synchronizer wrapper: Gray pointers in the FIFO, a four-phase request and
+acknowledge handshake with held address and data on the AHB path, toggles for the capture trigger
+and done, the FIFO underflow event and the reset indications.
+
+Modes are ``func`` and ``shift``. In ``shift`` the test controller drives every clock pin at
+100 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock gate is forced on through its test enable
+(``scan_mode``), and the reset synchronizers pass their pins straight through. The top's chains
+cross domains through lockup latches. Capture is not a mode of this block.
+
+Resets
+------
+
+Every functional register has a synchronous reset or none. Only the reset synchronizers (asynchronous
+assertion, two-stage synchronous release) reset asynchronously. The slices get a registered
+synchronous reset from the top.
+
+Each reset pin must be held low for at least 40 ns. That covers 45 clk_dsp, 22 clk_obs, 15 clk_fab
+and 11 clk_dac cycles, which is enough for every far side to see the reset through its
+synchronizer (three cycles of its own clock) and for its own release (two cycles).
+
+.. list-table:: Effect of one reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_dsp_n``
+     - Resets the clk_dsp domain, the slices, the register bank (all registers to their reset
+       values, every slice disabled) and the sequencer. The FIFO is flushed on both sides and
+       ``dac_valid`` stays low until the read side sees four words again. A capture in progress is
+       abandoned on both sides. AHB accesses get ERROR while the domain is in reset. The pass-through
+       registers have no reset and keep passing data.
+   * - ``rst_dac_n``
+     - Resets the FIFO read side and, through a synchronizer, holds the FIFO write side in reset:
+       words are discarded without a flag while either side is in reset. Nothing else changes.
+   * - ``rst_obs_n``
+     - Resets the observation capture's write side. A capture in progress is abandoned: it reports
+       done and sets OBS_ABORTED. Nothing else changes.
+   * - ``rst_fab_n``
+     - Resets the AHB-Lite slave. The handshake returns to idle on both sides. An access whose
+       request had not reached clk_dsp is dropped; one that had is completed there, and its response
+       is lost. Nothing else changes.
+
+No port accepts a transfer while the logic behind it is in reset: ``ch_*`` and ``obs_*`` are
+ignored, AHB-Lite transfers during ``rst_fab_n`` are ignored with HREADYOUT high, and transfers
+while clk_dsp is in reset get ERROR. Inputs are accepted from the first cycle after the reset's
+release has reached the logic behind the port.
+
+Floorplan and clock plan
+------------------------
+
+The tile is 1.6:1, wider than tall, with the four slices in one row (S0 west to S3 east), all in the
+same orientation, and channels of at most 12 um between them. The west column holds the ``ch_*``
+pins and the input and broadcast registers. The north strip holds the ``rx_in`` pins, the first
+pass-through stage, the AHB pins and the control logic. The south strip holds the second
+pass-through stage, the ``rx_out`` pins, the clk_dsp pin and trunk, and the slice clock gates. The
+east column holds the summer, the FIFO, the ``dac_*`` and ``obs_*`` pins and the six capture macros.
+Over the slices the top owns M6 and M7. Inside a slice the two macros stand on its west edge.
+
+Clock budget: 215 ps from the clk_dsp pin to each slice clock pin, at most 350 ps inside a slice,
+so slice registers are clocked by 565 ps, 30 ps under the specification's 595 ps. Top registers
+that launch into slices are clocked about 30 ps after the slice registers, and those that capture
+from slices early in the window. Skew is at most 80 ps inside a slice and 100 ps between top and
+slice registers.
+
+The derived sizes, the port drivers and loads, and the slice's port budgets are in the Fennec-DPD
+constraints notes.
