@@ -1,0 +1,36 @@
+// Simulation model of the two-clock 128x64 register file macro.
+module fakeregfile_128x64 (
+  wclk,
+  wen_in,
+  waddr_in,
+  wdata_in,
+  wmask_in,
+  rclk,
+  ren_in,
+  raddr_in,
+  rdata_out
+);
+  input wclk;
+  input wen_in;
+  input [6:0] waddr_in;
+  input [63:0] wdata_in;
+  input [63:0] wmask_in;
+  input rclk;
+  input ren_in;
+  input [6:0] raddr_in;
+  output reg [63:0] rdata_out;
+
+  reg [63:0] mem [0:127];
+
+  // masked write, a mask bit of 1 writes that bit
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+  // registered read
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+endmodule
