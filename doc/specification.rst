@@ -195,6 +195,10 @@ At each symbol boundary, if a swap is wanted and every enabled slice is ready, o
 the new symbol. If a swap is wanted but some enabled slice is not ready, the sequencer sets the
 sticky flag LATE_SWAP and tries again at the next boundary.
 
+A slice whose ``seq_enable`` is low ignores ``seq_swap``, because its shadow has been forgotten;
+its active copies stay as they were. If the group that carries the swap is dropped by a misplaced
+``ch_sync``, the swap goes with the next complete sample.
+
 The swap travels down each slice's pipeline with that sample. The beamformer weights, the
 coefficient set and the precoder column each change from shadow to active when that sample reaches
 their stage, so every sample is processed with exactly one configuration and one coefficient set.
@@ -214,6 +218,9 @@ samples down the pipeline:
 - Clearing the bit takes effect at the next symbol boundary: ``seq_enable`` falls beside phase 0 of
   that boundary's sample, and the slice is not live from that sample on. The slice also forgets its
   shadow, so a later enable needs a new load.
+- The beamformer, the envelope and the delay line keep running on every sample while the gate is
+  open, live or not, so a slice that becomes live has a current delay line. While the gate is
+  closed the slice's pipeline holds still.
 - A slice that is not live drives ``env_out``, ``con_data`` and ``con_sync`` to zero for that sample,
   so its peers see a zero envelope and the summer adds zero.
 - The top closes the gate 48 cycles after ``seq_enable`` falls, once the last live sample has left

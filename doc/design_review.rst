@@ -1,0 +1,131 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had only the requirements and
+the plan. A second set of cases was raised later from the plan alone. Each finding below has the
+failing case, its severity, the fix now in the specification, and the test or run that covers it.
+Bench runs are named as ``make bench`` runs them (``tests/cases/<run>``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One swap cycle changed weights, coefficients and precoder together, but a sample uses its
+       weights 3 to 6 cycles after entry and its precoder about 25 cycles after, so four to five
+       samples per beam mixed two sets at every boundary.
+     - high
+     - The swap travels down the slice pipeline with the first sample of the new symbol, and each
+       stage moves shadow to active as that sample passes. ``seq_ready`` stays low until the
+       precoder has taken its part.
+     - bench run ``swaps``: every word equals the model with one set per sample, over several
+       boundaries and back-to-back swaps.
+   * - R2
+     - A gated slice could not be reset, configured or loaded: the closed gate blocked the reset
+       edge, an access waited forever on HREADYOUT, and a frozen ``seq_ready`` gave a stale swap.
+     - high
+     - The gate is open during reset, while enabled, and while an access or load is pending. A
+       slice is ready only after a load that follows its last enable.
+     - bench run ``slice_enable`` (configure a disabled slice, enable, load, swap); four-state reset
+       simulation with all slices disabled (planned).
+   * - R3
+     - A disabled slice's frozen ``env_out`` and ``con_data`` added a stale coupling term to every
+       peer and a fixed offset to the output.
+     - high
+     - Liveness travels with the samples. A slice that is not live drives ``env_out``,
+       ``con_data`` and ``con_sync`` to zero, and the gate closes 48 cycles after the disable.
+     - bench run ``slice_enable``: one slice disabled in mid-traffic, the other beams checked
+       against the model with that beam off.
+   * - R4
+     - ``ch_sync`` marked every group, so nothing marked a symbol start and swaps landed at an
+       unknown place in a symbol.
+     - medium
+     - ``ch_sync`` marks phase 0 of a symbol's first sample; the phase counter restarts on it; a
+       misplaced ``ch_sync`` sets SYNC_MISPLACED and drops the interrupted group; nothing is written
+       before the first ``ch_sync``.
+     - bench run ``symbols``: changing symbol lengths and one misplaced ``ch_sync``.
+   * - R5
+     - The corrector could not finish a sample in four cycles: the coupling terms have three
+       factors and the basis needs more products than the MAC slots.
+     - medium
+     - A basis unit and a coupling unit form those products beside the MACs; the MACs apply the
+       envelopes in their last slot.
+     - bench run ``workload``: samples_per_cycle is 2.0 and every word matches the model.
+   * - R6
+     - Any ppm offset drained or filled the eight-word FIFO, and a full FIFO tore words.
+     - medium
+     - clk_dac is frequency-locked to clk_dsp; the read side starts at four words; full drops one
+       whole word and empty drives ``dac_valid`` low, each with a sticky flag.
+     - bench runs ``dac_fast`` and ``dac_slow``: whole model words, slips flagged.
+   * - R7
+     - A one-cycle trigger pulse was seen by clk_obs about half the time, and with no done signal
+       a re-arm could not be safe.
+     - medium
+     - The trigger crosses as a toggle, a done toggle returns, re-arm waits for both captures, and
+       the FIFO level at the trigger is recorded.
+     - bench run ``capture``: both captures, re-arm, ARM while busy, ``rst_obs_n`` mid-capture.
+   * - R8
+     - The strips could not carry the east-west buses (about 200 tracks against 260 ``con_*``
+       wires and the control nets), and the pass-through ran on horizontal M6.
+     - medium
+     - The top owns M6 and M7 over the slices: pass-through on M7, east-west buses on M6 with
+       repeaters in the channels.
+     - tile global route with no overflow, and the floorplan check on layer use (planned).
+   * - R9
+     - 245 ps to the slice pin left no room for late top launch registers, and boundary hold had
+       about 5 ps of margin at the fast corner.
+     - medium
+     - 215 ps from the tile pin to each slice pin; top launch registers about 30 ps after the slice
+       registers at the fast corner.
+     - insertion-delay and skew script on the routed tile; flat timing at every corner (planned).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The tile's IR-drop check gave the four slices no current: the mesh was judged with 15 mW of
+       macros and the top's cells, while in use it also feeds the slices' 26 mW of macros and
+       about 112,000 cells.
+     - medium
+     - The tile configuration gives the slice a macro power taken from the slice's own power in
+       the sustained workload, macros included, applied at its supply pins.
+     - tile sign-off ``drop`` check (not built yet: needs the routed tile).
+   * - S2
+     - A slice enabled in mid-symbol transmitted with its old configuration (or, after reset,
+       with a never-loaded one) until the next swap, and its envelope entered the other beams'
+       corrections.
+     - high
+     - A slice becomes live only with the first sample of the first swap after its enable; until
+       then its outputs are zero. A disable takes effect at a symbol boundary.
+     - bench run ``slice_enable``.
+   * - S3
+     - A disable could leave ``con_sync`` frozen high, and a summer framed by it would restart its
+       word every cycle; one framed by slice 0 stops when slice 0 is disabled.
+     - high
+     - Words are framed by the top's own group marker delayed by the fixed latency. ``con_sync`` is
+       zero when not live and only checked (CON_SYNC_MISMATCH).
+     - bench run ``slice_enable``, disabling each slice in turn and in each phase.
+   * - S4
+     - A reload issued just before a boundary found every slice still ready in the cycles before
+       ``seq_ready`` fell, so a swap could take part of one set and part of another.
+     - medium
+     - The sequencer counts a slice as not ready from the cycle it issues ``seq_load`` until it has
+       seen ``seq_ready`` low and then high; a boundary in the issue cycle takes the swap first.
+     - bench run ``swaps``, with a LOAD placed just before a boundary while a swap is wanted.
