@@ -1,0 +1,198 @@
+# LAYOUT
+# Included at the end of tools/tools.mk. The stock flow's make runs each level with laypnr as its OpenROAD, the
+# settings in flow/LEVEL/config.mk and the hooks in flow/scripts. make -o keeps the flow's own synthesis out: the
+# netlist and SDC are copied into its results folder when their content changes, and a stage's database is removed
+# when the content of its scripts changes, so that a run starts again from the first changed stage. Each call of
+# the flow is stopped after LAYOUT_TIMEOUT seconds, which is a failure.
+
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+LAYOUT_THREADS ?= 8
+LAYOUT_TIMEOUT ?= 600
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+LAYOUT_SIZES ?= build/pnr/floorplan
+LAYOUT_SLICE_NETLIST ?= $(SYNTH_slice)
+LAYOUT_SLICE_SDC ?= constraints/dpd_slice.func.sdc
+LAYOUT_SLICE_AREA ?= $(dir $(SYNTH_slice))cell_usage.txt
+LAYOUT_SLICE_HOME ?= build/dpd_slice/layout
+LAYOUT_TILE_NETLIST ?= $(SYNTH_tile)
+LAYOUT_TILE_SDC ?= constraints/dpd_tile.func.sdc
+LAYOUT_TILE_AREA ?= $(wildcard $(dir $(SYNTH_tile))cell_usage.txt)
+LAYOUT_TILE_HOME ?= build/dpd_tile/layout
+
+LAYOUT_SLICE_RESULTS = $(LAYOUT_SLICE_HOME)/results/asap7/dpd_slice/base
+LAYOUT_SLICE_REPORTS = $(LAYOUT_SLICE_HOME)/reports/asap7/dpd_slice/base
+LAYOUT_SLICE_STAMPS = $(LAYOUT_SLICE_HOME)/stamps
+LAYOUT_SLICE_LEF = $(LAYOUT_SLICE_RESULTS)/dpd_slice.lef
+LAYOUT_SLICE_LIB = $(LAYOUT_SLICE_RESULTS)/dpd_slice_slow.lib
+LAYOUT_TILE_RESULTS = $(LAYOUT_TILE_HOME)/results/asap7/dpd_tile/base
+LAYOUT_TILE_REPORTS = $(LAYOUT_TILE_HOME)/reports/asap7/dpd_tile/base
+LAYOUT_TILE_STAMPS = $(LAYOUT_TILE_HOME)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so the project's list goes on the command line: no DFFHQx4, which has
+# no scan twin, and no scan flops or clock gates beyond those of the netlist and the scan swap.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(1) level, $(2) home, $(3) SDC, $(4) further variables
+layout_make = timeout -k 30 $(LAYOUT_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
+    FLOORPLAN_SIZES=$(CURDIR)/$(LAYOUT_SIZES) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1 $(4) \
+    -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.sdc
+LAYOUT_SLICE_MAKE = $(call layout_make,dpd_slice,$(LAYOUT_SLICE_HOME),$(LAYOUT_SLICE_SDC))
+LAYOUT_TILE_MAKE = $(call layout_make,dpd_tile,$(LAYOUT_TILE_HOME),$(LAYOUT_TILE_SDC),\
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_RESULTS))
+
+# Removes the databases in $(2) when the content of the files in $(1) changes; $@ holds their hashes.
+define layout_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else rm -f $(2); mv $@.new $@; fi
+endef
+
+define layout_copy
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+endef
+
+.PHONY: layout-always
+layout-always:
+
+# FLOORPLAN SIZES
+$(LAYOUT_SIZES)/plan.json: $(LAYOUT_SLICE_AREA) $(LAYOUT_TILE_AREA) flow/floorplan.py
+	@mkdir -p $(@D)
+	python3 flow/floorplan.py --slice-report $(LAYOUT_SLICE_AREA) \
+	    $(if $(LAYOUT_TILE_AREA),--tile-report $(LAYOUT_TILE_AREA)) --lef-dir $(ASAP7_DIR)/lef \
+	    --liberty $(foreach vt,RVT LVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	    --out $(LAYOUT_SIZES) > $(LAYOUT_SIZES)/derivation.txt || { cat $(LAYOUT_SIZES)/derivation.txt; exit 1; }
+	@cat $(LAYOUT_SIZES)/derivation.txt
+
+.PHONY: layout-sizes
+layout-sizes: $(LAYOUT_SIZES)/plan.json
+
+# SLICE
+$(LAYOUT_SLICE_RESULTS)/1_2_yosys.v: $(LAYOUT_SLICE_NETLIST)
+	$(layout_copy)
+
+$(LAYOUT_SLICE_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SLICE_SDC)
+	$(layout_copy)
+
+$(LAYOUT_SLICE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
+	$(call layout_stamp,flow/dpd_slice/config.mk $(LAYOUT_SIZES)/dpd_slice.mk flow/scripts/slice_floorplan.tcl \
+	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl,$(LAYOUT_SLICE_RESULTS)/2_1_floorplan.odb)
+
+$(LAYOUT_SLICE_STAMPS)/grid.sha: layout-always
+	$(call layout_stamp,flow/scripts/slice_pdn.tcl flow/scripts/checks.tcl flow/scripts/floorplan_checks.tcl,\
+	    $(LAYOUT_SLICE_RESULTS)/2_4_floorplan_pdn.odb)
+
+$(LAYOUT_SLICE_STAMPS)/place.sha: layout-always
+	$(call layout_stamp,flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl flow/scripts/place_checks.tcl,\
+	    $(LAYOUT_SLICE_RESULTS)/3_1_place_gp_skip_io.odb)
+
+LAYOUT_SLICE_INPUTS = $(LAYOUT_SLICE_RESULTS)/1_2_yosys.v $(LAYOUT_SLICE_RESULTS)/1_2_yosys.sdc \
+    $(LAYOUT_SLICE_STAMPS)/floorplan.sha $(LAYOUT_SLICE_STAMPS)/grid.sha $(LAYOUT_SLICE_STAMPS)/place.sha
+
+.PHONY: layout-slice-floorplan layout-slice-global-place layout-slice-check layout-slice-place
+.PHONY: layout-slice-timing layout-slice-ir layout-slice-abstract
+layout-slice-floorplan: $(LAYOUT_SLICE_INPUTS)
+	$(LAYOUT_SLICE_MAKE) floorplan
+
+layout-slice-global-place: $(LAYOUT_SLICE_INPUTS)
+	$(LAYOUT_SLICE_MAKE) $(CURDIR)/$(LAYOUT_SLICE_RESULTS)/3_3_place_gp.odb
+
+# The flow through global placement, its stage checks and the floorplan and scan targets: the CI job.
+layout-slice-check: layout-slice-global-place
+	python3 scripts/check_floorplan.py --design dpd_slice --platform $(ASAP7_DIR) --plan $(LAYOUT_SIZES)/plan.json \
+	    --def $(LAYOUT_SLICE_RESULTS)/3_3_place_gp.def --floorplan-def $(LAYOUT_SLICE_RESULTS)/2_floorplan.def \
+	    --config flow/dpd_slice/config.mk --limits signoff/dpd_slice.limits.toml
+
+layout-slice-place: $(LAYOUT_SLICE_INPUTS)
+	$(LAYOUT_SLICE_MAKE) place
+
+layout-slice-timing: layout-slice-place
+	$(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_STAGE=3_place \
+	    RUN_LOG_NAME_STEM=3_place_timing
+	@sed -n '1,3p' $(LAYOUT_SLICE_REPORTS)/3_place_timing.rpt
+
+# The top's M6 straps cross the slice every 5.4 um.
+layout-slice-ir: layout-slice-place
+	$(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_ir.tcl IR_STAGE=3_place FEED_PITCH=5.4 IR_SHARE_PCT=1.0 \
+	    RUN_LOG_NAME_STEM=3_place_ir
+
+# Placement-stage views at the slow corner with an ideal clock: enough to floorplan and place the top.
+layout-slice-abstract: layout-slice-place
+	$(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl ABSTRACT_STAGE=3_place \
+	    RUN_LOG_NAME_STEM=abstract
+
+# EQUIVALENCE
+# The proof against the RTL takes the netlist of global placement, with the chains stitched.
+EQUIV_NETLIST_slice = $(LAYOUT_SLICE_RESULTS)/3_3_place_gp.v
+$(SYN_DIR)/dpd_slice.equiv.sha: $(EQUIV_NETLIST_slice)
+$(LAYOUT_SLICE_RESULTS)/3_3_place_gp.v: layout-slice-global-place
+
+# TILE
+$(LAYOUT_TILE_RESULTS)/1_2_yosys.v: $(LAYOUT_TILE_NETLIST)
+	$(layout_copy)
+
+$(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc: $(LAYOUT_TILE_SDC)
+	$(layout_copy)
+
+$(LAYOUT_TILE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
+	$(call layout_stamp,flow/dpd_tile/config.mk $(LAYOUT_SIZES)/dpd_tile.mk flow/scripts/tile_floorplan.tcl \
+	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl $(LAYOUT_SLICE_LEF) $(LAYOUT_SLICE_LIB),\
+	    $(LAYOUT_TILE_RESULTS)/1_synth.odb)
+
+$(LAYOUT_TILE_STAMPS)/grid.sha: layout-always
+	$(call layout_stamp,flow/scripts/tile_pdn.tcl flow/scripts/checks.tcl flow/scripts/floorplan_checks.tcl,\
+	    $(LAYOUT_TILE_RESULTS)/2_4_floorplan_pdn.odb)
+
+$(LAYOUT_TILE_STAMPS)/place.sha: layout-always
+	$(call layout_stamp,flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl flow/scripts/place_checks.tcl,\
+	    $(LAYOUT_TILE_RESULTS)/3_1_place_gp_skip_io.odb)
+
+LAYOUT_TILE_INPUTS = layout-slice-abstract $(LAYOUT_TILE_RESULTS)/1_2_yosys.v $(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc \
+    $(LAYOUT_TILE_STAMPS)/floorplan.sha $(LAYOUT_TILE_STAMPS)/grid.sha $(LAYOUT_TILE_STAMPS)/place.sha
+
+.PHONY: layout-tile-floorplan layout-tile-global-place layout-tile-check layout-tile-place layout-tile-timing
+layout-tile-floorplan: $(LAYOUT_TILE_INPUTS)
+	$(LAYOUT_TILE_MAKE) floorplan
+
+layout-tile-global-place: $(LAYOUT_TILE_INPUTS)
+	$(LAYOUT_TILE_MAKE) $(CURDIR)/$(LAYOUT_TILE_RESULTS)/3_3_place_gp.odb
+
+layout-tile-check: layout-tile-global-place
+	python3 scripts/check_floorplan.py --design dpd_tile --platform $(ASAP7_DIR) --plan $(LAYOUT_SIZES)/plan.json \
+	    --def $(LAYOUT_TILE_RESULTS)/3_3_place_gp.def --floorplan-def $(LAYOUT_TILE_RESULTS)/2_floorplan.def \
+	    --config flow/dpd_tile/config.mk --limits signoff/dpd_tile.limits.toml --lef $(LAYOUT_SLICE_LEF)
+
+layout-tile-place: $(LAYOUT_TILE_INPUTS)
+	$(LAYOUT_TILE_MAKE) place
+
+layout-tile-timing: layout-tile-place
+	$(LAYOUT_TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_STAGE=3_place \
+	    RUN_LOG_NAME_STEM=3_place_timing
+	@sed -n '1,3p' $(LAYOUT_TILE_REPORTS)/3_place_timing.rpt
+
+# CHECK CASES
+# Each case must make its check fail: the floorplan check on a small slice with known faults, and the stage
+# checks on the saved slice floorplan with one fault each.
+.PHONY: layout-check-cases
+layout-check-cases: layout-slice-floorplan
+	@if python3 scripts/check_floorplan.py --design dpd_slice --platform $(ASAP7_DIR) \
+	    --def tests/cases/floorplan/bad_slice.def --floorplan-def tests/cases/floorplan/bad_slice.def \
+	    --plan tests/cases/floorplan/bad_slice.plan.json --config flow/dpd_slice/config.mk \
+	    --limits signoff/dpd_slice.limits.toml > $(LAYOUT_SLICE_HOME)/case_bad_slice.log; then \
+	    echo "case bad_slice.def: the floorplan check passed known faults"; exit 1; fi
+	@echo "case bad_slice.def:"; grep -E '^fault|FAIL' $(LAYOUT_SLICE_HOME)/case_bad_slice.log
+	@for case in unmatched.sdc unconstrained.sdc macro_overlap.tcl open_supply.tcl; do \
+	    case $$case in \
+	        *.sdc) settings="FLOW_SDC=$(CURDIR)/tests/cases/floorplan/flow/$$case CHECK_FAULT=" ;; \
+	        *) settings="CHECK_FAULT=$(CURDIR)/tests/cases/floorplan/flow/$$case" ;; \
+	    esac; \
+	    if $(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_case.tcl \
+	        CHECK_BASE_SDC=$(CURDIR)/$(LAYOUT_SLICE_SDC) $$settings RUN_LOG_NAME_STEM=case_$$case \
+	        > $(LAYOUT_SLICE_HOME)/case_$$case.log 2>&1; then \
+	        echo "case $$case: the checks passed a known fault"; exit 1; \
+	    fi; \
+	    echo "case $$case:"; grep -E '^check .*FAIL|^  ' $(LAYOUT_SLICE_HOME)/case_$$case.log | head -n 4; \
+	done
