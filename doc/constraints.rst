@@ -1,0 +1,157 @@
+Timing constraints
+==================
+
+The tile and the slice each have one SDC per mode in ``constraints/``: ``func`` for operation and ``shift`` for
+scan shift. The files are in ps and fF, the units of the ASAP7 libraries, while the sign-off configurations and
+the limits keep ns. Each file is arranged by clock and interface, and every exception has its reason written
+above it. Port budgets are given with the sign-off helper ``at_mean_arrival``, so they count from the mean clock
+arrival at the registers once the tree is built.
+
+The same files serve synthesis, the layout flow and sign-off. The slice is a hardened block at the tile, so the
+tile's SDC never names a pin inside it.
+
+Clocks
+------
+
+==========================  ===================================  ===========  ===============  ==============
+Clock                       Source                               Period (ps)  Setup unc. (ps)  Hold unc. (ps)
+==========================  ===================================  ===========  ===============  ==============
+``clk_dsp``                 tile pin                             888.9        25               10
+``clk_sl0`` .. ``clk_sl3``  ``u_slice_clock_gate_N/u_icg/GCLK``  888.9        25               10
+``clk_dac``                 tile pin                             3555.6       106.7            10
+``clk_obs``                 tile pin                             1777.8       53.4             10
+``clk_fab``                 tile pin                             2666.7       80               10
+``clk`` (slice)             slice pin                            888.9        25               10
+==========================  ===================================  ===========  ===============  ==============
+
+The setup uncertainty is 25 ps on ``clk_dsp`` and the slice clocks and 3% of the period elsewhere. In shift mode every clock runs at 10 ns with 300 ps of setup and 10 ps of hold uncertainty.
+
+The slice clocks are generated clocks of ``clk_dsp`` with ``-divide_by 1 -combinational`` on the clock gate
+outputs. With ``-combinational`` the timer traces their latency through the gate's clock arc only, never through
+its enable latch. They are timed against ``clk_dsp`` and against each other, because the envelope exchange, the
+broadcast and the configuration bus all cross between them.
+
+Every level derates cells and nets by 5% early and late. The memory macros have only a typical view, so their
+cell delays get 10% instead (``set_timing_derate -cell_delay`` on ``*/fakeram_256x64``, ``*/fakeram_256x128``
+and ``*/fakeregfile_128x64``). Figures that rest on these macros are estimates.
+
+Test controls
+-------------
+
+=============  ====  =====  ===========================================================================
+Port           func  shift  Effect
+=============  ====  =====  ===========================================================================
+``scan_en``    0     1      scan multiplexers on the data or the scan input
+``scan_mode``  0     1      clock gates forced open through SE, reset synchronizers bypassed to their pins
+=============  ====  =====  ===========================================================================
+
+Both are held by case analysis, so each mode sees one value. The resets are never held.
+
+Tile ports
+----------
+
+The functional budgets are the specification's. The scan budgets are ours: in shift mode the test controller's
+pads and wiring take 3 ns each way of the 10 ns cycle, and in functional mode the scan ports get a small share
+of the cycle, like the other ports on the south edge.
+
+==============================  =========  ==============  ===============  ===================
+Ports                           Clock      Input max/min   Output max/min   Edge
+==============================  =========  ==============  ===============  ===================
+``ch_data``, ``ch_sync``        clk_dsp    355 / 30        ..               west
+``rx_in`` / ``rx_out``          clk_dsp    445 / 30        445 / -30        north / south
+``dac_data``, ``dac_valid``     clk_dac    ..              1600 / -30       east
+``obs_data``, ``obs_valid``     clk_obs    800 / 30        ..               east
+``ahb_*``                       clk_fab    1450 / 30       1450 / -30       north
+``scan_in`` / ``scan_out``      clk_dsp    300 / 30        300 / -30        south (func)
+``scan_in`` / ``scan_out``      clk_dsp    3000 / 30       3000 / -30       south (shift)
+==============================  =========  ==============  ===============  ===================
+
+The minimum delays hold every input 30 ps past the edge and every output 30 ps at the neighbour. In shift mode
+the functional ports keep their functional budgets, since the wires are the same.
+
+Every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_R``, which stands for a neighbour's output buffer
+of moderate strength (drive 4, within the limit of 8). Every output drives 4 fF. We take the neighbour's
+receiving buffer to stand within 20 um of the tile edge: a BUFx4 input is 0.51 fF at SS, and 20 um of M5 at
+0.172 fF/um adds 3.4 fF, so 3.9 fF, which we round to 4 fF.
+
+Resets and clock-domain crossings
+---------------------------------
+
+Clock groups and full false paths would remove every bound, so neither is used. Each asynchronous crossing gets a
+``set_max_delay -ignore_clock_latency`` and a ``set_false_path -hold`` between the two clocks. The bound is one
+``clk_dsp`` period, the shortest period on either side of every crossing.
+
+====================  ====================  ===========  ===============================================
+From                  To                    Bound (ps)   What crosses
+====================  ====================  ===========  ===============================================
+clk_dsp               clk_dac               888.9        Gray write pointer, then the FIFO words it qualifies
+clk_dac               clk_dsp               888.9        Gray read pointer, underflow toggle
+clk_dsp               clk_obs               888.9        capture trigger toggle, held capture delay
+clk_obs               clk_dsp               888.9        capture done toggle, observation reset seen
+clk_fab               clk_dsp               888.9        AHB request, held address and write data
+clk_dsp               clk_fab               888.9        acknowledge, held response
+``rst_*_n`` pins      reset synchronizers   888.9        asynchronous assertion, synchronized release
+====================  ====================  ===========  ===============================================
+
+A reset pin also reaches the synchronizers of the domains that it resets with it (the FIFO and the observation
+capture take two pins each), so all four are bounded by one ``clk_dsp`` period. Removal is not timed.
+
+In shift mode the four clocks come from one tester clock, and the chains cross domains through lockup latches.
+The crossings are then timed as ordinary paths at 10 ns, and only the reset pins, which reach every register of
+their domain through the bypass, are bounded at half the shift period (5000 ps).
+
+The sign-off crossing check lists each synchronizer, reset and qualified word under ``[[crossing]]`` in
+``signoff/dpd_tile.toml``.
+
+Slice budgets
+-------------
+
+The slice's budgets follow from the tile floorplan and the clock plan, and are held by its own sign-off
+configuration. We use these facts:
+
+* The clock reaches each slice pin 215 ps after the tile pin and each slice register at most 350 ps after that.
+  Top registers that launch into a slice are clocked about 30 ps after the slice registers, and top registers
+  that capture from a slice about 30 ps before them.
+* Every slice output comes from a register and every input goes into one. The envelope exchange is one cycle,
+  slice register to slice register, with buffers only in the top.
+* The first synthesis gives a slice of 62.2 x 190.1 um and a tile of 323.6 x 202.2 um, with 10.8 um channels.
+  The top's east-west buses run on M6 over the slices with a repeater in each channel, so one span is about
+  73 um.
+
+One span is a BUFx4 driving 73 um of M6 (11.86 ohm/um, 0.176 fF/um) and the next BUFx4: 55 ps in the cell at SS
+and 6 ps in the wire, about 61 ps. The longest top route, from the west column to S3 or from S0 to the east
+column, is four spans, 244 ps, and we budget 300 ps for it with the climbs to M6. A top register takes 90 ps from
+clock to output and 20 ps of setup at SS. With T = 888.9 ps and 25 ps of uncertainty:
+
+==========================================  =========  =========================================  ========  ================
+Slice ports                                 Direction  External part (ps)                         Max (ps)  Slice keeps (ps)
+==========================================  =========  =========================================  ========  ================
+``smp_*``                                   in         30 late launch + 90 clock to output + 300  420       443.9
+``rst_n``, ``cfg_*``, ``seq_*``             in         30 + 90 + 300                              420       443.9
+``cfg_done``, ``cfg_rdata``, ``seq_ready``  out        30 early capture + 300 + 20 setup          350       513.9
+``con_*``                                   out        30 + 300 + 20                              350       513.9
+``env_in``                                  in         281.9 in the sending slice + 300           582       281.9
+``env_out``                                 out        300 + 281.9 in the receiving slice         582       281.9
+``scan_in``, ``scan_out`` (func)            both       300 at the tile + 200 in the south strip   500       363.9
+``scan_in``, ``scan_out`` (shift)           both       3000 at the tile + 200                     3200      6500
+==========================================  =========  =========================================  ========  ================
+
+The envelope exchange splits 888.9 - 25 - 300 = 563.9 ps evenly between the two slices, so each keeps 281.9 ps
+for its clock to output or its setup. All minimum delays are 30 ps on inputs and -30 ps on outputs, the same port
+hold as at the tile. The late launch and early capture add about 30 ps to these at the fast corner, which is the
+margin that keeps hold buffers off the boundary.
+
+Each slice input is driven by a ``BUFx4_ASAP7_75t_R``, the top's repeater. Each output drives 12 fF: at most one
+slice width of M6 to the repeater in the channel (62.2 um at 0.176 fF/um, 10.9 fF) and the repeater's 0.51 fF
+input, 11.5 fF, rounded up. The
+slice clock is driven by the ``ICGx1_ASAP7_75t_R`` that gates it at the top. Views of the slice for the tile
+must be written from an SDC without the ``set_driving_cell`` lines, since the timing model would otherwise count
+the driver into every arc.
+
+Checks
+------
+
+``signoff run signoff/NAME.toml --early build/NAME/synth/netlist.v`` holds each SDC to the limits on the
+synthesized netlist: no query that matches nothing, a reason on every exception, the derates, uncertainties,
+budgets, drivers and loads. On the first synthesis both levels passed in both modes (lock, sdc, constrained and
+exceptions, with the slice a black box at the tile). Slack is judged only on the placed and routed design.
