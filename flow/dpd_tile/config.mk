@@ -1,0 +1,45 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = dpd_tile
+export DESIGN_NICKNAME = dpd_tile
+export PLATFORM = asap7
+
+# LIBRARIES
+# The slices come as the views of their own layout.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(SLICE_VIEWS)/dpd_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(SLICE_VIEWS)/dpd_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# INPUTS
+export SDC_FILE = $(FLOW_SDC)
+
+# FLOORPLAN
+include $(FLOORPLAN_SIZES)/dpd_tile.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/tile_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/tile_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/floorplan_checks.tcl
+
+# ROUTING LAYERS
+# Signals up to M7, M8 and M9 for the supply mesh alone.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+export SCAN_CHAINS = 24
+export SCAN_MAX_LENGTH = 400
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_checks.tcl
+export TNS_END_PERCENT = 100
