@@ -19,7 +19,23 @@ module dpd_reset_sync (
     end
   end
 
-  // Scan shift drives the pin straight through, so the tester controls every reset.
-  assign rst_out_n = scan_mode ? rst_in_n : reset_stage_1;
+  // BYPASS MUX
+  // Scan shift drives the pin straight through, so the tester controls every reset. The mux is built
+  // from kit cells because synthesis otherwise adds a consensus term that carries the pin into the
+  // functional reset network even with scan_mode low.
+  logic functional_select;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A(scan_mode),
+    .Y(functional_select)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_mux (
+    .A1(scan_mode),
+    .A2(rst_in_n),
+    .B1(functional_select),
+    .B2(reset_stage_1),
+    .Y(rst_out_n)
+  );
 
 endmodule
