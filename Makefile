@@ -1,0 +1,43 @@
+# Fennec-DPD build: run from the repository's root.
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
+SIGNOFF_FRONT := lock,design,bench,mutants
+
+# RTL AND MODEL
+.PHONY: lint model-test vectors-check bench bench-self-test
+lint:
+	verilator --lint-only -Wall --top-module dpd_tile $(sort $(RTL_FILES)) tb/macros/*.v
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_dpd_model.py
+
+vectors-check:
+	rm -rf build/vectors
+	python3 tests/cases/generate.py --out build/vectors
+	for run in $$(ls build/vectors); do diff -rq build/vectors/$$run tests/cases/$$run || exit 1; done
+
+bench:
+	tb/run_bench.sh
+
+bench-self-test:
+	tb/run_bench.sh --self-test
+
+# SIGN-OFF, FRONT END AND EARLY
+.PHONY: signoff-front signoff-early
+signoff-front:
+	signoff run signoff/dpd_slice.toml --only $(SIGNOFF_FRONT)
+	signoff run signoff/dpd_tile.toml --only $(SIGNOFF_FRONT)
+
+signoff-early: layout-slice-global-place $(SYNTH_tile)
+	signoff run signoff/dpd_slice.toml --early $(LAYOUT_SLICE_RESULTS)/3_3_place_gp.def
+	signoff run signoff/dpd_tile.toml --early $(SYNTH_tile)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: tools-present lint model-test vectors-check bench-self-test bench signoff-front layout-slice-check layout-check-cases equiv-slice signoff-early
