@@ -29,7 +29,7 @@ sample of each symbol, so it marks both the group phase and the symbol boundary.
 - Before the first ``ch_sync`` after reset no group exists: nothing reaches the slices and nothing
   is written to the FIFO.
 - A ``ch_sync`` that arrives in phase 1, 2 or 3 sets the sticky flag SYNC_MISPLACED and restarts the
-  counter. The interrupted group is dropped: it forms no sample and produces no FIFO word. The
+  counter. The first ``ch_sync`` after reset is never misplaced. The interrupted group is dropped: it forms no sample and produces no FIFO word. The
   ``ch_sync`` still marks a symbol boundary.
 - Symbols are at least 16 samples long. Symbol lengths may change from symbol to symbol.
 
@@ -185,7 +185,12 @@ the slice's NEXT_SET indices to every enabled slice, and remembers that a swap i
 - If a symbol boundary falls in the cycle in which a load would be issued, the swap (if due) goes
   first and the load is issued in the next cycle.
 - A new LOAD while a swap is still wanted replaces the wanted sets: the swap then waits for the new
-  load, so a swap never takes part of one load and part of another.
+  load, so a swap never takes part of one load and part of another. A LOAD that reaches a slice
+  while its previous load runs restarts the load with the new indices.
+- A LOAD with no slice enabled still makes a swap wanted, so the next boundary swaps and
+  SWAP_COUNT counts it.
+- When ``seq_enable`` falls, a waiting or running load of that slice is dropped, and the sequencer
+  stops waiting for it.
 
 Swapping
 ~~~~~~~~
@@ -242,9 +247,12 @@ word, lane 3 of a coefficient word) writes the whole word to the macro, taking t
 the buffer. The buffer is not tied to an address, so firmware writes the lanes of one word in
 ascending order. A read returns the addressed lane from the macro, not from the buffer.
 
-A configuration access and a shadow load that meet on one macro are served in a fixed order: the
-load's reads go first, and the access is made after the load's last read of that macro. A load
-therefore sees the word as it was before the write.
+A configuration access and a shadow load that meet on one macro are served in a fixed order: an
+access that reaches the slice before ``seq_load`` is made first; otherwise the load's reads go
+first and the access is made after the load's last read. A load therefore sees the word as it was
+before any write that did not reach the slice ahead of it. The slice answers every access with
+one ``cfg_done`` pulse: two cycles after ``cfg_valid`` for a lower-lane write, three for a
+highest-lane write and four for a read, plus the time of a load that goes first.
 
 Latency
 -------
@@ -290,7 +298,9 @@ free.
 - If the FIFO is full when a word is to be written, the word is dropped whole and FIFO_OVERFLOW is
   set.
 
-An offset between the clocks therefore gives whole-word slips, never torn words.
+An offset between the clocks therefore gives whole-word slips, never torn words. While the write
+side is held in reset, underflow is not flagged. Words written in the few cycles between the
+release of the write side and of the read side are kept.
 
 Captures
 --------
@@ -309,7 +319,13 @@ in STATUS.
   ``(k mod 256)/2``, bits 23:0 for even ``k`` and 55:32 for odd ``k``. A done toggle returns to
   clk_dsp.
 - Each capture reports done in STATUS. A new ARM is accepted only when both are done (or none was
-  ever armed); otherwise it is ignored and ARM_WHILE_BUSY is set.
+  ever armed); otherwise it is ignored and ARM_WHILE_BUSY is set. An accepted ARM clears both done
+  bits, and capture busy stands for armed or either capture running.
+- If a misplaced ``ch_sync`` drops the boundary sample, the transmit capture starts with the next
+  word written.
+- The observation capture starts ``D + 2`` clk_obs cycles after the trigger has passed its
+  synchronizer. A trigger that arrives while the observation side is in reset reports done and
+  OBS_ABORTED at once.
 - The observation start is aligned to the trigger to within one clk_obs cycle. Firmware refines the
   alignment by correlation.
 

@@ -20,6 +20,11 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+# The slice is tested where it stands, so the tile's observation-capture register files are in the bench.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
