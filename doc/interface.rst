@@ -157,7 +157,7 @@ Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero and 
    * - 0x0004
      - PARAMS
      - RO
-     - 0x00000043
+     - 0x00000042
      - 3:0 TAPS, 7:4 number of slices
    * - 0x0008
      - SLICE_ENABLE

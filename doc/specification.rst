@@ -96,7 +96,7 @@ Corrector
 ~~~~~~~~~
 
 The corrector is a memory polynomial of odd orders 1, 3 and 5 with ``TAPS`` taps (``TAPS`` is the
-package parameter, 3 as built), plus one coupling term for each of the three other beams.
+package parameter, 2 as built), plus one coupling term for each of the three other beams.
 
 Basis, once per sample::
 
@@ -126,9 +126,15 @@ Sum and rounding::
 The sum is exact. Every product in it carries 25 fraction bits, so the accumulator needs no
 intermediate rounding.
 
+TAPS was set after the first synthesis of the slice, which gave 27,800 cells at TAPS 2, 28,321 at 3
+and 32,689 at 4 (run 01 in ``runs/``). The placed slice adds about 1,600 cells at every TAPS, so
+TAPS 2 comes nearest both the 28,000 cells a slice and the 128,000 in all that the specification
+plans. The corrector then has three multiply-accumulate units for nine terms, and throughput is
+unchanged.
+
 Coefficient order in a coefficient set: entry ``3*m + i`` holds ``a[2i+1, m]`` (``i`` = 0, 1, 2 for
 orders 1, 3, 5), and entry ``3*TAPS + r`` holds ``c[r]``. A set has 16 entries, of which
-``3*TAPS + 3`` are used (12 as built).
+``3*TAPS + 3`` are used (9 as built).
 
 Precoder
 ~~~~~~~~

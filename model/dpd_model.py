@@ -1,7 +1,7 @@
 import math
 from collections import Counter, deque
 
-TAPS = 3
+TAPS = 2
 SLICES = 4
 CHAINS = 8
 LATENCY = 34

@@ -54,8 +54,8 @@ def test_corrector():
     coefficients[9] = (0, 16384)              # c[0] = j
     history = [model.basis((2048, 0)), model.basis((1000, 500)), model.ZERO_BASIS]
     # 33554432 + 8192000 and 4096000 + 2048 * 256 * 64 before rounding by 14 bits
-    assert_same(model.correct(history, coefficients, [256, 0, 0]), (2548, 2298))
-    assert_same(model.correct(history, coefficients, [0, 256, 256]), (2548, 250))
+    assert_same(model.correct(history, coefficients, [256, 0, 0], taps=3), (2548, 2298))
+    assert_same(model.correct(history, coefficients, [0, 256, 256], taps=3), (2548, 250))
 
 
 def test_precoder_and_summer():
@@ -170,7 +170,7 @@ def test_coupling_follows_peer_liveness():
     tile = model.Tile()
     identity = [(16384, 0)] + [(0, 0)] * 15
     coupled = list(identity)
-    coupled[9] = (16384, 0)                   # c[0] = 1 for beam 1
+    coupled[3 * model.TAPS] = (16384, 0)      # c[0] = 1 for beam 1
     write_set(tile, 0, [(256, 0)] + [(0, 0)] * 7 + [(256, 0)] + [(0, 0)] * 7, coupled)
     write_set(tile, 1, [(0, 0), (256, 0)] + [(0, 0)] * 14, identity)
     tile.access(10, True, model.REG_SLICE_ENABLE, 3)

@@ -2,7 +2,7 @@
 package dpd_pkg;
 
   // SIZING
-  localparam int TAPS = 3;               // memory taps, 2 to 4
+  localparam int TAPS = 2;               // memory taps, 2 to 4
   localparam int SLICES = 4;
 
   // CONTROL
