@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner with 5% derates and 25 ps
+of setup uncertainty; until the clock tree is built it is measured with ideal clocks. Area is the
+placed standard-cell area. Macro timing rests on typical-only views, so every slack that involves
+a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slice 3,965 (TAPS 3), 3,868 (TAPS 2); top 1,860
+     - ``01_first_synthesis.rst``
+   * - 02
+     - dpd_slice
+     - detailed placement (TAPS 3)
+     - +27.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,408
+     - ``02_slice_placement.rst``
+   * - 03
+     - dpd_tile
+     - detailed placement (TAPS 3 slice views)
+     - -35.1
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``03_tile_placement.rst``
+   * - 04
+     - dpd_tile
+     - mutants (sign-off, TAPS 3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``04_mutants.rst``
