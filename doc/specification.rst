@@ -430,5 +430,18 @@ that launch into slices are clocked about 30 ps after the slice registers, and t
 from slices early in the window. Skew is at most 80 ps inside a slice and 100 ps between top and
 slice registers.
 
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Slices route signals on M1 to M5 and take their supply from the top's M6 straps. The top routes
+signals on M1 to M7 and keeps M8 and M9 for its power mesh. The specification's static IR-drop
+limit of 3% a rail is shared between the levels, because their drops add: 1% inside a slice and
+2% at the top. Macro power is 4 mW for a 256x128 macro and 2.5 mW for every other macro.
+
+The top's drop analysis must carry the slices' current, or it judges the mesh with a fraction of
+its load. The tile's sign-off configuration therefore gives ``dpd_slice`` a macro power equal to
+the slice's own power in the sustained workload, its 6.5 mW of macros included, applied at the
+slice's supply pins. That figure is taken from the routed slice.
+
 The derived sizes, the port drivers and loads, and the slice's port budgets are in the Fennec-DPD
 constraints notes.
