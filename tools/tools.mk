@@ -122,3 +122,4 @@ equiv-tile: $(EQUIV_tile)
 tools-present:
 	@for tool in gatesyn laypnr eqcheck poppy signoff verilator; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+include tools/sim.mk
