@@ -5,6 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tests/checks.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants
@@ -40,7 +41,8 @@ signoff-early: layout-slice-global-place $(SYNTH_tile)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: tools-present lint model-test vectors-check bench-self-test bench signoff-front layout-slice-check layout-check-cases equiv-slice signoff-early
+ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
+    layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early
 
 # LAYOUT PICTURE
 PICTURE_DEF ?= $(LAYOUT_TILE_RESULTS)/3_3_place_gp.def
