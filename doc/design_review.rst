@@ -34,8 +34,8 @@ First review
      - high
      - The gate is open during reset, while enabled, and while an access or load is pending. A
        slice is ready only after a load that follows its last enable.
-     - bench run ``slice_enable`` (configure a disabled slice, enable, load, swap); four-state reset
-       simulation with all slices disabled (planned).
+     - bench run ``slice_enable`` (configure a disabled slice, enable, load, swap); ``make
+       reset-check``, the four-state reset simulation with all slices disabled and then enabled.
    * - R3
      - A disabled slice's frozen ``env_out`` and ``con_data`` added a stale coupling term to every
        peer and a fixed offset to the output.
