@@ -8,7 +8,7 @@ include tools/tools.mk
 include tests/checks.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
-SIGNOFF_FRONT := lock,design,bench,mutants
+SIGNOFF_FRONT := lock,design,bench,mutants,coverage
 
 # RTL AND MODEL
 .PHONY: lint model-test vectors-check bench bench-self-test

@@ -64,7 +64,8 @@
       "+case=tests/cases/resets",
       "+case=tests/cases/slice_enable",
       "+case=tests/cases/swaps",
-      "+case=tests/cases/symbols"
+      "+case=tests/cases/symbols",
+      "+case=tests/cases/extremes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -274,7 +274,6 @@ class Tile:
         self.phase = None
         self.group = []
         self.group_time = None
-        self.group_boundary = False
         self.accept_time = time
         self.tx = Capture()
         self.obs = Capture()
@@ -579,15 +578,13 @@ class Tile:
         if time < self.accept_time:
             return None
         if sync:
+            # A dropped first group of a symbol leaves its swap and trigger to the next sample
             if self.phase is not None and self.phase != 3:
-                if self.group_boundary:
-                    raise ScenarioError("misplaced ch_sync interrupts the first group of a symbol")
                 self.flags |= FLAG_SYNC_MISPLACED
                 self.log(time, time + 10, REG_FLAGS, FLAG_SYNC_MISPLACED)
             self.phase = 0
             self.group = [data]
             self.group_time = time
-            self.group_boundary = True
             self.boundary(time)
         elif self.phase is None:
             return None
@@ -596,7 +593,6 @@ class Tile:
             if self.phase == 0:
                 self.group = [data]
                 self.group_time = time
-                self.group_boundary = False
             else:
                 self.group.append(data)
         if self.phase != 3:

@@ -12,7 +12,7 @@ import dpd_model as model                                   # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ["workload", "swaps", "slice_enable", "symbols", "dac_fast", "dac_slow", "capture", "ahb",
-        "resets", "reset_random"]
+        "resets", "reset_random", "extremes"]
 
 
 def assert_same(model_value, hand_value):
@@ -143,6 +143,26 @@ def test_misplaced_sync_drops_group():
         if result:
             outputs.append(result[1][0][0])
     assert_same(outputs, [model.rnd(1, 2), model.rnd(9, 2), model.rnd(13, 2)])
+    assert_same(tile.access(time + 20, False, model.REG_FLAGS)[1], model.FLAG_SYNC_MISPLACED)
+
+
+def test_dropped_swap_group_moves_the_swap():
+    tile = single_beam_tile()
+    _, time = drive(tile, 100, 16)
+    tile.access(time, True, model.REG_COMMAND, model.COMMAND_LOAD)
+    time += 100
+    x = [[(4 * n + 1, 0)] + [(0, 0)] * 7 for n in range(3)]
+    stream = [(1, x[0], 0), (0, x[0], 1)]
+    stream += [(int(phase == 0), x[1], phase) for phase in range(4)]
+    stream += [(0, x[2], phase) for phase in range(4)]
+    outputs = []
+    for sync, chains, phase in stream:
+        result = tile.clock(time, sync, model.chain_data(chains, phase))
+        time += 1
+        if result:
+            outputs.append(result[1][0][0])
+    assert_same(outputs, [model.rnd(5, 2), model.rnd(9, 2)])
+    assert_same(tile.access(time + 20, False, model.REG_SWAP_COUNT)[1], 1)
     assert_same(tile.access(time + 20, False, model.REG_FLAGS)[1], model.FLAG_SYNC_MISPLACED)
 
 

@@ -75,8 +75,8 @@ def random_coefficients(rng, taps):
     return [clip(entry, 16) for entry in entries]
 
 
-def chain_value(rng):
-    return min(max(round(rng.gauss(0.0, SIGNAL_RMS) * 2048), -2048), 2047)
+def chain_value(rng, rms=SIGNAL_RMS):
+    return min(max(round(rng.gauss(0.0, rms) * 2048), -2048), 2047)
 
 
 # RUN PLAN
@@ -96,10 +96,11 @@ class Op:
 
 
 class Run:
-    def __init__(self, name, seed, title, taps=model.TAPS, **settings):
+    def __init__(self, name, seed, title, taps=model.TAPS, signal=SIGNAL_RMS, **settings):
         self.name = name
         self.title = title
         self.taps = taps
+        self.signal = signal
         self.rng = random.Random(seed)
         self.settings = {"dac_ppm": 0, "dac_phase_ps": 0, "obs_period_ps": 1778, "fab_period_ps": 2667,
                          "obs_pattern": "counter", "random_init": 0}
@@ -216,7 +217,8 @@ class Run:
         for time in range(self.length):
             data = 0
             for half in range(2):
-                data |= model.pack_pair((chain_value(self.rng), chain_value(self.rng)), 12) << (24 * half)
+                data |= model.pack_pair((chain_value(self.rng, self.signal), chain_value(self.rng, self.signal)),
+                                        12) << (24 * half)
             self.stim.append((1 if time in sync_set and time < self.stream_end else 0, data))
 
         previous = 0
@@ -565,12 +567,15 @@ def run_symbols():
         Symbol lengths change from symbol to symbol (16 samples and up), swaps land after long
         symbols at the start of short ones, and one ch_sync arrives in group phase 2. That
         ch_sync drops the group it interrupts, sets SYNC_MISPLACED and still marks a boundary,
-        where a swap is made.""", dac_phase_ps=3100)
+        where a swap is made. Later a ch_sync in group phase 2 drops the first group of a
+        symbol, which carries a swap: the swap goes with the next complete sample, and the
+        slice loads and swaps again after it.""", dac_phase_ps=3100)
     prologue(run, [(0, 10, 11), (1, 20, 30)], 0x3)
     rng = random.Random(4)
     lengths = [64, 80]
     while len(lengths) < 46:
         lengths.append(rng.choice([16, 16, 17, 19, 23, 31, 40, 48, 57, 70, 100]))
+    lengths += [90] * 6
     long_symbols = [24, 28, 32, 36]
     for index in long_symbols:
         lengths[index] = 90
@@ -578,6 +583,10 @@ def run_symbols():
     cut = 40
     lengths[cut - 1] = 90
     lengths[cut] = ("cut", 70, 2)
+    lengths[cut + 3] = 90
+    dropped = 45
+    lengths[dropped - 1] = 90
+    lengths[dropped] = ("cut", 0, 2)
     run.stream(run.first_sync_after(), lengths)
     run.command(model.COMMAND_LOAD, run.sym(0, 100), note="swap at 1")
     run.write_config(0, 11)
@@ -594,7 +603,69 @@ def run_symbols():
     run.command(model.COMMAND_LOAD, run.sym(cut, 100), note="swap at the misplaced ch_sync")
     run.flags(at=run.sym(cut + 3, 10), note="SYNC_MISPLACED")
     run.read(model.REG_SWAP_COUNT)
+
+    # swap whose group is dropped
+    run.next_set(0, 10, 11, at=run.sym(dropped - 1, 0))
+    run.command(model.COMMAND_LOAD, run.sym(dropped - 1, 100),
+                note="swap at %d, whose first group the ch_sync at %d drops" % (dropped, dropped + 1))
+    run.flags(at=run.sym(dropped + 1, 100), note="SYNC_MISPLACED only")
+    run.read(model.REG_SWAP_COUNT)
+    run.next_set(0, 11, 12, at=run.sym(dropped + 2, 0))
+    run.command(model.COMMAND_LOAD, run.sym(dropped + 2, 100),
+                note="the slice loads again, swap at %d" % (dropped + 3))
+    run.flags(at=run.sym(dropped + 3, 100), note="no LATE_SWAP")
+    run.read(model.REG_SWAP_COUNT)
     run.end(run.stream_end + 200)
+    return run
+
+
+def scaled(value):
+    return clip((round(value * (1 << 14)), 0), 16)
+
+
+def coefficient_set(taps, first, third, fifth, coupling=(0.0, 0.0, 0.0), older=0.0):
+    entries = [model.ZERO] * model.SET_ENTRIES
+    entries[0] = scaled(first)
+    entries[1] = scaled(third)
+    entries[2] = scaled(fifth)
+    for m in range(1, taps):
+        entries[3 * m + 1] = scaled(third * older)
+        entries[3 * m + 2] = scaled(fifth * older)
+    for r in range(3):
+        part = scaled(coupling[r])[0]
+        entries[3 * taps + r] = (part, part)
+    return entries
+
+
+def run_extremes():
+    run = Run("extremes", 111, """
+        Beams, basis values and coupling products near full scale. Slice 0 first has a small
+        beam and odd-order coefficients near 2, so that one LSB of b3 or b5 reaches the output,
+        then swaps to a beam well above the m2 cap. Slice 1 couples beam 2 with a coefficient
+        of (2, 2), so its coupling products saturate both ways. The chain samples are twice as
+        loud as elsewhere.""", signal=2 * SIGNAL_RMS, dac_phase_ps=2900)
+    taps = run.taps
+    quiet = random_config(run.rng, weight=0.15, precoder=1.8)
+    loud = random_config(run.rng, weight=2.0, precoder=0.25)
+    run.write_config(0, 5, quiet)
+    run.write_coef(0, 6, coefficient_set(taps, 0.5, 2.0, 2.0, older=0.5))
+    run.write_config(0, 7, loud)
+    run.write_coef(0, 8, coefficient_set(taps, 0.25, 0.25, 0.25))
+    run.write_config(1, 2, random_config(run.rng, weight=2.9, precoder=0.25))
+    run.write_coef(1, 3, coefficient_set(taps, 0.1, 0.0, 0.0, coupling=(2.0, 0.0, 0.0)))
+    run.write_config(2, 4, random_config(run.rng, weight=0.1, precoder=0.5))
+    run.write_coef(2, 9)
+    run.write_config(3, 10, random_config(run.rng, weight=0.3, precoder=0.5))
+    run.write_coef(3, 11)
+    for index, config, coef in [(0, 5, 6), (1, 2, 3), (2, 4, 9), (3, 10, 11)]:
+        run.next_set(index, config, coef)
+    run.write(model.REG_SLICE_ENABLE, 0xF, note="enable slices")
+    run.stream(run.first_sync_after(), [64] * 42)
+    run.command(model.COMMAND_LOAD, run.sym(0, 100), note="small beam on slice 0, swap at 1")
+    run.next_set(0, 7, 8, at=run.sym(20, 0))
+    run.command(model.COMMAND_LOAD, run.sym(20, 100), note="beam above the m2 cap on slice 0, swap at 21")
+    run.flags(at=run.sym(40, 100), note="no flag")
+    run.end(run.sym(41, 200))
     return run
 
 
@@ -656,12 +727,18 @@ def run_capture():
     run.read(model.REG_STATUS, 0x0F000F10, at=run.sym(done - 1, 100), note="both done")
     for k in (0, 1, 700, 1023):
         run.read(model.TX_CAPTURE_BASE + 4 * k, 0xFFFFFF)
-    for near in (0, 256, 512, 768):
-        k = run.observation_index(run.sym(second), 1000, near)
-        run.read(model.OBS_CAPTURE_BASE + 4 * k, 0xFFFFFF, observation=k)
+    read_observation(run, run.sym(second), 1000)
     run.flags(note="ARM_WHILE_BUSY and OBS_ABORTED cleared before")
     run.end(run.sym(done + 1, 200))
     return run
+
+
+def read_observation(run, trigger, delay):
+    """Reads an even and an odd observation sample from each of the four macros."""
+    for near in (0, 256, 512, 768):
+        k = run.observation_index(trigger, delay, near)
+        for sample in (k & ~1, k | 1):
+            run.read(model.OBS_CAPTURE_BASE + 4 * sample, 0xFFFFFF, observation=sample)
 
 
 def run_ahb():
@@ -784,10 +861,11 @@ def run_resets():
     run = Run("resets", 109, """
         Each reset alone at its minimum length in mid-traffic, with an AHB-Lite access in the
         first cycle after it: ERROR after rst_dsp_n, a write ignored after rst_fab_n, OKAY after
-        the others. rst_dsp_n abandons a running capture and restarts the stream, rst_dac_n
-        loses words, and then all four together.""", dac_phase_ps=1000)
+        the others. rst_dsp_n abandons a running capture and restarts the stream, the capture
+        armed after it runs to its end on both sides, rst_dac_n loses words, and then all four
+        together.""", dac_phase_ps=1000)
     prologue(run, [(0, 0, 0), (1, 1, 1)], 0x3)
-    run.stream(run.first_sync_after(), [80] * 18)
+    run.stream(run.first_sync_after(), [80] * 25)
     run.command(model.COMMAND_LOAD, run.sym(0, 100), note="swap at 1")
     run.command(model.COMMAND_ARM, run.sym(1, 100), note="trigger at 2")
     run.read(model.REG_STATUS, 0x0F000F10, at=run.sym(2, 100), note="capture busy")
@@ -804,24 +882,29 @@ def run_resets():
     run.read(model.REG_SLICE_ENABLE, at=run.sym(6, 120 + RESET_CYCLES), timing="exact",
              note="first cycle after rst_dac_n")
 
-    run.reset("obs", run.sym(7, 120), note="observation capture abandoned")
-    run.read(model.REG_NEXT_SET + 4, at=run.sym(7, 120 + RESET_CYCLES), timing="exact",
-             note="first cycle after rst_obs_n")
-    run.flags(at=run.sym(8, 100), note="OBS_ABORTED")
+    # The capture armed after rst_dsp_n runs to its end on both sides
+    run.read(model.REG_STATUS, 0x0F000F10, at=run.sym(7, 120), note="observation capture still running")
+    run.read(model.REG_STATUS, 0x0F000F10, at=run.sym(12, 20), note="observation done, transmit busy")
+    read_observation(run, run.sym(5), 0)
 
-    run.reset("fab", run.sym(9, 120))
-    run.write(model.REG_CAPTURE_CONTROL, 0x00400005, at=run.sym(9, 120 + RESET_CYCLES), timing="exact",
+    run.reset("obs", run.sym(14, 120), note="no capture on the observation side")
+    run.read(model.REG_NEXT_SET + 4, at=run.sym(14, 120 + RESET_CYCLES), timing="exact",
+             note="first cycle after rst_obs_n")
+    run.flags(at=run.sym(15, 100), note="no OBS_ABORTED")
+
+    run.reset("fab", run.sym(16, 120))
+    run.write(model.REG_CAPTURE_CONTROL, 0x00400005, at=run.sym(16, 120 + RESET_CYCLES), timing="exact",
               note="first cycle after rst_fab_n: ignored")
-    run.read(model.REG_CAPTURE_CONTROL, at=run.sym(9, 240), note="unchanged")
+    run.read(model.REG_CAPTURE_CONTROL, at=run.sym(16, 240), note="unchanged")
     run.read(model.REG_ID)
 
-    run.reset("all", run.sym(11, 120), note="all four at once")
-    run.read(model.REG_ID, at=run.sym(11, 120 + RESET_CYCLES + 40))
+    run.reset("all", run.sym(18, 120), note="all four at once")
+    run.read(model.REG_ID, at=run.sym(18, 120 + RESET_CYCLES + 40))
     run.read(model.REG_SLICE_ENABLE)
-    restart(run, 12, 0x3, [(1, 1, 1)])
-    run.read(model.REG_SWAP_COUNT, at=run.sym(14, 100))
+    restart(run, 19, 0x3, [(1, 1, 1)])
+    run.read(model.REG_SWAP_COUNT, at=run.sym(21, 100))
     run.flags()
-    run.end(run.sym(16, 100))
+    run.end(run.sym(23, 100))
     return run
 
 
@@ -872,7 +955,7 @@ def run_reset_random():
 
 RUNS = [run_workload, run_swaps, run_slice_enable, run_symbols,
         lambda: run_dac("dac_fast", 105, 5000), lambda: run_dac("dac_slow", 106, -5000),
-        run_capture, run_ahb, run_resets, run_reset_random]
+        run_capture, run_ahb, run_resets, run_reset_random, run_extremes]
 
 
 def main():
