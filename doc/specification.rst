@@ -235,7 +235,8 @@ samples down the pipeline:
 - A slice that is not live drives ``env_out``, ``con_data`` and ``con_sync`` to zero for that sample,
   so its peers see a zero envelope and the summer adds zero.
 - The top closes the gate 48 cycles after ``seq_enable`` falls, once the last live sample has left
-  the slice. The gate is also open while the slice's reset is asserted and while a configuration
+  the slice. After ``rst_dsp_n`` is released every gate likewise stays open for 48 cycles before
+  the gates of disabled slices close. The gate is also open while the slice's reset is asserted and while a configuration
   access or a load for it is pending, so a disabled slice can be reset, configured and loaded. The
   gate opens two cycles before the access reaches the slice.
 
