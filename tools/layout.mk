@@ -23,8 +23,9 @@ LAYOUT_TILE_HOME ?= build/dpd_tile/layout
 LAYOUT_SLICE_RESULTS = $(LAYOUT_SLICE_HOME)/results/asap7/dpd_slice/base
 LAYOUT_SLICE_REPORTS = $(LAYOUT_SLICE_HOME)/reports/asap7/dpd_slice/base
 LAYOUT_SLICE_STAMPS = $(LAYOUT_SLICE_HOME)/stamps
-LAYOUT_SLICE_LEF = $(LAYOUT_SLICE_RESULTS)/dpd_slice.lef
-LAYOUT_SLICE_LIB = $(LAYOUT_SLICE_RESULTS)/dpd_slice_slow.lib
+LAYOUT_SLICE_VIEWS ?= $(LAYOUT_SLICE_HOME)/views
+LAYOUT_SLICE_LEF = $(LAYOUT_SLICE_VIEWS)/dpd_slice.lef
+LAYOUT_SLICE_LIB = $(LAYOUT_SLICE_VIEWS)/dpd_slice_slow.lib $(LAYOUT_SLICE_VIEWS)/dpd_slice_fast.lib
 LAYOUT_TILE_RESULTS = $(LAYOUT_TILE_HOME)/results/asap7/dpd_tile/base
 LAYOUT_TILE_REPORTS = $(LAYOUT_TILE_HOME)/reports/asap7/dpd_tile/base
 LAYOUT_TILE_STAMPS = $(LAYOUT_TILE_HOME)/stamps
@@ -41,7 +42,7 @@ layout_make = timeout -k 30 $(LAYOUT_TIMEOUT) $(MAKE) --no-print-directory -f $(
     -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 LAYOUT_SLICE_MAKE = $(call layout_make,dpd_slice,$(LAYOUT_SLICE_HOME),$(LAYOUT_SLICE_SDC))
 LAYOUT_TILE_MAKE = $(call layout_make,dpd_tile,$(LAYOUT_TILE_HOME),$(LAYOUT_TILE_SDC),\
-    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_RESULTS))
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS))
 
 # Removes the databases in $(2) when the content of the files in $(1) changes; $@ holds their hashes.
 define layout_stamp
@@ -77,6 +78,12 @@ $(LAYOUT_SLICE_RESULTS)/1_2_yosys.v: $(LAYOUT_SLICE_NETLIST)
 $(LAYOUT_SLICE_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SLICE_SDC)
 	$(layout_copy)
 
+# A new netlist or SDC takes the flow back to its first stage, which -o would otherwise skip.
+$(LAYOUT_SLICE_STAMPS)/netlist.sha: layout-always $(LAYOUT_SLICE_RESULTS)/1_2_yosys.v \
+    $(LAYOUT_SLICE_RESULTS)/1_2_yosys.sdc
+	$(call layout_stamp,$(LAYOUT_SLICE_RESULTS)/1_2_yosys.v $(LAYOUT_SLICE_RESULTS)/1_2_yosys.sdc,\
+	    $(LAYOUT_SLICE_RESULTS)/1_synth.odb)
+
 $(LAYOUT_SLICE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
 	$(call layout_stamp,flow/dpd_slice/config.mk $(LAYOUT_SIZES)/dpd_slice.mk flow/scripts/slice_floorplan.tcl \
 	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl,$(LAYOUT_SLICE_RESULTS)/2_1_floorplan.odb)
@@ -90,7 +97,8 @@ $(LAYOUT_SLICE_STAMPS)/place.sha: layout-always
 	    $(LAYOUT_SLICE_RESULTS)/3_1_place_gp_skip_io.odb)
 
 LAYOUT_SLICE_INPUTS = $(LAYOUT_SLICE_RESULTS)/1_2_yosys.v $(LAYOUT_SLICE_RESULTS)/1_2_yosys.sdc \
-    $(LAYOUT_SLICE_STAMPS)/floorplan.sha $(LAYOUT_SLICE_STAMPS)/grid.sha $(LAYOUT_SLICE_STAMPS)/place.sha
+    $(LAYOUT_SLICE_STAMPS)/netlist.sha $(LAYOUT_SLICE_STAMPS)/floorplan.sha $(LAYOUT_SLICE_STAMPS)/grid.sha \
+    $(LAYOUT_SLICE_STAMPS)/place.sha
 
 .PHONY: layout-slice-floorplan layout-slice-global-place layout-slice-check layout-slice-place
 .PHONY: layout-slice-timing layout-slice-ir layout-slice-abstract
@@ -124,6 +132,53 @@ layout-slice-abstract: layout-slice-place
 	$(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl ABSTRACT_STAGE=3_place \
 	    RUN_LOG_NAME_STEM=abstract
 
+# Clock tree and routing. Each call of the flow stops after LAYOUT_LATE_TIMEOUT seconds, since detailed routing
+# runs far longer than the stages before it.
+LAYOUT_LATE_TIMEOUT ?= 3600
+
+$(LAYOUT_SLICE_STAMPS)/cts.sha: layout-always
+	$(call layout_stamp,flow/dpd_slice/cts.mk flow/dpd_slice/flow.sdc $(LAYOUT_SLICE_SDC) \
+	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl,\
+	    $(LAYOUT_SLICE_RESULTS)/4_1_cts.odb)
+
+$(LAYOUT_SLICE_STAMPS)/route.sha: layout-always
+	$(call layout_stamp,flow/dpd_slice/route.mk flow/scripts/route_report.tcl flow/scripts/final_report.tcl,\
+	    $(LAYOUT_SLICE_RESULTS)/5_1_grt.odb)
+
+LAYOUT_SLICE_LATE_INPUTS = $(LAYOUT_SLICE_INPUTS) $(LAYOUT_SLICE_STAMPS)/cts.sha $(LAYOUT_SLICE_STAMPS)/route.sha
+
+LAYOUT_SLICE_LATE_TARGETS = layout-slice-cts layout-slice-global-route layout-slice-route layout-slice-final
+.PHONY: $(LAYOUT_SLICE_LATE_TARGETS) layout-slice-views
+$(LAYOUT_SLICE_LATE_TARGETS): LAYOUT_TIMEOUT = $(LAYOUT_LATE_TIMEOUT)
+layout-slice-cts: $(LAYOUT_SLICE_LATE_INPUTS)
+	$(LAYOUT_SLICE_MAKE) cts
+
+layout-slice-global-route: $(LAYOUT_SLICE_LATE_INPUTS)
+	$(LAYOUT_SLICE_MAKE) grt
+
+layout-slice-route: $(LAYOUT_SLICE_LATE_INPUTS)
+	$(LAYOUT_SLICE_MAKE) route
+
+# Filler, the final report with extracted parasitics and the merged GDS.
+layout-slice-final: $(LAYOUT_SLICE_LATE_INPUTS)
+	$(LAYOUT_SLICE_MAKE) finish
+
+# The routed slice's GDS, LEF and one Liberty view a corner, each corner in a session of its own: with several
+# corners loaded, every view takes the slow corner's clock-to-output. The views are written aside and copied only
+# where their content changed, since the top's flow goes by their dates.
+LAYOUT_SLICE_VIEW_FILES = dpd_slice.lef dpd_slice_slow.lib dpd_slice_typ.lib dpd_slice_fast.lib
+layout-slice-views: layout-slice-final
+	@mkdir -p $(LAYOUT_SLICE_VIEWS) $(LAYOUT_SLICE_HOME)/views_new
+	for corner in slow typ fast; do \
+	    $(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner VIEW_STAGE=6_final \
+	        VIEW_DIR=$(CURDIR)/$(LAYOUT_SLICE_HOME)/views_new RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	@cp $(LAYOUT_SLICE_RESULTS)/6_final.gds $(LAYOUT_SLICE_HOME)/views_new/dpd_slice.gds
+	@for file in $(LAYOUT_SLICE_VIEW_FILES) dpd_slice.gds; do \
+	    cmp -s $(LAYOUT_SLICE_HOME)/views_new/$$file $(LAYOUT_SLICE_VIEWS)/$$file || \
+	        cp $(LAYOUT_SLICE_HOME)/views_new/$$file $(LAYOUT_SLICE_VIEWS)/$$file; \
+	done
+
 # EQUIVALENCE
 # The proof against the RTL takes the netlist of global placement, with the chains stitched.
 EQUIV_NETLIST_slice = $(LAYOUT_SLICE_RESULTS)/3_3_place_gp.v
@@ -136,6 +191,11 @@ $(LAYOUT_TILE_RESULTS)/1_2_yosys.v: $(LAYOUT_TILE_NETLIST)
 
 $(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc: $(LAYOUT_TILE_SDC)
 	$(layout_copy)
+
+$(LAYOUT_TILE_STAMPS)/netlist.sha: layout-always $(LAYOUT_TILE_RESULTS)/1_2_yosys.v \
+    $(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc
+	$(call layout_stamp,$(LAYOUT_TILE_RESULTS)/1_2_yosys.v $(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc,\
+	    $(LAYOUT_TILE_RESULTS)/1_synth.odb)
 
 $(LAYOUT_TILE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
 	$(call layout_stamp,flow/dpd_tile/config.mk $(LAYOUT_SIZES)/dpd_tile.mk flow/scripts/tile_floorplan.tcl \
@@ -150,8 +210,9 @@ $(LAYOUT_TILE_STAMPS)/place.sha: layout-always
 	$(call layout_stamp,flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl flow/scripts/place_checks.tcl,\
 	    $(LAYOUT_TILE_RESULTS)/3_1_place_gp_skip_io.odb)
 
-LAYOUT_TILE_INPUTS = layout-slice-abstract $(LAYOUT_TILE_RESULTS)/1_2_yosys.v $(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc \
-    $(LAYOUT_TILE_STAMPS)/floorplan.sha $(LAYOUT_TILE_STAMPS)/grid.sha $(LAYOUT_TILE_STAMPS)/place.sha
+LAYOUT_TILE_INPUTS = layout-slice-views $(LAYOUT_TILE_RESULTS)/1_2_yosys.v $(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc \
+    $(LAYOUT_TILE_STAMPS)/netlist.sha $(LAYOUT_TILE_STAMPS)/floorplan.sha $(LAYOUT_TILE_STAMPS)/grid.sha \
+    $(LAYOUT_TILE_STAMPS)/place.sha
 
 .PHONY: layout-tile-floorplan layout-tile-global-place layout-tile-check layout-tile-place layout-tile-timing
 layout-tile-floorplan: $(LAYOUT_TILE_INPUTS)
@@ -172,6 +233,48 @@ layout-tile-timing: layout-tile-place
 	$(LAYOUT_TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl TIMING_STAGE=3_place \
 	    RUN_LOG_NAME_STEM=3_place_timing
 	@sed -n '1,3p' $(LAYOUT_TILE_REPORTS)/3_place_timing.rpt
+
+$(LAYOUT_TILE_STAMPS)/cts.sha: layout-always
+	$(call layout_stamp,flow/dpd_tile/cts.mk flow/dpd_tile/flow.sdc $(LAYOUT_TILE_SDC) \
+	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl,\
+	    $(LAYOUT_TILE_RESULTS)/4_1_cts.odb)
+
+$(LAYOUT_TILE_STAMPS)/route.sha: layout-always
+	$(call layout_stamp,flow/dpd_tile/route.mk flow/scripts/route_report.tcl flow/scripts/final_report.tcl \
+	    flow/scripts/tile_final_prepare.tcl,\
+	    $(LAYOUT_TILE_RESULTS)/5_1_grt.odb)
+
+LAYOUT_TILE_LATE_INPUTS = $(LAYOUT_TILE_INPUTS) $(LAYOUT_TILE_STAMPS)/cts.sha $(LAYOUT_TILE_STAMPS)/route.sha
+
+LAYOUT_TILE_LATE_TARGETS = layout-tile-cts layout-tile-global-route layout-tile-route layout-tile-final
+.PHONY: $(LAYOUT_TILE_LATE_TARGETS)
+$(LAYOUT_TILE_LATE_TARGETS): LAYOUT_TIMEOUT = $(LAYOUT_LATE_TIMEOUT)
+layout-tile-cts: $(LAYOUT_TILE_LATE_INPUTS)
+	$(LAYOUT_TILE_MAKE) cts
+
+layout-tile-global-route: $(LAYOUT_TILE_LATE_INPUTS)
+	$(LAYOUT_TILE_MAKE) grt
+
+layout-tile-route: $(LAYOUT_TILE_LATE_INPUTS)
+	$(LAYOUT_TILE_MAKE) route
+
+layout-tile-final: $(LAYOUT_TILE_LATE_INPUTS)
+	$(LAYOUT_TILE_MAKE) finish
+
+# PICTURE
+# openroad draws the routed tile from its DEF under an offscreen display.
+LAYOUT_PICTURES ?= build/pictures
+LAYOUT_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(CURDIR)/$(LAYOUT_SLICE_LEF)
+
+.PHONY: layout-tile-picture
+layout-tile-picture: layout-tile-final
+	@mkdir -p $(LAYOUT_PICTURES)
+	PICTURE_LEFS="$(LAYOUT_PICTURE_LEFS)" PICTURE_DEF=$(CURDIR)/$(LAYOUT_TILE_RESULTS)/6_final.def PICTURE_WIDTH=800 \
+	    PICTURE_OUT=$(CURDIR)/$(LAYOUT_PICTURES)/dpd_tile.png QT_QPA_PLATFORM=offscreen \
+	    timeout 300 openroad -gui -no_splash $(CURDIR)/flow/scripts/save_picture.tcl > $(LAYOUT_TILE_HOME)/picture.log 2>&1
+	@test -s $(LAYOUT_PICTURES)/dpd_tile.png
 
 # CHECK CASES
 # Each case must make its check fail: the floorplan check on a small slice with known faults, and the stage
