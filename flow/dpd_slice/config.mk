@@ -14,6 +14,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# Repair sees the slow and the fast corner. The macros have a typical view
+# only, which serves every corner. The typical corner is for the views alone.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # INPUTS
 # The netlist and constraints are copied into the results folder by the
 # project's make include, so that no stage before the floorplan is rerun.
@@ -43,3 +50,7 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_checks.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE AND ROUTING
+include $(FLOW_DIR)/dpd_slice/cts.mk
+include $(FLOW_DIR)/dpd_slice/route.mk

@@ -12,8 +12,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(SLICE_VIEWS)/dpd_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(SLICE_VIEWS)/dpd_slice_slow.lib
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Repair sees the slow and the fast corner, each with the slice view of its own
+# corner. The macros have a typical view only, which serves every corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/dpd_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/dpd_slice_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/dpd_slice_typ.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # INPUTS
@@ -43,3 +49,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_checks.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE AND ROUTING
+include $(FLOW_DIR)/dpd_tile/cts.mk
+include $(FLOW_DIR)/dpd_tile/route.mk

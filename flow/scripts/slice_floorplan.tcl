@@ -34,7 +34,9 @@ foreach {pattern master} {*config_ram* fakeram_256x64 *coef_ram* fakeram_256x128
   set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
   place_macro -macro_name [$inst getName] -location [list $core_left [expr { $top - $height - $pitch }]] \
     -orientation MY
-  set top [expr { [[$inst getBBox] yMin] / double($dbu) }]
+  # Abutted, the two macros' M4 shapes break the spacing rule, so a halo is
+  # left between them.
+  set top [expr { [[$inst getBBox] yMin] / double($dbu) - $::env(MACRO_ROWS_HALO_Y) }]
   set column_right [expr { max($column_right, $core_left + $width) }]
 }
 set logic_left [expr { $column_right + $::env(MACRO_ROWS_HALO_X) }]

@@ -49,18 +49,56 @@ if { [llength $transmit] != 2 || [llength $files] != 4 } {
 }
 set ram_height [expr { [[[lindex $transmit 0] getMaster] getHeight] / double($dbu) }]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set file_width [expr { ceil([[[lindex $files 0] getMaster] getWidth] / double($site)) * $site / $dbu }]
+# Stacked or back to back, the macros' obstructions would stand closer than the
+# spacing rule of wide metal, so a halo is left between them in y and 0.1 um
+# in x.
+set file_width [expr { ceil(([[[lindex $files 0] getMaster] getWidth] + 0.1 * $dbu) / double($site)) * $site / $dbu }]
 set file_height [expr { [[[lindex $files 0] getMaster] getHeight] / double($dbu) }]
-set stack [expr { 2 * $ram_height + 2 * $file_height }]
+set gap $::env(MACRO_ROWS_HALO_Y)
+set stack [expr { 2 * $ram_height + 2 * $file_height + 3 * $gap }]
+
+# The register files' pins are stubs 24 nm wide at the macro edge, 24 nm from
+# the supply bars on M4. A wire into a pin ends on the x grid of M4, so the
+# column moves east by whole sites until a grid line falls on the pins of both
+# edges; otherwise every wire end breaks the spacing to the supply bars.
+set file_master [[lindex $files 0] getMaster]
+set pin_width 0
+foreach mterm [$file_master getMTerms] {
+  if { [$mterm getSigType] == "SIGNAL" } {
+    set pin_width [[$mterm getBBox] dx]
+    break
+  }
+}
+set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridX]
+set grid_origin [lindex $grid 0]
+set grid_step [expr { [lindex $grid 1] - $grid_origin }]
+proc grid_line_within { low high origin step } {
+  set line [expr { $origin + int(ceil(double($low - $origin) / $step)) * $step }]
+  return [expr { $line <= $high }]
+}
+set west_edge [expr { round($column_x * $dbu) }]
+set east_offset [expr { round($file_width * $dbu) + [$file_master getWidth] }]
+for { set shift 0 } { $shift < 6 } { incr shift } {
+  set edge [expr { $west_edge + $shift * $site }]
+  if { [grid_line_within $edge [expr { $edge + $pin_width }] $grid_origin $grid_step] &&
+       [grid_line_within [expr { $edge + $east_offset - $pin_width }] [expr { $edge + $east_offset }] \
+         $grid_origin $grid_step] } {
+    break
+  }
+}
+if { $shift == 6 } {
+  error "tile floorplan: no site near $column_x puts the register file pins on the M4 grid"
+}
+set column_x [expr { ($west_edge + $shift * $site) / double($dbu) }]
 set y [expr { $row_bottom + ($row_top - $row_bottom - $stack) / 2.0 }]
 foreach inst $transmit {
   place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation R0
-  set y [expr { $y + $ram_height }]
+  set y [expr { $y + $ram_height + $gap }]
 }
 foreach {west east} $files {
   place_macro -macro_name [$west getName] -location [list $column_x $y] -orientation R0
   place_macro -macro_name [$east getName] -location [list [expr { $column_x + $file_width }] $y] -orientation MY
-  set y [expr { $y + $file_height }]
+  set y [expr { $y + $file_height + $gap }]
 }
 
 # PINS
