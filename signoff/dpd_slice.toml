@@ -3,8 +3,8 @@ design = "designs/dpd_slice.json"
 
 [files]
 synth = "build/dpd_slice/synth/netlist.v"
-def = "build/dpd_slice/final/dpd_slice.def"
-gds = "build/dpd_slice/final/dpd_slice.gds"
+def = "build/dpd_slice/layout/results/asap7/dpd_slice/base/6_final.def"
+gds = "build/dpd_slice/layout/results/asap7/dpd_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

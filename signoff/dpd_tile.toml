@@ -3,8 +3,8 @@ design = "designs/dpd_tile.json"
 
 [files]
 synth = "build/dpd_tile/synth/netlist.v"
-def = "build/dpd_tile/final/dpd_tile.def"
-gds = "build/dpd_tile/final/dpd_tile.gds"
+def = "build/dpd_tile/layout/results/asap7/dpd_tile/base/6_final.def"
+gds = "build/dpd_tile/layout/results/asap7/dpd_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +17,9 @@ sdc = ["constraints/dpd_tile.shift.sdc"]
 # MACROS
 [[macro]]
 name = "dpd_slice"
-lef = "build/dpd_slice/views/dpd_slice.lef"
-gds = "build/dpd_slice/final/dpd_slice.gds"
-lib = { slow = "build/dpd_slice/views/dpd_slice_ss.lib", typical = "build/dpd_slice/views/dpd_slice_tt.lib", fast = "build/dpd_slice/views/dpd_slice_ff.lib" }
+lef = "build/dpd_slice/layout/views/dpd_slice.lef"
+gds = "build/dpd_slice/layout/views/dpd_slice.gds"
+lib = { slow = "build/dpd_slice/layout/views/dpd_slice_slow.lib", typical = "build/dpd_slice/layout/views/dpd_slice_typ.lib", fast = "build/dpd_slice/layout/views/dpd_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
