@@ -45,16 +45,6 @@ ci: tools-present lint model-test vectors-check bench-self-test bench reset-chec
     layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early
 
 # LAYOUT PICTURE
-PICTURE_DEF ?= $(LAYOUT_TILE_RESULTS)/3_3_place_gp.def
-PICTURE_PNG ?= doc/dpd_tile.png
-ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
-    $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LEF)/$(macro).lef) \
-    $(LAYOUT_SLICE_LEF)
-
 .PHONY: picture
-picture:
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PNG=$(CURDIR)/build/picture.png PICTURE_WIDTH=800 \
-	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > build/picture.log 2>&1
-	cp build/picture.png $(PICTURE_PNG)
+picture: layout-tile-picture
+	cp $(LAYOUT_PICTURES)/dpd_tile.png doc/dpd_tile.png
