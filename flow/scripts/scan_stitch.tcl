@@ -97,7 +97,7 @@ foreach order $columns {
     set next_clock [[$inst findITerm CLK] getNet]
     if { $clock != "NULL" && $next_clock != $clock } {
       set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_LATCH)] \
-        scan_lockup_${chain}_[incr lockups]]
+        scan_lockup_latch_${chain}_[incr lockups]]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect $clock
       set net [odb::dbNet_create $block scan_lockup_${chain}_$lockups]
@@ -143,7 +143,9 @@ proc buffer_loads { name loads } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)]
   set source [[lindex $loads 0] getNet]
-  set buffer [odb::dbInst_create $block $master $name]
+  # Instances and nets get different names: the extractor and the netlist readers take a net that
+  # shares its name with an instance for that instance.
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   foreach mterm [$master getMTerms] {
     if { [$mterm getSigType] != "SIGNAL" } {
