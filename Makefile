@@ -6,6 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include tests/checks.mk
+include scripts/targets.mk
+include scripts/flat.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
@@ -38,6 +40,19 @@ signoff-front:
 signoff-early: layout-slice-global-place $(SYNTH_tile)
 	signoff run signoff/dpd_slice.toml --early $(LAYOUT_SLICE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/dpd_tile.toml --early $(SYNTH_tile)
+
+# FULL SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks. Each
+# step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: layout-slice-views layout-tile-final
+	status=0; \
+	signoff run signoff/dpd_slice.toml -j 8 || status=1; \
+	signoff run signoff/dpd_tile.toml -j 8 || status=1; \
+	for check in targets-slice targets-tile flat-timing scan-check reset-check; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
