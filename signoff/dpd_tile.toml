@@ -148,3 +148,9 @@ output_ns = [-0.030, 1.450]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# SLICE CURRENT
+# Each slice draws its own workload power (run case=workload, TT, its two macros included) at its supply pins,
+# so the tile's drop analysis carries the whole load of the mesh.
+[power]
+macro_mw.dpd_slice = 26.12
