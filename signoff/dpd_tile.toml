@@ -154,3 +154,14 @@ load_ff = 4
 # so the tile's drop analysis carries the whole load of the mesh.
 [power]
 macro_mw.dpd_slice = 26.12
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches where a top scan chain passes from one clock domain to the next; transparent only in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and bursts are served as single accesses"
