@@ -59,3 +59,23 @@ a macro is an estimate.
      - n/a
      - n/a
      - ``04_mutants.rst``
+   * - 05
+     - dpd_slice
+     - GDS, whole sign-off
+     - +17.0
+     - 0
+     - +11.9
+     - 0 (1 edge over derated capacity, free tracks)
+     - 0 (router); deck clean but for stock rules
+     - 4,352
+     - ``05_first_signoff.rst``
+   * - 05
+     - dpd_tile
+     - GDS, whole sign-off
+     - +63.5
+     - 0
+     - -188.7 (shift)
+     - 0 (2 edges over derated capacity, free tracks)
+     - 0 (router); deck clean but for stock rules
+     - 3,198
+     - ``05_first_signoff.rst``
