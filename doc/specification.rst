@@ -446,3 +446,27 @@ slice's supply pins. That figure is taken from the routed slice.
 
 The derived sizes, the port drivers and loads, and the slice's port budgets are in the Fennec-DPD
 constraints notes.
+
+RTL freeze
+----------
+
+The RTL is frozen from run 05 in ``runs/`` on: the whole sign-off of both levels called for no
+RTL change, the bench passes all its runs, coverage is 98% of lines and branches, and both levels
+clear the mutation bars. From here an RTL change needs a reason from a report, a review or a
+failing test. The sizes that the starting utilizations give are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Starting utilization
+   * - ``dpd_slice``
+     - 61.776 x 190.08
+     - 59.616 x 187.92
+     - 57.9%
+   * - ``dpd_tile``
+     - 323.136 x 202.77
+     - 318.816 x 198.45
+     - 52.6% outside the slices and channels
