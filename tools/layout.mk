@@ -17,7 +17,7 @@ LAYOUT_SLICE_AREA ?= $(dir $(SYNTH_slice))cell_usage.txt
 LAYOUT_SLICE_HOME ?= build/dpd_slice/layout
 LAYOUT_TILE_NETLIST ?= $(SYNTH_tile)
 LAYOUT_TILE_SDC ?= constraints/dpd_tile.func.sdc
-LAYOUT_TILE_AREA ?= $(wildcard $(dir $(SYNTH_tile))cell_usage.txt)
+LAYOUT_TILE_AREA ?= $(dir $(SYNTH_tile))cell_usage.txt
 LAYOUT_TILE_HOME ?= build/dpd_tile/layout
 
 LAYOUT_SLICE_RESULTS = $(LAYOUT_SLICE_HOME)/results/asap7/dpd_slice/base
@@ -122,9 +122,9 @@ layout-slice-timing: layout-slice-place
 	    RUN_LOG_NAME_STEM=3_place_timing
 	@sed -n '1,3p' $(LAYOUT_SLICE_REPORTS)/3_place_timing.rpt
 
-# The top's M6 straps cross the slice every 5.4 um.
+# The top's M6 straps cross the slice every 2.7 um.
 layout-slice-ir: layout-slice-place
-	$(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_ir.tcl IR_STAGE=3_place FEED_PITCH=5.4 IR_SHARE_PCT=1.0 \
+	$(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_ir.tcl IR_STAGE=3_place FEED_PITCH=2.7 IR_SHARE_PCT=1.0 \
 	    RUN_LOG_NAME_STEM=3_place_ir
 
 # Placement-stage views at the slow corner with an ideal clock: enough to floorplan and place the top.
