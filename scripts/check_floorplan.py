@@ -374,8 +374,8 @@ def trace_chains(design, count):
         for inst, pin in connections:
             by_pin[(inst, pin)] = net
     buffers = {n for n, c in design["components"].items() if re.match(r"BUFx", c["master"])}
-    repeaters = {n for n, c in design["components"].items() if re.match(r"(BUF|INV|HB|DLL)", c["master"])}
-    inverters = {n for n, c in design["components"].items() if re.match(r"(BUF|INV|HB)", c["master"])}
+    repeaters = {n for n, c in design["components"].items() if re.match(r"(CK)?(BUF|INV|HB|DLL)", c["master"])}
+    inverters = {n for n, c in design["components"].items() if re.match(r"(CK)?(BUF|INV|HB)", c["master"])}
 
     def through_buffers(net):
         while True:
@@ -471,7 +471,7 @@ def check_scan_enable(design):
         for inst, pin in loads:
             if pin == "SE":
                 reached += 1
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", design["components"].get(inst, {}).get("master", "")):
+            elif pin == "A" and re.match(r"(CK)?(BUF|INV|HB)", design["components"].get(inst, {}).get("master", "")):
                 frontier += [n for n in drives.get(inst, ()) if n != net]
     if reached == 0:
         faults.append("scan_en reaches no scan enable pin")

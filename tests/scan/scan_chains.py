@@ -8,7 +8,7 @@ import sys
 FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_")
+INVERTER = re.compile(r"^(CK)?INV\w+_ASAP7_75t_")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)$")
 STATEMENT = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
