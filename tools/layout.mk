@@ -241,7 +241,7 @@ $(LAYOUT_TILE_STAMPS)/cts.sha: layout-always
 
 $(LAYOUT_TILE_STAMPS)/route.sha: layout-always
 	$(call layout_stamp,flow/dpd_tile/route.mk flow/scripts/route_report.tcl flow/scripts/final_report.tcl \
-	    flow/scripts/tile_final_prepare.tcl,\
+	    flow/scripts/tile_final_prepare.tcl flow/scripts/route_prepare.tcl,\
 	    $(LAYOUT_TILE_RESULTS)/5_1_grt.odb)
 
 LAYOUT_TILE_LATE_INPUTS = $(LAYOUT_TILE_INPUTS) $(LAYOUT_TILE_STAMPS)/cts.sha $(LAYOUT_TILE_STAMPS)/route.sha
