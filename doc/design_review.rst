@@ -106,7 +106,7 @@ Second review
      - medium
      - The tile configuration gives the slice a macro power taken from the slice's own power in
        the sustained workload, macros included, applied at its supply pins.
-     - tile sign-off ``ir`` check, with the slice's 26.12 mW from its own sign-off run on the
+     - tile sign-off ``ir`` check, with the slice's 26.06 mW from its own sign-off run on the
        workload (TT) given as its macro power.
    * - S2
      - A slice enabled in mid-symbol transmitted with its old configuration (or, after reset,

@@ -153,7 +153,7 @@ load_ff = 4
 # Each slice draws its own workload power (run case=workload, TT, its two macros included) at its supply pins,
 # so the tile's drop analysis carries the whole load of the mesh.
 [power]
-macro_mw.dpd_slice = 26.12
+macro_mw.dpd_slice = 26.06
 
 # STRUCTURE
 [[allow]]

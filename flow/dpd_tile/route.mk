@@ -1,4 +1,5 @@
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 
 # FINISHING
