@@ -79,3 +79,23 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 3,198
      - ``05_first_signoff.rst``
+   * - 06
+     - dpd_slice
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +12.4
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,396
+     - ``06_signoff_pass.rst``
+   * - 06
+     - dpd_tile
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +45.1
+     - 0
+     - +13.9
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 3,350
+     - ``06_signoff_pass.rst``

@@ -1,0 +1,32 @@
+name,figure,value
+dpd_slice,bench_cycles,19452
+dpd_slice,bench_latency_cycles,34
+dpd_slice,bench_samples_per_cycle,2
+dpd_slice,cell_area_um2,4395.62
+dpd_slice,core_area_um2,11203
+dpd_slice,die_area_um2,11742.4
+dpd_slice,excepted_endpoints,0
+dpd_slice,exceptions,2
+dpd_slice,hold_slack_ns,0.012439
+dpd_slice,period_ns,0.8889
+dpd_slice,power_mw,26.0546
+dpd_slice,setup_slack_ns,0.022083
+dpd_slice,synth_cells,27800
+dpd_slice,timed_endpoints,15992
+dpd_slice,wire_length_um,156914
+dpd_tile,bench_cycles,19452
+dpd_tile,bench_latency_cycles,34
+dpd_tile,bench_samples_per_cycle,2
+dpd_tile,cell_area_um2,3349.59
+dpd_tile,core_area_um2,63269
+dpd_tile,die_area_um2,65522.3
+dpd_tile,excepted_endpoints,8852
+dpd_tile,exceptions,20
+dpd_tile,hold_slack_ns,0.013868
+dpd_tile,max_delays_ns,5.8889
+dpd_tile,period_ns,0.8889
+dpd_tile,power_mw,158.21
+dpd_tile,setup_slack_ns,0.045099
+dpd_tile,synth_cells,11589
+dpd_tile,timed_endpoints,19404
+dpd_tile,wire_length_um,306717
