@@ -61,6 +61,8 @@ def main():
             continue
         if section in ("NETS", "SPECIALNETS"):
             continue
+        if line.startswith("#"):
+            continue
         if section == "COMPONENTS":
             if not KEPT.match(line):
                 continue
