@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: 61.776 x 190.08 um, 58% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 11743

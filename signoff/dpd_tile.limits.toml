@@ -90,3 +90,8 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# Outline at RTL freeze: 323.136 x 202.77 um, 1.6:1, 52% starting utilization at the top.
+[[goal]]
+figure = "die_area_um2"
+max = 65523
