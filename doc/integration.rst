@@ -1,0 +1,560 @@
+Fennec-DPD integration notes
+============================
+
+The radio carries two ``dpd_tile`` instances, one per polarization. A tile is a hard block of
+323.136 x 202.77 um in ASAP7 with four hardened slices, its own clock trees, supply mesh and scan
+chains, and it is built and signed off on its own. The chip reaches it only through its edge pins
+and the supply shapes on M9.
+
+Figures are from run 06 (the routed tile, its sign-off and the project's own checks) unless a
+table says otherwise. The release run (run 07) refreshes every figure in the tables below, and the
+entries marked "release run" are filled from it.
+
+Outline
+-------
+
+The outline has been fixed since the RTL freeze (the Fennec-DPD specification, section RTL
+freeze). Coordinates are in um from the tile's south-west corner in orientation R0.
+
+.. list-table:: Outline (run 06)
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+   * - Die
+     - 323.136 x 202.77 um (65,522 um2), 1.594:1
+   * - Core
+     - 318.816 x 198.45 um, 2.16 um inside every die edge
+   * - Slices
+     - four of 61.776 x 190.08 um in R0, at y = 4.32 and x = 6.912, 79.488, 152.064, 224.64
+   * - Channels between the slices
+     - 10.8 um
+   * - West column, east column
+     - 6.912 um (input and broadcast registers), 36.72 um (summer, FIFO, six capture macros)
+   * - South strip, north strip
+     - 4.32 um, 8.37 um
+
+Pins
+----
+
+Every signal pin lies on the die edge, on M6 at the east and west edges and on M7 at the north
+and south edges. Each shape is 0.032 um wide and reaches 0.070 um into the die.
+
+.. list-table:: Signal pins (run 06)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+     - Step (um)
+   * - ``ch_data``, ``ch_sync``
+     - west
+     - M6
+     - 49
+     - y 6.288 to 192.464
+     - 3.84 to 3.90
+   * - ``obs_data``, ``obs_valid``, ``clk_obs``, ``rst_obs_n``
+     - east
+     - M6
+     - 27
+     - y 5.072 to 43.600
+     - 1.47 to 1.54
+   * - ``dac_data``, ``dac_valid``, ``clk_dac``, ``rst_dac_n``
+     - east
+     - M6
+     - 195
+     - y 44.752 to 200.208
+     - 0.77 to 0.83
+   * - ``rx_in``
+     - north
+     - M7
+     - 257
+     - x 2.768 to 320.336
+     - 1.22 to 1.28
+   * - ``ahb_*``, ``clk_fab``, ``rst_fab_n``
+     - north
+     - M7
+     - 92
+     - x 2.576 to 81.744
+     - 0.77 to 0.96
+   * - ``rx_out``
+     - south
+     - M7
+     - 257
+     - x 2.768 to 320.336
+     - 1.22 to 1.28
+   * - ``clk_dsp``, ``rst_dsp_n``, ``scan_en``, ``scan_mode``
+     - south
+     - M7
+     - 4
+     - x 161.552, 163.600, 165.584, 167.568
+     - about 2
+   * - ``scan_in``, ``scan_out`` 0 to 23 (top chains)
+     - south
+     - M7
+     - 48
+     - x 5.456 to 317.648
+     - 6.53 to 6.72
+   * - ``scan_in``, ``scan_out`` 24+16s to 39+16s (slice s)
+     - south
+     - M7
+     - 32 a slice
+     - under slice s (x 7.888 to 67.728 for slice 0)
+     - 1.86 to 1.98
+
+Each ``rx_out`` bit leaves at the x where its ``rx_in`` bit enters, except ``rx_out[128]``, which
+lies one M7 track (0.064 um) east of ``rx_in[128]`` because ``clk_dsp`` holds that track. The scan
+pins alternate in and out along their span.
+
+Supply
+------
+
+The tile's supply pins are the M9 straps of its mesh, 29 for VDD and 30 for VSS. M8 and M9 carry
+the mesh alone, M7 joins it to the M6 straps, and the M6 straps cross the whole tile and feed the
+slices' own M5 straps.
+
+.. list-table:: Supply straps (run 06)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a net (um)
+     - First VSS, first VDD centre (um)
+     - Straps VDD, VSS
+   * - M9 (pins)
+     - vertical
+     - 1.6
+     - 10.8
+     - x 6.16, x 8.96
+     - 29, 30
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - y 6.16, y 8.96
+     - 18, 19
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - x 4.160, x 4.832
+     - 59, 59
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - y 2.673, y 3.057
+     - 37, 37
+
+The M9 pins run from y = 2.151 um to 200.619 um (VDD) and 201.36 um (VSS). The chip must connect
+every one of them. The tile's drop analysis holds each M9 shape at the ideal supply along its
+whole length, so the chip should meet the straps from above (V9 from straps on the Pad layer)
+rather than only at their ends. A chip that feeds the straps at the north and south edges alone
+adds the drop along nearly 200 um of M9, which the tile's figures do not contain.
+
+Keep-outs
+---------
+
+- The chip must not route over the tile on M1 to M9. The tile's signals and straps fill M1 to M7
+  (the east-west buses run on M6 over the slices and the pass-through bus on M7), and M8 and M9
+  hold the mesh. The only chip shapes allowed over the tile are the supply connections to the M9
+  pins.
+- The chip reaches each signal pin on the pin's own layer from outside the die edge.
+- The chip's driver and receiver of every port must stand within 20 um of the tile edge, because
+  the port loads of the timing assume no more wire than that (see "Port timing").
+
+Two tiles
+---------
+
+We place both tiles in R0, one above the other at the same x.
+
+- Both tiles take ``ch_*`` on the west edge and ``dac_*`` and ``obs_*`` on the east edge, so the
+  chain inputs of both polarizations arrive on one side of the pair and both converter interfaces
+  leave on the other.
+- R0 is the orientation that was signed off. A mirrored tile has not been checked.
+- At the same x the M9 straps of both tiles lie on one 10.8 um grid, so one supply pattern serves
+  both.
+
+The north tile's south edge (``clk_dsp``, ``rst_dsp_n``, ``scan_en``, ``scan_mode``, 176 scan
+pins and ``rx_out``) then faces the south tile's north edge (``rx_in``, the AHB pins, ``clk_fab``
+and ``rst_fab_n``). The tiles cannot abut, because the chip must reach the clock, reset, scan and
+AHB pins between them.
+
+The channel width follows from the wires that turn in it:
+
+- If one receive bus runs through both tiles, each ``rx_out`` bit of the north tile meets its
+  ``rx_in`` bit of the south tile at the same x and crosses the channel straight on M7. The bus
+  then takes four clk_dsp cycles across the pair instead of two, and 272 wires turn in the
+  channel (180 at the north tile, 92 at the south tile).
+- If each tile carries its own bus, both buses turn as well, 786 wires in all.
+- M4 and M6 alone give 20.8 + 15.6 = 36.5 horizontal tracks per um of channel.
+
+A 40 um channel holds about 1,460 such tracks, so even 786 wires use about half of them, and it
+leaves a 20 um band beside each edge for that tile's port buffers. We therefore suggest 40 um
+between the tiles, a pitch of 242.77 um in y. No run has checked this channel.
+
+Clocks
+------
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Period (ps)
+     - Relation to clk_dsp
+   * - ``clk_dsp``
+     - south
+     - 888.9 (1.125 GHz)
+     - the chip PLL's datapath clock
+   * - ``clk_dac``
+     - east
+     - 3555.6
+     - frequency-locked at exactly a quarter of clk_dsp, phase free
+   * - ``clk_obs``
+     - east
+     - 1777.8
+     - asynchronous
+   * - ``clk_fab``
+     - north
+     - 2666.7
+     - asynchronous
+
+The slice clocks are gated branches of clk_dsp inside the tile, so the chip sees only the four
+pins. No clock may run faster than its period above, and the minimum reset length was set from
+these periods.
+
+clk_dac must be frequency-locked to clk_dsp at exactly a quarter of its frequency, for example
+divided by four from the same PLL. The converter FIFO absorbs a fixed phase but no lasting frequency
+offset. It starts reading at four of its eight words, and any offset ends in whole-word slips
+flagged by FIFO_UNDERFLOW or FIFO_OVERFLOW (the Fennec-DPD specification, section Converter FIFO,
+and the design review, finding R6). At 281.25 million words a second, an offset of 1 ppm moves the
+FIFO level by one word every 3.6 ms, so the first slip comes within about 14 ms. Because the phase
+is free, the chip need not balance clk_dac against clk_dsp.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the tile's port registers, not from the
+pin (see "Port timing"). The chip's tree therefore takes each tile's clock pins as sinks with the
+tile's own latency and balances the chip registers that exchange data with the tile against the
+mean arrival below. The two tiles need no balance between them except where the chip joins their
+chains or buses.
+
+.. list-table:: Tile latencies (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - clk_dsp, mean arrival at the tile's port registers
+     - 270.2
+     - 200.7
+     - 162.2
+     - sign-off, run 06
+   * - clk_dsp, largest offset of the 608 port registers from that mean
+     - 13.1
+     - 15.4
+     - 16.8
+     - sign-off, run 06
+   * - clk_dsp insertion delay, pin to the latest slice register
+     - 343.9
+     - release run
+     - release run
+     - targets script, run 06
+   * - clk_dac, mean arrival at its port registers
+     - 151.5
+     - 108.8
+     - 85.2
+     - sign-off, run 06
+   * - clk_obs, mean arrival at its port registers
+     - 160.4
+     - 123.4
+     - 102.9
+     - sign-off, run 06
+   * - clk_fab, mean arrival at its port registers
+     - 63.0
+     - 45.8
+     - 36.4
+     - sign-off, run 06
+
+At SS the clk_dsp pin reaches the slice pins in 132.1 to 139.1 ps, the top registers in 272.7 to
+318.4 ps and the slice registers in 321.1 to 343.9 ps. The specification's limit on the insertion
+delay is 595 ps.
+
+Clock pin drive
+~~~~~~~~~~~~~~~
+
+The constraints set no clock transition. Every input, the clock pins included, is driven by a
+``BUFx4_ASAP7_75t_R`` standing at the pin (the Fennec-DPD constraints notes, section Tile ports),
+and each clock pin feeds one root buffer of the tile's tree. The transitions that this driver
+gives on the routed pin nets are below. The chip must drive each clock pin at least as fast,
+because a slower edge adds latency and skew that the tile's timing does not contain.
+
+.. list-table:: Clock pin nets, BUFx4 driver (run 06 layout, functional constraints)
+   :header-rows: 1
+
+   * - Pin
+     - Load at SS (fF)
+     - Slew SS (ps)
+     - Slew TT (ps)
+     - Slew FF (ps)
+   * - ``clk_dsp``
+     - 2.7
+     - 20.3
+     - 13.7
+     - 10.4
+   * - ``clk_dac``
+     - 9.7
+     - 51.3
+     - 36.1
+     - 28.4
+   * - ``clk_obs``
+     - 3.5
+     - 23.4
+     - 15.8
+     - 12.0
+   * - ``clk_fab``
+     - 3.0
+     - 21.1
+     - 14.2
+     - 10.8
+
+The slews are the worse of rise and fall at the root buffer's input. The ``clk_dac`` net carries 8.9
+fF of wire from its pin at the north end of the east edge to the root buffer, hence its slower edge.
+Inside the tile the worst clock slew at a register was 26.5 ps at TT, against a limit of 60 ps
+(sign-off, run 06).
+
+Port timing
+-----------
+
+Every budget counts from the mean arrival of the port's clock at the tile's port registers. For an
+input, the maximum is the latest arrival at the tile pin and the minimum the earliest change after
+the edge. For an output, the maximum is the chip's share from the tile pin to its capturing
+register, setup included, and the minimum of -30 ps means the tile holds the output until 30 ps
+after the edge. The chip's clock skew to the tile's registers comes out of the chip's share.
+
+.. list-table:: Port budgets, functional mode (run 06 was signed off against them)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - ``ch_data``, ``ch_sync``
+     - clk_dsp
+     - 355 / 30
+     -
+   * - ``rx_in`` / ``rx_out``
+     - clk_dsp
+     - 445 / 30
+     - 445 / -30
+   * - ``dac_data``, ``dac_valid``
+     - clk_dac
+     -
+     - 1600 / -30
+   * - ``obs_data``, ``obs_valid``
+     - clk_obs
+     - 800 / 30
+     -
+   * - ``ahb_*``
+     - clk_fab
+     - 1450 / 30
+     - 1450 / -30
+   * - ``scan_in`` / ``scan_out``
+     - clk_dsp
+     - 300 / 30
+     - 300 / -30
+
+The budgets are the specification's, but for the scan ports, whose budgets are the project's (the
+Fennec-DPD constraints notes, section Tile ports). The chip must therefore hold every input 30 ps
+past the edge, and its capturing registers must meet hold with the 30 ps that the tile's outputs
+hold at the neighbour. In shift mode the scan ports get 3000 ps each way with the same 30 ps holds,
+and the other ports keep their functional budgets.
+
+The timing assumes a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output. The 4 fF
+stands for the input of a BUFx4 (0.51 fF at SS) and 20 um of M5 (3.4 fF). A chip port driver
+weaker than a BUFx4, or a receiver further than 20 um from the edge, is outside the tile's timing.
+
+Resets
+------
+
+.. list-table:: Reset pins
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - What it resets alone
+   * - ``rst_dsp_n``
+     - south
+     - the clk_dsp domain, the slices, the register bank and the sequencer. It flushes the FIFO
+       and abandons a capture. The pass-through has no reset and keeps passing data.
+   * - ``rst_dac_n``
+     - east
+     - the FIFO read side, and through a synchronizer its write side
+   * - ``rst_obs_n``
+     - east
+     - the observation capture's write side
+   * - ``rst_fab_n``
+     - north
+     - the AHB-Lite slave
+
+The full effects are in the Fennec-DPD specification, section Resets. Each pin is active low and
+must be held low for at least 40 ns with all four clocks running, because every functional
+register resets synchronously and each far side sees the reset through its own synchronizer. No
+order is required. The resets may be asserted together or one at a time, and each is asserted
+asynchronously and released through two-stage synchronizers inside the tile, so the chip needs no
+timed release. A port accepts transfers from the first cycle after the release has reached the
+logic behind it, and AHB accesses get ERROR until the clk_dsp domain is out of reset.
+
+During scan shift the reset synchronizers are bypassed to their pins, so the chip must hold all
+four resets high while it shifts.
+
+The project's reset check ran the RTL in four states with every reset at its 40 ns minimum and
+the clocks running, all four together and each alone, and found no unknown value at the control
+outputs (run 06).
+
+Scan
+----
+
+The tile has 88 chains, each with its own ``scan_in`` and ``scan_out`` pin. Chains 0 to 23 are the
+top's, and chains 24+16s to 39+16s are slice s's. In shift mode the test controller drives all four
+clock pins at 100 MHz from one source and holds ``scan_en`` and ``scan_mode`` at 1. ``scan_mode``
+forces every clock gate open and bypasses the reset synchronizers. In functional use the chip ties
+both low.
+
+.. list-table:: Scan chains (run 06)
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Longest (flops)
+     - Lockup latches
+     - Chains that invert
+   * - top, 24
+     - 0 to 23
+     - 167
+     - 35, inside 16 of the chains
+     - all but 2, 3, 9, 10 and 23
+   * - each slice, 16
+     - 24+16s to 39+16s
+     - 240
+     - none
+     - slice chain 15 (ports 39, 55, 71, 87)
+
+A load therefore takes 240 shift cycles, 2.4 us at 100 MHz. The flops have inverted outputs, so
+an inverting chain returns the complement of what was shifted in, and the test patterns must
+follow the table. The release run stitches the chains again and refreshes it.
+
+Each top chain starts and ends on rising-edge clk_dsp flops. Where it passes through another
+domain, a lockup latch on the launching clock holds the bit for half a cycle. Slice chains start
+and end on the slice's own flops, whose clock is clk_dsp through the forced gate. The tile has no
+lockup latch at its scan pins. Where the chip joins a tile chain to a chain on another clock tree
+(the other tile's or the test controller's), it must place a lockup latch at the junction, because
+the two 30 ps port holds meet with no margin beyond the wire between them.
+
+The project's scan check shifted a pattern through all 16 slice chains and all 24 top chains in
+the stitched netlists of run 06, and each gave it back after exactly its traced length. The 64
+slice chains were not shifted through the tile pins in one netlist.
+
+IR drop
+-------
+
+The specification's static IR-drop limit of 3% a rail is shared between the tile's levels, 1%
+inside a slice and 2% at the top (the Fennec-DPD specification, section Power grid and IR drop).
+The whole 3% is the tile's, and none of it is left for the chip. Both analyses hold their supply
+pins at the ideal supply, so any drop in the chip's grid up to the tile's M9 pins lies outside the
+specification's budget and must be covered by the chip's own supply tolerance.
+
+.. list-table:: Static IR drop (sign-off, run 06, at 0.7 V)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+   * - dpd_slice
+     - 1%
+     - 0.20% (1.40 mV)
+     - 0.18% (1.24 mV)
+   * - dpd_tile top
+     - 2%
+     - 1.28% (8.93 mV)
+     - 1.18% (8.28 mV)
+   * - sum
+     - 3%
+     - 1.48%
+     - 1.36%
+   * - chip, up to the M9 pins
+     - none of the 3%
+     -
+     -
+
+The sum leaves about 1.5% unused in run 06. That margin rests on estimated SRAM power and is not
+a share that the chip may take. Dynamic drop and electromigration were not analysed.
+
+Power
+-----
+
+The sign-off computes power on the bench's ``workload`` run, sustained traffic through all four
+slices with their own sets, in functional mode at TT. The tile's figure carries each slice at the
+slice's own workload power, as the tile's drop analysis does.
+
+.. list-table:: Workload power (mW, sign-off, run 06)
+   :header-rows: 1
+
+   * - Corner
+     - Tile
+     - Four slices
+     - Six capture macros
+     - Top cells
+   * - TT
+     - 158.2
+     - 104.2 (4 x 26.06)
+     - 40.0
+     - 14.0
+   * - SS
+     - open
+     -
+     -
+     -
+   * - FF
+     - open
+     -
+     -
+     -
+
+At 0.7 V a tile draws about 226 mA, and the two tiles 316 mW at TT. The slice's own sign-off gives
+26.05 mW, 14.2 mW of cells and 11.8 mW of macros, which the tile's configuration takes as 26.06 mW a
+slice. The activity comes from a simulation without cell delays, so glitch power is not included.
+The sign-off reports power at TT only, so the SS and FF figures stay open after the release run
+unless another analysis is run for them.
+
+What rests on typical-only SRAM views
+-------------------------------------
+
+The SRAM macros (``fakeram_256x64``, ``fakeram_256x128`` and ``fakeregfile_128x64``) have a
+typical Liberty view only, which serves every corner with a 10% cell derate instead of 5%.
+Every figure that involves them is an estimate:
+
+- all SRAM timing, at the tile and inside the slices, and with it the slice views that the tile
+  is timed with;
+- all macro power, which is the typical view's figure plus the specification's 4 mW for a 256x128
+  macro and 2.5 mW for every other macro, about 87 mW of the tile's 158.2 mW;
+- the IR drop, which carries that power.
+
+Open items
+----------
+
+- The tile's own LEF and Liberty views for the chip are not written. Until they are, the chip has
+  these notes and run 06's DEF, netlist and GDS, and the port paths have not been timed with the
+  chip's tree.
+- The TT and FF insertion delays are filled from the release run. Workload power at SS and FF is
+  not computed.
+- A mirrored tile and the 40 um channel between the two tiles have not been checked.
+- Dynamic IR drop and electromigration were not analysed.
