@@ -8,6 +8,7 @@ include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
 include scripts/flat.mk
+include scripts/picture.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
@@ -58,8 +59,3 @@ signoff: layout-slice-views layout-tile-final
 .PHONY: ci
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
     layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early
-
-# LAYOUT PICTURE
-.PHONY: picture
-picture: layout-tile-picture
-	cp $(LAYOUT_PICTURES)/dpd_tile.png doc/dpd_tile.png

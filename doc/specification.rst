@@ -425,6 +425,10 @@ pass-through stage, the ``rx_out`` pins, the clk_dsp pin and trunk, and the slic
 east column holds the summer, the FIFO, the ``dac_*`` and ``obs_*`` pins and the six capture macros.
 Over the slices the top owns M6 and M7. Inside a slice the two macros stand on its west edge.
 
+.. image:: dpd_slice.png
+
+Routed slice of run 06 (``make picture``): cells by unit, clock tree in black, pins by side.
+
 Clock budget: 215 ps from the clk_dsp pin to each slice clock pin, at most 350 ps inside a slice,
 so slice registers are clocked by 565 ps, 30 ps under the specification's 595 ps. Top registers
 that launch into slices are clocked about 30 ps after the slice registers, and those that capture
