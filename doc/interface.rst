@@ -256,8 +256,13 @@ Requests that meet
      - a swap that was due goes first; the load is issued one cycle later
    * - SLICE_ENABLE write and LOAD
      - the load goes to the slices enabled when the COMMAND write takes effect
-   * - configuration access and shadow load on one slice macro
-     - the load's reads first, then the access; the load sees the old word
+   * - access to a slice macro (a read or a highest-lane write) and a shadow load of that slice
+     - An access whose transfer has completed before the COMMAND write with LOAD starts comes
+       first. One whose transfer starts after that COMMAND write has completed reaches the slice
+       after ``seq_load``, so the load's reads go first and the access is made after the last of
+       them. A write then leaves the load, and the swap that takes it, with the old word, and the
+       next load takes the new one. The access's response waits for the rest of the load,
+       including a swap that the load waits behind.
    * - writes to the lanes of one macro word
      - the lane buffer is shared by all words of a macro: lanes are written in ascending order, and
        the highest lane writes the word

@@ -235,10 +235,14 @@ samples down the pipeline:
 - A slice that is not live drives ``env_out``, ``con_data`` and ``con_sync`` to zero for that sample,
   so its peers see a zero envelope and the summer adds zero.
 - The top closes the gate 48 cycles after ``seq_enable`` falls, once the last live sample has left
-  the slice. After ``rst_dsp_n`` is released every gate likewise stays open for 48 cycles before
-  the gates of disabled slices close. The gate is also open while the slice's reset is asserted and while a configuration
+  the slice. The gate is also open while the slice's reset is asserted and while a configuration
   access or a load for it is pending, so a disabled slice can be reset, configured and loaded. The
   gate opens two cycles before the access reaches the slice.
+- Reset leaves each gate's close counter at 48, the value that a fall of ``seq_enable`` loads, and
+  the counter steps down with CYCLE_COUNT from its first cycle after the release. The gates of
+  disabled slices therefore read open in STATUS up to CYCLE_COUNT 47 and closed from 48 on. A reset
+  thus ends as a disable of every slice does, and the slices' own registered reset is released
+  while their clocks still run.
 
 The output words are framed by the top's own group marker, delayed by the fixed pipeline latency.
 ``con_sync`` is used only as a check: a ``con_sync`` in a cycle that is not phase 0 of the top's
