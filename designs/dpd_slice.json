@@ -65,7 +65,8 @@
       "+case=tests/cases/slice_enable",
       "+case=tests/cases/swaps",
       "+case=tests/cases/symbols",
-      "+case=tests/cases/extremes"
+      "+case=tests/cases/extremes",
+      "+case=tests/cases/meet"
     ]
   },
   "spec": "doc/specification.rst",

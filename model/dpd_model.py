@@ -14,6 +14,9 @@ CAPTURE_SAMPLES = 1024
 LOAD_CYCLES = 24
 SWAP_TRAVEL = 30
 
+# A slice gate closes this many cycles after seq_enable falls, and after rst_dsp_n
+GATE_CLOSE_CYCLES = 48
+
 # REGISTER MAP
 REG_ID = 0x0000
 REG_PARAMS = 0x0004
@@ -437,6 +440,12 @@ class Tile:
             if sl.enabled:
                 value |= 1 << (STATUS_GATE_SHIFT + index)
         return value, known
+
+    @staticmethod
+    def gates_after_reset(count):
+        """STATUS gate bits in the cycle with that CYCLE_COUNT after rst_dsp_n, no slice enabled yet."""
+        gates = 0xF if count < GATE_CLOSE_CYCLES else 0
+        return gates << STATUS_GATE_SHIFT
 
     def write_lane(self, time, index, space, word, lane, data):
         top = 1 if space == 0 else 3

@@ -12,7 +12,7 @@ import dpd_model as model                                   # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ["workload", "swaps", "slice_enable", "symbols", "dac_fast", "dac_slow", "capture", "ahb",
-        "resets", "reset_random", "extremes"]
+        "resets", "reset_random", "extremes", "meet"]
 
 
 def assert_same(model_value, hand_value):
@@ -117,6 +117,26 @@ def test_tile_swaps_at_boundary():
     assert_same(outputs, [(0, 0)] * 16)
     assert_same(later, [(model.rnd(4 * n + 1, 2), model.rnd(-3 * n, 2)) for n in range(4)])
     assert_same(tile.access(time + 200, False, model.REG_SWAP_COUNT)[1], 1)
+
+
+def test_write_after_load_keeps_old_word():
+    tile = single_beam_tile()
+    _, time = drive(tile, 100, 16)
+    tile.access(time - 10, True, model.REG_COMMAND, model.COMMAND_LOAD)
+    halved = model.config_words([(128, 0)] + [(0, 0)] * 7 + [(256, 0)] * 8)[0]
+    for lane, data in enumerate(model.lanes(halved, 2)):
+        tile.access(time - 10, True, model.CONFIG_BASE + 4 * lane, data)
+    kept, time = drive(tile, time + 100, 16)
+    tile.access(time - 10, True, model.REG_COMMAND, model.COMMAND_LOAD)
+    taken, _ = drive(tile, time + 100, 4)
+    assert_same(kept[:4], [(model.rnd(4 * n + 1, 2), model.rnd(-3 * n, 2)) for n in range(4)])
+    assert_same(taken, [(model.rnd(model.rnd(128 * (4 * n + 1), 8), 2), model.rnd(model.rnd(-384 * n, 8), 2))
+                        for n in range(4)])
+
+
+def test_gates_after_reset():
+    gates = 0xF << model.STATUS_GATE_SHIFT
+    assert_same([model.Tile.gates_after_reset(count) for count in (0, 47, 48, 60)], [gates, gates, 0, 0])
 
 
 def test_swap_at_first_sample_is_refused():

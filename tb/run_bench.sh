@@ -11,8 +11,8 @@ usage: tb/run_bench.sh [--rtl FILE]... [--cases DIR] [--period NS] [--self-test]
 Builds the dpd_tile testbench in Verilator under build/bench/ and runs it once for each run
 folder (every folder of tests/cases/ that holds a stim.hex, or the RUNs named), with the
 plusargs that the sign-off entry gives it. The sources default to rtl/*.sv, packages first.
---self-test runs damaged copies of the workload folder instead, each of which must fail.
-Logs are written to build/bench/logs/.
+--self-test runs damaged copies of the workload and meet folders instead, each of which must
+fail. Logs are written to build/bench/logs/. BENCH_JOBS sets the build threads (8).
 TEXT
 }
 
@@ -56,7 +56,7 @@ seconds_since() {
 mkdir -p "$build/logs"
 start=$(date +%s%N)
 if ! verilator --binary --timing --top-module tb_dpd_tile --timescale 1ns/1ps \
-      -Wno-fatal -Wno-lint -Wno-style -j 8 \
+      -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_JOBS:-8}" \
       -Mdir "$build/obj" -o tb_dpd_tile \
       "${rtl[@]}" "${macros[@]}" tb/tb_ahb_monitor.sv tb/tb_dpd_tile.sv \
       > "$build/logs/build.log" 2>&1; then
@@ -67,12 +67,16 @@ fi
 printf 'build %s s\n' "$(seconds_since "$start")"
 
 # SELF TEST
-# Each copy of the workload folder has one fault, and the bench must report it
+# Each copy of a run folder has one fault, and the bench must report it
 if [ $self_test -eq 1 ]; then
-  source_folder="$cases/workload"
-  [ -f "$source_folder/stim.hex" ] || { echo "run_bench: no $source_folder to damage" >&2; exit 1; }
+  faults="word read error short order lane"
   rm -rf "$build/self_test"
-  for fault in word read error short; do
+  for fault in $faults; do
+    case $fault in
+      order|lane) source_folder="$cases/meet" ;;
+      *)          source_folder="$cases/workload" ;;
+    esac
+    [ -f "$source_folder/stim.hex" ] || { echo "run_bench: no $source_folder to damage" >&2; exit 1; }
     mkdir -p "$build/self_test/$fault"
     cp "$source_folder"/* "$build/self_test/$fault/"
   done
@@ -109,13 +113,34 @@ def error_expected(lines):
 def drop_tail(lines):
     return lines[: len(lines) * 3 // 4]
 
+def first_meet(lines):
+    index = next(i for i, line in enumerate(lines) if line.split("#")[0].split()[1:2] == ["MEET"])
+    return index, line_fields(lines[index])
+
+def line_fields(line):
+    return line.split("#")[0].split()
+
+# The write of the first MEET reaches the macro ahead of its LOAD, so the load takes the new word
+def write_before_load(lines):
+    index, fields = first_meet(lines)
+    return lines[:index] + ["%s W %s %s" % (fields[0], fields[3], fields[4])] + lines[index:]
+
+# The first MEET writes a lower lane, which goes to the lane buffer and waits for no load
+def lower_lane(lines):
+    index, fields = first_meet(lines)
+    fields[3] = "%04X" % (int(fields[3], 16) - 4)
+    lines[index] = " ".join(fields)
+    return lines
+
 edit("word", "expect.hex", flip_word)
 edit("read", "ops.txt", wrong_read)
 edit("error", "ops.txt", error_expected)
 edit("short", "stim.hex", drop_tail)
+edit("order", "ops.txt", write_before_load)
+edit("lane", "ops.txt", lower_lane)
 DAMAGE
   failed=0
-  for fault in word read error short; do
+  for fault in $faults; do
     log="$build/logs/self_test_$fault.log"
     "$build/obj/tb_dpd_tile" "+case=$build/self_test/$fault" "+period_ns=$period" > "$log" 2>&1 || true
     first=$(grep -m 1 'BENCH FAIL' "$log" || true)

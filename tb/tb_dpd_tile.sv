@@ -18,9 +18,14 @@ module tb_dpd_tile;
   localparam int  TAIL_WORDS = 16;               // unmatched words allowed at the end of an open skip window
   localparam int  FAIL_LIMIT = 20;
 
+  localparam int  CALIBRATION_TRIES = 40;       // CYCLE_COUNT reads that may get ERROR while clk_dsp leaves reset
+
+  localparam logic [15:0] ADDRESS_COMMAND = 16'h000C;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0020;
   localparam logic [15:0] ADDRESS_FLAGS = 16'h0024;
   localparam logic [15:0] ADDRESS_IN_STAMP = 16'h0030;
   localparam logic [15:0] ADDRESS_OUT_STAMP = 16'h0034;
+  localparam logic [15:0] ADDRESS_CYCLE_COUNT = 16'h0038;
 
   // DUT PORTS
   logic         clk_dsp, clk_dac, clk_obs, clk_fab;
@@ -84,6 +89,7 @@ module tb_dpd_tile;
   logic [31:0]  op_a [$];
   logic [31:0]  op_b [$];
   logic [31:0]  op_c [$];
+  logic [31:0]  op_d [$];
   string        op_name [$];
   real          op_ns [$];
 
@@ -264,8 +270,10 @@ module tb_dpd_tile;
       kind = tokens[1];
       case (kind)
         "W", "WE", "RS", "FLAGS": arguments = 2;
-        "R":                      arguments = 3;
+        "R", "MEET":              arguments = 3;
+        "PAIR", "RC":             arguments = 4;
         "RE":                     arguments = 1;
+        "RT":                     arguments = 0;
         "RESET":                  arguments = 2;
         "LATENCY", "END":         arguments = 0;
         default: abort($sformatf("ops.txt line %0d: unknown operation %s", line_number, kind));
@@ -284,6 +292,7 @@ module tb_dpd_tile;
         op_a.push_back(0);
         op_b.push_back(0);
         op_c.push_back(0);
+        op_d.push_back(0);
       end else begin
         for (int i = 2; i < tokens.size(); i++)
           if (!is_hex(tokens[i])) abort($sformatf("ops.txt line %0d: %s is not hex", line_number, tokens[i]));
@@ -292,6 +301,7 @@ module tb_dpd_tile;
         op_a.push_back(arguments > 0 ? to_hex(tokens[2]) : 32'h0);
         op_b.push_back(arguments > 1 ? to_hex(tokens[3]) : 32'h0);
         op_c.push_back(arguments > 2 ? to_hex(tokens[4]) : 32'h0);
+        op_d.push_back(arguments > 3 ? to_hex(tokens[5]) : 32'h0);
       end
       if (kind == "END") ended = 1;
     end
@@ -381,11 +391,14 @@ module tb_dpd_tile;
 
   wire all_resets_high = rst_dsp_n && rst_dac_n && rst_obs_n && rst_fab_n;
 
+  realtime dsp_release_time = 0.0;  // last rise of rst_dsp_n
+
   initial begin : startup_reset
     wait (settings_ready);
     #(RESET_HOLD_NS);
     @(negedge clk_dsp);
     for (int i = 0; i < 4; i++) reset_holds[i] = 0;
+    dsp_release_time = $realtime;
     released = 1;
   end
 
@@ -393,6 +406,7 @@ module tb_dpd_tile;
     reset_holds[domain]++;
     #(length_ns);
     reset_holds[domain]--;
+    if (domain == 0 && reset_holds[0] == 0) dsp_release_time = $realtime;
   endtask
 
   task automatic pulse_reset(input string name, input real length_ns);
@@ -580,39 +594,49 @@ module tb_dpd_tile;
     ahb_hwdata = '0;
   end
 
-  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
-                              input logic [31:0] write_data, output bit error, output logic [31:0] read_data);
-    int waits;
-    @(posedge clk_fab);
-    #(DRIVE_NS);
+  // Edge at which the slave took the last address, and the wait states of the last data phase
+  realtime accept_time = 0.0;
+  int      data_waits = 0;
+
+  task automatic address_phase(input bit write, input logic [15:0] address, input logic [2:0] size);
     ahb_hsel = 1'b1;
     ahb_haddr = address;
     ahb_htrans = HTRANS_NONSEQ;
     ahb_hwrite = write;
     ahb_hsize = size;
+  endtask
 
-    // address phase: HREADY is read mid-cycle, where it is settled for the coming edge
-    waits = 0;
-    forever begin
-      @(negedge clk_fab);
-      if (ahb_hready === 1'b1) break;
-      if (++waits > AHB_TIMEOUT_CYCLES) abort($sformatf("AHB-Lite address phase at %h never completed", address));
-    end
-    @(posedge clk_fab);
-    #(DRIVE_NS);
+  task automatic bus_idle();
     ahb_hsel = 1'b0;
     ahb_htrans = HTRANS_IDLE;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
-    ahb_hwdata = write ? write_data : 32'h0;
+  endtask
 
-    // data phase
+  // HREADY is read mid-cycle, where it is settled for the coming edge
+  task automatic wait_ready(input string phase, input logic [15:0] address, output int waits);
     waits = 0;
     forever begin
       @(negedge clk_fab);
       if (ahb_hready === 1'b1) break;
-      if (++waits > AHB_TIMEOUT_CYCLES) abort($sformatf("AHB-Lite data phase at %h never completed", address));
+      if (++waits > AHB_TIMEOUT_CYCLES) abort($sformatf("AHB-Lite %s phase at %h never completed", phase, address));
     end
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output bit error, output logic [31:0] read_data);
+    int waits;
+    @(posedge clk_fab);
+    #(DRIVE_NS);
+    address_phase(write, address, size);
+    wait_ready("address", address, waits);
+    @(posedge clk_fab);
+    accept_time = $realtime;
+    #(DRIVE_NS);
+    bus_idle();
+    ahb_hwdata = write ? write_data : 32'h0;
+
+    wait_ready("data", address, data_waits);
     error = (ahb_hresp !== 1'b0);
     read_data = ahb_hrdata;
     @(posedge clk_fab);
@@ -620,9 +644,187 @@ module tb_dpd_tile;
     ahb_hwdata = '0;
   endtask
 
+  // Two writes back to back: the second address phase runs in the first data phase. A master
+  // drops the second transfer when the first ends in ERROR, and so does this one.
+  task automatic ahb_write_pair(input logic [15:0] first_address, input logic [31:0] first_data,
+                                input logic [15:0] second_address, input logic [31:0] second_data,
+                                output bit first_error, output bit second_error);
+    int waits;
+    @(posedge clk_fab);
+    #(DRIVE_NS);
+    address_phase(1, first_address, 3'd2);
+    wait_ready("address", first_address, waits);
+    @(posedge clk_fab);
+    accept_time = $realtime;
+    #(DRIVE_NS);
+    ahb_hwdata = first_data;
+    address_phase(1, second_address, 3'd2);
+
+    waits = 0;
+    forever begin
+      @(negedge clk_fab);
+      if (ahb_hresp === 1'b1) bus_idle();
+      if (ahb_hready === 1'b1) break;
+      if (++waits > AHB_TIMEOUT_CYCLES) abort($sformatf("AHB-Lite data phase at %h never completed", first_address));
+    end
+    first_error = (ahb_hresp !== 1'b0);
+    second_error = 1'b1;
+    @(posedge clk_fab);
+    #(DRIVE_NS);
+    bus_idle();
+    ahb_hwdata = second_data;
+    if (!first_error) begin
+      wait_ready("data", second_address, data_waits);
+      second_error = (ahb_hresp !== 1'b0);
+      @(posedge clk_fab);
+      #(DRIVE_NS);
+    end
+    ahb_hwdata = '0;
+  endtask
+
+  // ACCESS TIMING
+  // A CYCLE_COUNT read ties the edge at which the slave takes an address to the clk_dsp cycle in
+  // which the access is made. clk_fab keeps its phase to clk_dsp for a few hundred cycles, so later
+  // accesses from an idle bus are made a fixed number of cycles after their own edge.
+  longint  timing_count = 0;
+  realtime timing_edge = 0.0;
+
+  task automatic measure_access_timing(output bit measured);
+    bit error;
+    logic [31:0] value;
+    measured = 0;
+    for (int attempt = 0; attempt < CALIBRATION_TRIES && !measured; attempt++) begin
+      ahb_transfer(0, ADDRESS_CYCLE_COUNT, 3'd2, 32'h0, error, value);
+      if (!error) begin
+        timing_count = value;
+        timing_edge = accept_time;
+        measured = 1;
+      end
+    end
+  endtask
+
+  function automatic longint count_at(input realtime edge_time);
+    return timing_count + longint'($rtoi((edge_time - timing_edge) / dsp_period + 0.5));
+  endfunction
+
+  // Returns on the clk_fab edge after which an access started with ahb_transfer is made in a cycle
+  // whose CYCLE_COUNT is from low to high. placed is 0 when that cycle has already passed.
+  task automatic wait_for_count(input longint low, input longint high, output bit placed);
+    longint made;
+    placed = 0;
+    repeat (2) @(posedge clk_fab);
+    forever begin
+      made = count_at($realtime + 2.0 * fab_period);
+      if (made > high) return;
+      if (made >= low) begin
+        placed = 1;
+        return;
+      end
+      @(posedge clk_fab);
+    end
+  endtask
+
+  // Bench cycles of the ch_sync pulses at or before, and after, a cycle
+  function automatic int sync_before(input int cycle);
+    for (int index = cycle; index >= 0; index--) if (index < stim.size() && stim[index][48]) return index;
+    return -1;
+  endfunction
+
+  function automatic int sync_after(input int cycle);
+    for (int index = cycle + 1; index < stim.size(); index++) if (stim[index][48]) return index;
+    return -1;
+  endfunction
+
   function automatic string access_text(input int index);
     return $sformatf("ops.txt line %0d (%s %h)", op_line[index], op_kind[index], op_a[index]);
   endfunction
+
+  // MEETING REQUESTS
+  int reference_waits = 0;
+  bit reference_measured = 1'b0;
+
+  // The LOAD is made with the boundary of the next ch_sync or up to two cycles after it, so that
+  // it waits behind that boundary's swap, and the macro write follows it on the bus.
+  task automatic meet(input int index);
+    bit error, second_error, measured, placed;
+    logic [31:0] status, stamp;
+    int start, previous, boundary;
+    longint boundary_count, made;
+    start = bench_cycle;
+    previous = sync_before(start);
+    boundary = sync_after(start);
+    if (previous < 0 || boundary < 0) abort({access_text(index), ": needs a ch_sync before and after it"});
+    if (!reference_measured) abort({access_text(index), ": needs a PAIR before it"});
+
+    ahb_transfer(0, ADDRESS_STATUS, 3'd2, 32'h0, error, status);
+    if (error || status[4] !== 1'b1 || status[3:0] !== op_a[index][3:0])
+      fail({access_text(index), $sformatf(": STATUS %h, expected a swap wanted and slices %h ready", status,
+                                          op_a[index][3:0])});
+    ahb_transfer(0, ADDRESS_IN_STAMP, 3'd2, 32'h0, error, stamp);
+    if (error) fail({access_text(index), ": IN_STAMP read got ERROR"});
+    measure_access_timing(measured);
+    if (!measured) abort({access_text(index), ": every CYCLE_COUNT read got ERROR"});
+    if (sync_before(bench_cycle) != previous) abort({access_text(index), ": a ch_sync came before the LOAD was placed"});
+
+    boundary_count = longint'(stamp) + (boundary - previous);
+    wait_for_count(boundary_count, boundary_count + 2, placed);
+    if (!placed) begin
+      fail({access_text(index), ": the boundary passed before the LOAD could be placed"});
+      return;
+    end
+    ahb_write_pair(ADDRESS_COMMAND, 32'h1, op_b[index][15:0], op_c[index], error, second_error);
+    made = count_at(accept_time);
+    if (error || second_error) fail({access_text(index), ": ERROR, expected OKAY"});
+    $display("BENCH cycle %0d: LOAD made %0d cycles after the ch_sync of cycle %0d, write %h waited %0d clk_fab cycles, %0d without a load",
+             bench_cycle, made - boundary_count, boundary, op_b[index][15:0], data_waits, reference_waits);
+    if (data_waits <= reference_waits)
+      fail({access_text(index), ": the write did not wait for the load, so it did not meet it"});
+  endtask
+
+  // TIMING AFTER RESET
+  // CYCLE_COUNT restarts when rst_dsp_n is released. The lag from the release to count 0, seen
+  // through an access from an idle bus, is measured once after one reset and holds for the next.
+  longint reset_lag = 0;
+  bit     reset_lag_known = 1'b0;
+
+  function automatic longint cycles_since_release(input realtime edge_time);
+    return longint'($rtoi((edge_time - dsp_release_time) / dsp_period + 0.5));
+  endfunction
+
+  task automatic measure_reset_lag(input int index);
+    bit measured;
+    measure_access_timing(measured);
+    if (!measured) abort({access_text(index), ": every CYCLE_COUNT read got ERROR"});
+    reset_lag = cycles_since_release(timing_edge) - timing_count;
+    reset_lag_known = 1;
+  endtask
+
+  task automatic read_at_count(input int index);
+    bit error;
+    logic [31:0] data;
+    longint low, made;
+    realtime read_edge;
+    if (!reset_lag_known) abort({access_text(index), ": needs an RT after an earlier reset"});
+    low = op_a[index];
+    repeat (2) @(posedge clk_fab);
+    while (cycles_since_release($realtime + 2.0 * fab_period) - reset_lag < low) @(posedge clk_fab);
+    if (cycles_since_release($realtime + 2.0 * fab_period) - reset_lag > low + 2) begin
+      fail({access_text(index), $sformatf(": CYCLE_COUNT %0d passed before the read could be placed", low)});
+      return;
+    end
+    ahb_transfer(0, op_b[index][15:0], 3'd2, 32'h0, error, data);
+    read_edge = accept_time;
+
+    // the count of the read, from a CYCLE_COUNT read after it
+    measure_reset_lag(index);
+    made = cycles_since_release(read_edge) - reset_lag;
+    $display("BENCH cycle %0d: %h read at CYCLE_COUNT %0d gives %h", bench_cycle, op_b[index][15:0], made, data);
+    if (made < low || made > low + 2)
+      abort({access_text(index), $sformatf(": the read was made at CYCLE_COUNT %0d, not %0d to %0d", made, low, low + 2)});
+    if (error) fail({access_text(index), ": ERROR, expected OKAY"});
+    else if ((data & op_d[index]) !== op_c[index])
+      fail({access_text(index), $sformatf(": read %h, expected %h under mask %h", data, op_c[index], op_d[index])});
+  endtask
 
   // OPERATIONS
   int latency_figure = 0;
@@ -664,7 +866,7 @@ module tb_dpd_tile;
   endtask
 
   initial begin : operations
-    bit error;
+    bit error, second_error;
     logic [31:0] data, stamp_in, stamp_out;
     wait (released);
     for (int index = 0; index < op_kind.size(); index++) begin
@@ -720,6 +922,19 @@ module tb_dpd_tile;
             fail({access_text(index), $sformatf(": FLAGS %h, expected %h under mask %h", data, op_a[index], op_b[index])});
           ahb_transfer(1, ADDRESS_FLAGS, 3'd2, op_a[index], error, data);
           if (error) fail({access_text(index), ": FLAGS clear got ERROR"});
+        end
+        "PAIR": begin
+          ahb_write_pair(op_a[index][15:0], op_b[index], op_c[index][15:0], op_d[index], error, second_error);
+          if (error || second_error) fail({access_text(index), ": ERROR, expected OKAY"});
+          reference_waits = data_waits;
+          reference_measured = 1;
+        end
+        "MEET": meet(index);
+        "RC": read_at_count(index);
+        "RT": begin
+          measure_reset_lag(index);
+          $display("BENCH cycle %0d: an access taken %0d cycles after rst_dsp_n rose is made at CYCLE_COUNT 0",
+                   bench_cycle, reset_lag);
         end
         "END": finish_run();
         default: abort({"unknown operation ", op_kind[index]});

@@ -28,10 +28,13 @@ LOST_BEFORE = 100          # a reset may lose the words written this long before
 DAC_RESUME = 60            # after rst_dac_n, words written this long after it may still be lost
 TAIL_CYCLES = 150          # a listed word leaves the FIFO within this long of its write
 STIM_TAIL = 400
+MEET_LEAD = 3 * AHB_CYCLES + 20    # a MEET reads STATUS, IN_STAMP and CYCLE_COUNT before its boundary
+COUNT_CYCLES = 2 * AHB_CYCLES      # an RC op waits for its count, then reads CYCLE_COUNT
 
 # A RESET is budgeted as if it held the operations behind it for its whole length
 DURATION = {"W": AHB_CYCLES, "R": AHB_CYCLES, "RS": AHB_CYCLES, "FLAGS": 2 * AHB_CYCLES,
-            "LATENCY": 2 * AHB_CYCLES, "RESET": RESET_CYCLES, "END": 0}
+            "LATENCY": 2 * AHB_CYCLES, "RESET": RESET_CYCLES, "PAIR": 2 * AHB_CYCLES,
+            "MEET": MEET_LEAD + AHB_CYCLES, "RC": COUNT_CYCLES, "RT": AHB_CYCLES, "END": 0}
 
 # The bench counts clk_obs edges from its own start, about 28 of them before bench cycle 0. The
 # observation checks accept a start from 40 samples before the estimate to 200 after it.
@@ -92,6 +95,7 @@ class Op:
         self.observation = observation
         self.start = None
         self.time = None
+        self.effect = None
         self.text = None
 
 
@@ -144,6 +148,22 @@ class Run:
     def next_set(self, index, config, coef, at=None):
         return self.write(model.REG_NEXT_SET + 4 * index, config | coef << 8, at,
                           note="NEXT_SET_%d configuration %d, coefficient set %d" % (index, config, coef))
+
+    def pair(self, first, second, note=None):
+        return self.add("PAIR", first + second, note=note)
+
+    def meet(self, ready, address, data, boundary, note=None):
+        """The LOAD made with the boundary of the ch_sync at that cycle, and the write of the top
+        lane of a macro word right behind it."""
+        op = self.add("MEET", (ready, address, data), boundary - MEET_LEAD, "meet", note)
+        op.effect = boundary + 2
+        return op
+
+    def read_at_count(self, count, address, value, mask, at=None, note=None):
+        return self.add("RC", (count, address, value, mask), at, None, note)
+
+    def reset_timing(self, at=None, note=None):
+        return self.add("RT", (), at, None, note)
 
     def reset(self, name, at, note=None):
         self.resets.append((at, at + RESET_CYCLES, name))
@@ -223,7 +243,7 @@ class Run:
 
         previous = 0
         for op in self.ops:
-            op.time = max(op.cycle, previous)
+            op.time = max(op.cycle if op.effect is None else op.effect, previous)
             previous = op.time
         model.saturations.clear()
         self.words = []
@@ -279,6 +299,24 @@ class Run:
             tile.access(time, True, model.REG_FLAGS, data)
             op.text = "%d FLAGS %08X %08X" % (op.cycle, data, mask)
             self.reads.append((op, model.REG_FLAGS, mask, op.start + DURATION["FLAGS"]))
+        elif op.kind == "PAIR":
+            for address, data in (op.args[:2], op.args[2:]):
+                response, _, _ = tile.access(time, True, address, data)
+                if response != "OKAY":
+                    raise ScenarioError("%s: pair write %04X at %d gives %s" % (self.name, address, time, response))
+            op.text = "%d PAIR %04X %08X %04X %08X" % ((op.cycle,) + op.args)
+        elif op.kind == "MEET":
+            ready, address, data = op.args
+            for write_address, write_data in ((model.REG_COMMAND, model.COMMAND_LOAD), (address, data)):
+                response, _, _ = tile.access(time, True, write_address, write_data)
+                if response != "OKAY":
+                    raise ScenarioError("%s: MEET write %04X gives %s" % (self.name, write_address, response))
+            op.text = "%d MEET %X %04X %08X" % (op.cycle, ready, address, data)
+        elif op.kind == "RC":
+            count, address, value, mask = op.args
+            op.text = "%d RC %X %04X %08X %08X" % (op.cycle, count, address, value, mask)
+        elif op.kind == "RT":
+            op.text = "%d RT" % op.cycle
         elif op.kind == "RESET":
             (name,) = op.args
             tile.reset(time, name, RESET_CYCLES)
@@ -341,6 +379,10 @@ class Run:
             elif op.timing == "in_reset":
                 if not any(start <= op.time and op.start <= end + 2 for start, end, _ in self.resets):
                     problem = "may start after the reset"
+            elif op.timing == "meet":
+                before, after = self.around(op.cycle)
+                if after != op.effect - 2 or before is None or op.cycle < before + MARGIN or op.start != op.cycle:
+                    problem = "not %d cycles clear of the boundary before the one it meets" % MARGIN
             elif op.timing == "after_boundary":
                 if op.time != previous + 2 or op.start != op.cycle or op.start + MARGIN > following:
                     problem = "not just after a boundary"
@@ -848,6 +890,75 @@ def run_ahb():
     return run
 
 
+def gate_read(run, count, at=None, note=None):
+    """STATUS read at CYCLE_COUNT count to count + 2 after rst_dsp_n, for the gate bits."""
+    values = {model.Tile.gates_after_reset(made) for made in range(count, count + 3)}
+    if len(values) != 1:
+        raise ScenarioError("%s: the gates change between CYCLE_COUNT %d and %d" % (run.name, count, count + 2))
+    mask = 0xF << model.STATUS_GATE_SHIFT
+    return run.read_at_count(count, model.REG_STATUS, values.pop(), mask, at=at, note=note)
+
+
+def run_meet():
+    run = Run("meet", 111, """
+        Writes to the slice macros that meet a shadow load. Each LOAD is made with a boundary
+        whose swap is due, so the load waits behind the travelling swap, and the highest lane of
+        a macro word follows it on the bus. The load and the swap after it keep the old word and
+        the next load takes the new one. Each slice and each macro gets such a write. After the
+        stream, rst_dsp_n three times: STATUS is read at CYCLE_COUNT 45, with the gates of the
+        disabled slices still open, and at 48, with them closed.""", dac_phase_ps=1700)
+    sets = [(0, 5, 9), (1, 14, 22), (2, 30, 41), (3, 46, 60)]
+    prologue(run, sets, 0xF)
+    targets = [(0, 0, 2), (3, 0, 4), (1, 1, 0), (2, 1, 1), (3, 1, 0), (0, 1, 1), (1, 0, 0), (2, 0, 3)]
+    run.stream(run.first_sync_after(), [168] * (len(targets) + 3))
+    run.command(model.COMMAND_LOAD, run.sym(0, 100), note="swap at 1")
+
+    written = None
+    for attempt, (index, space, offset) in enumerate(targets):
+        config, coef = sets[index][1:]
+        if space == 0:
+            word = model.config_words(random_config(run.rng))[offset]
+            values = model.lanes(word, 2)
+            address = model.CONFIG_BASE + 0x800 * index + 8 * (5 * config + offset)
+            free = model.CONFIG_BASE + 0x800 * index + 8 * 255 + 4
+            macro = "configuration %d" % config
+        else:
+            word = model.coef_words(random_coefficients(run.rng, run.taps))[offset]
+            values = model.lanes(word, 4)
+            address = model.COEF_BASE + 0x1000 * index + 16 * (4 * coef + offset)
+            free = model.COEF_BASE + 0x1000 * index + 16 * 255 + 12
+            macro = "coefficient set %d" % coef
+        if written is not None:
+            run.read(written, note="the write was made after the load")
+        for lane, value in enumerate(values[:-1]):
+            run.write(address + 4 * lane, value, note="lower lanes to the buffer" if lane == 0 else None)
+        run.pair((model.REG_COMMAND, 0), (free, run.rng.getrandbits(32)), note="bus timing without a load")
+        top = address + 4 * (len(values) - 1)
+        run.meet(0xF, top, values[-1], run.sym(attempt + 1),
+                 note="slice %d %s word %d: the swap at %d keeps the old word" % (index, macro, offset, attempt + 2))
+        written = top
+
+    last = len(targets) + 1
+    run.read(written, note="the write was made after the load")
+    run.command(model.COMMAND_LOAD, run.sym(last, 100), note="the last new words, swap at %d" % (last + 1))
+    run.read(model.REG_SWAP_COUNT, at=run.sym(last + 1, 100))
+    run.read(model.REG_STATUS, 0x0F000F10)
+    run.flags(note="no LATE_SWAP: every LOAD came with or after its boundary")
+
+    # gates after rst_dsp_n, with the stream stopped
+    reset = run.stream_end + 200
+    for count, note in ((None, "CYCLE_COUNT 0 after the release"), (45, "gates still open"),
+                        (48, "gates of the disabled slices closed")):
+        run.reset("dsp", reset)
+        if count is None:
+            run.reset_timing(at=reset + RESET_CYCLES, note=note)
+        else:
+            gate_read(run, count, at=reset + RESET_CYCLES, note=note)
+        reset = run.busy + 20
+    run.end()
+    return run
+
+
 def restart(run, symbol, enable, sets, command=model.COMMAND_LOAD):
     """Enables and loads again after rst_dsp_n in one 80-sample symbol, for a swap at the next
     boundary."""
@@ -955,7 +1066,7 @@ def run_reset_random():
 
 RUNS = [run_workload, run_swaps, run_slice_enable, run_symbols,
         lambda: run_dac("dac_fast", 105, 5000), lambda: run_dac("dac_slow", 106, -5000),
-        run_capture, run_ahb, run_resets, run_reset_random, run_extremes]
+        run_capture, run_ahb, run_resets, run_reset_random, run_extremes, run_meet]
 
 
 def main():
