@@ -299,3 +299,43 @@ layout-check-cases: layout-slice-floorplan
 	    fi; \
 	    echo "case $$case:"; grep -E '^check .*FAIL|^  ' $(LAYOUT_SLICE_HOME)/case_$$case.log | head -n 4; \
 	done
+
+# HAND-OFF VIEWS
+# The tile's GDS, LEF and Liberty views are written as the slice's are, one corner a session, from the routed
+# results, which this step only reads: its logs and views go to a work folder of their own.
+HANDOFF_WORK ?= build/handoff_work
+LAYOUT_TILE_VIEWS ?= $(HANDOFF_WORK)/dpd_tile/views
+LAYOUT_TILE_VIEWS_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LAYOUT_TILE_SDC),\
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_TILE_RESULTS) VIEW_STRAP_PINS=M8)
+
+.PHONY: layout-tile-views
+layout-tile-views: layout-tile-final
+	@mkdir -p $(LAYOUT_TILE_VIEWS)
+	for corner in slow typ fast; do \
+	    $(LAYOUT_TILE_VIEWS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	        VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(LAYOUT_TILE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(LAYOUT_TILE_RESULTS)/6_final.gds $(LAYOUT_TILE_VIEWS)/dpd_tile.gds
+
+# Each mode's constraints as integration reads them, with the sign-off helper's reference pins written in. One
+# session a mode, with every corner loaded.
+LAYOUT_HANDOFF_SDC ?= $(HANDOFF_WORK)/sdc
+LAYOUT_SLICE_SDC_MAKE = $(call layout_make,dpd_slice,$(HANDOFF_WORK)/dpd_slice,$(LAYOUT_SLICE_SDC),\
+    RESULTS_DIR=$(CURDIR)/$(LAYOUT_SLICE_RESULTS))
+LAYOUT_TILE_SDC_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LAYOUT_TILE_SDC),\
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_TILE_RESULTS))
+
+.PHONY: layout-slice-sdc layout-tile-sdc
+layout-slice-sdc: layout-slice-final
+	for mode in func shift; do \
+	    $(LAYOUT_SLICE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_sdc.tcl CORNERS='slow typ fast' \
+	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/constraints/dpd_slice.$$mode.sdc \
+	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
+	done
+
+layout-tile-sdc: layout-tile-final
+	for mode in func shift; do \
+	    $(LAYOUT_TILE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_sdc.tcl CORNERS='slow typ fast' \
+	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/constraints/dpd_tile.$$mode.sdc \
+	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
+	done
