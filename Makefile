@@ -9,6 +9,7 @@ include tests/checks.mk
 include scripts/targets.mk
 include scripts/flat.mk
 include scripts/picture.mk
+include scripts/handoff.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
