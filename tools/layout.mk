@@ -42,7 +42,7 @@ layout_make = timeout -k 30 $(LAYOUT_TIMEOUT) $(MAKE) --no-print-directory -f $(
     -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 LAYOUT_SLICE_MAKE = $(call layout_make,dpd_slice,$(LAYOUT_SLICE_HOME),$(LAYOUT_SLICE_SDC))
 LAYOUT_TILE_MAKE = $(call layout_make,dpd_tile,$(LAYOUT_TILE_HOME),$(LAYOUT_TILE_SDC),\
-    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS))
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_parts.tcl)
 
 # Removes the databases in $(2) when the content of the files in $(1) changes; $@ holds their hashes.
 define layout_stamp
@@ -199,7 +199,8 @@ $(LAYOUT_TILE_STAMPS)/netlist.sha: layout-always $(LAYOUT_TILE_RESULTS)/1_2_yosy
 
 $(LAYOUT_TILE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
 	$(call layout_stamp,flow/dpd_tile/config.mk $(LAYOUT_SIZES)/dpd_tile.mk flow/scripts/tile_floorplan.tcl \
-	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl $(LAYOUT_SLICE_LEF) $(LAYOUT_SLICE_LIB),\
+	    flow/dpd_tile/wire_rc.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl $(LAYOUT_SLICE_LEF) \
+	    $(LAYOUT_SLICE_LIB),\
 	    $(LAYOUT_TILE_RESULTS)/1_synth.odb)
 
 $(LAYOUT_TILE_STAMPS)/grid.sha: layout-always
@@ -207,7 +208,8 @@ $(LAYOUT_TILE_STAMPS)/grid.sha: layout-always
 	    $(LAYOUT_TILE_RESULTS)/2_4_floorplan_pdn.odb)
 
 $(LAYOUT_TILE_STAMPS)/place.sha: layout-always
-	$(call layout_stamp,flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl flow/scripts/place_checks.tcl,\
+	$(call layout_stamp,flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl flow/scripts/place_checks.tcl \
+	    tools/layout_parts.tcl,\
 	    $(LAYOUT_TILE_RESULTS)/3_1_place_gp_skip_io.odb)
 
 LAYOUT_TILE_INPUTS = layout-slice-views $(LAYOUT_TILE_RESULTS)/1_2_yosys.v $(LAYOUT_TILE_RESULTS)/1_2_yosys.sdc \
@@ -260,21 +262,6 @@ layout-tile-route: $(LAYOUT_TILE_LATE_INPUTS)
 
 layout-tile-final: $(LAYOUT_TILE_LATE_INPUTS)
 	$(LAYOUT_TILE_MAKE) finish
-
-# PICTURE
-# openroad draws the routed tile from its DEF under an offscreen display.
-LAYOUT_PICTURES ?= build/pictures
-LAYOUT_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(CURDIR)/$(LAYOUT_SLICE_LEF)
-
-.PHONY: layout-tile-picture
-layout-tile-picture: layout-tile-final
-	@mkdir -p $(LAYOUT_PICTURES)
-	PICTURE_LEFS="$(LAYOUT_PICTURE_LEFS)" PICTURE_DEF=$(CURDIR)/$(LAYOUT_TILE_RESULTS)/6_final.def PICTURE_WIDTH=800 \
-	    PICTURE_OUT=$(CURDIR)/$(LAYOUT_PICTURES)/dpd_tile.png QT_QPA_PLATFORM=offscreen \
-	    timeout 300 openroad -gui -no_splash $(CURDIR)/flow/scripts/save_picture.tcl > $(LAYOUT_TILE_HOME)/picture.log 2>&1
-	@test -s $(LAYOUT_PICTURES)/dpd_tile.png
 
 # CHECK CASES
 # Each case must make its check fail: the floorplan check on a small slice with known faults, and the stage
