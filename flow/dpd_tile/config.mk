@@ -24,6 +24,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # INPUTS
 export SDC_FILE = $(FLOW_SDC)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/dpd_tile/wire_rc.tcl
 
 # FLOORPLAN
 include $(FLOORPLAN_SIZES)/dpd_tile.mk
