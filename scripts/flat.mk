@@ -35,3 +35,35 @@ flat-timing-cases:
 	    --slice-spef $(FLAT_CASES)/missing_slice.spef > $(FLAT_CASES)/missing.log 2>&1; then \
 	    echo "case missing_slice.spef: flat timing passed without the slice's parasitics"; exit 1; fi
 	@grep -E '^flat timing: FAIL: missing input' $(FLAT_CASES)/missing.log
+
+# CLOCK PLAN
+# Clock arrivals and the skew of each class of path across the slice boundary, on the same routed results, in
+# functional mode, one session for each corner. The tables are written in reStructuredText to CLOCK_PLAN_BUILD.
+CLOCK_PLAN_BUILD := build/clock_plan
+CLOCK_PLAN_ARGS = --timer $(FLAT_TIMER) --threads $(FLAT_THREADS) --timeout $(FLAT_TIMEOUT) --platform $(ASAP7_DIR) \
+    --slice-results $(LAYOUT_SLICE_RESULTS) --tile-results $(LAYOUT_TILE_RESULTS)
+
+.PHONY: clock-plan clock-plan-cases
+clock-plan:
+	python3 scripts/clock_plan.py $(CLOCK_PLAN_ARGS) --build $(CLOCK_PLAN_BUILD)
+
+# Each case must fail: a missing slice SPEF, classes with no register or no path, and a session's results without
+# their SRAM lines.
+CLOCK_PLAN_CASES := $(CLOCK_PLAN_BUILD)/cases
+clock-plan-cases:
+	@rm -rf $(CLOCK_PLAN_CASES) && mkdir -p $(CLOCK_PLAN_CASES)
+	@if python3 scripts/clock_plan.py $(CLOCK_PLAN_ARGS) --build $(CLOCK_PLAN_CASES)/missing --corners SS \
+	    --slice-spef $(CLOCK_PLAN_CASES)/missing_slice.spef > $(CLOCK_PLAN_CASES)/missing.log 2>&1; then \
+	    echo "case missing_slice.spef: the clock plan ran without the slice's parasitics"; exit 1; fi
+	@grep -E '^clock plan: FAIL: missing input' $(CLOCK_PLAN_CASES)/missing.log
+	@if python3 scripts/clock_plan.py $(CLOCK_PLAN_ARGS) --build $(CLOCK_PLAN_CASES)/stale --corners SS \
+	    --classes tests/cases/clock_plan/stale_classes.tsv > $(CLOCK_PLAN_CASES)/stale.log 2>&1; then \
+	    echo "case stale_classes.tsv: the clock plan passed classes with no register or no path"; exit 1; fi
+	@grep -E '^clock plan func SS: .*class contribution_ports matches no register' $(CLOCK_PLAN_CASES)/stale.log
+	@grep -qE '^clock plan func SS: .*class broadcast_to_summer matches no path' $(CLOCK_PLAN_CASES)/stale.log
+	@mkdir -p $(CLOCK_PLAN_CASES)/cut/SS
+	@grep -v '^sram' $(CLOCK_PLAN_CASES)/stale/SS/results.tsv > $(CLOCK_PLAN_CASES)/cut/SS/results.tsv
+	@if python3 scripts/clock_plan.py --read --build $(CLOCK_PLAN_CASES)/cut --corners SS \
+	    > $(CLOCK_PLAN_CASES)/cut.log 2>&1; then \
+	    echo "case cut results: the clock plan passed results without SRAM clock pins"; exit 1; fi
+	@grep -E '^clock plan func SS: .*missing section: SRAM clock pins' $(CLOCK_PLAN_CASES)/cut.log
