@@ -99,3 +99,13 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 3,350
      - ``06_signoff_pass.rst``
+   * - 07
+     - dpd_tile flat
+     - routed, flat timing and clock plan
+     - +13.9
+     - 0
+     - +4.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``07_clock_plan.rst``
