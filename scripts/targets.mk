@@ -6,15 +6,16 @@ TARGETS_SLICE_LOGS = $(LAYOUT_SLICE_HOME)/logs/asap7/dpd_slice/base
 TARGETS_TILE_LOGS = $(LAYOUT_TILE_HOME)/logs/asap7/dpd_tile/base
 TARGETS_COMMON = --platform $(ASAP7_DIR) --plan $(LAYOUT_SIZES)/plan.json --export-tool $(LAYOUT_EXE) \
     --slice-results $(LAYOUT_SLICE_RESULTS) --slice-views $(patsubst %/,%,$(dir $(LAYOUT_SLICE_LEF)))
+TARGETS_SLICE = --design dpd_slice --results $(LAYOUT_SLICE_RESULTS) --logs $(TARGETS_SLICE_LOGS) \
+    --config flow/dpd_slice/config.mk --limits signoff/dpd_slice.limits.toml $(TARGETS_COMMON)
 TARGETS_TILE = --design dpd_tile --results $(LAYOUT_TILE_RESULTS) --logs $(TARGETS_TILE_LOGS) \
     --config flow/dpd_tile/config.mk --limits signoff/dpd_tile.limits.toml $(TARGETS_COMMON)
 
-.PHONY: targets-slice targets-tile targets-case
+.PHONY: targets-slice targets-tile targets-case targets-hold-case
 targets-slice:
 	@mkdir -p $(TARGETS_BUILD)
-	set -o pipefail; python3 scripts/targets.py --design dpd_slice --results $(LAYOUT_SLICE_RESULTS) \
-	    --logs $(TARGETS_SLICE_LOGS) --config flow/dpd_slice/config.mk --limits signoff/dpd_slice.limits.toml \
-	    $(TARGETS_COMMON) --build $(TARGETS_BUILD) | tee $(TARGETS_BUILD)/dpd_slice.txt
+	set -o pipefail; python3 scripts/targets.py $(TARGETS_SLICE) --build $(TARGETS_BUILD) \
+	    | tee $(TARGETS_BUILD)/dpd_slice.txt
 
 targets-tile:
 	@mkdir -p $(TARGETS_BUILD)
@@ -30,3 +31,14 @@ targets-case:
 	    echo "case slice_moved.def: the targets passed a 20 um channel"; exit 1; fi
 	@grep -E '^dpd_tile channels .*20\.00 um .*FAIL$$' $(TARGETS_BUILD)/case.txt || \
 	    { echo "case slice_moved.def: the channel was not the failure"; cat $(TARGETS_BUILD)/case.txt; exit 1; }
+
+# The case gives every slice register a second clock in func mode, and the hold classes must refuse it.
+TARGETS_HOLD_CASE_SDC := tests/cases/targets/two_clocks.sdc
+targets-hold-case:
+	@mkdir -p $(TARGETS_BUILD)/hold_case
+	@if python3 scripts/targets.py $(TARGETS_SLICE) --build $(TARGETS_BUILD)/hold_case \
+	    --hold-sdc func=$(TARGETS_HOLD_CASE_SDC) > $(TARGETS_BUILD)/hold_case.txt; then \
+	    echo "case two_clocks.sdc: the hold classes took startpoints with two clocks"; exit 1; fi
+	@grep -E '^dpd_slice hold buffers +cannot compute .*FAIL$$' $(TARGETS_BUILD)/hold_case.txt && \
+	    grep -E 'carries 2 clocks' $(TARGETS_BUILD)/hold_case.txt || \
+	    { echo "case two_clocks.sdc: the two clocks were not the failure"; cat $(TARGETS_BUILD)/hold_case.txt; exit 1; }

@@ -2,6 +2,7 @@
 """Holds a level's latest layout to the specification's targets that the sign-off command does not measure."""
 
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -44,6 +45,12 @@ MAX_LEAF_FANOUT = 200
 # Repair names the buffers that it inserts for hold after this prefix (its log counts them as hold buffers).
 HOLD_CELLS = "hold*"
 HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
+
+# Hold buffers are classed over both modes, each in its own session with half the threads.
+MODES = ("func", "shift")
+HOLD_CLASSES = ("crossing", "macro", "scan", "remainder")
+LOCKUPS = "scan_lockup_latch_*"
+REMAINDER_LINES = 12
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -148,7 +155,7 @@ def lef_files(platform, level, slice_views):
     return files
 
 
-def run_timing(script, level, stage, corner, args, extra, log):
+def run_timing(script, level, stage, corner, args, extra, log, threads=THREADS):
     target = LEVELS[level]
     environment = dict(os.environ)
     environment.update({
@@ -163,12 +170,13 @@ def run_timing(script, level, stage, corner, args, extra, log):
         "TARGETS_BLOCKS": target.get("block", ""),
         "TARGETS_MACROS": "fake*",
         "TARGETS_HOLD_CELLS": HOLD_CELLS,
+        "TARGETS_LOCKUPS": LOCKUPS,
     })
     environment.update(extra)
     for path in environment["TARGETS_LEFS"].split() + environment["TARGETS_LIBS"].split():
         if not os.path.exists(path):
             raise Fault(f"no file {path}")
-    command = ["openroad", "-exit", "-no_init", "-threads", str(THREADS),
+    command = ["openroad", "-exit", "-no_init", "-threads", str(threads),
                os.path.join(os.path.dirname(os.path.abspath(__file__)), script)]
     try:
         run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=TIMEOUT)
@@ -228,15 +236,134 @@ def slice_clock(args):
     return clock_figures("dpd_slice", stage, args, out), stage["name"]
 
 
-def hold_figures(level, stage, args, out):
+def hold_paths(level, stage, args, out):
+    """The timed hold paths through every hold buffer in each mode, from a session for each mode."""
     if not stage["routed"]:
         raise Fault(f"stage {stage['name']} is not routed")
-    lines = run_timing("targets_hold.tcl", level, stage, "fast", args, {}, os.path.join(out, "hold.log"))
-    buffers = {}
-    for fields in lines:
-        if fields[0] == "hold":
-            buffers[fields[1]] = {"master": fields[2], "kind": fields[3]}
-    return buffers
+    constraints = {mode: os.path.join(args.constraints, f"{level}.{mode}.sdc") for mode in MODES}
+    for override in args.hold_sdc:
+        mode, _, path = override.partition("=")
+        if mode not in MODES or not path:
+            raise Fault(f"--hold-sdc {override} is not MODE=FILE with a mode of {' '.join(MODES)}")
+        constraints[mode] = path
+    for path in constraints.values():
+        if not os.path.exists(path):
+            raise Fault(f"no file {path}")
+
+    def session(mode):
+        return run_timing("targets_hold.tcl", level, stage, "fast", args, {"TARGETS_SDC": constraints[mode]},
+                          os.path.join(out, f"hold_{mode}.log"), threads=THREADS // len(MODES))
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(MODES)) as pool:
+        outputs = dict(zip(MODES, pool.map(session, MODES)))
+
+    buffers, paths, untimed = {}, [], []
+    for mode, lines in outputs.items():
+        named = {}
+        for fields in lines:
+            if fields[0] == "hold":
+                named[fields[1]] = fields[2]
+            elif fields[0] == "path":
+                name, start_kind, end_kind, launch, capture, start, end = fields[1:8]
+                paths.append({"buffer": name, "mode": mode, "start": start, "end": end, "launch": launch,
+                              "capture": capture, "start_kind": start_kind, "end_kind": end_kind})
+            elif fields[0] == "untimed":
+                name, start_clocks, end_clocks, start, end = fields[1:6]
+                untimed.append({"buffer": name, "mode": mode, "start": start, "end": end, "launch": start_clocks,
+                                "capture": end_clocks})
+        if buffers and named != buffers:
+            raise Fault(f"the {mode} session found {len(named)} hold buffers, the {MODES[0]} session {len(buffers)}")
+        buffers = named
+    return buffers, paths, untimed, constraints
+
+
+def path_class(path):
+    """Crossing, macro or scan, in that order, or None."""
+    kinds = (path["start_kind"], path["end_kind"])
+    if path["launch"] != path["capture"] or "port" in kinds or "block" in kinds:
+        return "crossing"
+    if "macro" in kinds:
+        return "macro"
+    if path["end_kind"] == "scan_input" or "lockup" in kinds:
+        return "scan"
+    return None
+
+
+def class_buffers(buffers, paths):
+    """Each buffer's class over both modes, and whether shift mode alone gave it."""
+    rank = {kind: index for index, kind in enumerate(HOLD_CLASSES)}
+    best = {mode: {name: "remainder" for name in buffers} for mode in MODES}
+    for path in paths:
+        kind = path_class(path) or "remainder"
+        mode = best[path["mode"]]
+        if rank[kind] < rank[mode[path["buffer"]]]:
+            mode[path["buffer"]] = kind
+    classes = {}
+    for name in buffers:
+        kind = min((best[mode][name] for mode in MODES), key=rank.get)
+        classes[name] = {"kind": kind, "shift_only": kind != "remainder" and best["func"][name] != kind}
+    return classes
+
+
+def pin_group(pin, kind=None):
+    """The top instance that a pin lies in, 'top' for a cell of the top itself, or 'ports'."""
+    if kind == "port" or "/" not in pin:
+        return "ports"
+    instance = pin.rsplit("/", 1)[0]
+    if "/" in instance or kind == "block":
+        return instance.split("/")[0]
+    return "top"
+
+
+def remainder_groups(classes, paths, untimed):
+    """The remainder's paths by start group, end group and clocks, with their paths in each mode."""
+    groups = {}
+    rows = []
+    timed = {path["buffer"] for path in paths}
+    for path in paths + [dict(p, untimed=True) for p in untimed if p["buffer"] not in timed]:
+        if classes[path["buffer"]]["kind"] != "remainder":
+            continue
+        key = (pin_group(path["start"], path.get("start_kind")), pin_group(path["end"], path.get("end_kind")),
+               path["launch"], path["capture"], path.get("untimed", False))
+        group = groups.setdefault(key, {"paths": {mode: 0 for mode in MODES}, "buffers": set()})
+        group["paths"][path["mode"]] += 1
+        group["buffers"].add(path["buffer"])
+        rows.append((path["buffer"], path["mode"], "no" if path.get("untimed") else "yes", path["launch"],
+                     path["capture"], path["start"], path["end"]))
+    bare = [name for name, c in classes.items() if c["kind"] == "remainder" and name not in
+            {row[0] for row in rows}]
+    if bare:
+        groups[("-", "-", "-", "-", True)] = {"paths": {mode: 0 for mode in MODES}, "buffers": set(bare)}
+        rows += [(name, mode, "no", "-", "-", "-", "-") for name in bare for mode in MODES]
+    ordered = sorted(groups.items(), key=lambda item: (item[0][4], -len(item[1]["buffers"]), item[0]))
+    return ordered, sorted(rows)
+
+
+def describe_group(key, group):
+    start, end, launch, capture, untimed = key
+    clocks = launch if launch == capture else f"{launch} -> {capture}"
+    counts = " and ".join(f"{count} {mode}" for mode, count in group["paths"].items() if count)
+    timing = f"untimed, {counts} pairs" if untimed else f"{counts} paths"
+    return start, end, clocks, timing, len(group["buffers"])
+
+
+def write_hold_table(path, level, stage, rows, groups):
+    text = [f".. list-table:: Hold buffers of ``{level}`` ({stage}, {' and '.join(MODES)} at the fast corner)",
+            "   :header-rows: 1", ""]
+    for row in [("Class", "Buffers", "Area (um2)", "Share of cell area", "By shift mode alone")] + rows:
+        text.append(f"   * - {row[0]}")
+        text += [f"     - {cell}" for cell in row[1:]]
+    text.append("")
+    if groups:
+        text += [f".. list-table:: Remainder of ``{level}`` by start and end",
+                 "   :header-rows: 1", ""]
+        header = ("Start", "End", "Clocks", "Paths", "Buffers")
+        for row in [header] + [describe_group(key, group) for key, group in groups]:
+            text.append(f"   * - {row[0]}")
+            text += [f"     - {cell}" for cell in row[1:]]
+        text.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(text))
 
 
 def logged_hold_buffers(logs, stage_name):
@@ -296,6 +423,11 @@ def main():
     parser.add_argument("--slice-results", help="the slice's layout results folder (tile)")
     parser.add_argument("--slice-views", nargs="*", default=[], help="folders with the slice's LEF and Liberty")
     parser.add_argument("--export-tool", default="", help="the layout tool that writes a DEF from a database")
+    parser.add_argument("--constraints", default=os.path.relpath(os.path.join(os.path.dirname(__file__), "..",
+                                                                              "constraints")),
+                        help="folder of the sign-off SDCs, LEVEL.MODE.sdc")
+    parser.add_argument("--hold-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="time the hold buffers of one mode with this SDC instead")
     parser.add_argument("--build", required=True, help="build folder")
     args = parser.parse_args()
     level = args.design
@@ -420,23 +552,50 @@ def main():
     try:
         if areas is None:
             raise Fault("the layout could not be read")
-        buffers = hold_figures(level, stage, args, out)
+        buffers, paths, untimed, constraints = hold_paths(level, stage, args, out)
         logged = logged_hold_buffers(args.logs, stage["name"])
-        split = {}
-        for name, buffer in buffers.items():
-            size = macros[buffer["master"]]["size"]
-            split[buffer["kind"]] = split.get(buffer["kind"], 0.0) + size[0] * size[1]
-        total = sum(split.values())
+        classes = class_buffers(buffers, paths)
+        split = {kind: {"count": 0, "area": 0.0, "shift_only": 0} for kind in HOLD_CLASSES}
+        for name, master in buffers.items():
+            size = macros[master]["size"]
+            entry = split[classes[name]["kind"]]
+            entry["count"] += 1
+            entry["area"] += size[0] * size[1]
+            entry["shift_only"] += classes[name]["shift_only"]
+        total = sum(entry["area"] for entry in split.values())
         share = total / areas["cells"]
         # The names are trusted only while their count is the one that the repair logged.
         report.line("hold buffers", f"{share:.2%} ({total:.1f} of {areas['cells']:.1f} um2)", share_limit,
                     share < target["hold_share"] and logged == len(buffers))
         print(f"    {len(buffers)} buffers named {HOLD_CELLS}, "
               f"{'no count' if logged is None else logged} inserted for hold by the flow's logs")
-        for kind in ("crossing", "macro", "scan", "internal", "untimed"):
-            count = sum(1 for b in buffers.values() if b["kind"] == kind)
-            area = split.get(kind, 0.0)
-            print(f"    {kind:<9} {count:>5} buffers {area:>8.1f} um2 {area / areas['cells']:>7.2%} of cell area")
+        print(f"    classed by {len(paths)} hold paths at the fast corner: "
+              f"{', '.join(f'{mode} {constraints[mode]}' for mode in MODES)}")
+        rows = []
+        for kind in HOLD_CLASSES:
+            entry = split[kind]
+            alone = "-" if kind == "remainder" else str(entry["shift_only"])
+            rows.append((kind, str(entry["count"]), f"{entry['area']:.1f}", f"{entry['area'] / areas['cells']:.2%}",
+                         alone))
+            note = "" if kind == "remainder" else f", {alone} by shift mode alone"
+            print(f"    {kind:<9} {entry['count']:>5} buffers {entry['area']:>8.1f} um2 "
+                  f"{entry['area'] / areas['cells']:>7.2%} of cell area{note}")
+        rows.append(("total", str(len(buffers)), f"{total:.1f}", f"{share:.2%}",
+                     str(sum(entry["shift_only"] for entry in split.values()))))
+        groups, remainder = remainder_groups(classes, paths, untimed)
+        listing = os.path.join(out, "hold_remainder.tsv")
+        with open(listing, "w") as handle:
+            handle.write("buffer\tmode\ttimed\tlaunch\tcapture\tstart\tend\n")
+            handle.writelines("\t".join(row) + "\n" for row in remainder)
+        if groups:
+            print(f"    remainder by start and end ({min(len(groups), REMAINDER_LINES)} of {len(groups)} groups, "
+                  f"every path in {listing}):")
+        for key, group in groups[:REMAINDER_LINES]:
+            start, end, clocks, timing, count = describe_group(key, group)
+            print(f"      {start} -> {end}, {clocks}, {timing}, {count} buffer{'s' if count > 1 else ''}")
+        table = os.path.join(args.build, f"{level}_hold.rst")
+        write_hold_table(table, level, stage["name"], rows, groups)
+        print(f"    table in {table}")
     except (Fault, OSError, ValueError, KeyError, subprocess.SubprocessError) as error:
         report.cannot("hold buffers", share_limit, str(error))
 

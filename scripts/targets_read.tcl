@@ -8,6 +8,8 @@ foreach lib $::env(TARGETS_LIBS) {
 read_def $::env(TARGETS_DEF)
 
 # CONSTRAINTS AND PARASITICS
+# The sign-off SDCs take their port budgets from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
 read_sdc $::env(TARGETS_SDC)
 set_propagated_clock [all_clocks]
 if { $::env(TARGETS_SPEF) != "" } {
