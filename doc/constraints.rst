@@ -148,6 +148,187 @@ slice clock is driven by the ``ICGx1_ASAP7_75t_R`` that gates it at the top. Vie
 must be written from an SDC without the ``set_driving_cell`` lines, since the timing model would otherwise count
 the driver into every arc.
 
+Hold buffers
+------------
+
+The repair names each buffer that it inserts for hold ``hold*``, and the targets script trusts these names only
+while their count equals the count in the flow's logs. Every such buffer is classed by the hold paths through it
+in both modes, ``func`` and ``shift``, each timed with the mode's own SDC above at the fast corner on the routed
+database, in one timer session for each mode. A path through the buffer is
+
+* crossing, if its launch and capture clocks differ, or if it starts or ends at a port or, at the tile, at a pin
+  of a slice (this takes in the paths between ``clk_dsp`` and the slice clocks);
+* macro, if it starts or ends at an SRAM macro pin;
+* scan, if it ends at a scan input (``SI``) or starts or ends at a lockup latch.
+
+A buffer belongs to the first of these classes, in the order crossing, macro, scan, that any of its paths meets
+in either mode. The buffers left over form the remainder, which is reported with its paths. A remainder buffer
+that neither mode times is listed with the registers at the ends of its fan-in and fan-out instead.
+
+Both modes are needed because one repair pads both. Shift mode times the crossings into ``clk_dsp`` as ordinary
+paths, so the flow's SDC keeps the hold check on them where the functional SDC releases it, and it leaves
+``scan_en`` free. A buffer on such a crossing has no path in functional mode, or only one within ``clk_dsp``, and
+would be taken for an internal one.
+
+The worst path to an endpoint shows only one of its startpoints, so the class is never read from the worst path
+alone. Each startpoint in the buffer's fan-in is timed on its own through the buffer to the endpoints of its
+fan-out, with one path for each endpoint and room for every endpoint of the design. This gives every pair of
+startpoint and endpoint that has a timed hold path through the buffer, and the class depends only on the two ends
+and their clocks. A startpoint with two clocks would still hide one of them, so the script stops with an error on
+one.
+
+Hold-buffer report
+------------------
+
+We classed the hold buffers on the routed databases of run 06 with ``make targets-slice`` and ``make targets-tile``,
+which read the layout results and start no layout stage. The share is of the standard-cell area without fillers,
+taps and decaps. The last column counts the buffers that only a shift-mode path put in their class. These
+tables will be refreshed from the release run.
+
+.. list-table:: dpd_slice, run 06
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Area (um2)
+     - Share of cell area
+     - By shift mode alone
+   * - crossing
+     - 220
+     - 17.2
+     - 0.39%
+     - 0
+   * - macro
+     - 394
+     - 36.6
+     - 0.83%
+     - 0
+   * - scan
+     - 191
+     - 13.9
+     - 0.32%
+     - 0
+   * - remainder
+     - 0
+     - 0.0
+     - 0.00%
+     - -
+   * - total
+     - 805
+     - 67.7
+     - 1.54%
+     - 0
+
+.. list-table:: dpd_tile, run 06
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Area (um2)
+     - Share of cell area
+     - By shift mode alone
+   * - crossing
+     - 1439
+     - 125.3
+     - 3.74%
+     - 567
+   * - macro
+     - 223
+     - 18.4
+     - 0.55%
+     - 0
+   * - scan
+     - 256
+     - 20.0
+     - 0.60%
+     - 0
+   * - remainder
+     - 45
+     - 3.8
+     - 0.11%
+     - -
+   * - total
+     - 1963
+     - 167.5
+     - 5.00%
+     - 567
+
+Every slice buffer has a path at a port, at a macro or into a scan input, and shift mode adds nothing there. At
+the tile, shift mode makes crossings of 567 buffers, all on paths into ``clk_dsp`` from ``clk_fab``, ``clk_dac``
+and ``clk_obs``, among them the paths out of the lockup latches where a chain changes domain.
+
+The tile's remainder is 33 buffers with timed paths only within ``clk_dsp``, register to register, and 12 with
+no timed path at all. The 12 stand on the inputs of two synchronizers into ``clk_dsp``, from the ``clk_fab``
+reset synchronizer (11) and from the ``clk_obs`` one (1). Neither mode times them, since the functional SDC
+releases the crossing from hold and shift mode bypasses the source to its reset pin, whose hold is not timed.
+The flow pads them because its own SDC keeps the hold check on the crossings into ``clk_dsp``. A buffer can
+stand in more than one row of this table.
+
+.. list-table:: Remainder of dpd_tile by start and end, run 06
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Clocks
+     - Paths
+     - Buffers
+   * - u_summer
+     - u_summer
+     - clk_dsp
+     - 22 func and 22 shift
+     - 16
+   * - u_summer
+     - u_converter_fifo
+     - clk_dsp
+     - 41 func and 41 shift
+     - 13
+   * - u_converter_fifo
+     - u_converter_fifo
+     - clk_dsp
+     - 90 func and 81 shift
+     - 9
+   * - u_summer
+     - u_tx_capture
+     - clk_dsp
+     - 50 func and 50 shift
+     - 6
+   * - u_tx_capture
+     - u_tx_capture
+     - clk_dsp
+     - 37 func and 37 shift
+     - 5
+   * - u_dsp_reset_sync
+     - u_summer
+     - clk_dsp
+     - 3 func
+     - 3
+   * - u_passthrough
+     - u_passthrough
+     - clk_dsp
+     - 2 func and 2 shift
+     - 2
+   * - u_control
+     - u_tx_capture
+     - clk_dsp
+     - 2 func and 2 shift
+     - 1
+   * - u_fab_reset_sync
+     - u_control
+     - clk_fab to clk_dsp
+     - untimed
+     - 11
+   * - u_obs_capture
+     - u_obs_capture
+     - clk_obs to clk_dsp
+     - untimed
+     - 1
+
+Before this rule, each buffer was classed by its worst hold path under the flow's own SDC alone. Run 06 then gave
+the slice 0.39% crossing, 0.83% macro and 0.32% scan, and the tile 2.14% crossing, 0.55% macro, 0.83% scan and
+1.48% in a fourth class. Of the tile's 528 buffers in that class, 477 are crossings and 6 scan under the rule
+above, and 45 remain. At the slice, 2 buffers move from scan to macro because a path through them ends at the
+configuration memory's write data as well as at a scan input.
+
 Checks
 ------
 
