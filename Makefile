@@ -45,16 +45,25 @@ signoff-early: layout-slice-global-place $(SYNTH_tile)
 	signoff run signoff/dpd_tile.toml --early $(SYNTH_tile)
 
 # FULL SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks. Each
-# step runs even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff
+# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks and the
+# clock plan and cell breakdown that the documents quote. Each step runs even when an earlier one fails, and the
+# target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+.PHONY: signoff release
 signoff: layout-slice-views layout-tile-final
 	status=0; \
-	signoff run signoff/dpd_slice.toml -j 8 || status=1; \
-	signoff run signoff/dpd_tile.toml -j 8 || status=1; \
-	for check in targets-slice targets-tile flat-timing scan-check reset-check; do \
+	signoff run signoff/dpd_slice.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dpd_tile.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	for check in targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	exit $$status
+
+# The release bars at both levels, on what make signoff and make handoff left.
+release:
+	status=0; \
+	signoff run signoff/dpd_slice.toml -j 8 --release || status=1; \
+	signoff run signoff/dpd_tile.toml -j 8 --release || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
