@@ -271,7 +271,7 @@ module tb_dpd_tile;
       case (kind)
         "W", "WE", "RS", "FLAGS": arguments = 2;
         "R", "MEET":              arguments = 3;
-        "PAIR", "RC":             arguments = 4;
+        "PAIR", "RC", "RD":       arguments = 4;
         "RE":                     arguments = 1;
         "RT":                     arguments = 0;
         "RESET":                  arguments = 2;
@@ -867,7 +867,7 @@ module tb_dpd_tile;
 
   initial begin : operations
     bit error, second_error;
-    logic [31:0] data, stamp_in, stamp_out;
+    logic [31:0] data, second_data, stamp_in, stamp_out;
     wait (released);
     for (int index = 0; index < op_kind.size(); index++) begin
       while (bench_cycle < op_cycle[index]) @(negedge clk_dsp);
@@ -885,6 +885,14 @@ module tb_dpd_tile;
           if (error) fail({access_text(index), ": ERROR, expected OKAY"});
           else if ((data & op_c[index]) !== op_b[index])
             fail({access_text(index), $sformatf(": read %h, expected %h under mask %h", data, op_b[index], op_c[index])});
+        end
+        "RD": begin
+          ahb_transfer(0, op_a[index][15:0], 3'd2, 32'h0, error, data);
+          ahb_transfer(0, op_b[index][15:0], 3'd2, 32'h0, second_error, second_data);
+          if (error || second_error) fail({access_text(index), ": ERROR, expected OKAY"});
+          else if (((second_data - data) & op_d[index]) !== op_c[index])
+            fail({access_text(index), $sformatf(": %h less %h is not %h under mask %h", second_data, data,
+                                                op_c[index], op_d[index])});
         end
         "RE": begin
           ahb_transfer(0, op_a[index][15:0], 3'd2, 32'h0, error, data);

@@ -34,7 +34,8 @@ COUNT_CYCLES = 2 * AHB_CYCLES      # an RC op waits for its count, then reads CY
 # A RESET is budgeted as if it held the operations behind it for its whole length
 DURATION = {"W": AHB_CYCLES, "R": AHB_CYCLES, "RS": AHB_CYCLES, "FLAGS": 2 * AHB_CYCLES,
             "LATENCY": 2 * AHB_CYCLES, "RESET": RESET_CYCLES, "PAIR": 2 * AHB_CYCLES,
-            "MEET": MEET_LEAD + AHB_CYCLES, "RC": COUNT_CYCLES, "RT": AHB_CYCLES, "END": 0}
+            "MEET": MEET_LEAD + AHB_CYCLES, "RC": COUNT_CYCLES, "RT": AHB_CYCLES, "RD": 2 * AHB_CYCLES,
+            "END": 0}
 
 # The bench counts clk_obs edges from its own start, about 28 of them before bench cycle 0. The
 # observation checks accept a start from 40 samples before the estimate to 200 after it.
@@ -116,6 +117,7 @@ class Run:
         self.skip_from = None
         self.fifo_flags = []
         self.reads = []
+        self.ignored_syncs = []
 
     # operations
 
@@ -164,6 +166,10 @@ class Run:
 
     def reset_timing(self, at=None, note=None):
         return self.add("RT", (), at, None, note)
+
+    def read_difference(self, first, second, difference, mask, note=None):
+        """Reads two addresses and checks the second value less the first."""
+        return self.add("RD", (first, second, difference, mask), note=note)
 
     def reset(self, name, at, note=None):
         self.resets.append((at, at + RESET_CYCLES, name))
@@ -239,7 +245,8 @@ class Run:
             for half in range(2):
                 data |= model.pack_pair((chain_value(self.rng, self.signal), chain_value(self.rng, self.signal)),
                                         12) << (24 * half)
-            self.stim.append((1 if time in sync_set and time < self.stream_end else 0, data))
+            sync = (time in sync_set and time < self.stream_end) or time in self.ignored_syncs
+            self.stim.append((1 if sync else 0, data))
 
         previous = 0
         for op in self.ops:
@@ -317,6 +324,12 @@ class Run:
             op.text = "%d RC %X %04X %08X %08X" % (op.cycle, count, address, value, mask)
         elif op.kind == "RT":
             op.text = "%d RT" % op.cycle
+        elif op.kind == "RD":
+            for address in op.args[:2]:
+                response, _, _ = tile.access(time, False, address)
+                if response != "OKAY":
+                    raise ScenarioError("%s: read %04X at %d gives %s" % (self.name, address, time, response))
+            op.text = "%d RD %04X %04X %08X %08X" % ((op.cycle,) + op.args)
         elif op.kind == "RESET":
             (name,) = op.args
             tile.reset(time, name, RESET_CYCLES)
@@ -393,6 +406,12 @@ class Run:
                 for sync in self.syncs:
                     if end - 3 <= sync <= end + 12:
                         raise ScenarioError("%s: ch_sync at %d too near the end of a reset" % (self.name, sync))
+        # rst_dsp_n rises in the port cycle at its end, and two synchronizer stages hold the input
+        # stage in reset for the next cycle as well
+        ends = [end for _, end, name in self.resets if name in ("dsp", "all")]
+        for sync in self.ignored_syncs:
+            if sync - 1 not in ends or any(abs(other - sync) < 64 for other in self.syncs):
+                raise ScenarioError("%s: ch_sync at %d is not the last one a reset ignores" % (self.name, sync))
 
     def check_reads(self):
         for op, address, mask, last in self.reads:
@@ -743,7 +762,8 @@ def run_capture():
         Both captures from one trigger, with LOAD and ARM in one write. ARM while busy is
         flagged, a CAPTURE_CONTROL write waits for the next trigger, rst_obs_n in mid-capture
         sets OBS_ABORTED and reports done, and ARM then works again. The transmit capture is
-        read back after each capture, the observation capture after the second.""", dac_phase_ps=400)
+        read back after each capture, the observation capture after the second, where each macro
+        is also read right after another macro at another word.""", dac_phase_ps=400)
     prologue(run, [(1, 17, 29)], 0x2)
     run.write(model.REG_CAPTURE_CONTROL, 5 | 100 << 16, note="chain 5, delay 100")
     run.stream(run.first_sync_after(), [64] * 42)
@@ -770,6 +790,15 @@ def run_capture():
     for k in (0, 1, 700, 1023):
         run.read(model.TX_CAPTURE_BASE + 4 * k, 0xFFFFFF)
     read_observation(run, run.sym(second), 1000)
+
+    # Each macro is read right after another macro at another word. With the counter pattern two
+    # samples differ by exactly their distance, wherever the capture started.
+    for macro in range(4):
+        before = 256 * ((macro + 3) % 4) + 2 * (17 + 29 * macro) + 1
+        after = 256 * macro + 2 * (90 - 23 * macro)
+        run.read_difference(model.OBS_CAPTURE_BASE + 4 * before, model.OBS_CAPTURE_BASE + 4 * after,
+                            (after - before) & 0xFFFFFF, 0xFFFFFF,
+                            note="samples %d and %d" % (before, after) if macro == 0 else None)
     run.flags(note="ARM_WHILE_BUSY and OBS_ABORTED cleared before")
     run.end(run.sym(done + 1, 200))
     return run
@@ -905,8 +934,9 @@ def run_meet():
         whose swap is due, so the load waits behind the travelling swap, and the highest lane of
         a macro word follows it on the bus. The load and the swap after it keep the old word and
         the next load takes the new one. Each slice and each macro gets such a write. After the
-        stream, rst_dsp_n three times: STATUS is read at CYCLE_COUNT 45, with the gates of the
-        disabled slices still open, and at 48, with them closed.""", dac_phase_ps=1700)
+        stream, rst_dsp_n three times: a ch_sync in the cycle after the first release is ignored,
+        and STATUS is read at CYCLE_COUNT 45, with the gates of the disabled slices still open,
+        and at 48, with them closed.""", dac_phase_ps=1700)
     sets = [(0, 5, 9), (1, 14, 22), (2, 30, 41), (3, 46, 60)]
     prologue(run, sets, 0xF)
     targets = [(0, 0, 2), (3, 0, 4), (1, 1, 0), (2, 1, 1), (3, 1, 0), (0, 1, 1), (1, 0, 0), (2, 0, 3)]
@@ -951,7 +981,11 @@ def run_meet():
                         (48, "gates of the disabled slices closed")):
         run.reset("dsp", reset)
         if count is None:
+            run.ignored_syncs.append(reset + RESET_CYCLES + 1)
             run.reset_timing(at=reset + RESET_CYCLES, note=note)
+            run.read(model.REG_STATUS, model.STATUS_SYNC_SEEN, at=reset + RESET_CYCLES + 40,
+                     note="the ch_sync one cycle after the release is ignored")
+            run.flags()
         else:
             gate_read(run, count, at=reset + RESET_CYCLES, note=note)
         reset = run.busy + 20
