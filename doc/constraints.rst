@@ -162,8 +162,10 @@ database, in one timer session for each mode. A path through the buffer is
 * scan, if it ends at a scan input (``SI``) or starts or ends at a lockup latch.
 
 A buffer belongs to the first of these classes, in the order crossing, macro, scan, that any of its paths meets
-in either mode. The buffers left over form the remainder, which is reported with its paths. A remainder buffer
-that neither mode times is listed with the registers at the ends of its fan-in and fan-out instead.
+in either mode. A buffer that neither mode times lies on a crossing that the sign-off SDCs release from hold and
+the flow's own SDC keeps (the reset synchronizers' inputs into ``clk_dsp``), and it is a crossing if the registers
+at the ends of its fan-in and fan-out have different clocks. The buffers left over form the remainder, which is
+reported with its paths.
 
 Both modes are needed because one repair pads both. Shift mode times the crossings into ``clk_dsp`` as ordinary
 paths, so the flow's SDC keeps the hold check on them where the functional SDC releases it, and it leaves

@@ -289,7 +289,7 @@ def path_class(path):
     return None
 
 
-def class_buffers(buffers, paths):
+def class_buffers(buffers, paths, untimed):
     """Each buffer's class over both modes, and whether shift mode alone gave it."""
     rank = {kind: index for index, kind in enumerate(HOLD_CLASSES)}
     best = {mode: {name: "remainder" for name in buffers} for mode in MODES}
@@ -298,10 +298,18 @@ def class_buffers(buffers, paths):
         mode = best[path["mode"]]
         if rank[kind] < rank[mode[path["buffer"]]]:
             mode[path["buffer"]] = kind
+    # A buffer that neither mode times sits where the sign-off SDCs release a crossing from hold and the flow's own
+    # SDC keeps the check. If the registers at its ends have different clocks, it is a crossing that the flow pads.
+    timed = {path["buffer"] for path in paths}
+    padded = {entry["buffer"] for entry in untimed if entry["buffer"] not in timed
+              and "none" not in (entry["launch"], entry["capture"]) and entry["launch"] != entry["capture"]}
     classes = {}
     for name in buffers:
         kind = min((best[mode][name] for mode in MODES), key=rank.get)
-        classes[name] = {"kind": kind, "shift_only": kind != "remainder" and best["func"][name] != kind}
+        shift_only = kind != "remainder" and best["func"][name] != kind
+        if kind == "remainder" and name in padded:
+            kind = "crossing"
+        classes[name] = {"kind": kind, "shift_only": shift_only}
     return classes
 
 
@@ -554,7 +562,7 @@ def main():
             raise Fault("the layout could not be read")
         buffers, paths, untimed, constraints = hold_paths(level, stage, args, out)
         logged = logged_hold_buffers(args.logs, stage["name"])
-        classes = class_buffers(buffers, paths)
+        classes = class_buffers(buffers, paths, untimed)
         split = {kind: {"count": 0, "area": 0.0, "shift_only": 0} for kind in HOLD_CLASSES}
         for name, master in buffers.items():
             size = macros[master]["size"]
