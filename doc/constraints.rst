@@ -109,9 +109,12 @@ Slice budgets
 The slice's budgets follow from the tile floorplan and the clock plan, and are held by its own sign-off
 configuration. We use these facts:
 
-* The clock reaches each slice pin 215 ps after the tile pin and each slice register at most 350 ps after that.
-  Top registers that launch into a slice are clocked about 30 ps after the slice registers, and top registers
-  that capture from a slice about 30 ps before them.
+* The planned clock reached each slice pin 215 ps after the tile pin and each slice register at most 350 ps
+  after that. Top registers that launch into a slice were to be clocked about 30 ps after the slice registers,
+  and top registers that capture from a slice about 30 ps before them. The tree as built (Fennec-DPD
+  specification, Floorplan and clock plan) clocks both kinds of top register a little before the slice
+  registers. The budgets below keep the planned 30 ps, which is margin for setup at the slice, and flat timing
+  shows hold across the boundary with the built arrivals.
 * Every slice output comes from a register and every input goes into one. The envelope exchange is one cycle,
   slice register to slice register, with buffers only in the top.
 * The first synthesis gives a slice of 62.2 x 190.1 um and a tile of 323.6 x 202.2 um, with 10.8 um channels.
