@@ -941,7 +941,7 @@ module tb_dpd_tile;
         "RC": read_at_count(index);
         "RT": begin
           measure_reset_lag(index);
-          $display("BENCH cycle %0d: an access taken %0d cycles after rst_dsp_n rose is made at CYCLE_COUNT 0",
+          $display("BENCH cycle %0d: an access is made at CYCLE_COUNT n when its address is taken n + (%0d) cycles after rst_dsp_n rose",
                    bench_cycle, reset_lag);
         end
         "END": finish_run();

@@ -815,8 +815,9 @@ def read_observation(run, trigger, delay):
 def run_ahb():
     run = Run("ahb", 108, """
         Register reads and writes, every error response, lane combining in the slice macros
-        with readback, and a configuration write that meets a shadow load, which then swaps in
-        the old word.""", dac_phase_ps=2000)
+        with readback, and a configuration write right behind a LOAD, whose swap then takes the
+        old word. The write reaches the slice after the load has ended; the meet run makes them
+        meet.""", dac_phase_ps=2000)
     reg = model
     run.read(reg.REG_ID, note="identification")
     run.read(reg.REG_PARAMS)
@@ -895,7 +896,7 @@ def run_ahb():
                     + [config_lane(0, 255, lane) for lane in (0, 1)]):
         run.read(address)
 
-    # traffic for the write that meets a load
+    # traffic for the write behind a load
     run.configure(0, 0, 0)
     run.write_config(0, 1)
     run.write_coef(0, 5, words=4)
@@ -909,7 +910,7 @@ def run_ahb():
     run.write(config_lane(0, 9, 0), new_word & 0xFFFFFFFF, note="lane 0 of configuration 1, last word")
     run.command(reg.COMMAND_LOAD, run.sym(1, 2), timing="after_boundary",
                 note="load waits for the swap that travels")
-    run.write(config_lane(0, 9, 1), new_word >> 32, note="meets the load: the load sees the old word")
+    run.write(config_lane(0, 9, 1), new_word >> 32, note="after the LOAD: the load sees the old word")
     run.read(config_lane(0, 9, 1))
     run.read(reg.REG_SWAP_COUNT, at=run.sym(2, 100), note="old word swapped in at 2")
     run.command(reg.COMMAND_LOAD, run.sym(3, 100), note="the new word, swap at 4")
