@@ -109,3 +109,13 @@ a macro is an estimate.
      - n/a
      - n/a
      - ``07_clock_plan.rst``
+   * - 08
+     - both
+     - mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``08_mutants.rst``
