@@ -19,7 +19,7 @@ NAMED_SOURCES = [
     (r"(wire|max_length)\d+", "design repair: wire length"),
     (r"(input|output)\d+", "port buffers"),
     (r"clkbuf_.*|clkload\d+", "clock tree"),
-    (r"scan_enable_.*", "scan-enable tree"),
+    (r"scan_(enable|mode)_.*", "scan-enable and scan-mode trees"),
     (r"scan_lockup_latch_.*", "lockup latches"),
     (r"TAP_TAPCELL_ROW_.*|PHY_EDGE_ROW_.*", "taps and end caps"),
 ]
@@ -29,7 +29,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 REPEATERS = ("timing repair", "design repair: slew", "design repair: capacitance", "design repair: fanout",
              "design repair: wire length", "hold buffers")
 ORDER = ["synthesized logic", "resizing of synthesized logic", "scan flop swap", "tie cells",
-         "taps and end caps", "clock tree", "scan-enable tree", "lockup latches", "port buffers",
+         "taps and end caps", "clock tree", "scan-enable and scan-mode trees", "lockup latches", "port buffers",
          "design repair: slew", "design repair: capacitance", "design repair: fanout", "design repair: wire length",
          "timing repair", "hold buffers"]
 REGIONS = ["west column", "north strip", "south strip", "channels", "east column"]

@@ -301,6 +301,43 @@ while { $depth == 0 || [llength $loads] > 1 } {
   set master $::env(SCAN_ENABLE_TRUNK_BUFFER)
   set fanout 4
 }
+# SCAN MODE TREE
+# scan_mode reaches the test enables of the slice clock gates and the bypass
+# of every reset synchronizer across the die. Both modes hold it by case
+# analysis, so repair takes its nets for constants and never buffers them,
+# while sign-off still holds their slew to the library's limit. It gets the
+# same kind of tree as the enables, SCAN_MODE_FANOUT loads to a buffer.
+if { [info exists ::env(SCAN_MODE_FANOUT)] } {
+  set port [$block findBTerm scan_mode]
+  if { $port == "NULL" } {
+    error "scan: SCAN_MODE_FANOUT is set, but the design has no scan_mode port"
+  }
+  set loads {}
+  foreach iterm [[$port getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y $iterm]
+  }
+  set level leaf
+  set master $::env(SCAN_ENABLE_BUFFER)
+  set fanout $::env(SCAN_MODE_FANOUT)
+  set depth 0
+  while { $depth == 0 || [llength $loads] > 1 } {
+    set buffers {}
+    set index 0
+    foreach group [split_by_location $loads $fanout] {
+      set buffer [buffer_loads scan_mode_${level}_$index $master [lmap item $group { lindex $item 2 }]]
+      lassign [$buffer getLocation] x y
+      lappend buffers [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    puts "scan: mode tree level $depth has $index buffers of $master"
+    set loads $buffers
+    incr depth
+    set level trunk_$depth
+    set master $::env(SCAN_ENABLE_TRUNK_BUFFER)
+  }
+}
+
 foreach buffer $::scan_enable_tree {
   $buffer setDoNotTouch 1
 }
