@@ -59,6 +59,10 @@ signoff: layout-slice-views layout-tile-final
 	done; \
 	exit $$status
 
+# The bad inputs of the project's checks that read routed layouts: each must make its check fail.
+.PHONY: cases
+cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff-cases
+
 # The release bars at both levels, on what make signoff and make handoff left.
 release:
 	status=0; \
@@ -69,4 +73,4 @@ release:
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
-    layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early
+    layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case

@@ -1,7 +1,8 @@
 # CELL SOURCES
 # Each level's placed cells and area by what put them there, on the latest final DEF, and the repeaters by region.
 CELLS_BUILD := build/cells
-CELLS_LEFS = '$(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' '$(ASAP7_DIR)/lef/fake*.lef' $(LAYOUT_SLICE_LEF)
+CELLS_PLATFORM_LEFS = '$(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' '$(ASAP7_DIR)/lef/fake*.lef'
+CELLS_LEFS = $(CELLS_PLATFORM_LEFS) $(LAYOUT_SLICE_LEF)
 
 .PHONY: cell-sources cell-sources-case
 cell-sources:
@@ -13,7 +14,8 @@ cell-sources:
 
 # A cell whose name no rule knows must stop the breakdown.
 cell-sources-case:
+	@mkdir -p $(CELLS_BUILD)
 	@if python3 scripts/cell_sources.py --def tests/cases/cells/unknown_cell.def --synth tests/cases/cells/synth.v \
-	    --lef $(CELLS_LEFS) > $(CELLS_BUILD)-case.log 2>&1; then \
+	    --lef $(CELLS_PLATFORM_LEFS) > $(CELLS_BUILD)/case.log 2>&1; then \
 	    echo "case unknown_cell.def: the breakdown passed an unknown cell"; exit 1; fi
-	@grep -E '^cell sources: FAIL: mystery1 ' $(CELLS_BUILD)-case.log
+	@grep -E '^cell sources: FAIL: mystery1 ' $(CELLS_BUILD)/case.log
