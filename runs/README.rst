@@ -119,3 +119,23 @@ a macro is an estimate.
      - n/a
      - n/a
      - ``08_mutants.rst``
+   * - 09
+     - dpd_slice
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +12.4
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,396
+     - ``09_top_area.rst``
+   * - 09
+     - dpd_tile
+     - GDS, whole sign-off: FAIL (electrical, 6 pins of ``scan_mode`` over the slew limit)
+     - +105.5
+     - 0
+     - +14.0
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,713
+     - ``09_top_area.rst``
