@@ -149,7 +149,6 @@ def main():
         regions = REGIONS if blocks else ["core"]
         placed = {key: {region: 0 for region in regions} for key in REPEATERS}
         fill = [0, 0.0]
-        missing_synth = 0
         for name, master, x, y in components:
             if master not in sizes:
                 raise Fault(f"{name}: master {master} has no LEF")
@@ -188,9 +187,8 @@ def main():
             if source in placed:
                 placed[source][region_of(x + width / 2, y + height / 2, blocks, die)] += 1
 
-        for name in synth:
-            if name not in {c[0] for c in components}:
-                missing_synth += 1
+        placed_names = {component[0] for component in components}
+        missing_synth = sum(1 for name in synth if name not in placed_names)
     except (Fault, OSError) as error:
         print(f"cell sources: FAIL: {error}")
         return 1
