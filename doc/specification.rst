@@ -781,3 +781,46 @@ failing test. The sizes that the starting utilizations give are:
      - 323.136 x 202.77
      - 318.816 x 198.45
      - 52.6% outside the slices and channels
+
+Cell counts as built
+~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated 28,000 placed cells a slice and 16,000 at the top, about 128,000 in all. The
+routed layouts of run 10 hold 30,256 cells a slice and 17,534 at the top, 138,558 in all, with
+taps and end caps not counted (1,853 a slice and 8,557 at the top). ``make cell-sources`` gives
+the breakdown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - ``dpd_slice``
+     - ``dpd_tile`` top
+   * - synthesized logic (after scan swap and sizing)
+     - 27,375
+     - 11,684
+   * - clock tree
+     - 110
+     - 245
+   * - scan-enable and scan-mode trees, lockup latches
+     - 320
+     - 369
+   * - port buffers
+     - 293
+     - 1,048
+   * - design and timing repair
+     - 1,353
+     - 1,628
+   * - hold buffers
+     - 805
+     - 2,560
+   * - placed cells
+     - 30,256
+     - 17,534
+
+TAPS is already at the smallest value that the specification accepts, and no function can be cut,
+so the estimate is corrected instead: about 30,300 cells a slice and 17,500 at the top, 139,000 in
+all. The top's excess over 16,000 is its hold buffers and port buffers. Most of them serve the
+specification's 30 ps port holds on the 257-bit pass-through bus and the contributions from the
+slices into the summer. Run 09 in ``runs/`` traces the repeaters that the layout settings had
+added before, which brought the top from 25,241 cells down to this count.
