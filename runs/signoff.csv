@@ -17,16 +17,16 @@ dpd_slice,wire_length_um,156914
 dpd_tile,bench_cycles,19452
 dpd_tile,bench_latency_cycles,34
 dpd_tile,bench_samples_per_cycle,2
-dpd_tile,cell_area_um2,3349.59
+dpd_tile,cell_area_um2,2690.75
 dpd_tile,core_area_um2,63269
 dpd_tile,die_area_um2,65522.3
 dpd_tile,excepted_endpoints,8852
 dpd_tile,exceptions,20
-dpd_tile,hold_slack_ns,0.013868
+dpd_tile,hold_slack_ns,0.010861
 dpd_tile,max_delays_ns,5.8889
 dpd_tile,period_ns,0.8889
-dpd_tile,power_mw,158.21
-dpd_tile,setup_slack_ns,0.045099
+dpd_tile,power_mw,156.412
+dpd_tile,setup_slack_ns,0.090068
 dpd_tile,synth_cells,11589
 dpd_tile,timed_endpoints,19404
-dpd_tile,wire_length_um,306717
+dpd_tile,wire_length_um,295385
