@@ -447,39 +447,42 @@ macros alike.
 
 The tree builder took each slice clock pin as a sink carrying the clock latency of the slice's
 timing view and balanced it against the top's registers. The slice pins were therefore left early,
-131.0 to 138.3 ps after the tile pin at SS instead of the planned 215 ps, and in place the slice
-registers are clocked a little after the top's (means of 307.9 and 289.7 ps). We added no delay to
+151.2 to 162.4 ps after the tile pin at SS instead of the planned 215 ps, and in place the slice
+registers are clocked a little after the top's (means of 332.5 and 312.4 ps). We added no delay to
 reach the old budget. The budget was a planning figure for a top tree across the whole die, not a
 limit, and delay at the slice pins moves every slice register later against every top register. At
-SS a delay of 76.7 ps (215 less 138.3) would take the configuration read-back, slice to top, from
-+57.3 ps of setup slack to about -19 ps. The same buffers give about 41 ps at FF, which would take
-the sample broadcast, top to slice, from +21.9 ps of hold slack to about -20 ps.
+SS a delay of 52.6 ps (215 less 162.4) would take the configuration read-back, slice to top, from
++231.6 ps of setup slack to about +179 ps, which it can spare. The same buffers give about 29 ps at
+FF, which would take the sequencer, top to slice, from +29.2 ps of hold slack to about 0 ps. They
+would also spread the top and slice registers over 299.3 to 393.4 ps at SS, 94.1 ps against the
+100 ps limit.
 
 The old plan clocked the top's launch registers about 30 ps after the slice registers, to keep hold
-buffers off the boundary. As built, the top launches 4.6 to 25.2 ps before the slice captures at FF,
-and the route through the top's repeaters covers that. The worst hold slack across the boundary is
-+21.9 ps at FF (sample broadcast), after 10 ps of hold uncertainty. In the other direction the top
-captures 1.7 to 24.3 ps before the slice launches. That adds to hold (+47.4 ps and more at FF) and
-costs setup, most on the configuration read-back (+57.3 ps at SS). The envelope exchange runs
-between four slice trees of equal build, with -9.7 to +5.0 ps of skew at FF. The slice's port
-budgets in the Fennec-DPD constraints notes (Slice budgets) still assume the planned late launch and
-early capture. Both assumptions are pessimistic for setup at the slice, and flat timing checks hold
+buffers off the boundary. As built, the top launches from 24.8 ps before to 2.3 ps after the slice
+captures at FF, and the route covers that with no hold buffer on a path from a top register into a
+slice. The worst hold slack across the boundary is +29.2 ps at FF (sequencer, top to slice), after
+10 ps of hold uncertainty. In the other direction the top captures from 22.7 ps before to 6.1 ps
+after the slice launches. Mostly that adds to hold (+53.9 ps and more at FF) and costs setup, most
+on the configuration read-back (+231.6 ps at SS). The envelope exchange runs between four slice
+trees of equal build, with -10.9 to +4.9 ps of skew at FF. The slice's port budgets in the
+Fennec-DPD constraints notes (Slice budgets) still assume the planned late launch and early
+capture. Both assumptions are pessimistic for setup at the slice, and flat timing checks hold
 across the boundary with the built arrivals.
 
 The specification's limits are unchanged: insertion at most 350 ps from a slice pin and 595 ps from
 the tile pin, and skew at most 80 ps inside a slice and 100 ps between top and slice registers. In
-place at SS, the slice tree takes 163.6 to 183.0 ps from its pin, with 14.4 ps of spread inside each
-slice, the latest slice register is clocked 317.2 ps after the tile pin, and the top and slice
-registers together span 277.4 to 317.2 ps (39.8 ps). The targets script reports 343.9 ps and 71.2
+place at SS, the slice tree takes 163.3 to 187.4 ps from its pin, with 14.4 ps of spread inside each
+slice, the latest slice register is clocked 340.8 ps after the tile pin, and the top and slice
+registers together span 299.3 to 340.8 ps (41.5 ps). The targets script reports 368.4 ps and 79.8
 ps, because it adds the slice's stand-alone tree (189.0 to 204.8 ps) to the pin arrivals.
 
-The figures below are from run 06's routed databases in functional mode, with 5% derates on cells
-and nets and 10% on the macros. Each arrival is the late arrival of the rising edge less that of the
-tile pin (clk_dsp, or clk_obs for the observation write clocks). A slice clock pin is read at the
-output of the buffer that drives it, and the top registers are the flops on clk_dsp. A class's skew
-is the capture register's arrival less the launch register's, over the worst setup and hold path to
-each endpoint of the class, and its slacks are the timer's, with uncertainty and reconvergence
-pessimism. ``make clock-plan`` prints these tables, and the release run refreshes them.
+The figures below are from the routed databases of run 10, the release run of commit ``15f968c``,
+in functional mode, with 5% derates on cells and nets and 10% on the macros. Each arrival is the
+late arrival of the rising edge less that of the tile pin (clk_dsp, or clk_obs for the observation
+write clocks). A slice clock pin is read at the output of the buffer that drives it, and the top
+registers are the flops on clk_dsp. A class's skew is the capture register's arrival less the launch
+register's, over the worst setup and hold path to each endpoint of the class, and its slacks are the
+timer's, with uncertainty and reconvergence pessimism. ``make clock-plan`` prints these tables.
 
 .. list-table:: Clock insertion from the clk_dsp pin (ps)
    :header-rows: 1
@@ -489,57 +492,57 @@ pessimism. ``make clock-plan`` prints these tables, and the release run refreshe
      - TT
      - FF
    * - slice clock pin, S0
-     - 134.2
-     - 95.7
-     - 74.6
+     - 151.2
+     - 105.8
+     - 80.8
    * - slice clock pin, S1
-     - 131.0
-     - 93.9
-     - 73.6
+     - 162.4
+     - 116.0
+     - 90.8
    * - slice clock pin, S2
-     - 138.3
-     - 97.3
-     - 74.8
+     - 160.6
+     - 116.2
+     - 91.9
    * - slice clock pin, S3
-     - 136.1
-     - 96.6
-     - 74.9
+     - 152.9
+     - 109.2
+     - 85.1
    * - slice registers, min / mean / max
-     - 294.9 / 307.9 / 317.2
-     - 215.7 / 226.5 / 235.9
-     - 171.6 / 181.3 / 190.9
+     - 323.9 / 332.5 / 340.8
+     - 234.6 / 244.4 / 252.5
+     - 184.9 / 195.8 / 204.5
    * - top registers on clk_dsp, min / mean / max
-     - 277.4 / 289.7 / 303.7
-     - 203.6 / 214.3 / 231.0
-     - 160.0 / 172.2 / 190.6
+     - 299.3 / 312.4 / 333.9
+     - 219.2 / 230.5 / 245.5
+     - 173.3 / 184.7 / 196.2
    * - SRAM ``rclk`` in ``u_obs_capture`` (u_ram_0, u_ram_1, u_ram_2, u_ram_3)
-     - 317.5 / 308.3 / 318.4 / 315.4
-     - 232.9 / 227.6 / 235.2 / 232.7
-     - 186.0 / 182.7 / 188.9 / 186.8
+     - 328.1 / 331.4 / 313.3 / 315.6
+     - 238.0 / 241.4 / 233.6 / 235.0
+     - 187.1 / 190.6 / 189.0 / 189.7
    * - SRAM ``wclk`` in ``u_obs_capture`` (u_ram_0, u_ram_1, u_ram_2, u_ram_3), from the clk_obs pin
-     - 198.5 / 196.9 / 203.6 / 202.3
-     - 150.8 / 149.1 / 152.3 / 151.5
-     - 123.9 / 122.1 / 123.8 / 123.3
+     - 220.2 / 220.6 / 217.2 / 216.4
+     - 167.8 / 168.3 / 164.6 / 164.1
+     - 138.3 / 138.8 / 135.2 / 134.8
    * - SRAM ``clk`` in ``u_slice_0`` (u_coef_ram, u_config_ram)
-     - 314.9 / 318.6
-     - 232.9 / 236.6
-     - 187.3 / 191.2
+     - 336.2 / 340.0
+     - 246.2 / 249.9
+     - 196.4 / 200.3
    * - SRAM ``clk`` in ``u_slice_1`` (u_coef_ram, u_config_ram)
-     - 307.0 / 310.7
-     - 227.3 / 231.0
-     - 183.1 / 186.9
+     - 338.4 / 342.2
+     - 249.4 / 253.1
+     - 200.4 / 204.2
    * - SRAM ``clk`` in ``u_slice_2`` (u_coef_ram, u_config_ram)
-     - 313.9 / 317.6
-     - 230.3 / 234.1
-     - 184.0 / 187.8
+     - 336.0 / 339.7
+     - 249.1 / 252.8
+     - 201.0 / 204.9
    * - SRAM ``clk`` in ``u_slice_3`` (u_coef_ram, u_config_ram)
-     - 314.7 / 318.4
-     - 232.0 / 235.7
-     - 186.0 / 189.8
+     - 337.8 / 341.6
+     - 249.5 / 253.2
+     - 200.6 / 204.4
    * - SRAM ``clk`` in ``u_tx_capture`` (u_ram_0, u_ram_1)
-     - 316.8 / 317.9
-     - 234.3 / 233.9
-     - 188.5 / 187.2
+     - 317.4 / 330.0
+     - 232.2 / 235.9
+     - 184.8 / 183.2
 
 .. list-table:: Skew across the slice boundary, SS
    :header-rows: 1
@@ -553,60 +556,60 @@ pessimism. ``make clock-plan`` prints these tables, and the release run refreshe
      - Hold slack (ps)
    * - envelope exchange, slice to slice
      - 52 / 156
-     - 302.2 to 315.5
-     - 298.1 to 312.7
-     - -13.3 to 9.1
-     - +76.3
-     - +167.7
+     - 331.2 to 339.1
+     - 327.1 to 336.3
+     - -7.9 to 3.7
+     - +214.7
+     - +130.1
    * - sample broadcast, top to slice
      - 49 / 196
-     - 277.4 to 288.7
-     - 307.1 to 317.2
-     - 18.5 to 39.7
-     - +101.9
-     - +80.4
+     - 307.0 to 332.3
+     - 336.1 to 340.8
+     - 3.9 to 33.0
+     - +209.6
+     - +117.0
    * - contributions, slice to top
      - 260 / 260
-     - 297.7 to 310.8
-     - 281.8 to 291.1
-     - -28.3 to -7.1
-     - +389.5
-     - +99.1
+     - 326.7 to 334.4
+     - 300.4 to 318.5
+     - -29.9 to -10.1
+     - +482.5
+     - +125.7
    * - configuration, top to slice
      - 48 / 180
-     - 279.2 to 296.2
-     - 303.0 to 317.0
-     - 13.5 to 37.0
-     - +111.4
-     - +78.4
+     - 302.8 to 332.3
+     - 332.0 to 340.5
+     - 0.2 to 37.1
+     - +236.2
+     - +126.5
    * - configuration read-back, slice to top
      - 132 / 36
-     - 298.0 to 316.7
-     - 288.7 to 295.0
-     - -26.6 to -10.0
-     - +57.3
-     - +130.4
+     - 327.0 to 340.3
+     - 302.3 to 330.3
+     - -32.2 to -7.6
+     - +231.6
+     - +126.7
    * - sequencer, top to slice
      - 57 / 60
-     - 279.6 to 295.9
-     - 303.0 to 315.8
-     - 13.1 to 36.0
-     - +239.4
-     - +104.1
+     - 301.1 to 332.2
+     - 332.0 to 339.4
+     - -0.0 to 37.5
+     - +408.0
+     - +95.4
    * - sequencer ready, slice to top
      - 4 / 4
-     - 307.7 to 315.6
-     - 279.7 to 299.0
-     - -35.9 to -16.4
-     - +511.8
-     - +135.7
+     - 336.7 to 339.1
+     - 305.3 to 330.7
+     - -33.2 to -6.3
+     - +469.5
+     - +117.0
    * - slice reset, top to slice
      - 4 / 4
-     - 279.8 to 294.6
-     - 303.7 to 311.5
-     - 15.6 to 31.8
-     - +562.1
-     - +85.0
+     - 304.7 to 331.2
+     - 332.7 to 335.1
+     - 2.5 to 28.0
+     - +510.4
+     - +90.7
 
 .. list-table:: Skew across the slice boundary, TT
    :header-rows: 1
@@ -620,60 +623,60 @@ pessimism. ``make clock-plan`` prints these tables, and the release run refreshe
      - Hold slack (ps)
    * - envelope exchange, slice to slice
      - 52 / 156
-     - 223.4 to 234.2
-     - 219.1 to 231.3
-     - -10.7 to 6.5
-     - +330.7
-     - +117.2
+     - 242.3 to 250.8
+     - 238.0 to 247.8
+     - -8.6 to 4.1
+     - +425.2
+     - +90.5
    * - sample broadcast, top to slice
      - 49 / 196
-     - 207.8 to 214.2
-     - 228.0 to 235.9
-     - 15.6 to 27.7
-     - +351.9
-     - +43.4
+     - 224.4 to 244.7
+     - 246.9 to 252.5
+     - 2.2 to 27.2
+     - +426.1
+     - +71.9
    * - contributions, slice to top
      - 260 / 260
-     - 219.5 to 230.7
-     - 204.5 to 212.1
-     - -25.0 to -7.4
-     - +547.4
-     - +67.0
+     - 238.4 to 247.2
+     - 223.3 to 233.4
+     - -22.9 to -6.8
+     - +613.3
+     - +81.6
    * - configuration, top to slice
      - 48 / 180
-     - 205.5 to 218.1
-     - 224.0 to 235.5
-     - 11.1 to 29.4
-     - +359.3
-     - +43.6
+     - 226.0 to 244.1
+     - 242.9 to 252.1
+     - -0.5 to 25.2
+     - +444.9
+     - +75.3
    * - configuration read-back, slice to top
      - 132 / 36
-     - 218.1 to 235.3
-     - 211.1 to 216.9
-     - -21.1 to -5.0
-     - +312.8
-     - +88.8
+     - 237.0 to 251.9
+     - 229.1 to 243.1
+     - -20.9 to -2.8
+     - +426.8
+     - +83.6
    * - sequencer, top to slice
      - 57 / 60
-     - 206.4 to 217.9
-     - 223.9 to 234.5
-     - 10.7 to 27.9
-     - +449.7
-     - +59.9
+     - 228.8 to 244.6
+     - 242.9 to 251.1
+     - -1.6 to 22.2
+     - +556.4
+     - +54.5
    * - sequencer ready, slice to top
      - 4 / 4
-     - 228.6 to 234.3
-     - 206.0 to 225.1
-     - -28.2 to -8.3
-     - +629.4
-     - +89.5
+     - 247.5 to 250.8
+     - 226.5 to 242.6
+     - -23.9 to -4.9
+     - +600.7
+     - +77.1
    * - slice reset, top to slice
      - 4 / 4
-     - 206.1 to 220.6
-     - 224.5 to 230.2
-     - 8.7 to 24.1
-     - +662.5
-     - +47.4
+     - 231.3 to 243.9
+     - 243.5 to 246.7
+     - 1.1 to 15.1
+     - +629.4
+     - +56.6
 
 .. list-table:: Skew across the slice boundary, FF
    :header-rows: 1
@@ -687,60 +690,60 @@ pessimism. ``make clock-plan`` prints these tables, and the release run refreshe
      - Hold slack (ps)
    * - envelope exchange, slice to slice
      - 52 / 156
-     - 179.6 to 189.1
-     - 174.6 to 186.0
-     - -9.7 to 5.0
-     - +470.8
-     - +87.9
+     - 192.9 to 202.8
+     - 188.0 to 199.7
+     - -10.9 to 4.9
+     - +539.8
+     - +66.5
    * - sample broadcast, top to slice
      - 49 / 196
-     - 167.4 to 172.7
-     - 184.2 to 190.9
-     - 13.2 to 22.6
-     - +483.4
-     - +21.9
+     - 178.6 to 196.1
+     - 197.6 to 204.5
+     - 1.5 to 24.8
+     - +542.6
+     - +45.1
    * - contributions, slice to top
      - 260 / 260
-     - 176.0 to 186.2
-     - 160.0 to 169.8
-     - -24.3 to -8.2
-     - +631.6
-     - +47.4
+     - 189.3 to 199.9
+     - 179.8 to 189.9
+     - -19.6 to -5.4
+     - +682.3
+     - +56.9
    * - configuration, top to slice
      - 48 / 180
-     - 164.5 to 174.7
-     - 180.1 to 190.4
-     - 9.7 to 25.2
-     - +493.5
-     - +22.2
+     - 180.0 to 195.3
+     - 193.5 to 204.0
+     - -0.5 to 23.0
+     - +554.6
+     - +46.2
    * - configuration read-back, slice to top
      - 132 / 36
-     - 173.6 to 190.1
-     - 168.1 to 173.5
-     - -18.2 to -1.7
-     - +453.0
-     - +62.7
+     - 186.9 to 203.8
+     - 184.0 to 194.7
+     - -19.1 to 6.1
+     - +529.9
+     - +59.1
    * - sequencer, top to slice
      - 57 / 60
-     - 164.9 to 174.5
-     - 180.1 to 189.3
-     - 9.4 to 23.5
-     - +564.4
-     - +33.9
+     - 183.3 to 195.9
+     - 193.5 to 203.0
+     - -2.3 to 17.9
+     - +632.3
+     - +29.2
    * - sequencer ready, slice to top
      - 4 / 4
-     - 184.8 to 189.1
-     - 165.1 to 183.6
-     - -24.0 to -4.2
-     - +691.9
-     - +63.0
+     - 198.2 to 202.8
+     - 180.0 to 193.3
+     - -22.7 to -4.8
+     - +672.8
+     - +53.9
    * - slice reset, top to slice
      - 4 / 4
-     - 165.2 to 179.0
-     - 180.7 to 184.9
-     - 4.6 to 19.7
-     - +717.8
-     - +24.8
+     - 188.8 to 195.5
+     - 194.0 to 198.6
+     - 0.9 to 9.3
+     - +695.6
+     - +35.2
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
