@@ -185,12 +185,12 @@ one.
 Hold-buffer report
 ------------------
 
-We classed the hold buffers on the routed databases of run 06 with ``make targets-slice`` and ``make targets-tile``,
-which read the layout results and start no layout stage. The share is of the standard-cell area without fillers,
-taps and decaps. The last column counts the buffers that only a shift-mode path put in their class. These
-tables will be refreshed from the release run.
+We classed the hold buffers on the routed databases of run 10, the release run of commit ``15f968c``, with
+``make targets-slice`` and ``make targets-tile``, which read the layout results and start no layout stage. The
+share is of the standard-cell area without fillers, taps and decaps. The last column counts the buffers that only
+a shift-mode path put in their class.
 
-.. list-table:: dpd_slice, run 06
+.. list-table:: dpd_slice, run 10
    :header-rows: 1
 
    * - Class
@@ -224,7 +224,7 @@ tables will be refreshed from the release run.
      - 1.54%
      - 0
 
-.. list-table:: dpd_tile, run 06
+.. list-table:: dpd_tile, run 10
    :header-rows: 1
 
    * - Class
@@ -233,43 +233,43 @@ tables will be refreshed from the release run.
      - Share of cell area
      - By shift mode alone
    * - crossing
-     - 1439
-     - 125.3
-     - 3.74%
-     - 567
+     - 1933
+     - 169.1
+     - 6.29%
+     - 651
    * - macro
-     - 223
-     - 18.4
-     - 0.55%
+     - 277
+     - 22.4
+     - 0.83%
      - 0
    * - scan
-     - 256
-     - 20.0
-     - 0.60%
+     - 299
+     - 23.9
+     - 0.89%
      - 0
    * - remainder
-     - 45
-     - 3.8
-     - 0.11%
+     - 51
+     - 4.2
+     - 0.16%
      - -
    * - total
-     - 1963
-     - 167.5
-     - 5.00%
-     - 567
+     - 2560
+     - 219.6
+     - 8.16%
+     - 651
 
 Every slice buffer has a path at a port, at a macro or into a scan input, and shift mode adds nothing there. At
-the tile, shift mode makes crossings of 567 buffers, all on paths into ``clk_dsp`` from ``clk_fab``, ``clk_dac``
-and ``clk_obs``, among them the paths out of the lockup latches where a chain changes domain.
+the tile, shift mode makes crossings of 651 buffers, all on paths into ``clk_dsp`` from ``clk_fab`` (500),
+``clk_dac`` (112) and ``clk_obs`` (39). Of these, 93 lie on the paths out of the lockup latches where a chain
+changes domain. Four buffers that neither mode times are crossings by the rule above. They stand on the
+inputs of two synchronizers into ``clk_dsp``, from the ``clk_fab`` reset synchronizer (3) and the ``clk_obs``
+one (1).
 
-The tile's remainder is 33 buffers with timed paths only within ``clk_dsp``, register to register, and 12 with
-no timed path at all. The 12 stand on the inputs of two synchronizers into ``clk_dsp``, from the ``clk_fab``
-reset synchronizer (11) and from the ``clk_obs`` one (1). Neither mode times them, since the functional SDC
-releases the crossing from hold and shift mode bypasses the source to its reset pin, whose hold is not timed.
-The flow pads them because its own SDC keeps the hold check on the crossings into ``clk_dsp``. A buffer can
-stand in more than one row of this table.
+The tile's remainder is 51 buffers on register-to-register paths within one clock: 37 in ``clk_dsp``, 8 in
+``clk_fab`` (the AHB slave behind its reset synchronizer) and 6 in ``clk_obs``. Every one has a timed path. A
+buffer can stand in more than one row of this table.
 
-.. list-table:: Remainder of dpd_tile by start and end, run 06
+.. list-table:: Remainder of dpd_tile by start and end, run 10
    :header-rows: 1
 
    * - Start
@@ -280,59 +280,64 @@ stand in more than one row of this table.
    * - u_summer
      - u_summer
      - clk_dsp
-     - 22 func and 22 shift
-     - 16
-   * - u_summer
-     - u_converter_fifo
+     - 195 func and 195 shift
+     - 23
+   * - u_fab_reset_sync
+     - u_control
+     - clk_fab
+     - 672 func
+     - 8
+   * - u_control
+     - u_control
      - clk_dsp
-     - 41 func and 41 shift
-     - 13
-   * - u_converter_fifo
-     - u_converter_fifo
-     - clk_dsp
-     - 90 func and 81 shift
-     - 9
-   * - u_summer
-     - u_tx_capture
-     - clk_dsp
-     - 50 func and 50 shift
+     - 76 func and 76 shift
      - 6
-   * - u_tx_capture
-     - u_tx_capture
+   * - u_obs_capture
+     - u_obs_capture
+     - clk_obs
+     - 186 func
+     - 6
+   * - u_passthrough
+     - u_passthrough
      - clk_dsp
-     - 37 func and 37 shift
-     - 5
+     - 4 func and 4 shift
+     - 4
+   * - u_dsp_reset_sync
+     - u_control
+     - clk_dsp
+     - 3 func
+     - 3
    * - u_dsp_reset_sync
      - u_summer
      - clk_dsp
      - 3 func
      - 3
-   * - u_passthrough
-     - u_passthrough
+   * - u_converter_fifo
+     - u_converter_fifo
+     - clk_dsp
+     - 11 func and 10 shift
+     - 2
+   * - u_input
+     - u_control
      - clk_dsp
      - 2 func and 2 shift
      - 2
-   * - u_control
-     - u_tx_capture
+   * - u_input
+     - u_input
+     - clk_dsp
+     - 9 func and 9 shift
+     - 2
+   * - u_summer
+     - u_converter_fifo
      - clk_dsp
      - 2 func and 2 shift
      - 1
-   * - u_fab_reset_sync
-     - u_control
-     - clk_fab to clk_dsp
-     - untimed
-     - 11
-   * - u_obs_capture
-     - u_obs_capture
-     - clk_obs to clk_dsp
-     - untimed
-     - 1
 
-Before this rule, each buffer was classed by its worst hold path under the flow's own SDC alone. Run 06 then gave
-the slice 0.39% crossing, 0.83% macro and 0.32% scan, and the tile 2.14% crossing, 0.55% macro, 0.83% scan and
-1.48% in a fourth class. Of the tile's 528 buffers in that class, 477 are crossings and 6 scan under the rule
-above, and 45 remain. At the slice, 2 buffers move from scan to macro because a path through them ends at the
-configuration memory's write data as well as at a scan input.
+The slice's figures equal those of run 06. At the tile, run 06 had 1,963 hold buffers, 5.00% of 3,349.6 um2 of
+cells, and run 10 has 597 more on 20% less area. Buffers with a path out of a slice went from 326 to 674, most of
+them into the summer, and those on the paths to ``rx_out`` from 117 to 243. There the repeaters that the layout
+settings no longer make (run 09 in ``runs/``) had given the delay before. The share stays under the
+specification's 10%.
 
 Checks
 ------
