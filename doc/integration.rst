@@ -6,9 +6,20 @@ The radio carries two ``dpd_tile`` instances, one per polarization. A tile is a 
 chains, and it is built and signed off on its own. The chip reaches it only through its edge pins
 and the supply shapes on M9.
 
-Figures are from run 06 (the routed tile, its sign-off and the project's own checks) unless a
-table says otherwise. The release run (run 07) refreshes every figure in the tables below, and the
-entries marked "release run" are filled from it.
+Figures are from run 10, the release run of commit ``15f968c`` (the routed tile, its sign-off, its
+hand-off views and the project's own checks), unless a table says otherwise.
+
+Views
+-----
+
+``make handoff`` writes the views of the tile into ``build/handoff/dpd_tile/`` and those of the slice
+into ``build/handoff/dpd_slice/``, from the routed results that ``make signoff`` leaves: GDS, LEF
+abstract, Liberty and SPEF at the slow, typical and fast corners, the final netlist, and the
+sign-off SDC of each mode with the sign-off helper resolved so that it reads standalone. It then
+reads every view back and fails on a mismatch. Each folder keeps the record of that read-back
+(``readback.txt``), and in run 10 both levels read back without a mismatch. The LEF, the Liberty
+views and the netlist carry the same 1,057 signal pins. The read-back does not compare the GDS with
+the LEF pin by pin, run DRC or LVS on the views, or compare the Liberty timing with sign-off.
 
 Outline
 -------
@@ -16,7 +27,7 @@ Outline
 The outline has been fixed since the RTL freeze (the Fennec-DPD specification, section RTL
 freeze). Coordinates are in um from the tile's south-west corner in orientation R0.
 
-.. list-table:: Outline (run 06)
+.. list-table:: Outline (run 10)
    :header-rows: 1
 
    * - Item
@@ -40,7 +51,7 @@ Pins
 Every signal pin lies on the die edge, on M6 at the east and west edges and on M7 at the north
 and south edges. Each shape is 0.032 um wide and reaches 0.070 um into the die.
 
-.. list-table:: Signal pins (run 06)
+.. list-table:: Signal pins (run 10)
    :header-rows: 1
 
    * - Ports
@@ -111,11 +122,12 @@ pins alternate in and out along their span.
 Supply
 ------
 
-The tile's supply pins are the M9 straps of its mesh, 29 for VDD and 30 for VSS. M8 and M9 carry
-the mesh alone, M7 joins it to the M6 straps, and the M6 straps cross the whole tile and feed the
-slices' own M5 straps.
+The tile's supply pins are the M9 straps of its mesh, 29 for VDD and 30 for VSS. The LEF view also
+gives the M8 straps as pin shapes, 18 for VDD and 19 for VSS, under the M9 pins and inside the
+obstruction. M8 and M9 carry the mesh alone, M7 joins it to the M6 straps, and the M6 straps cross
+the whole tile and feed the slices' own M5 straps.
 
-.. list-table:: Supply straps (run 06)
+.. list-table:: Supply straps (run 10)
    :header-rows: 1
 
    * - Layer
@@ -253,39 +265,49 @@ chains or buses.
      - FF
      - Source
    * - clk_dsp, mean arrival at the tile's port registers
-     - 270.2
-     - 200.7
-     - 162.2
-     - sign-off, run 06
+     - 292.6
+     - 216.8
+     - 174.4
+     - sign-off, run 10
    * - clk_dsp, largest offset of the 608 port registers from that mean
-     - 13.1
-     - 15.4
-     - 16.8
-     - sign-off, run 06
-   * - clk_dsp insertion delay, pin to the latest slice register
-     - 343.9
-     - release run
-     - release run
-     - targets script, run 06
+     - 20.2
+     - 13.9
+     - 12.7
+     - sign-off, run 10
+   * - clk_dsp insertion delay, pin to the latest slice register, in place
+     - 340.8
+     - 252.5
+     - 204.5
+     - clock plan, run 10
+   * - the same with the slice's stand-alone tree added at its pin
+     - 368.4
+     -
+     -
+     - targets script, run 10 (SS only)
    * - clk_dac, mean arrival at its port registers
-     - 151.5
-     - 108.8
-     - 85.2
-     - sign-off, run 06
+     - 157.8
+     - 113.3
+     - 88.9
+     - sign-off, run 10
    * - clk_obs, mean arrival at its port registers
-     - 160.4
-     - 123.4
-     - 102.9
-     - sign-off, run 06
+     - 162.0
+     - 124.5
+     - 103.8
+     - sign-off, run 10
    * - clk_fab, mean arrival at its port registers
-     - 63.0
-     - 45.8
-     - 36.4
-     - sign-off, run 06
+     - 59.2
+     - 43.3
+     - 34.8
+     - sign-off, run 10
 
-At SS the clk_dsp pin reaches the slice pins in 132.1 to 139.1 ps, the top registers in 272.7 to
-318.4 ps and the slice registers in 321.1 to 343.9 ps. The specification's limit on the insertion
-delay is 595 ps.
+At SS the clk_dsp pin reaches the slice pins in 151.2 to 162.4 ps, the top registers in 299.3 to
+333.9 ps and the slice registers in 323.9 to 340.8 ps, measured on the flat tile with its routed
+slices. The targets script adds the slice's stand-alone tree to its own pin arrivals and gives 345.4
+to 368.4 ps for the slice registers. The specification's limit on the insertion delay is 595 ps.
+
+The hand-off SDCs name, for each port budget, the register nearest the mean arrival with the three
+corners loaded in one session. Their comments give means up to 2.1 ps from the table (clk_dsp 291.7,
+215.6 and 173.0 ps).
 
 Clock pin drive
 ~~~~~~~~~~~~~~~
@@ -296,7 +318,7 @@ and each clock pin feeds one root buffer of the tile's tree. The transitions tha
 gives on the routed pin nets are below. The chip must drive each clock pin at least as fast,
 because a slower edge adds latency and skew that the tile's timing does not contain.
 
-.. list-table:: Clock pin nets, BUFx4 driver (run 06 layout, functional constraints)
+.. list-table:: Clock pin nets, BUFx4 driver (run 10 layout, functional constraints)
    :header-rows: 1
 
    * - Pin
@@ -305,30 +327,30 @@ because a slower edge adds latency and skew that the tile's timing does not cont
      - Slew TT (ps)
      - Slew FF (ps)
    * - ``clk_dsp``
-     - 2.7
-     - 20.3
-     - 13.7
-     - 10.4
+     - 5.6
+     - 31.7
+     - 21.5
+     - 16.4
    * - ``clk_dac``
-     - 9.7
-     - 51.3
-     - 36.1
-     - 28.4
+     - 11.1
+     - 57.5
+     - 40.7
+     - 32.5
    * - ``clk_obs``
-     - 3.5
-     - 23.4
-     - 15.8
-     - 12.0
-   * - ``clk_fab``
      - 3.0
-     - 21.1
+     - 21.5
+     - 14.5
+     - 11.0
+   * - ``clk_fab``
+     - 2.9
+     - 21.0
      - 14.2
-     - 10.8
+     - 10.7
 
-The slews are the worse of rise and fall at the root buffer's input. The ``clk_dac`` net carries 8.9
+The slews are the worse of rise and fall at the root buffer's input. The ``clk_dac`` net carries 10.3
 fF of wire from its pin at the north end of the east edge to the root buffer, hence its slower edge.
-Inside the tile the worst clock slew at a register was 26.5 ps at TT, against a limit of 60 ps
-(sign-off, run 06).
+Inside the tile the worst clock slew at a register was 35.0 ps at TT, against a limit of 60 ps
+(sign-off, run 10).
 
 Port timing
 -----------
@@ -339,7 +361,7 @@ the edge. For an output, the maximum is the chip's share from the tile pin to it
 register, setup included, and the minimum of -30 ps means the tile holds the output until 30 ps
 after the edge. The chip's clock skew to the tile's registers comes out of the chip's share.
 
-.. list-table:: Port budgets, functional mode (run 06 was signed off against them)
+.. list-table:: Port budgets, functional mode (run 10 was signed off against them)
    :header-rows: 1
 
    * - Ports
@@ -417,7 +439,7 @@ four resets high while it shifts.
 
 The project's reset check ran the RTL in four states with every reset at its 40 ns minimum and
 the clocks running, all four together and each alone, and found no unknown value at the control
-outputs (run 06).
+outputs (run 10, 2,498 checks at the tile and 787 at the slice).
 
 Scan
 ----
@@ -428,7 +450,7 @@ clock pins at 100 MHz from one source and holds ``scan_en`` and ``scan_mode`` at
 forces every clock gate open and bypasses the reset synchronizers. In functional use the chip ties
 both low.
 
-.. list-table:: Scan chains (run 06)
+.. list-table:: Scan chains (run 10)
    :header-rows: 1
 
    * - Chains
@@ -449,7 +471,7 @@ both low.
 
 A load therefore takes 240 shift cycles, 2.4 us at 100 MHz. The flops have inverted outputs, so
 an inverting chain returns the complement of what was shifted in, and the test patterns must
-follow the table. The release run stitches the chains again and refreshes it.
+follow the table.
 
 Each top chain starts and ends on rising-edge clk_dsp flops. Where it passes through another
 domain, a lockup latch on the launching clock holds the bit for half a cycle. Slice chains start
@@ -459,7 +481,7 @@ lockup latch at its scan pins. Where the chip joins a tile chain to a chain on a
 the two 30 ps port holds meet with no margin beyond the wire between them.
 
 The project's scan check shifted a pattern through all 16 slice chains and all 24 top chains in
-the stitched netlists of run 06, and each gave it back after exactly its traced length. The 64
+the stitched netlists of run 10, and each gave it back after exactly its traced length. The 64
 slice chains were not shifted through the tile pins in one netlist.
 
 IR drop
@@ -471,7 +493,7 @@ The whole 3% is the tile's, and none of it is left for the chip. Both analyses h
 pins at the ideal supply, so any drop in the chip's grid up to the tile's M9 pins lies outside the
 specification's budget and must be covered by the chip's own supply tolerance.
 
-.. list-table:: Static IR drop (sign-off, run 06, at 0.7 V)
+.. list-table:: Static IR drop (sign-off, run 10, at 0.7 V)
    :header-rows: 1
 
    * - Level
@@ -495,7 +517,7 @@ specification's budget and must be covered by the chip's own supply tolerance.
      -
      -
 
-The sum leaves about 1.5% unused in run 06. That margin rests on estimated SRAM power and is not
+The sum leaves about 1.5% unused in run 10. That margin rests on estimated SRAM power and is not
 a share that the chip may take. Dynamic drop and electromigration were not analysed.
 
 Power
@@ -505,7 +527,7 @@ The sign-off computes power on the bench's ``workload`` run, sustained traffic t
 slices with their own sets, in functional mode at TT. The tile's figure carries each slice at the
 slice's own workload power, as the tile's drop analysis does.
 
-.. list-table:: Workload power (mW, sign-off, run 06)
+.. list-table:: Workload power (mW, sign-off, run 10)
    :header-rows: 1
 
    * - Corner
@@ -514,10 +536,10 @@ slice's own workload power, as the tile's drop analysis does.
      - Six capture macros
      - Top cells
    * - TT
-     - 158.2
+     - 156.4
      - 104.2 (4 x 26.06)
      - 40.0
-     - 14.0
+     - 12.2
    * - SS
      - open
      -
@@ -529,11 +551,11 @@ slice's own workload power, as the tile's drop analysis does.
      -
      -
 
-At 0.7 V a tile draws about 226 mA, and the two tiles 316 mW at TT. The slice's own sign-off gives
+At 0.7 V a tile draws about 223 mA, and the two tiles 313 mW at TT. The slice's own sign-off gives
 26.05 mW, 14.2 mW of cells and 11.8 mW of macros, which the tile's configuration takes as 26.06 mW a
 slice. The activity comes from a simulation without cell delays, so glitch power is not included.
-The sign-off reports power at TT only, so the SS and FF figures stay open after the release run
-unless another analysis is run for them.
+The sign-off reports power at TT only, so the SS and FF figures stay open until another analysis
+is run for them.
 
 What rests on typical-only SRAM views
 -------------------------------------
@@ -545,16 +567,14 @@ Every figure that involves them is an estimate:
 - all SRAM timing, at the tile and inside the slices, and with it the slice views that the tile
   is timed with;
 - all macro power, which is the typical view's figure plus the specification's 4 mW for a 256x128
-  macro and 2.5 mW for every other macro, about 87 mW of the tile's 158.2 mW;
+  macro and 2.5 mW for every other macro, about 87 mW of the tile's 156.4 mW;
 - the IR drop, which carries that power.
 
 Open items
 ----------
 
-- The tile's own LEF and Liberty views for the chip are not written. Until they are, the chip has
-  these notes and run 06's DEF, netlist and GDS, and the port paths have not been timed with the
-  chip's tree.
-- The TT and FF insertion delays are filled from the release run. Workload power at SS and FF is
-  not computed.
+- The port paths have not been timed with the chip's tree. The hand-off views have been read
+  back, but their Liberty timing has not been compared with sign-off.
+- Workload power at SS and FF is not computed.
 - A mirrored tile and the 40 um channel between the two tiles have not been checked.
 - Dynamic IR drop and electromigration were not analysed.
