@@ -139,3 +139,23 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 2,713
      - ``09_top_area.rst``
+   * - 10
+     - dpd_slice
+     - GDS, whole sign-off and release bars: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +12.4
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,396
+     - ``10_release.rst``
+   * - 10
+     - dpd_tile
+     - GDS, whole sign-off and release bars: SIGNOFF PASS
+     - +90.1
+     - 0
+     - +10.9
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,691
+     - ``10_release.rst``
