@@ -78,14 +78,18 @@ First review
      - medium
      - The top owns M6 and M7 over the slices: pass-through on M7, east-west buses on M6 with
        repeaters in the channels.
-     - tile global route with no overflow, and the floorplan check on layer use (planned).
+     - tile global route and the floorplan check on layer use, in every layout run (run 10:
+       routed with no router violation).
    * - R9
      - 245 ps to the slice pin left no room for late top launch registers, and boundary hold had
        about 5 ps of margin at the fast corner.
      - medium
      - 215 ps from the tile pin to each slice pin; top launch registers about 30 ps after the slice
-       registers at the fast corner.
-     - insertion-delay and skew script on the routed tile; flat timing at every corner (planned).
+       registers at the fast corner. As built, the tree reaches the slice pins in 151 to 164 ps at
+       SS and clocks the top's registers a little before the slices' (Fennec-DPD specification,
+       Floorplan and clock plan, gives the reason).
+     - insertion-delay and skew script on the routed tile, and flat timing at every corner
+       (run 10: boundary hold at least +10.2 ps at FF).
 
 Second review
 -------------
