@@ -431,7 +431,7 @@ Over the slices the top owns M6 and M7. Inside a slice the two macros stand on i
 
 .. image:: dpd_slice.png
 
-Routed slice of run 06 (``make picture``): cells by unit, clock tree in black, pins by side.
+Routed slice of run 10 (``make picture``): cells by unit, clock tree in black, pins by side.
 
 Clock tree
 ~~~~~~~~~~
