@@ -186,7 +186,7 @@ Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero and 
      - RW1C
      - 0
      - 0 SYNC_MISPLACED, 1 LATE_SWAP, 2 FIFO_OVERFLOW, 3 FIFO_UNDERFLOW, 4 CON_SYNC_MISMATCH,
-       5 ARM_WHILE_BUSY, 6 OBS_ABORTED
+       5 ARM_WHILE_BUSY, 6 OBS_ABORTED, 7 CLIPPED (release 1.1, ECO 1)
    * - 0x0028
      - CAPTURE_CONTROL
      - RW
@@ -237,6 +237,16 @@ Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero and 
 Latency measurement: OUT_STAMP minus IN_STAMP is the latency of the specification's section
 "Latency" (34). Both are updated for each symbol, so firmware reads them when the current symbol
 has run for more than 40 cycles.
+
+Output clipping (ECO 1 of release 1.1): FLAGS bit 7, CLIPPED, is set by every output word in which
+the saturation to 12 bits changed the I or Q part of any chain. A word formed in cycle ``W`` (the
+cycle in which it is presented to the FIFO, T+34 for the sample whose chains 0/1 were at the port
+in T) sets the flag from cycle W+1, whether or not the FIFO takes the word. A group dropped by a
+misplaced ``ch_sync`` forms no word and never sets the flag. Only ``rst_dsp_n`` clears it besides a
+write of 1. Before judging a new gain, firmware clears CLIPPED only once OUT_STAMP shows the word of
+the swap's boundary, or CYCLE_COUNT is 40 past IN_STAMP of that boundary: words formed up to 34
+cycles after the boundary still carry the old sets, so a clear made as soon as SWAP_COUNT changes
+can be followed by the flag set again by old-gain words.
 
 Requests that meet
 ------------------

@@ -154,6 +154,26 @@ For each chain the top adds the four slices' contributions and rounds::
 
 One 192-bit word of the eight output chains is written to the converter FIFO for every sample.
 
+Output clipping flag (ECO 1, release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the sticky flag CLIPPED (FLAGS bit 7), so that firmware can see when the output
+clips while it adapts the precoder gain. A word clips when ``sat`` to 12 bits changed the I or the
+Q part of any of its eight chains, that is, when the rounded sum lies outside -2048 to 2047.
+
+- The summer forms one word for every complete sample, in the cycle ``W`` in which the word is
+  presented to the FIFO (T+34 in the section "Latency"). The flag is set by every clipped word,
+  whether or not the FIFO takes it, and reads as 1 from cycle W+1.
+- A write of 1 to bit 7 clears it, except in the cycle of an event, when it stays set, as for the
+  other flags. A reset of the clk_dsp domain clears it. No other reset changes it.
+- A group that a misplaced ``ch_sync`` interrupts is dropped and forms no word, so its chain pairs
+  never set CLIPPED, however large they are. The next complete group forms its word from its own
+  four chain pairs only.
+- Words formed up to 34 cycles after a swap's input boundary still carry the old sets. Firmware
+  that judges a new gain clears CLIPPED only once OUT_STAMP shows the boundary's word, or once
+  CYCLE_COUNT is 40 past the boundary, because a clear made as soon as SWAP_COUNT changes can be
+  followed by the flag set again by words formed with the old sets.
+
 Configuration and coefficient sets
 ----------------------------------
 
