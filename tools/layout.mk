@@ -326,3 +326,23 @@ layout-tile-sdc: layout-tile-final
 	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/constraints/dpd_tile.$$mode.sdc \
 	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
+
+# ECO 1
+# The ECO stage works on the routed tile of the release, which it only reads, and writes its database as the
+# fill stage of a flow variant of its own. The flow's final report and GDS merge then run on it as on the release.
+LAYOUT_ECO_VARIANT := eco1
+LAYOUT_ECO_RESULTS = $(LAYOUT_TILE_HOME)/results/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
+LAYOUT_ECO_REPORTS = $(LAYOUT_TILE_HOME)/reports/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
+LAYOUT_ECO_LOGS = $(LAYOUT_TILE_HOME)/logs/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
+
+.PHONY: layout-eco
+layout-eco: LAYOUT_TIMEOUT = $(LAYOUT_LATE_TIMEOUT)
+layout-eco: layout-tile-final $(ECO_EDITS)
+	rm -rf $(LAYOUT_ECO_RESULTS) $(LAYOUT_ECO_REPORTS) $(LAYOUT_ECO_LOGS)
+	mkdir -p $(LAYOUT_ECO_RESULTS) $(LAYOUT_ECO_REPORTS) $(LAYOUT_ECO_LOGS)
+	$(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
+	    ECO_BASE=$(CURDIR)/$(LAYOUT_TILE_RESULTS) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) \
+	    ECO_REPORTS=$(CURDIR)/$(LAYOUT_ECO_REPORTS) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc
+	$(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) do-6_report do-gds

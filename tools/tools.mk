@@ -65,6 +65,18 @@ $(SYNTH_tile): $(SYN_DIR)/dpd_tile.synth.sha
 	    || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
+# The ECO's RTL with the release's settings: the reference for its equivalence and the source of its new cells.
+$(SYN_DIR)/dpd_tile_eco1.synth.sha: content-stamps-always $(ECO_STAMP)
+	$(call content_stamp,$(SYNTH_TCL) $(ECO_DESIGN) $(ECO_SOURCES) $(TILE_SDC) $(SIGNOFF_SDC_HELPER) \
+	    $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(GATESYN_VERSION)' dpd_tile_eco1 blackbox dpd_slice)
+
+$(ECO_SYNTH): $(SYN_DIR)/dpd_tile_eco1.synth.sha $(ECO_STAMP)
+	@mkdir -p $(SYN_DIR) $(@D)
+	printf '%s\n' $(ECO_SOURCES) > $(SYN_DIR)/dpd_tile_eco1.files
+	gatesyn $(SYNTH_TCL) dpd_tile $(@D) $(TILE_SDC) $(SYN_DIR)/dpd_tile_eco1.files dpd_slice > $(@D)/synth.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
+
 $(addprefix $(SLICE_SYNTH_DIR)/,cell_usage.txt units.tsv summary.txt): $(SYNTH_slice) ;
 $(addprefix $(TILE_SYNTH_DIR)/,cell_usage.txt units.tsv summary.txt): $(SYNTH_tile) ;
 
