@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+include eco/eco.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
@@ -35,26 +36,33 @@ bench-self-test:
 	tb/run_bench.sh --self-test
 
 # SIGN-OFF, FRONT END AND EARLY
-.PHONY: signoff-front signoff-early
+.PHONY: signoff-front signoff-early signoff-eco-front
 signoff-front:
 	signoff run signoff/dpd_slice.toml --only $(SIGNOFF_FRONT)
 	signoff run signoff/dpd_tile.toml --only $(SIGNOFF_FRONT)
+
+# ECO 1 in CI: its patched copy's bench and the sign-off command's front checks of its configuration.
+signoff-eco-front: eco-source
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench
 
 signoff-early: layout-slice-global-place $(SYNTH_tile)
 	signoff run signoff/dpd_slice.toml --early $(LAYOUT_SLICE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/dpd_tile.toml --early $(SYNTH_tile)
 
 # FULL SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks and the
-# clock plan and cell breakdown that the documents quote. Each step runs even when an earlier one fails, and the
-# target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Every level from its sources to GDS, then ECO 1 on the routed tile, the sign-off command on the slice, the
+# release's tile and the ECO, and the project's own checks on the release and on the ECO, with the clock plan and
+# cell breakdown that the documents quote. Each step runs even when an earlier one fails, and the target fails if
+# any did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff release
 signoff: layout-slice-views layout-tile-final
 	status=0; \
+	$(MAKE) --no-print-directory layout-eco || status=1; \
 	signoff run signoff/dpd_slice.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/dpd_tile.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	for check in targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources; do \
+	signoff run signoff/$(ECO_NAME).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	for check in targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources eco-checks; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -63,14 +71,15 @@ signoff: layout-slice-views layout-tile-final
 .PHONY: cases
 cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff-cases
 
-# The release bars at both levels, on what make signoff and make handoff left.
+# The release bars on the slice and on the ECO's tile, on what make signoff and make handoff left.
 release:
 	status=0; \
 	signoff run signoff/dpd_slice.toml -j 8 --release || status=1; \
-	signoff run signoff/dpd_tile.toml -j 8 --release || status=1; \
+	signoff run signoff/$(ECO_NAME).toml -j 8 --release || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
-    layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case
+    layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case \
+    eco-lint eco-model-test eco-vectors-check eco-bench signoff-eco-front

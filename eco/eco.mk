@@ -1,7 +1,7 @@
 # ECO 1: OUTPUT CLIPPING FLAG
-# The 1.0 sources stay as they are. The ECO's patches are applied, in the order of their names, to a copy of the
-# RTL, the model, the testbench and the bench vectors under build/eco1/src, which then builds and runs as the
-# repository itself does.
+# The release's sources stay as they are. The ECO's patches are applied, in the order of their names, to a copy of
+# the RTL, the model, the testbench and the bench vectors under build/eco1/src, which then builds and runs as the
+# repository itself does. Included by the top Makefile ahead of tools/tools.mk.
 
 ECO_NAME := dpd_tile_eco1
 ECO_HOME := build/eco1
@@ -10,6 +10,9 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests/cases
 ECO_DESIGN := eco/$(ECO_NAME).json
 ECO_STAMP := $(ECO_SRC)/patched
+ECO_SOURCES = $(call design_files,$(ECO_DESIGN))
+ECO_SYNTH := $(ECO_HOME)/synth/netlist.v
+ECO_EDITS := $(ECO_HOME)/edits.tcl
 
 $(ECO_HOME)/source.sha: content-stamps-always
 	$(call content_stamp,$(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null),eco1)
@@ -25,3 +28,59 @@ $(ECO_STAMP): $(ECO_HOME)/source.sha
 
 .PHONY: eco-source
 eco-source: $(ECO_STAMP)
+
+# PATCHED RTL, MODEL AND BENCH
+.PHONY: eco-lint eco-model-test eco-vectors-check eco-bench eco-bench-self-test
+eco-lint: $(ECO_STAMP)
+	verilator --lint-only -Wall --top-module dpd_tile $(sort $(ECO_SOURCES)) tb/macros/*.v
+
+eco-model-test: $(ECO_STAMP)
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_dpd_model.py
+
+eco-vectors-check: $(ECO_STAMP)
+	rm -rf $(ECO_HOME)/vectors
+	cd $(ECO_SRC) && python3 tests/cases/generate.py --out $(CURDIR)/$(ECO_HOME)/vectors
+	for run in $$(ls $(ECO_HOME)/vectors); do diff -rq $(ECO_HOME)/vectors/$$run $(ECO_SRC)/tests/cases/$$run || exit 1; done
+
+eco-bench: $(ECO_STAMP)
+	$(ECO_SRC)/tb/run_bench.sh
+
+eco-bench-self-test: $(ECO_STAMP)
+	$(ECO_SRC)/tb/run_bench.sh --self-test
+
+# EDITS
+# The cones that the change alters, copied from the ECO's synthesis onto the routed tile of the release.
+ECO_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef) \
+    $(LAYOUT_SLICE_LEF)
+
+$(ECO_EDITS): layout-tile-final $(ECO_SYNTH) $(SYNTH_tile) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --base $(SYNTH_tile) --reference $(ECO_SYNTH) --layout $(LAYOUT_TILE_RESULTS)/6_final.v \
+	    $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(SYNTH_CELL_LIBS)) \
+	    --tcl $@ --summary $(ECO_HOME)/cones.json
+
+# PROJECT CHECKS ON THE ECO
+# The checks of the release, run on the ECO's routed tile and RTL, each into a folder of its own.
+ECO_CHECKS := eco-targets eco-flat-timing eco-scan-check eco-reset-check eco-clock-plan
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory LAYOUT_TILE_RESULTS=$(LAYOUT_ECO_RESULTS)
+
+.PHONY: eco-checks $(ECO_CHECKS)
+eco-checks:
+	status=0; for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+eco-targets:
+	$(ECO_CHECK_MAKE) targets-tile TARGETS_BUILD=$(ECO_HOME)/targets \
+	    TARGETS_TILE_LOGS='$(TARGETS_TILE_LOGS) $(LAYOUT_ECO_LOGS)'
+
+eco-flat-timing:
+	$(ECO_CHECK_MAKE) flat-timing FLAT_BUILD=$(ECO_HOME)/flat
+
+eco-scan-check: $(ECO_STAMP)
+	$(ECO_CHECK_MAKE) scan-check-tile CHECKS_DIR=$(ECO_HOME)/checks SCAN_TILE_LAYOUT= \
+	    SCAN_TILE_NETLIST=$(LAYOUT_ECO_RESULTS)/6_final.v
+
+eco-reset-check: $(ECO_STAMP)
+	$(MAKE) --no-print-directory reset-check-tile CHECKS_DIR=$(ECO_HOME)/checks TILE_SOURCES='$(ECO_SOURCES)'
+
+eco-clock-plan:
+	$(ECO_CHECK_MAKE) clock-plan CLOCK_PLAN_BUILD=$(ECO_HOME)/clock_plan

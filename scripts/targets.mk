@@ -6,9 +6,9 @@ TARGETS_SLICE_LOGS = $(LAYOUT_SLICE_HOME)/logs/asap7/dpd_slice/base
 TARGETS_TILE_LOGS = $(LAYOUT_TILE_HOME)/logs/asap7/dpd_tile/base
 TARGETS_COMMON = --platform $(ASAP7_DIR) --plan $(LAYOUT_SIZES)/plan.json --export-tool $(LAYOUT_EXE) \
     --slice-results $(LAYOUT_SLICE_RESULTS) --slice-views $(patsubst %/,%,$(dir $(LAYOUT_SLICE_LEF)))
-TARGETS_SLICE = --design dpd_slice --results $(LAYOUT_SLICE_RESULTS) --logs $(TARGETS_SLICE_LOGS) \
+TARGETS_SLICE = --design dpd_slice --results $(LAYOUT_SLICE_RESULTS) $(addprefix --logs ,$(TARGETS_SLICE_LOGS)) \
     --config flow/dpd_slice/config.mk --limits signoff/dpd_slice.limits.toml $(TARGETS_COMMON)
-TARGETS_TILE = --design dpd_tile --results $(LAYOUT_TILE_RESULTS) --logs $(TARGETS_TILE_LOGS) \
+TARGETS_TILE = --design dpd_tile --results $(LAYOUT_TILE_RESULTS) $(addprefix --logs ,$(TARGETS_TILE_LOGS)) \
     --config flow/dpd_tile/config.mk --limits signoff/dpd_tile.limits.toml $(TARGETS_COMMON)
 
 .PHONY: targets-slice targets-tile targets-case targets-hold-case

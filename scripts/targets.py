@@ -377,7 +377,8 @@ def write_hold_table(path, level, stage, rows, groups):
 def logged_hold_buffers(logs, stage_name):
     total, seen = 0, False
     last = int(stage_name[0])
-    for path in sorted(glob.glob(os.path.join(logs, "*.log"))):
+    paths = sorted(path for folder in logs for path in glob.glob(os.path.join(folder, "*.log")))
+    for path in paths:
         name = os.path.basename(path)
         if not name[0].isdigit() or int(name[0]) > last:
             continue
@@ -421,7 +422,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, choices=sorted(LEVELS))
     parser.add_argument("--results", required=True, help="the level's layout results folder")
-    parser.add_argument("--logs", required=True, help="the level's layout logs folder")
+    parser.add_argument("--logs", action="append", required=True,
+                        help="the level's layout logs folder, and that of an ECO on it")
     parser.add_argument("--def", dest="layout", help="judge this DEF instead of the latest stage's")
     parser.add_argument("--floorplan-def", help="DEF at the end of the floorplan (default: from --results)")
     parser.add_argument("--config", required=True, help="the level's flow settings")
