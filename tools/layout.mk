@@ -289,20 +289,20 @@ layout-check-cases: layout-slice-floorplan
 
 # HAND-OFF VIEWS
 # The tile's GDS, LEF and Liberty views are written as the slice's are, one corner a session, from the routed
-# results, which this step only reads: its logs and views go to a work folder of their own.
+# results of ECO 1, which this step only reads: its logs and views go to a work folder of their own.
 HANDOFF_WORK ?= build/handoff_work
 LAYOUT_TILE_VIEWS ?= $(HANDOFF_WORK)/dpd_tile/views
 LAYOUT_TILE_VIEWS_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LAYOUT_TILE_SDC),\
-    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_TILE_RESULTS) VIEW_STRAP_PINS=M8)
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_ECO_RESULTS) VIEW_STRAP_PINS=M8)
 
 .PHONY: layout-tile-views
-layout-tile-views: layout-tile-final
+layout-tile-views: layout-eco
 	@mkdir -p $(LAYOUT_TILE_VIEWS)
 	for corner in slow typ fast; do \
 	    $(LAYOUT_TILE_VIEWS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
 	        VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(LAYOUT_TILE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(LAYOUT_TILE_RESULTS)/6_final.gds $(LAYOUT_TILE_VIEWS)/dpd_tile.gds
+	cp $(LAYOUT_ECO_RESULTS)/6_final.gds $(LAYOUT_TILE_VIEWS)/dpd_tile.gds
 
 # Each mode's constraints as integration reads them, with the sign-off helper's reference pins written in. One
 # session a mode, with every corner loaded.
@@ -310,7 +310,7 @@ LAYOUT_HANDOFF_SDC ?= $(HANDOFF_WORK)/sdc
 LAYOUT_SLICE_SDC_MAKE = $(call layout_make,dpd_slice,$(HANDOFF_WORK)/dpd_slice,$(LAYOUT_SLICE_SDC),\
     RESULTS_DIR=$(CURDIR)/$(LAYOUT_SLICE_RESULTS))
 LAYOUT_TILE_SDC_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LAYOUT_TILE_SDC),\
-    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_TILE_RESULTS))
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_ECO_RESULTS))
 
 .PHONY: layout-slice-sdc layout-tile-sdc
 layout-slice-sdc: layout-slice-final
@@ -320,7 +320,7 @@ layout-slice-sdc: layout-slice-final
 	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
 
-layout-tile-sdc: layout-tile-final
+layout-tile-sdc: layout-eco
 	for mode in func shift; do \
 	    $(LAYOUT_TILE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_sdc.tcl CORNERS='slow typ fast' \
 	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/constraints/dpd_tile.$$mode.sdc \
@@ -330,19 +330,26 @@ layout-tile-sdc: layout-tile-final
 # ECO 1
 # The ECO stage works on the routed tile of the release, which it only reads, and writes its database as the
 # fill stage of a flow variant of its own. The flow's final report and GDS merge then run on it as on the release.
+# The stage is run again only when the content of its script, its edits or the routed tile changes.
 LAYOUT_ECO_VARIANT := eco1
 LAYOUT_ECO_RESULTS = $(LAYOUT_TILE_HOME)/results/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
 LAYOUT_ECO_REPORTS = $(LAYOUT_TILE_HOME)/reports/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
 LAYOUT_ECO_LOGS = $(LAYOUT_TILE_HOME)/logs/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
 
+$(LAYOUT_TILE_STAMPS)/eco.sha: layout-always $(ECO_EDITS)
+	$(call layout_stamp,flow/scripts/eco_apply.tcl $(ECO_EDITS) $(LAYOUT_TILE_RESULTS)/6_final.odb,\
+	    $(LAYOUT_ECO_RESULTS)/6_final.gds)
+
 .PHONY: layout-eco
 layout-eco: LAYOUT_TIMEOUT = $(LAYOUT_LATE_TIMEOUT)
-layout-eco: layout-tile-final $(ECO_EDITS)
-	rm -rf $(LAYOUT_ECO_RESULTS) $(LAYOUT_ECO_REPORTS) $(LAYOUT_ECO_LOGS)
-	mkdir -p $(LAYOUT_ECO_RESULTS) $(LAYOUT_ECO_REPORTS) $(LAYOUT_ECO_LOGS)
-	$(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
-	    ECO_BASE=$(CURDIR)/$(LAYOUT_TILE_RESULTS) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) \
-	    ECO_REPORTS=$(CURDIR)/$(LAYOUT_ECO_REPORTS) RUN_LOG_NAME_STEM=6_0_eco
-	cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc
-	cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc
-	$(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) do-6_report do-gds
+layout-eco: layout-tile-final $(ECO_EDITS) $(LAYOUT_TILE_STAMPS)/eco.sha
+	@if [ -f $(LAYOUT_ECO_RESULTS)/6_final.gds ]; then echo "layout-eco: up to date"; else \
+	    rm -rf $(LAYOUT_ECO_RESULTS) $(LAYOUT_ECO_REPORTS) $(LAYOUT_ECO_LOGS) && \
+	    mkdir -p $(LAYOUT_ECO_RESULTS) $(LAYOUT_ECO_REPORTS) $(LAYOUT_ECO_LOGS) && \
+	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl \
+	        ECO_BASE=$(CURDIR)/$(LAYOUT_TILE_RESULTS) ECO_EDITS=$(CURDIR)/$(ECO_EDITS) \
+	        ECO_REPORTS=$(CURDIR)/$(LAYOUT_ECO_REPORTS) RUN_LOG_NAME_STEM=6_0_eco && \
+	    cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc && \
+	    cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc && \
+	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) do-6_report do-gds; \
+	fi
