@@ -134,3 +134,43 @@ Second review
      - The sequencer counts a slice as not ready from the cycle it issues ``seq_load`` until it has
        seen ``seq_ready`` low and then high; a boundary in the issue cycle takes the swap first.
      - bench run ``swaps``, with a LOAD placed just before a boundary while a swap is wanted.
+
+ECO 1 review
+------------
+
+The output clipping flag of release 1.1 had one review, from the requirements, the change as
+planned and the released design's documents and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A thirteenth bench run for the flag would fail the bench check of the ECO's sign-off, which
+       takes at most twelve runs.
+     - high
+     - The flag's checks go into existing runs: ``extremes`` (set and clear), ``meet`` (a clearing
+       write in the cycle of an event), ``resets`` (cleared by ``rst_dsp_n`` alone) and ``swaps``
+       (a clear right after a swap).
+     - the ECO sign-off's ``bench``, ``coverage`` and ``mutants`` checks, on the patched bench.
+   * - E2
+     - The clock-tree comparison of the frozen layout lists every sink of the tree, so the new
+       flag and chain-pair flops would fail it as added sinks.
+     - medium
+     - The five added flops are listed exactly under the ECO configuration's ``except``, as new
+       sinks on existing clk_dsp leaf nets.
+     - the ECO sign-off's ``frozen`` check.
+   * - E3
+     - Words formed up to 34 cycles after a swap's input boundary still carry the old sets. A
+       flag cleared as soon as SWAP_COUNT changes can be set again by old-gain words, and the gain
+       loop would lower the gain a second time.
+     - medium
+     - The interface notes tell firmware to clear CLIPPED only once OUT_STAMP shows the
+       boundary's word, or CYCLE_COUNT is 40 past it.
+     - bench run ``swaps``: a clear right after SWAP_COUNT changes is followed by the flag set
+       again by old-set words.

@@ -54,10 +54,12 @@ ECO_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.
     $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef) \
     $(LAYOUT_SLICE_LEF)
 
+# The edits are written aside and copied only when their content changes.
 $(ECO_EDITS): layout-tile-final $(ECO_SYNTH) $(SYNTH_tile) scripts/eco_cones.py
 	python3 scripts/eco_cones.py --base $(SYNTH_tile) --reference $(ECO_SYNTH) --layout $(LAYOUT_TILE_RESULTS)/6_final.v \
 	    $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(SYNTH_CELL_LIBS)) \
-	    --tcl $@ --summary $(ECO_HOME)/cones.json
+	    --tcl $@.new --summary $(ECO_HOME)/cones.json
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # PROJECT CHECKS ON THE ECO
 # The checks of the release, run on the ECO's routed tile and RTL, each into a folder of its own.

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Each level's views for chip integration, from the routed results that make signoff leaves, then read back. The
-# layout include writes the tile's views and both levels' standalone constraints; the slice's views are those that
-# the tile was built and signed off with.
+# layout include writes the tile's views, from ECO 1 of release 1.1, and both levels' standalone constraints; the
+# slice's views are those that the tile was built and signed off with.
 HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= /opt/eda/bin/python3
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --platform $(ASAP7_DIR) --threads 4
@@ -24,7 +24,7 @@ handoff-slice: layout-slice-views layout-slice-sdc
 	    --supply-layers M5
 
 handoff-tile: handoff-slice layout-tile-views layout-tile-sdc
-	$(call handoff_collect,dpd_tile,$(LAYOUT_TILE_RESULTS),$(LAYOUT_TILE_VIEWS))
+	$(call handoff_collect,dpd_tile,$(LAYOUT_ECO_RESULTS),$(LAYOUT_TILE_VIEWS))
 	$(HANDOFF_CHECK) --level dpd_tile --dir $(HANDOFF_DIR)/dpd_tile --work $(HANDOFF_WORK)/readback/dpd_tile \
 	    --macro-views $(HANDOFF_DIR)/dpd_slice --contains dpd_slice=4 --supply-layers M8,M9
 

@@ -33,9 +33,20 @@ except = [
 ]
 reason = "the five flops are the ECO's new registers (the clipping flag and the chain-pair bits shifted with the output word), added as sinks of existing clk_dsp leaf nets of the built tree; the six other cells are the release's gates for read-data bit 7 that only the rewired register input read, removed once it took the new logic"
 
+# The change synthesizes to 5 registers and 19 gates, whose 110 pins touch 65 nets, and the stitch adds the clock,
+# scan enable and chain nets (72 in all). Each new cell may take one repair buffer, and each buffer splits a net,
+# while the router also takes up neighbouring wires: runs/ holds the derivation.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 48
+
+[[goal]]
+figure = "nets_rerouted"
+max = 144
 
 # MACROS
 [[macro]]

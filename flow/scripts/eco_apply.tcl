@@ -28,8 +28,17 @@ proc touch { net } {
   dict set ::touched [$net getName] $net
 }
 
+# The base holds netlist names with the hierarchy divider and bus brackets
+# escaped, and a new register is named the same way.
+proc odb_name { name } {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
 proc find_inst { name } {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [odb_name $name]]
+  if { $inst eq "NULL" } {
+    set inst [$::block findInst $name]
+  }
   if { $inst eq "NULL" } {
     error "eco: no instance $name"
   }
@@ -46,6 +55,7 @@ proc find_net { name } {
 
 proc eco_register { name master_name } {
   set master [$::db findMaster $master_name]
+  set name [odb_name $name]
   if { $master eq "NULL" || [$::block findInst $name] ne "NULL" } {
     error "eco: cannot create register $name ($master_name)"
   }
@@ -116,35 +126,48 @@ foreach name [dict keys $touched] {
 }
 
 # TARGET PLACES
-# Each new cell starts at the mean of the pins it connects to, new cells
-# included once they have a place, and the detailed placer then takes the
-# nearest free sites. Base cells are locked, so none of them moves.
+# Each new cell starts at the mean of the drivers of its inputs and the loads
+# of its outputs, new cells included once they have a place, and the detailed
+# placer then takes the nearest free sites. Base cells are locked, so none of
+# them moves.
 proc pin_mean { inst } {
-  set sum_x 0
-  set sum_y 0
-  set count 0
+  set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
       continue
     }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if { $other_inst eq $inst || ![$other_inst isPlaced] } {
+    if { [$iterm isInputSignal] } {
+      set others [$net getFirstOutput]
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if { $found } {
+          lappend points [list $x $y]
+        }
+      }
+    } else {
+      set others [lmap other [$net getITerms] { expr { [$other isInputSignal] ? $other : [continue] } }]
+    }
+    foreach other $others {
+      if { $other eq "NULL" || ![[$other getInst] isPlaced] } {
         continue
       }
       lassign [$other getAvgXY] found x y
       if { $found } {
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+        lappend points [list $x $y]
       }
     }
   }
-  if { $count == 0 } {
+  if { [llength $points] == 0 } {
     return {}
   }
-  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
 }
 
 for { set pass 0 } { $pass < 4 } { incr pass } {
@@ -368,20 +391,22 @@ foreach inst $base_insts {
 puts "eco: $fill_count fill cells taken out"
 
 # TIMING REPAIR
-# Only the new cells and their own nets may change: every base instance and
-# every other net is held.
+# Only the new cells and the nets that the ECO touched may change: every base
+# instance and every other net is held. A base net that the new logic taps may
+# get buffers, so that its added branch is kept off the base paths.
 estimate_parasitics -placement
 foreach inst $base_insts {
   $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
-  if { ![string match eco1_* [$net getName]] } {
+  if { ![dict exists $touched [$net getName]] } {
     $net setDoNotTouch 1
   }
 }
 report_checks -through [get_nets eco1_*] -path_delay max -format full_clock_expanded -digits 1
 report_checks -through [get_nets eco1_*] -path_delay min -format full_clock_expanded -digits 1
 set before [llength [$block getInsts]]
+repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach net [$block getNets] {
   $net setDoNotTouch 0
