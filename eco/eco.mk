@@ -72,7 +72,7 @@ eco-checks:
 
 eco-targets:
 	$(ECO_CHECK_MAKE) targets-tile TARGETS_BUILD=$(ECO_HOME)/targets \
-	    TARGETS_TILE_LOGS='$(TARGETS_TILE_LOGS) $(LAYOUT_ECO_LOGS)'
+	    TARGETS_TILE_LOGS='$(TARGETS_TILE_LOGS) $(LAYOUT_ECO_LOGS)' TARGETS_TILE_FLOORPLAN=$(TARGETS_TILE_FLOORPLAN)
 
 eco-flat-timing:
 	$(ECO_CHECK_MAKE) flat-timing FLAT_BUILD=$(ECO_HOME)/flat

@@ -8,7 +8,9 @@ TARGETS_COMMON = --platform $(ASAP7_DIR) --plan $(LAYOUT_SIZES)/plan.json --expo
     --slice-results $(LAYOUT_SLICE_RESULTS) --slice-views $(patsubst %/,%,$(dir $(LAYOUT_SLICE_LEF)))
 TARGETS_SLICE = --design dpd_slice --results $(LAYOUT_SLICE_RESULTS) $(addprefix --logs ,$(TARGETS_SLICE_LOGS)) \
     --config flow/dpd_slice/config.mk --limits signoff/dpd_slice.limits.toml $(TARGETS_COMMON)
+TARGETS_TILE_FLOORPLAN = $(LAYOUT_TILE_RESULTS)/2_floorplan.def
 TARGETS_TILE = --design dpd_tile --results $(LAYOUT_TILE_RESULTS) $(addprefix --logs ,$(TARGETS_TILE_LOGS)) \
+    --floorplan-def $(TARGETS_TILE_FLOORPLAN) \
     --config flow/dpd_tile/config.mk --limits signoff/dpd_tile.limits.toml $(TARGETS_COMMON)
 
 .PHONY: targets-slice targets-tile targets-case targets-hold-case
