@@ -61,6 +61,20 @@ $(ECO_EDITS): layout-tile-final $(ECO_SYNTH) $(SYNTH_tile) scripts/eco_cones.py
 	    --tcl $@.new --summary $(ECO_HOME)/cones.json
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# The case leaves a register of the release out of the ECO's synthesis, which the edits cannot express, and the
+# derivation must refuse it. The release's synthesis stands in for the routed netlist, since it has the same names.
+ECO_CASE_REGISTER := u_summer/con_sync_mismatch$$_DFF_P_
+.PHONY: eco-cones-case
+eco-cones-case: $(ECO_SYNTH) $(SYNTH_tile)
+	@mkdir -p $(ECO_HOME)/case
+	python3 tests/cases/eco/drop_register.py --register '$(ECO_CASE_REGISTER)' $(ECO_SYNTH) $(ECO_HOME)/case/dropped.v
+	@if python3 scripts/eco_cones.py --base $(SYNTH_tile) --reference $(ECO_HOME)/case/dropped.v \
+	    --layout $(SYNTH_tile) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(SYNTH_CELL_LIBS)) \
+	    --tcl $(ECO_HOME)/case/edits.tcl --summary $(ECO_HOME)/case/cones.json > $(ECO_HOME)/case/cones.log; then \
+	    echo "case dropped.v: the ECO derivation took a netlist without $(ECO_CASE_REGISTER)"; exit 1; fi
+	@grep -E '^eco cones: FAIL: registers or macros that the change removes' $(ECO_HOME)/case/cones.log || \
+	    { echo "case dropped.v: the failure was not the removed register"; cat $(ECO_HOME)/case/cones.log; exit 1; }
+
 # PROJECT CHECKS ON THE ECO
 # The checks of the release, run on the ECO's routed tile and RTL, each into a folder of its own.
 ECO_CHECKS := eco-targets eco-flat-timing eco-scan-check eco-reset-check eco-clock-plan

@@ -293,6 +293,9 @@ def main():
     base = Netlist(args.base, directions)
     reference = Netlist(args.reference, directions)
     layout = Netlist(args.layout, directions)
+    removed = sorted(set(i for i in base.cells if is_leaf_master(base.cells[i])) - set(reference.cells))
+    if removed:
+        fail("registers or macros that the change removes are not handled: %s" % ", ".join(removed[:5]))
     functions = read_liberty_functions(args.liberty)
     values = {}
     base_simulation = Simulation(base, functions, values)
@@ -314,9 +317,6 @@ def main():
             fail("endpoint %s/%s is new but its instance is not" % (instance, pin))
         if base_simulation.of(old) != reference_simulation.of(net):
             changed.append((instance, pin, net))
-    removed = sorted(set(i for i in base.cells if is_leaf_master(base.cells[i])) - set(reference.cells))
-    if removed:
-        fail("registers or macros that the change removes are not handled: %s" % ", ".join(removed[:5]))
     # A new register is placed as the scan flop of its drive and threshold, as the layout's scan swap does.
     scan_masters = {}
     for instance in new_registers:

@@ -1,0 +1,122 @@
+Run 11: ECO 1, the output clipping flag
+=======================================
+
+Run 11 applied ECO 1 of release 1.1 (FLAGS bit 7, CLIPPED) to the routed tile of release 1.0, the
+run 10 database, and judged the result with the sign-off command's ``frozen``, ``equiv``, ``rtl``,
+``parasitics``, ``electrical``, ``slack`` and ``clocks`` checks on ``signoff/dpd_tile_eco1.toml``.
+The whole sign-off of the ECO is part of run 12. The slice is not touched.
+
+The change as synthesized
+-------------------------
+
+The patched RTL was synthesized with the release's script and settings (``make`` target
+``build/eco1/synth/netlist.v``): 11,594 cells and 3,940 registers, against 11,589 and 3,935 for
+1.0. The two syntheses differ far beyond the change, since the timing-driven mapping of the register
+bank and the AHB side came out differently, so the edits cannot be read off a netlist difference.
+``scripts/eco_cones.py`` simulates both syntheses and the routed netlist with the same 4,096 random
+values at every register, macro output and port, and takes as changed every register input whose
+values differ between the two syntheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Change
+   * - ``u_summer/word_pair_clipped[0..3]``
+     - new registers, one bit a chain pair, shifted with the output word
+   * - ``u_control/u_registers/flags[7]``
+     - new register, the flag
+   * - ``u_control/u_registers/response_rdata[7]``
+     - input rewired: FLAGS now reads bit 7
+
+Each changed input's cone is copied from the ECO's synthesis down to the signals that the routed
+tile already carries: a register or macro output, a port, or a routed net whose simulated values
+equal the cone's (with at least 64 ones and 64 zeros, so that a rare decode is never taken for
+another). That gave 19 gates. The summer's per-part saturation tests were all found in the layout,
+so the clip detection is one OR4. Six gates of the old read-data logic for bit 7 drove nothing once
+``response_rdata[7]`` took its new input, and were removed.
+
+The stage
+---------
+
+``flow/scripts/eco_apply.tcl`` reads the routed tile and, with every base cell locked:
+
+- creates the five registers as scan flops (SDFHx1) and the 19 gates, and makes the connections;
+- places each new cell at the mean of its input drivers and output loads, takes the fill out and
+  lets the detailed placer find free sites (7 cells went more than 12 rows, up to 22.3 um);
+- clocks each new register from the leaf net of the nearest base register on the clk_dsp tree
+  (``clknet_leaf_43``, ``119`` and ``120``);
+- stitches the five registers into one top chain at one point, between
+  ``u_passthrough/north_stage[128]`` and ``north_stage[126]``, both clk_dsp, so no lockup latch;
+- repairs slew and timing with every base cell and every untouched net held;
+- destroys and reroutes the touched nets, then puts the fill back.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 10)
+     - ECO 1 (run 11)
+   * - cells added, removed, moved, resized
+     - \-
+     - 34, 6, 0, 0
+   * - nets rerouted
+     - \-
+     - 124
+   * - setup slack, SS
+     - +90.1 ps
+     - +80.9 ps
+   * - hold slack, FF
+     - +10.9 ps
+     - +10.9 ps
+   * - hold buffers (targets script)
+     - 8.16%
+     - 8.15% (one added by the ECO's repair)
+   * - flat timing, hold (FF)
+     - +10.2 ps
+     - +7.3 ps, ``rx_out[109]``
+
+The 34 added cells are the 24 of the change, 9 slew buffers and one hold buffer that the repair put
+on the tapped nets. The worst new path is the FLAGS read, ``u_control/u_registers/state[0]`` to
+``response_rdata[7]`` through the new read-data cone, which the repair brought from -19.0 ps in the
+placement estimate to a positive slack.
+
+The flat hold figure moved because the sign-off constraints take each port's reference from a
+register near the mean clock arrival of its port registers: with the new sinks on three leaf nets,
+``rx_out`` is referred to a register clocked 3 ps later than before. It stays met.
+
+First attempt
+-------------
+
+The first pass of the stage failed three checks::
+
+    fail SS: 16 of 18997 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_120_clk_dsp, ...
+    fail slew/func/SS: 7 pins over; worst eco1_g1/C2 0.4236 ns (at most 0.32), _2448_/A 0.4178 ns (at most 0.32)
+    fail setup/func/SS: -0.003499 ns (at least 0), u_summer/marker_valid[28]$_DFF_P_/QN to u_converter_fifo/memory[2][17]$_DFFE_PP_/D
+
+- The new registers had been created under their plain netlist names, while the router's database
+  keeps the divider and bus brackets escaped. The DEF then named them unescaped, and the sign-off
+  reader took their ``/`` for hierarchy, so every net on their pins lost its parasitics. The stage
+  now escapes the names as the base does.
+- The new cells were placed at the mean of every pin on their nets. One of them taps the
+  ``word_valid`` net, which also enables every FIFO word, and was pulled north to the register
+  bank, loading that critical net with a long branch. Cells now go to the mean of their
+  input drivers and output loads, and the repair may buffer a tapped net (only new cells, never
+  a base cell), which keeps the branch off the FIFO path.
+
+Bounds
+------
+
+The change synthesizes to 5 registers and 19 gates whose 110 pins touch 65 nets; the stitch adds
+the clock leaf, scan enable and chain nets, 72 nets in all. The ECO's goals allow one repair buffer
+for each new cell (``cells_added`` at most 48) and twice the touched nets (``nets_rerouted`` at most
+144), because each buffer splits a net and the router also takes up neighbouring wires, which here
+were 39 of the 124.
+
+Not checked here
+----------------
+
+Bench, mutants, coverage, DRC, LVS, IR drop and power of the ECO are judged in run 12.
