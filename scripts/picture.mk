@@ -21,6 +21,7 @@ picture-slice: layout-slice-final
 	$(call picture_recipe,dpd_slice,$(LAYOUT_SLICE_RESULTS)/6_final.def,\
 	    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef,440)
 
-picture-tile: layout-tile-final
-	$(call picture_recipe,dpd_tile,$(LAYOUT_TILE_RESULTS)/6_final.def,\
+# The tile of release 1.1 is the ECO's database.
+picture-tile: layout-eco
+	$(call picture_recipe,dpd_tile,$(LAYOUT_ECO_RESULTS)/6_final.def,\
 	    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(LAYOUT_SLICE_LEF),800)
