@@ -329,7 +329,8 @@ layout-tile-sdc: layout-eco
 
 # ECO 1
 # The ECO stage works on the routed tile of the release, which it only reads, and writes its database as the
-# fill stage of a flow variant of its own. The flow's final report and GDS merge then run on it as on the release.
+# fill stage of a flow variant of its own. The flow's final report and GDS merge then run on it as on the release,
+# and the worst paths through the new cells are reported from the final database.
 # The stage is run again only when the content of its script, its edits or the routed tile changes.
 LAYOUT_ECO_VARIANT := eco1
 LAYOUT_ECO_RESULTS = $(LAYOUT_TILE_HOME)/results/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
@@ -351,5 +352,7 @@ layout-eco: layout-tile-final $(ECO_EDITS) $(LAYOUT_TILE_STAMPS)/eco.sha
 	        ECO_REPORTS=$(CURDIR)/$(LAYOUT_ECO_REPORTS) RUN_LOG_NAME_STEM=6_0_eco && \
 	    cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_1_fill.sdc && \
 	    cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_ECO_RESULTS)/6_final.sdc && \
-	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) do-6_report do-gds; \
+	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) do-6_report do-gds && \
+	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl \
+	        ECO_REPORTS=$(CURDIR)/$(LAYOUT_ECO_REPORTS) RUN_LOG_NAME_STEM=6_eco_report; \
 	fi
