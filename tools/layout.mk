@@ -338,7 +338,8 @@ LAYOUT_ECO_REPORTS = $(LAYOUT_TILE_HOME)/reports/asap7/dpd_tile/$(LAYOUT_ECO_VAR
 LAYOUT_ECO_LOGS = $(LAYOUT_TILE_HOME)/logs/asap7/dpd_tile/$(LAYOUT_ECO_VARIANT)
 
 $(LAYOUT_TILE_STAMPS)/eco.sha: layout-always $(ECO_EDITS)
-	$(call layout_stamp,flow/scripts/eco_apply.tcl $(ECO_EDITS) $(LAYOUT_TILE_RESULTS)/6_final.odb,\
+	$(call layout_stamp,flow/scripts/eco_apply.tcl flow/scripts/eco_report.tcl $(ECO_EDITS) \
+	    $(LAYOUT_TILE_RESULTS)/6_final.odb,\
 	    $(LAYOUT_ECO_RESULTS)/6_final.gds)
 
 .PHONY: layout-eco
