@@ -5,6 +5,8 @@
 
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_TIMEOUT ?= 120
+# The simulator's compiler, which takes Verilator's options and C++ harnesses.
+SIM_VERILATE := poppy verilate
 SIM_CELL_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,\
     $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
 
