@@ -12,6 +12,7 @@ include scripts/flat.mk
 include scripts/picture.mk
 include scripts/handoff.mk
 include scripts/cells.mk
+include scripts/release.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage

@@ -1,0 +1,71 @@
+# RELEASE FIGURES
+# Workload power at each corner, and each level's hand-off Liberty timed against the routed level at its ports.
+# Both read the routed results, hand-off views and sign-off runs named below and rebuild nothing, so a missing
+# input fails the target. The tile of release 1.1 is the database of ECO 1, with its patched bench and its own
+# sign-off run.
+RELEASE_BUILD := build/release
+RELEASE_SLICE_RESULTS ?= $(LAYOUT_SLICE_RESULTS)
+RELEASE_TILE_RESULTS ?= $(LAYOUT_ECO_RESULTS)
+RELEASE_TILE_RUN ?= $(ECO_NAME)
+RELEASE_BENCH ?= $(ECO_SRC)
+RELEASE_HANDOFF ?= $(HANDOFF_DIR)
+RELEASE_SIGNOFF ?= build/signoff
+RELEASE_THREADS ?= 4
+RELEASE_JOBS ?= 2
+RELEASE_TIMEOUT ?= 900
+RELEASE_INPUTS = --platform $(ASAP7_DIR) --slice-results $(RELEASE_SLICE_RESULTS) \
+    --tile-results $(RELEASE_TILE_RESULTS) --signoff-runs $(RELEASE_SIGNOFF) --tile-run $(RELEASE_TILE_RUN) \
+    --threads $(RELEASE_THREADS) \
+    --jobs $(RELEASE_JOBS) --timeout $(RELEASE_TIMEOUT)
+
+# The power sessions read both levels flat, which the router's timer does in seconds. The activity comes from the
+# bench's workload run on the routed netlists, about half an hour, and is kept while its inputs are unchanged.
+POWER_TIMER ?= $(LAYOUT_EXE)
+POWER_ARGS = --timer $(POWER_TIMER) --simulator '$(SIM_VERILATE)' --bench-root $(RELEASE_BENCH) \
+    --tile-toml signoff/$(RELEASE_TILE_RUN).toml $(RELEASE_INPUTS)
+
+# The port sessions run in sta, as sign-off does. The router's timer counts a -reference_pin budget from the
+# reference register's early arrival for a maximum as well, which puts the slice's output slacks 20 ps below
+# sign-off's at SS.
+PORTS_TIMER ?= sta
+PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_INPUTS)
+
+.PHONY: power-corners liberty-ports release-cases
+power-corners:
+	python3 scripts/power_corners.py $(POWER_ARGS) --build $(RELEASE_BUILD)
+
+liberty-ports:
+	python3 scripts/liberty_ports.py $(PORTS_ARGS) --build $(RELEASE_BUILD)
+
+# Each case must fail before any session: a hand-off folder without the slice's fast Liberty, a sign-off timing
+# report cut short inside a line, a run without the FF corner and a sign-off report without its power figures.
+RELEASE_CASES := $(RELEASE_BUILD)/cases
+release-cases:
+	@rm -rf $(RELEASE_CASES) && mkdir -p $(RELEASE_CASES)/handoff $(RELEASE_CASES)/signoff/$(RELEASE_TILE_RUN)
+	cp -rs $(abspath $(RELEASE_HANDOFF))/. $(RELEASE_CASES)/handoff/
+	rm $(RELEASE_CASES)/handoff/dpd_slice/dpd_slice_fast.lib
+	@if python3 scripts/liberty_ports.py $(PORTS_ARGS) --handoff $(RELEASE_CASES)/handoff \
+	    --build $(RELEASE_CASES)/no_fast > $(RELEASE_CASES)/no_fast.log 2>&1; then \
+	    echo "case no_fast: the port timing ran without the slice's fast Liberty"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: missing input dpd_slice FF Liberty' $(RELEASE_CASES)/no_fast.log
+	cp -rs $(abspath $(RELEASE_SIGNOFF))/. $(RELEASE_CASES)/signoff/
+	rm $(RELEASE_CASES)/signoff/dpd_slice/timing/func/TT/sta.tsv
+	offset=$$(grep -b -m 100 '^slack' $(RELEASE_SIGNOFF)/dpd_slice/timing/func/TT/sta.tsv | tail -1 | cut -d: -f1); \
+	    head -c $$((offset + 20)) $(RELEASE_SIGNOFF)/dpd_slice/timing/func/TT/sta.tsv \
+	    > $(RELEASE_CASES)/signoff/dpd_slice/timing/func/TT/sta.tsv
+	@if python3 scripts/liberty_ports.py $(PORTS_ARGS) --signoff-runs $(RELEASE_CASES)/signoff \
+	    --build $(RELEASE_CASES)/cut > $(RELEASE_CASES)/cut.log 2>&1; then \
+	    echo "case cut: the port timing read a sign-off report cut short"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: .*sta.tsv line [0-9]+: unreadable' $(RELEASE_CASES)/cut.log
+	@if python3 scripts/power_corners.py $(POWER_ARGS) --corners SS TT --build $(RELEASE_CASES)/no_ff \
+	    > $(RELEASE_CASES)/no_ff.log 2>&1; then \
+	    echo "case no_ff: the power ran without the FF corner"; exit 1; fi
+	@grep -E '^power corners: FAIL: corner FF missing' $(RELEASE_CASES)/no_ff.log
+	rm $(RELEASE_CASES)/signoff/$(RELEASE_TILE_RUN)/report.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["power"]; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(RELEASE_SIGNOFF)/$(RELEASE_TILE_RUN)/report.json \
+	    $(RELEASE_CASES)/signoff/$(RELEASE_TILE_RUN)/report.json
+	@if python3 scripts/power_corners.py $(POWER_ARGS) --signoff-runs $(RELEASE_CASES)/signoff \
+	    --build $(RELEASE_CASES)/no_power > $(RELEASE_CASES)/no_power.log 2>&1; then \
+	    echo "case no_power: the power ran against a sign-off report without its power figures"; exit 1; fi
+	@grep -E '^power corners: FAIL: .*report.json: missing section power' $(RELEASE_CASES)/no_power.log
