@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Times each level's hand-off Liberty at its ports against the routed level, corner by corner."""
 
 import argparse
 import concurrent.futures

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Workload power of the routed slice and tile at SS, TT and FF, from a gate-level run of the bench."""
 
 import argparse
 import concurrent.futures
