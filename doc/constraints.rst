@@ -339,6 +339,11 @@ them into the summer, and those on the paths to ``rx_out`` from 117 to 243. Ther
 settings no longer make (run 09 in ``runs/``) had given the delay before. The share stays under the
 specification's 10%.
 
+The tile of release 1.1, with ECO 1 applied (run 12), holds 2,561 hold buffers, 8.15% of 2,694.4 um2
+of cells: crossing 1,933 (6.28%), macro 277 (0.83%), scan 300 (0.89%) and remainder 51 (0.16%). The
+one buffer that the ECO added stands on the scan path between two of its new flops, and the others
+are those of release 1.0.
+
 Checks
 ------
 

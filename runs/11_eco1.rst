@@ -2,9 +2,10 @@ Run 11: ECO 1, the output clipping flag
 =======================================
 
 Run 11 applied ECO 1 of release 1.1 (FLAGS bit 7, CLIPPED) to the routed tile of release 1.0, the
-run 10 database, and judged the result with the sign-off command's ``frozen``, ``equiv``, ``rtl``,
+run 10 database, and judged the result with the sign-off command's ``frozen``, ``structure``,
 ``parasitics``, ``electrical``, ``slack`` and ``clocks`` checks on ``signoff/dpd_tile_eco1.toml``.
-The whole sign-off of the ECO is part of run 12. The slice is not touched.
+The first attempt, below, also passed ``equiv`` and ``rtl``. The whole sign-off of the ECO and the
+project's own checks on it are part of run 12. The slice is not touched.
 
 The change as synthesized
 -------------------------
@@ -72,21 +73,16 @@ Results
    * - hold slack, FF
      - +10.9 ps
      - +10.9 ps
-   * - hold buffers (targets script)
-     - 8.16%
-     - 8.15% (one added by the ECO's repair)
-   * - flat timing, hold (FF)
-     - +10.2 ps
-     - +7.3 ps, ``rx_out[109]``
 
-The 34 added cells are the 24 of the change, 9 slew buffers and one hold buffer that the repair put
-on the tapped nets. The worst new path is the FLAGS read, ``u_control/u_registers/state[0]`` to
-``response_rdata[7]`` through the new read-data cone, which the repair brought from -19.0 ps in the
-placement estimate to a positive slack.
-
-The flat hold figure moved because the sign-off constraints take each port's reference from a
-register near the mean clock arrival of its port registers: with the new sinks on three leaf nets,
-``rx_out`` is referred to a register clocked 3 ps later than before. It stays met.
+The 34 added cells are the 24 of the change, 9 slew buffers and one hold buffer. Six of the slew
+buffers stand on base nets that the new logic taps (among them ``word_valid``'s), so that the new
+branch is driven apart from the base loads. The placement estimate gave the FLAGS read, ``u_control/u_registers/state[0]`` to
+``response_rdata[7]`` through the new read-data cone, -19.0 ps before the repair. After routing,
+the stage's final report (``eco_paths.rpt``, extracted parasitics) gives the worst paths through
+new cells as ``access_write`` to ``flags[7]`` at +95.7 ps of setup at the slow corner and the chain
+link from ``word_pair_clipped[2]`` to ``flags[7]`` at +25.5 ps of hold at the fast corner. The
+tile's worst setup path, +80.9 ps, is a base path from ``access_address[5]`` to
+``response_rdata[12]``: the new cone taps that address bit and slows the path by about 10 ps.
 
 First attempt
 -------------
