@@ -6,8 +6,12 @@ The radio carries two ``dpd_tile`` instances, one per polarization. A tile is a 
 chains, and it is built and signed off on its own. The chip reaches it only through its edge pins
 and the supply shapes on M9.
 
-Figures are from run 10, the release run of commit ``15f968c`` (the routed tile, its sign-off, its
-hand-off views and the project's own checks), unless a table says otherwise.
+These notes are for release 1.1, the tile of release 1.0 with ECO 1 applied to its routed database
+(section Release 1.1 below). Figures are from run 12, the release run of release 1.1 (the routed
+tile, its sign-off, its hand-off views and the project's own checks), unless a table says otherwise.
+Tables marked run 10 give figures of the 1.0 layout that ECO 1 does not change. Where run 12
+measured them again on the ECO's tile (clock arrivals, insertion delays and IR drop), they agree
+within 0.3 ps and 0.01%.
 
 Views
 -----
@@ -16,10 +20,27 @@ Views
 into ``build/handoff/dpd_slice/``, from the routed results that ``make signoff`` leaves: GDS, LEF
 abstract, Liberty and SPEF at the slow, typical and fast corners, the final netlist, and the
 sign-off SDC of each mode with the sign-off helper resolved so that it reads standalone. It then
-reads every view back and fails on a mismatch. Each folder keeps the record of that read-back
-(``readback.txt``), and in run 10 both levels read back without a mismatch. The LEF, the Liberty
+reads every view back and fails on a mismatch. The tile's views are written from the ECO's
+database, and the slice's are those of 1.0. Each folder keeps the record of that read-back
+(``readback.txt``), and in run 12 both levels read back without a mismatch. The LEF, the Liberty
 views and the netlist carry the same 1,057 signal pins. The read-back does not compare the GDS with
-the LEF pin by pin, run DRC or LVS on the views, or compare the Liberty timing with sign-off.
+the LEF pin by pin or run DRC or LVS on the views. ``make liberty-ports`` times each level's
+Liberty views at its ports against the routed level (section Liberty views against sign-off).
+
+Release 1.1
+-----------
+
+ECO 1 adds bit 7 of FLAGS (0x0024), CLIPPED, a sticky flag set by every output word that the
+saturation to 12 bits changed (the Fennec-DPD interface notes, section Registers). For the chip,
+the tile of 1.1 differs from that of 1.0 only as follows:
+
+- The outline, the pins and their order, the supply straps, the clock tree and the place of every
+  cell of 1.0 are the same. Six gates were removed and 34 cells added (run 11).
+- The LEF is unchanged. The Liberty views, the netlist, the SPEF and the GDS are new, from the
+  ECO's database.
+- Top chain 5 holds five more flops, 168, and no longer inverts (section Scan).
+- Firmware clears CLIPPED only once OUT_STAMP shows the word of a swap's boundary, because words
+  formed up to 34 cycles after the boundary still carry the old sets.
 
 Outline
 -------
@@ -301,12 +322,12 @@ chains or buses.
      - sign-off, run 10
 
 At SS the clk_dsp pin reaches the slice pins in 151.2 to 162.4 ps, the top registers in 299.3 to
-333.9 ps and the slice registers in 323.9 to 340.8 ps, measured on the flat tile with its routed
-slices. The targets script adds the slice's stand-alone tree to its own pin arrivals and gives 345.4
+334.1 ps (333.9 ps in 1.0) and the slice registers in 323.9 to 340.8 ps, measured on the flat tile
+with its routed slices. The targets script adds the slice's stand-alone tree to its own pin arrivals and gives 345.4
 to 368.4 ps for the slice registers. The specification's limit on the insertion delay is 595 ps.
 
 The hand-off SDCs name, for each port budget, the register nearest the mean arrival with the three
-corners loaded in one session. Their comments give means up to 2.1 ps from the table (clk_dsp 291.7,
+corners loaded in one session. Their comments give means up to 2.1 ps from the table (clk_dsp 291.8,
 215.6 and 173.0 ps).
 
 Clock pin drive
@@ -350,7 +371,7 @@ because a slower edge adds latency and skew that the tile's timing does not cont
 The slews are the worse of rise and fall at the root buffer's input. The ``clk_dac`` net carries 10.3
 fF of wire from its pin at the north end of the east edge to the root buffer, hence its slower edge.
 Inside the tile the worst clock slew at a register was 35.0 ps at TT, against a limit of 60 ps
-(sign-off, run 10).
+(sign-off, run 12).
 
 Port timing
 -----------
@@ -361,7 +382,7 @@ the edge. For an output, the maximum is the chip's share from the tile pin to it
 register, setup included, and the minimum of -30 ps means the tile holds the output until 30 ps
 after the edge. The chip's clock skew to the tile's registers comes out of the chip's share.
 
-.. list-table:: Port budgets, functional mode (run 10 was signed off against them)
+.. list-table:: Port budgets, functional mode (runs 10 and 12 were signed off against them)
    :header-rows: 1
 
    * - Ports
@@ -439,7 +460,7 @@ four resets high while it shifts.
 
 The project's reset check ran the RTL in four states with every reset at its 40 ns minimum and
 the clocks running, all four together and each alone, and found no unknown value at the control
-outputs (run 10, 2,498 checks at the tile and 787 at the slice).
+outputs (run 12, on the RTL of 1.1, 2,498 checks at the tile and 787 at the slice).
 
 Scan
 ----
@@ -450,7 +471,7 @@ clock pins at 100 MHz from one source and holds ``scan_en`` and ``scan_mode`` at
 forces every clock gate open and bypasses the reset synchronizers. In functional use the chip ties
 both low.
 
-.. list-table:: Scan chains (run 10)
+.. list-table:: Scan chains (run 12)
    :header-rows: 1
 
    * - Chains
@@ -460,9 +481,9 @@ both low.
      - Chains that invert
    * - top, 24
      - 0 to 23
-     - 167
+     - 168 (chain 5)
      - 35, inside 16 of the chains
-     - all but 2, 3, 9, 10 and 23
+     - all but 2, 3, 5, 9, 10 and 23
    * - each slice, 16
      - 24+16s to 39+16s
      - 240
@@ -481,8 +502,9 @@ lockup latch at its scan pins. Where the chip joins a tile chain to a chain on a
 the two 30 ps port holds meet with no margin beyond the wire between them.
 
 The project's scan check shifted a pattern through all 16 slice chains and all 24 top chains in
-the stitched netlists of run 10, and each gave it back after exactly its traced length. The 64
-slice chains were not shifted through the tile pins in one netlist.
+the stitched netlists of run 12, the top chains in the ECO's final netlist, and each gave it back
+after exactly its traced length. The 64 slice chains were not shifted through the tile pins in one
+netlist.
 
 IR drop
 -------
@@ -493,7 +515,7 @@ The whole 3% is the tile's, and none of it is left for the chip. Both analyses h
 pins at the ideal supply, so any drop in the chip's grid up to the tile's M9 pins lies outside the
 specification's budget and must be covered by the chip's own supply tolerance.
 
-.. list-table:: Static IR drop (sign-off, run 10, at 0.7 V)
+.. list-table:: Static IR drop (sign-off, run 12, at 0.7 V)
    :header-rows: 1
 
    * - Level
@@ -517,45 +539,122 @@ specification's budget and must be covered by the chip's own supply tolerance.
      -
      -
 
-The sum leaves about 1.5% unused in run 10. That margin rests on estimated SRAM power and is not
+The sum leaves about 1.5% unused in run 12, as in run 10. That margin rests on estimated SRAM power and is not
 a share that the chip may take. Dynamic drop and electromigration were not analysed.
 
 Power
 -----
 
 The sign-off computes power on the bench's ``workload`` run, sustained traffic through all four
-slices with their own sets, in functional mode at TT. The tile's figure carries each slice at the
-slice's own workload power, as the tile's drop analysis does.
+slices with their own sets, in functional mode at TT, and counts each slice at its own workload
+power. ``make power-corners`` gives the same workload at SS, TT and FF: the bench's workload run is
+simulated on the routed netlists of the slice and of the ECO's tile, and each corner's cell
+Liberty and the routed parasitics time both levels flat.
 
-.. list-table:: Workload power (mW, sign-off, run 10)
+.. list-table:: Workload power (mW, run 12)
    :header-rows: 1
 
    * - Corner
      - Tile
-     - Four slices
-     - Six capture macros
-     - Top cells
-   * - TT
-     - 156.4
-     - 104.2 (4 x 26.06)
-     - 40.0
-     - 12.2
+     - Slice, mean of four
+     - Cells, dynamic (tile)
+     - Cells, leakage (tile)
+     - SRAM (tile)
    * - SS
-     - open
-     -
-     -
-     -
+     - 144.9
+     - 23.7
+     - 55.9
+     - 1.63
+     - 87.4
+   * - TT
+     - 156.3 (sign-off 156.4)
+     - 26.0 (sign-off 26.05)
+     - 68.7
+     - 0.23
+     - 87.4
    * - FF
-     - open
-     -
-     -
-     -
+     - 177.1
+     - 30.3
+     - 89.6
+     - 0.14
+     - 87.4
 
-At 0.7 V a tile draws about 223 mA, and the two tiles 313 mW at TT. The slice's own sign-off gives
-26.05 mW, 14.2 mW of cells and 11.8 mW of macros, which the tile's configuration takes as 26.06 mW a
-slice. The activity comes from a simulation without cell delays, so glitch power is not included.
-The sign-off reports power at TT only, so the SS and FF figures stay open until another analysis
-is run for them.
+Every figure is an estimate, because 87.4 mW of the tile (56% at TT) is SRAM power: the macros'
+typical-only views at every corner, plus the specification's 4 mW for a 256x128 macro and 2.5 mW
+for every other macro. At TT the run is within 0.6% of sign-off for the slice, the top and the
+tile. Cell leakage at SS is 7.2 times that at TT. At 0.7 V a tile draws about 223 mA at TT, and
+the two tiles 313 mW. The activity comes from a simulation without cell delays, so glitch power
+is not included, and the simulator recorded 97.9% of the driven nets, the timer propagating the
+rest through their cells.
+
+Liberty views against sign-off
+------------------------------
+
+``make liberty-ports`` times each level's hand-off Liberty in a wrapper of its own ports with the
+hand-off SDC, and the routed level with its SPEF, its clock tree and sign-off's reference registers,
+at SS, TT and FF in both modes, and compares the worst slack of every port group. Every difference
+over 5 ps has a written reason in ``scripts/release_reasons.toml``, and a difference beyond its
+reason's bound fails the target. Run 12 passed with the tile of the ECO:
+
+.. list-table:: Largest differences, Liberty less routed slack (ps, run 12)
+   :header-rows: 1
+
+   * - Level and ports
+     - Check, corner
+     - Liberty
+     - Routed
+     - Sign-off report
+     - Difference
+   * - slice, ``env_out``
+     - setup, SS
+     - 101.2
+     - 110.1
+     - 110.6
+     - -8.9
+   * - slice, ``con_data``
+     - hold, SS
+     - 99.5
+     - 107.8
+     - 106.5
+     - -8.3
+   * - tile, ``ch_sync``
+     - hold, SS
+     - 92.6
+     - 81.6
+     - 81.9
+     - +11.1
+   * - tile, ``dac_valid``
+     - setup, SS
+     - 1641.7
+     - 1646.4
+     - 1651.0
+     - -4.7
+   * - tile, ``rst_dsp_n``
+     - setup, SS, func
+     - 723.1
+     - 548.7
+     - 557.8
+     - +174.4
+   * - tile, ``rst_dac_n``
+     - setup, SS, shift
+     - 5075.3
+     - 3863.5
+     -
+     - +1211.7
+
+Up to 12 ps either way comes from the clock latency: each budget counts from a reference register
+that the Liberty does not contain, so the wrapper adds the SDC's mean arrival, while the routed early
+and late arrivals lie further apart. The Liberty is therefore optimistic at the inputs and
+pessimistic at the outputs by up to 12 ps at SS and 5 ps at FF. The chip's hold check at the tile's
+inputs must keep that margin.
+
+The tile's Liberty is wrong at its four reset pins, and this stays open. Their SDC bound is a
+``set_max_delay -ignore_clock_latency``, which the model turns into a setup arc against the
+capturing register's clock, so it credits that register's insertion delay: it is optimistic by up
+to 174 ps in functional mode. In shift mode, where the synchronizers are bypassed, the model still
+holds the functional arcs and is optimistic by up to 1.2 ns. Chip integration must time the reset
+pins from the hand-off SDC's bound, not from the Liberty. There is no Liberty view of shift mode,
+so the scan ports' shift timing (up to 64 ps apart) must also come from the SDC.
 
 What rests on typical-only SRAM views
 -------------------------------------
@@ -573,8 +672,9 @@ Every figure that involves them is an estimate:
 Open items
 ----------
 
-- The port paths have not been timed with the chip's tree. The hand-off views have been read
-  back, but their Liberty timing has not been compared with sign-off.
-- Workload power at SS and FF is not computed.
+- The tile's Liberty is optimistic at the four reset pins (section Liberty views against sign-off),
+  and there is no Liberty view of shift mode.
+- The port paths have not been timed with the chip's tree.
 - A mirrored tile and the 40 um channel between the two tiles have not been checked.
 - Dynamic IR drop and electromigration were not analysed.
+- Every SRAM figure rests on typical-only views.
