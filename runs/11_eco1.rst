@@ -52,6 +52,24 @@ The stage
 - repairs slew and timing with every base cell and every untouched net held;
 - destroys and reroutes the touched nets, then puts the fill back.
 
+Where the cells went
+--------------------
+
+The slices stand in one row, with 10.8 um channels between them (the channel between slices 1
+and 2 spans x = 141.3 to 152.1 um, that between slices 2 and 3 x = 213.8 to 224.6 um, and the
+slices end at y = 194.4 um). The stage
+writes every new cell with its place to ``eco_cells.txt``:
+
+- the flag ``flags[7]`` and 13 gates of its input and of read-data bit 7 beside the register bank,
+  in the north strip and the north end of the channel between slices 1 and 2 (x = 121 to 146 um,
+  y = 186 to 198 um), and one read-data gate at (216.4, 173.3) in the channel between slices 2
+  and 3, where its inputs are;
+- the clip test, one OR4, at (216.1, 40.0) in the same channel near the summer's saturation logic;
+- the four chain-pair flops, their three inverters and the AND4 in the channel between slices 1
+  and 2, x = 145 to 150 um, y = 118 to 178 um, on the way from the clip test to the register bank;
+- the nine slew buffers and the hold buffer on the nets that they split, from (146.6, 23.8) in the
+  south to (292.0, 123.7) in the east column.
+
 Results
 -------
 
