@@ -159,3 +159,43 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 2,691
      - ``10_release.rst``
+   * - 11
+     - dpd_tile, ECO 1
+     - ECO stage on the routed tile of run 10, frozen, equivalence, timing checks: PASS
+     - +80.9
+     - 0
+     - +10.9
+     - 0
+     - 0 (router)
+     - 2,694
+     - ``11_eco1.rst``
+   * - 12
+     - dpd_slice
+     - GDS, whole sign-off and release bars: SIGNOFF PASS
+     - +22.1
+     - 0
+     - +12.4
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,396
+     - ``12_release_1_1.rst``
+   * - 12
+     - dpd_tile 1.0
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +90.1
+     - 0
+     - +10.9
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,691
+     - ``12_release_1_1.rst``
+   * - 12
+     - dpd_tile, ECO 1
+     - ECO stage, whole sign-off and release bars: SIGNOFF PASS
+     - +80.9
+     - 0
+     - +10.9
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,694
+     - ``12_release_1_1.rst``
