@@ -393,7 +393,9 @@ puts "eco: $fill_count fill cells taken out"
 # TIMING REPAIR
 # Only the new cells and the nets that the ECO touched may change: every base
 # instance and every other net is held. A base net that the new logic taps may
-# get buffers, so that its added branch is kept off the base paths.
+# get buffers, so that its added branch is kept off the base paths. The repair
+# keeps to the cells that the flow's own stages may use.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 foreach inst $base_insts {
   $inst setDoNotTouch 1
