@@ -35,7 +35,7 @@ saturation to 12 bits changed (the Fennec-DPD interface notes, section Registers
 the tile of 1.1 differs from that of 1.0 only as follows:
 
 - The outline, the pins and their order, the supply straps, the clock tree and the place of every
-  cell of 1.0 are the same. Six gates were removed and 34 cells added (run 11).
+  cell of 1.0 are the same. Six gates were removed and 34 cells added (run 12).
 - The LEF is unchanged. The Liberty views, the netlist, the SPEF and the GDS are new, from the
   ECO's database.
 - Top chain 5 holds five more flops, 168, and no longer inverts (section Scan).
@@ -617,22 +617,22 @@ reason's bound fails the target. Run 12 passed with the tile of the ECO:
      - 107.8
      - 106.5
      - -8.3
+   * - tile, ``rx_out``
+     - setup, SS
+     - 135.0
+     - 143.0
+     - 141.5
+     - -7.9
    * - tile, ``ch_sync``
      - hold, SS
      - 92.6
-     - 81.6
-     - 81.9
-     - +11.1
-   * - tile, ``dac_valid``
-     - setup, SS
-     - 1641.7
-     - 1646.4
-     - 1651.0
-     - -4.7
+     - 86.1
+     - 81.7
+     - +6.5
    * - tile, ``rst_dsp_n``
      - setup, SS, func
-     - 723.1
-     - 548.7
+     - 723.2
+     - 548.8
      - 557.8
      - +174.4
    * - tile, ``rst_dac_n``
@@ -642,11 +642,15 @@ reason's bound fails the target. Run 12 passed with the tile of the ECO:
      -
      - +1211.7
 
-Up to 12 ps either way comes from the clock latency: each budget counts from a reference register
-that the Liberty does not contain, so the wrapper adds the SDC's mean arrival, while the routed early
-and late arrivals lie further apart. The Liberty is therefore optimistic at the inputs and
-pessimistic at the outputs by up to 12 ps at SS and 5 ps at FF. The chip's hold check at the tile's
-inputs must keep that margin.
+The sign-off report gives an input port's figure only where the port starts the worst path of an
+endpoint, so for inputs it bounds the slack from above. Apart from the reset pins, the differences
+come from the clock latency: each budget counts from a reference register that the Liberty does not
+contain, so the wrapper adds the SDC's mean arrival, while the routed early and late arrivals lie
+further apart. The Liberty is therefore optimistic at the inputs and pessimistic at the outputs, by
+up to 9 ps at SS and 5 ps at FF against the routed timing. At ``ch_sync``'s hold, where sign-off
+picks its reference register afresh for each layout, the Liberty's 92.6 ps stands against 80.6 to
+81.9 ps in sign-off's runs of both tiles. The chip's hold check at the tile's inputs must keep that
+margin.
 
 The tile's Liberty is wrong at its four reset pins, and this stays open. Their SDC bound is a
 ``set_max_delay -ignore_clock_latency``, which the model turns into a setup arc against the
@@ -654,7 +658,7 @@ capturing register's clock, so it credits that register's insertion delay: it is
 to 174 ps in functional mode. In shift mode, where the synchronizers are bypassed, the model still
 holds the functional arcs and is optimistic by up to 1.2 ns. Chip integration must time the reset
 pins from the hand-off SDC's bound, not from the Liberty. There is no Liberty view of shift mode,
-so the scan ports' shift timing (up to 64 ps apart) must also come from the SDC.
+so the scan ports' shift timing (up to 70 ps apart) must also come from the SDC.
 
 What rests on typical-only SRAM views
 -------------------------------------

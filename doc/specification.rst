@@ -848,7 +848,7 @@ specification's 30 ps port holds on the 257-bit pass-through bus and the contrib
 slices into the summer. Run 09 in ``runs/`` traces the repeaters that the layout settings had
 added before, which brought the top from 25,241 cells down to this count.
 
-ECO 1 of release 1.1 adds 34 cells at the top and removes 6 (run 11): the five flops and nineteen
+ECO 1 of release 1.1 adds 34 cells at the top and removes 6 (run 12): the five flops and nineteen
 gates of the clipping flag, nine slew buffers (six of them on base nets that the new logic taps)
 and one hold buffer. The
 tile of release 1.1 holds 17,562 placed cells at the top, 138,586 in all.

@@ -130,6 +130,13 @@ for each new cell (``cells_added`` at most 48) and twice the touched nets (``net
 144), because each buffer splits a net and the router also takes up neighbouring wires, which here
 were 39 of the 124.
 
+Found later
+-----------
+
+Two of the repair's buffers here (``load_slew6008`` and ``hold6032``) were ``HB1xp67_ASAP7_75t_R``,
+a cell that the flow bars. Run 12 found it, and the stage now applies the flow's list of barred
+cells before its repair, which then took ``BUFx2_ASAP7_75t_R`` for both.
+
 Not checked here
 ----------------
 

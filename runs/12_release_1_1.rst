@@ -1,29 +1,52 @@
 Run 12: release 1.1
 ===================
 
-Run 12 is the release run of release 1.1, commit ``22af924``, in a clean checkout with an empty
-build folder. ``make signoff SIGNOFF_ARGS=--record`` ran at commit ``0354b1b``: it builds both levels
-of release 1.0, applies ECO 1 to the routed tile and signs off the slice, the tile of 1.0 and the
-ECO. The checkout then moved to ``22af924`` in steps, whose commits add the hand-off's power and
-port-timing scripts, their written reasons and the run 11 record, and change no source, constraint
-or layout script: ``make handoff`` and ``make power-corners`` ran at ``0a869b4``,
-``make liberty-ports`` at ``e3ace7a``, and ``make cases``, ``make picture`` and ``make release`` at
-``22af924``. ``runs/signoff.csv`` is the file that this run's ``--record`` wrote, and the release
-bars compared the run's figures with it.
+Run 12 is the release run of release 1.1, in a clean checkout with an empty build folder. It ran
+in two passes on the same build.
+
+- First pass. ``make signoff SIGNOFF_ARGS=--record`` ran at commit ``0354b1b``: it builds both
+  levels of release 1.0, applies ECO 1 to the routed tile and signs off the slice, the tile of 1.0
+  and the ECO. The checkout then moved to ``22af924`` in steps, whose commits add the hand-off's
+  power and port-timing scripts, their written reasons and the run 11 record, and change no source,
+  constraint or layout script. ``make handoff``, ``make power-corners``, ``make liberty-ports``,
+  ``make cases``, ``make picture`` and ``make release`` followed.
+- The first pass's tile GDS held one cell more than 1.0's, ``HB1xp67_ASAP7_75t_R``, which the ECO's
+  repair had used for two buffers although the flow bars every ``*xp*`` cell. Sign-off does not
+  judge the flow's barred cells, and the views and checks had passed. Commit ``fe55acc`` gives the
+  ECO stage the flow's list of barred cells. The second pass, at that commit, ran
+  ``make layout-eco``, the ECO's sign-off with ``--record``, the project's checks on the ECO,
+  ``make handoff``, ``make power-corners``, ``make cases`` and ``make picture``, then the release
+  bars on the slice and the ECO, and ``make liberty-ports`` last. The slice and the tile of 1.0 are
+  not touched by the change, and their sign-off verdicts of the first pass stand.
+
+``runs/signoff.csv`` holds the rows that the two ``--record`` runs wrote, and the release bars
+compared the run's figures with it. The figures below are those of the second pass unless a line
+says otherwise.
 
 Verdicts
 --------
 
-``make signoff``::
+``make signoff`` (first pass; the ECO's line is the second pass's sign-off)::
 
     SIGNOFF PASS dpd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dpd_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS dpd_tile_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dpd_tile_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record     (first pass)
+    SIGNOFF FAIL dpd_tile_eco1 (not signed off): 29 passed; failed: levels                     (second pass)
 
-``make release``::
+The second pass's sign-off of the ECO failed ``levels`` alone::
+
+    fail dpd_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+``make handoff`` had run beside it and, through the flow's ``finish`` target, merged the slice's GDS
+again. The stock flow's merge depends on a target that is always out of date, and the merged file
+differs byte for byte (its time stamps), so the slice's own run no longer matched its GDS. The slice
+layout itself is unchanged. The release bars were therefore run last, after ``make cases`` and
+``make picture``, which merge the GDS again too, with the two commands of ``make release``::
 
     SIGNOFF PASS dpd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dpd_tile_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first pass's ``make release`` had given the same two lines on the ECO with the barred cell.
 
 The checks that stay not applicable have nothing to judge here: the kit has no antenna rules, no
 committed view is listed for rebuilding, the slice holds no hardened block and freezes nothing, and
@@ -43,8 +66,8 @@ The project's own checks passed on the tile of 1.0 and on the ECO::
 
 ``make handoff`` wrote the slice's views and the tile's from the ECO's database and read both back
 (``handoff dpd_slice read-back: PASS``, ``handoff dpd_tile read-back: PASS``): 1,057 signal pins in
-the tile's LEF, Liberty and netlist, and its GDS with 44 layers and 280 cells, one more than 1.0's
-for a cell master that only the ECO uses. ``make cases`` saw each check that reads a routed layout,
+the tile's LEF, Liberty and netlist, and its GDS with 44 layers and 279 cells (280 in the first
+pass, with the barred delay cell). ``make cases`` saw each check that reads a routed layout,
 the read-back, and the power and port-timing scripts fail on their bad inputs.
 
 Figures
@@ -60,7 +83,7 @@ Figures
    * - setup slack, SS
      - +22.1 ps
      - +90.1 ps
-     - +80.9 ps
+     - +82.4 ps
    * - hold slack, worst corner
      - +12.4 ps
      - +10.9 ps
@@ -92,7 +115,7 @@ Figures
    * - mutants caught, all and control
      - 28/30, 18/20
      - 28/30, 19/20
-     - 28/30, 18/20
+     - 28/30, 19/20
    * - cells added, removed, moved, resized
      - \-
      - \-
@@ -100,7 +123,7 @@ Figures
    * - nets rerouted
      - \-
      - \-
-     - 124
+     - 122
 
 The slice and the tile of 1.0 equal run 10 in every figure that run 10 recorded, so the flow
 rebuilds the release as it was signed off. The ECO gave the same edits, places and figures as run 11.
@@ -113,44 +136,48 @@ did not trace whether the pick or the router's rerouting of neighbouring wires m
 It stays met.
 
 The ECO's worst setup path is a base path, ``u_control/u_registers/access_address[5]`` to
-``response_rdata[12]`` at +80.9 ps, which was above +90 ps in 1.0: the new read-data cone of bit 7
-taps that address bit, and its branch slows the base path by some 10 ps. The worst paths through the
+``response_rdata[12]`` at +82.4 ps, which was above +90 ps in 1.0: the new read-data cone of bit 7
+taps that address bit, and its branch slows the base path by about 8 ps. The worst paths through the
 new cells, from the ECO stage's final report with extracted parasitics, are the flag's input,
-``access_write`` to ``flags[7]``, at +95.7 ps (setup, slow), and the chain link from
-``word_pair_clipped[2]`` to ``flags[7]`` at +25.5 ps (hold, fast).
+``access_write`` to ``flags[7]``, at +99.7 ps (setup, slow), and the chain link from
+``word_pair_clipped[2]`` to ``flags[7]`` at +25.3 ps (hold, fast). With the barred cell, the first
+pass had +80.9 ps of setup at the tile, 124 nets rerouted and the same 34 cells.
 
-The ECO's mutants left four survivors, none in the new logic: 2, 27 and 106 as in run 10 (listed
-with their reasons in ``08_mutants.rst``), and 100, ``swap_travel`` stuck at 0 as the guard of the
-slice's coefficient shadow. A macro read returns one cycle after its issue, no read is issued in a
-cycle with a load starting or a swap travelling, and a swap starts only when every enabled slice is
-ready, which a slice with reads in flight is not, so no return meets a travelling swap; a disabled
-slice's shadow is not used before its next load. The ECO's draw of mutants took the flag's
-``word_pair_clipped[3]`` stuck at 1, which the bench caught.
+The ECO's mutants in the release bars left three survivors, none in the new logic: 2, 27 and 106,
+listed with their reasons in ``08_mutants.rst`` (28 of 30, and 19 of 20 in control logic). The
+draw differs from run to run: the first pass's also left mutant 100, ``swap_travel`` stuck at 0
+as the guard of the slice's coefficient shadow. A macro read returns one cycle after its issue, no
+read is issued in a cycle with a load starting or a swap travelling, and a swap starts only when
+every enabled slice is ready, which a slice with reads in flight is not, so no return meets a
+travelling swap; a disabled slice's shadow is not used before its next load. The draws took one
+mutant in the new logic, ``word_pair_clipped[3]`` stuck at 1, which the bench caught.
 
 Hand-off figures
 ----------------
 
-``make power-corners`` (1,784 s, most of it the gate-level workload run)::
+``make power-corners`` (1,918 s, most of it the gate-level workload run)::
 
     power corners: PASS: slice 23.7 / 26.0 / 30.3 mW, tile 144.9 / 156.3 / 177.1 mW at SS / TT / FF, estimates
 
 At TT it is within 0.6% of sign-off for the slice (25.96 against 26.05 mW), the top (52.48 against
 52.19 mW) and the tile (156.31 against 156.43 mW). SRAM power, 87.4 mW of the tile at every corner,
-rests on typical-only views.
+rests on typical-only views. The first pass gave the same figures.
 
-``make liberty-ports`` (157 s)::
+``make liberty-ports`` (144 s)::
 
     liberty ports: PASS: 24 sessions, largest difference +1211.7 ps (dpd_tile shift SS rst_dac_n setup)
 
-The first pass failed on two differences without a reason, ``ch_sync``'s hold at SS, +11.1 ps in
-both modes, above the 10 ps that the clock-latency reason allowed. The same session on the tile of
-1.0 gave +7.3 ps there, but sign-off itself gives 80.6 ps (1.0) and 81.9 ps (ECO) against the
-Liberty's 92.6 ps, because it picks its clk_dsp reference register afresh for each layout
-(``u_converter_fifo/memory[5][34]`` on 1.0, ``u_passthrough/south_stage[37]`` on the ECO). The
-reason now allows 12 ps and says so. The largest differences are the tile's reset pins, where the
-Liberty credits the capturing register's insertion delay against a ``set_max_delay
--ignore_clock_latency`` bound: up to +174.4 ps in functional mode and +1,211.7 ps in shift mode. That
-view stays open, as the integration notes say.
+In the first pass it failed once on two differences without a reason, ``ch_sync``'s hold at SS,
++11.1 ps in both modes, above the 10 ps that the clock-latency reason allowed. Sign-off gives that
+hold 80.6 ps on the tile of 1.0 and 81.7 to 81.9 ps on the ECO, against the Liberty's 92.6 ps,
+because it picks its clk_dsp reference register afresh for each layout
+(``u_converter_fifo/memory[5][34]`` on 1.0, ``u_passthrough/south_stage[37]`` on the first pass's
+ECO). The reason now allows 12 ps and says so, and the second pass's difference there is +6.5 ps.
+Apart from the reset pins the largest differences are -8.9 ps (slice ``env_out`` setup, SS) and
+-7.9 ps (tile ``rx_out`` setup, SS). The reset pins differ by up to +174.4 ps in functional mode and
++1,211.7 ps in shift mode, where the Liberty credits the capturing register's insertion delay
+against a ``set_max_delay -ignore_clock_latency`` bound. That view stays open, as the integration
+notes say.
 
 Not run
 -------

@@ -192,7 +192,7 @@ a macro is an estimate.
    * - 12
      - dpd_tile, ECO 1
      - ECO stage, whole sign-off and release bars: SIGNOFF PASS
-     - +80.9
+     - +82.4
      - 0
      - +10.9
      - 0

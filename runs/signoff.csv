@@ -33,7 +33,7 @@ dpd_tile,wire_length_um,295385
 dpd_tile_eco1,bench_cycles,19452
 dpd_tile_eco1,bench_latency_cycles,34
 dpd_tile_eco1,bench_samples_per_cycle,2
-dpd_tile_eco1,cell_area_um2,2694.4
+dpd_tile_eco1,cell_area_um2,2694.43
 dpd_tile_eco1,core_area_um2,63269
 dpd_tile_eco1,die_area_um2,65522.3
 dpd_tile_eco1,excepted_endpoints,8854
@@ -42,7 +42,7 @@ dpd_tile_eco1,hold_slack_ns,0.010905
 dpd_tile_eco1,max_delays_ns,5.8889
 dpd_tile_eco1,period_ns,0.8889
 dpd_tile_eco1,power_mw,156.426
-dpd_tile_eco1,setup_slack_ns,0.080947
+dpd_tile_eco1,setup_slack_ns,0.082387
 dpd_tile_eco1,synth_cells,11594
 dpd_tile_eco1,timed_endpoints,19424
-dpd_tile_eco1,wire_length_um,296665
+dpd_tile_eco1,wire_length_um,296664
