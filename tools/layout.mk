@@ -34,12 +34,16 @@ LAYOUT_TILE_STAMPS = $(LAYOUT_TILE_HOME)/stamps
 # no scan twin, and no scan flops or clock gates beyond those of the netlist and the scan swap.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The flow's GDS merge depends on a phony target that checks for KLayout, so any later call of the flow would merge
+# the GDS again, with new time stamps, after sign-off has judged it. -o check-klayout keeps a merged GDS until its
+# real inputs change.
 # $(1) level, $(2) home, $(3) SDC, $(4) further variables
 layout_make = timeout -k 30 $(LAYOUT_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
     FLOORPLAN_SIZES=$(CURDIR)/$(LAYOUT_SIZES) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1 $(4) \
-    -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.sdc
+    -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.sdc \
+    -o check-klayout
 LAYOUT_SLICE_MAKE = $(call layout_make,dpd_slice,$(LAYOUT_SLICE_HOME),$(LAYOUT_SLICE_SDC))
 LAYOUT_TILE_MAKE = $(call layout_make,dpd_tile,$(LAYOUT_TILE_HOME),$(LAYOUT_TILE_SDC),\
     SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/layout_parts.tcl)
