@@ -174,3 +174,65 @@ planned and the released design's documents and RTL.
        boundary's word, or CYCLE_COUNT is 40 past it.
      - bench run ``swaps``: a clear right after SWAP_COUNT changes is followed by the flag set
        again by old-set words.
+
+Release 1.2 review
+------------------
+
+The hand-off views and the two-tile trial of release 1.2 had one review, from the requirements,
+the release as planned and the released design's notes, constraints and view scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The port comparison keeps one worst slack per port group and matches its reasons by the
+       size of a difference only, so it passed the 1.1 views with reset arcs 174 ps (func) and
+       1.2 ns (shift) optimistic, and a pin without an arc passes while another pin of its group is
+       timed. In shift mode the slice clock gates' test enable is held at 1, where the timer gives
+       the slice chains no gate latency, so their arcs can be wrong unseen.
+     - high
+     - The comparison works pin by pin against sign-off's report and the routed level, fails a pin
+       timed on one side only, and every reason has a sign and a bound. The 1.1 reasons for the
+       reset pins and the shift scan ports are withdrawn. The shift sessions hold the slice gates'
+       test enable at 0, which times the chains through the gates as sign-off does.
+     - ``make liberty-ports`` on the 1.2 views (run 13), and its bad inputs in ``make cases``: the
+       1.1 tile views, a scan_in hold arc made 20 ps optimistic, a listed pin without arcs.
+   * - H2
+     - The suggested pitch of 242.77 um is 3,793.28 M6 pitches, so the north tile's M6 pins land
+       18 nm off the pair's tracks, and a mirrored tile's pins land off them as well.
+     - medium
+     - Every tile origin lies on the track phase of every pin layer. The integration notes give
+       the snapped pitch.
+     - ``make pair``, which lists every tile pin's offset from its layer's tracks and fails on any;
+       the unsnapped pitch is its bad input.
+   * - H3
+     - The channel was routed with no supply. The stand-in cells had no rails or straps, and a strap
+       that does not continue the tiles' strap positions covers pin columns, so capacity and pin
+       access were overstated.
+     - medium
+     - The trial builds rails and straps in the channel and around the pair that continue the
+       tiles' strap positions, and leaves M8 and M9 to the chip.
+     - ``make pair``: every stand-in cell's supply connected, no overflow, no routing violation.
+   * - H4
+     - The slice's Liberty views are hashed into the tile's floorplan stamp. Changing the slice's
+       rst_n arc would rebuild the 1.0 tile and the ECO and move their rst_n paths by about 180 ps,
+       and a release pass with ``--record`` would write the moved figures as the new record.
+     - medium
+     - The slice's views stay byte-identical and every new view goes into a new file. The release
+       pass runs without ``--record`` and is compared with the record of run 12.
+     - run 13: the record check against run 12's figures passes, and the tile's stamps are
+       unchanged by the hand-off.
+   * - H5
+     - Both sign-off modes hold scan_en by case analysis, so no view carries its arc to the scan
+       flops and the comparison sees nothing on either side.
+     - medium
+     - scan_en is timed in a session of its own, free at 100 MHz, and its arcs go into the shift
+       views. The integration notes state its settling budget.
+     - the shift views' check that every listed pin has arcs, and the bad input of ``make
+       liberty-ports`` with scan_en's arcs removed.
