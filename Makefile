@@ -13,6 +13,7 @@ include scripts/picture.mk
 include scripts/handoff.mk
 include scripts/cells.mk
 include scripts/release.mk
+include scripts/pair.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
@@ -83,4 +84,4 @@ release:
 .PHONY: ci
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
     layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case \
-    eco-lint eco-model-test eco-vectors-check eco-bench signoff-eco-front eco-cones-case
+    eco-lint eco-model-test eco-vectors-check eco-bench signoff-eco-front eco-cones-case pair-track-case
