@@ -82,6 +82,25 @@ STYLES = {
         ],
         "legend": "east",
     },
+    "dpd_pair": {
+        "blocks": {"dpd_tile": ("u_(\\w+)", "{} TILE")},
+        "block_label": "DPD_TILE",
+        "macros": [],
+        "units": None,
+        "highlights": [
+            {"nets": "signal", "layers": ["M2"], "colour": 0x8c564b, "label": "M2"},
+            {"nets": "signal", "layers": ["M3"], "colour": 0xbcbd22, "label": "M3"},
+            {"nets": "signal", "layers": ["M4"], "colour": 0x1f77b4, "label": "M4"},
+            {"nets": "signal", "layers": ["M5"], "colour": 0x2ca02c, "label": "M5"},
+            {"nets": "signal", "layers": ["M6"], "colour": 0xd62728, "label": "M6"},
+            {"nets": "signal", "layers": ["M7"], "colour": 0x9467bd, "label": "M7"},
+        ],
+        "pins": [
+            ("NORTH TILE PORTS", 0x17becf, ["north_*"]),
+            ("SOUTH TILE PORTS", 0xff7f0e, ["south_*"]),
+        ],
+        "legend": "east",
+    },
 }
 
 # SIZES
@@ -346,7 +365,7 @@ def widened(shape, least):
     return box
 
 
-def draw(design, def_path, lefs, out, width_px):
+def draw(design, def_path, lefs, out, width_px, window=None):
     if design not in STYLES:
         raise PictureError(f"no picture style for {design}")
     style = STYLES[design]
@@ -374,12 +393,15 @@ def draw(design, def_path, lefs, out, width_px):
     if loose:
         raise PictureError(f"{len(loose)} pins belong to no group, such as {' '.join(loose[:4])}")
 
-    # Scale from the die width and the margins beside it.
+    # Scale from the die width and the margins beside it. A window shows part of the die, without the pin lanes.
     band_px = lanes_needed * (LANE_PX + LANE_GAP_PX) + LANE_GAP_PX
+    frame = db.DBox(*window) if window else die
+    if window:
+        band_px = 0
     side_px = 2 * (MARGIN_PX + band_px)
     if style["legend"] == "east":
         side_px += LEGEND_EAST_PX
-    scale = die.width() / (width_px - side_px)
+    scale = frame.width() / (width_px - side_px)
     picture = Picture(scale)
 
     # LAYERS, BOTTOM FIRST
@@ -408,7 +430,7 @@ def draw(design, def_path, lefs, out, width_px):
         if master in style["blocks"]:
             pattern, label = style["blocks"][master]
             number = re.search(pattern, name)
-            blocks.append((label.format(number.group(1)) if number else name, box))
+            blocks.append((label.format(number.group(1)).upper() if number else name, box))
             continue
         kind = next((label for kind_master, pattern, label in style["macros"]
                      if master == kind_master and fnmatch.fnmatchcase(name, pattern)), None)
@@ -436,6 +458,8 @@ def draw(design, def_path, lefs, out, width_px):
     for highlight, layer in zip(style["highlights"], highlight_layers):
         if highlight["nets"] == "through":
             nets = pass_through_nets(connections, masters, highlight["unit"], highlight["pins"])
+        elif highlight["nets"] == "signal":
+            nets = {net for net, use in uses.items() if use == "SIGNAL"}
         else:
             nets = {net for net, use in uses.items() if use == "CLOCK"}
             # A trunk net drives buffers, gates and block clock pins, but no register.
@@ -478,7 +502,8 @@ def draw(design, def_path, lefs, out, width_px):
     entries.append((fill_layer, "FILLER, DECAP, TAP"))
     if blocks:
         entries.append((block_layer, style["block_label"]))
-    entries.append((macro_layer, "SRAM MACRO"))
+    if macros:
+        entries.append((macro_layer, "SRAM MACRO"))
     entries += [(layer, highlight["label"]) for highlight, layer in zip(style["highlights"], highlight_layers)]
     entries += [(layer, label) for (label, _, _), layer in zip(pin_groups, pin_layers)]
 
@@ -488,14 +513,14 @@ def draw(design, def_path, lefs, out, width_px):
     swatch = 0.8 * text_height
     if style["legend"] == "south":
         columns = max(1, int((width_px - 2 * MARGIN_PX) // LEGEND_COLUMN_PX))
-        column_width = (die.width() + 2 * band) / columns
-        left = die.left - band
-        top = die.bottom - band - MARGIN_PX * scale
+        column_width = (frame.width() + 2 * band) / columns
+        left = frame.left - band
+        top = frame.bottom - band - MARGIN_PX * scale
         rows = -(-len(entries) // columns)
         places = [(left + (i // rows) * column_width, top - (i % rows + 1) * row) for i in range(len(entries))]
     else:
-        left = die.right + band + MARGIN_PX * scale
-        top = die.top
+        left = frame.right + band + MARGIN_PX * scale
+        top = frame.top
         places = [(left, top - (i + 1) * row) for i in range(len(entries))]
     for (layer, text), (x, y) in zip(entries, places):
         picture.add(layer, db.DBox(x, y, x + swatch * 1.6, y + swatch))
@@ -503,8 +528,8 @@ def draw(design, def_path, lefs, out, width_px):
     legend_bottom = min(y for _, y in places)
 
     margin = MARGIN_PX * scale
-    target = db.DBox(die.left - band - margin, min(die.bottom - band, legend_bottom) - margin,
-                     die.left - band - margin + width_px * scale, die.top + band + margin)
+    target = db.DBox(frame.left - band - margin, min(frame.bottom - band, legend_bottom) - margin,
+                     frame.left - band - margin + width_px * scale, frame.top + band + margin)
     width, height = picture.save(out, target)
     print(f"{design}: wrote {out}, {width} x {height} px")
 
@@ -516,9 +541,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
     args = parser.parse_args()
     try:
-        draw(args.design, args.def_path, args.lef, args.out, args.width)
+        draw(args.design, args.def_path, args.lef, args.out, args.width, args.window)
     except (PictureError, OSError, RuntimeError) as error:
         print(f"picture {args.design}: {error}", file=sys.stderr)
         return 1

@@ -1,4 +1,17 @@
-# TWO-TILE TRIAL: TRACK CASE
+# TWO-TILE TRIAL: PICTURE AND TRACK CASE
+# The router's part of the trial is in tools/pair.mk. These targets call Python alone.
+PAIR_DIR ?= build/pair
+PAIR_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(HANDOFF_DIR)/dpd_tile/dpd_tile.lef
+
+# The routed channel of the R0/R0 placement, drawn from its DEF and copied to doc/.
+.PHONY: pair-picture
+pair-picture: $(PAIR_DIR)/r0/route.log
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --design dpd_pair --def $(PAIR_DIR)/r0/routed.def \
+	    --lef $(PAIR_PICTURE_LEFS) --width 1600 --window $$(cat $(PAIR_DIR)/r0/channel_window.txt) \
+	    --out $(PAIR_DIR)/pair_channel.png 2> $(PAIR_DIR)/picture.log || { cat $(PAIR_DIR)/picture.log; exit 1; }
+	cp $(PAIR_DIR)/pair_channel.png doc/pair_channel.png
+
 # The track rule on a small tile of a few pins: both snapped pitches must pass and 242.77 um must fail. It needs
 # no build folder.
 PAIR_CASE_DIR := tests/cases/pair
