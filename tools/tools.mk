@@ -135,3 +135,4 @@ tools-present:
 	@for tool in gatesyn laypnr eqcheck poppy signoff verilator; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 include tools/sim.mk
+include tools/pair.mk
