@@ -202,12 +202,13 @@ Keep-outs
 Two tiles
 ---------
 
-We place both tiles in R0, one above the other at the same x.
+We place both tiles in R0, one above the other at the same x, at a pitch of 242.816 um in y.
 
 - Both tiles take ``ch_*`` on the west edge and ``dac_*`` and ``obs_*`` on the east edge, so the
   chain inputs of both polarizations arrive on one side of the pair and both converter interfaces
   leave on the other.
-- R0 is the orientation that was signed off. A mirrored tile has not been checked.
+- R0 is the orientation that was signed off. A mirrored tile has been routed in the trial below,
+  but not signed off.
 - At the same x the M9 straps of both tiles lie on one 10.8 um grid, so one supply pattern serves
   both.
 
@@ -226,8 +227,54 @@ The channel width follows from the wires that turn in it:
 - M4 and M6 alone give 20.8 + 15.6 = 36.5 horizontal tracks per um of channel.
 
 A 40 um channel holds about 1,460 such tracks, so even 786 wires use about half of them, and it
-leaves a 20 um band beside each edge for that tile's port buffers. We therefore suggest 40 um
-between the tiles, a pitch of 242.77 um in y. No run has checked this channel.
+leaves a 20 um band beside each edge for that tile's port buffers. We therefore keep at least 40 um
+between the tiles.
+
+The pitch must also put every pin of the north tile on the chip's tracks. The platform's M6
+tracks lie at y = 0.016 + 0.064k um and its M7 tracks at x = 0.016 + 0.064k um, and every M6 and
+M7 pin of the tile sits on the same phase in the tile's own coordinates. A tile origin must
+therefore lie on a multiple of 64 nm in x and y. The pitch of 202.77 + 40 = 242.77 um would put the
+north tile's 271 M6 pins 18 nm off their tracks, so it is snapped up to 242.816 um (3,794 M6
+tracks), a channel of 40.046 um. The M7 pins need nothing more, since both tiles stand at the same
+x. The south tile's origin must lie on the same 64 nm grid of the chip's tracks.
+
+Run 13 laid out the pair on this pitch with the worst case of 786 wires, a driver or receiver
+standing in for the chip at every port of both tiles and a supply grid for those cells in the
+channel and around the pair. It routed without global-route overflow or detailed-route violations,
+and every one of the 1,057 signal pins of each tile was joined. The busiest cross-section of the
+channel used these tracks at global route:
+
+.. list-table:: Channel tracks used at global route (run 13, R0/R0, channel 40.046 um)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Used
+     - Tracks in the channel
+   * - M2
+     - horizontal
+     - 156
+     - 1,039
+   * - M4
+     - horizontal
+     - 188
+     - 834
+   * - M6
+     - horizontal
+     - 102
+     - 625
+   * - M3, M5, M7
+     - vertical
+     - 5, 3, 0 across its middle line
+     -
+
+The pair thus used under a quarter of the channel's horizontal tracks. In side runs of the same
+script a 12 um channel also routed clean and a 10 um channel overflowed at global route, so the
+40 um are set by the port buffers' band and the margin rather than by the wires.
+
+With the south tile turned MX, its pins lie on the tracks only for an origin 14 nm above a multiple
+of 64 nm, and the snapped pitch is 242.802 um (channel 40.032 um). That placement routed as cleanly
+in run 13. The tile's timing, supply analysis and sign-off hold for R0 alone.
 
 Clocks
 ------
