@@ -74,13 +74,16 @@ define pair_checks
 	    --drc $(1)/drc.rpt --supply-prefix $(1)/supply_ --record $(1)/checks.txt
 endef
 
-.PHONY: pair pair-r0 pair-mx
-pair: pair-r0 pair-mx pair-picture
+.PHONY: pair pair-views pair-r0 pair-mx
+pair: pair-views pair-r0 pair-mx pair-picture
 
-pair-r0: $(PAIR_DIR)/r0/route.log
+pair-views:
+	@for view in $(PAIR_VIEWS); do [ -f $$view ] || { echo "pair: missing hand-off view $$view"; exit 1; }; done
+
+pair-r0: pair-views $(PAIR_DIR)/r0/route.log
 	$(call pair_checks,$(PAIR_DIR)/r0,pair R0/R0)
 
-pair-mx: $(PAIR_DIR)/mx/route.log
+pair-mx: pair-views $(PAIR_DIR)/mx/route.log
 	$(call pair_checks,$(PAIR_DIR)/mx,pair R0/MX)
 
 # CASES
@@ -105,7 +108,7 @@ define pair_case
 endef
 
 .PHONY: pair-cases
-pair-cases: $(foreach case,r0 unsnapped narrow $(PAIR_CASE_EDITS),$(PAIR_DIR)/$(case)/route.log)
+pair-cases: pair-views $(foreach case,r0 unsnapped narrow $(PAIR_CASE_EDITS),$(PAIR_DIR)/$(case)/route.log)
 	$(call pair_case,unsnapped,$(PAIR_TRACKS) check --tech-lef $(PAIR_TECH_LEF) --lef $(PAIR_TILE)/dpd_tile.lef \
 	    --def $(PAIR_DIR)/unsnapped/floorplan.def,^FAIL: 271 of 271 M6 pins of u_north lie off the M6 tracks)
 	$(call pair_case,narrow,$(PAIR_CHECKS) --stage global --def $(PAIR_DIR)/narrow/global.def \
