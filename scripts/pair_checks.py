@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Result checks of the two-tile trial: global-route overflow, channel tracks, detailed-route violations, open pins,
-the stand-in cells' distance from their tile and their supply, from the router's reports and the routed DEF."""
+"""Checks the routed two-tile trial from the router's reports and the routed DEF."""
 
 import argparse
 import re

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Track phase of the two-tile trial: derives the pitch that puts every tile pin on its layer's tracks, and checks
-the pins of a placed DEF against the DEF's own tracks."""
+"""Track phase of the two-tile trial: the pitch that puts every tile pin on its tracks, and the check of a DEF."""
 
 import argparse
 import math
