@@ -71,7 +71,7 @@ signoff: layout-slice-views layout-tile-final
 
 # The bad inputs of the project's checks that read routed layouts: each must make its check fail.
 .PHONY: cases
-cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff-cases release-cases
+cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff-cases release-cases pair-cases
 
 # The release bars on the slice and on the ECO's tile, on what make signoff and make handoff left.
 release:
