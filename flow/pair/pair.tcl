@@ -141,9 +141,9 @@ if { $stage == "floorplan" } {
 
 # SUPPLY
 # Rails for the stand-in cells, and straps that continue the tiles' own:
-# M5 and M7 at the tiles' x, M6 at the north tile's y. M8 and M9 are the
-# chip's. No strap comes within the halo of a tile, which leaves the tile
-# pins' wires room to leave on their own layer.
+# M5 and M7 at the tiles' x, M6 beside each tile at that tile's y. M8 and
+# M9 are the chip's. No strap comes within the halo of a tile, which leaves
+# the tile pins' wires room to leave on their own layer.
 set halo 2.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
@@ -157,17 +157,43 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap's centre, as in the tile's grid, whose core starts 2.16 um inside.
 proc strap_offset { tile_origin tile_centre core_start pitch } {
   set offset [expr { fmod($tile_origin + $tile_centre - $core_start, $pitch) }]
-  return [expr { $offset < 0 ? $offset + $pitch : $offset }]
+  return [format %.3f [expr { $offset < 0 ? $offset + $pitch : $offset }]]
 }
 set m5_offset [strap_offset $tile_x [expr { 2.16 + 1.08 }] $core_space 2.16]
-set m6_offset [strap_offset $north_y [expr { 2.16 + 0.513 }] $core_space 5.4]
 set m7_offset [strap_offset $tile_x [expr { 2.16 + 2.0 }] $core_space 5.4]
+
+# The pitch is no multiple of 5.4 um, so M6 is laid in two bands that meet
+# at the middle of the channel: the south tile's y below, the north tile's
+# above. The south band ends a strap spacing short of the north band's
+# first strap. A south tile in MX has its VDD strap below its VSS strap,
+# so its band starts with VDD.
+set m6_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_first [expr { 2.16 + 0.513 }]
+set m6_set [expr { 2 * $m6_width + $m6_spacing }]
+if { $pair_south_orient == "MX" } {
+  set south_first [expr { $south_y + $tile_height - $m6_first - $m6_width - $m6_spacing }]
+  set south_starts POWER
+} else {
+  set south_first [expr { $south_y + $m6_first }]
+  set south_starts GROUND
+}
+set south_m6_offset [strap_offset $south_first 0 $core_space $m6_pitch]
+set north_start [expr { $channel_middle + $m6_width / 2 }]
+set north_m6_offset [format %.3f [expr { $north_start - $core_space \
+  + [strap_offset $north_y $m6_first $north_start $m6_pitch] }]]
+set south_m6_sets [expr { int(floor(($north_m6_offset - $m6_spacing - $south_m6_offset - $m6_set) / $m6_pitch + 1e-9)) + 1 }]
+puts [format "pair: M6 at the south tile's y from %.3f um (%d sets, %s first), at the north tile's from %.3f um" \
+  [expr { $core_space + $south_m6_offset }] $south_m6_sets $south_starts [expr { $core_space + $north_m6_offset }]]
 
 define_pdn_grid -name pair -voltage_domains CORE -pins M7
 add_pdn_stripe -grid pair -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid pair -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid pair -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset $m5_offset
-add_pdn_stripe -grid pair -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
+add_pdn_stripe -grid pair -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $south_m6_offset \
+  -starts_with $south_starts -number_of_straps $south_m6_sets
+add_pdn_stripe -grid pair -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $north_m6_offset
 add_pdn_stripe -grid pair -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset $m7_offset
 add_pdn_connect -grid pair -layers {M1 M2}
 add_pdn_connect -grid pair -layers {M2 M5}
