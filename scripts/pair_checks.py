@@ -69,6 +69,87 @@ def read_macros(paths):
     return macros
 
 
+def read_supply_pins(paths, macro):
+    """Supply pins of the macro: their uses {pin: use} and shapes {(pin, layer): [box]} in um."""
+    for path in paths:
+        with open(path) as lef:
+            body = re.search(rf"^MACRO {re.escape(macro)}\n(.*?)^END {re.escape(macro)}\b", lef.read(), re.S | re.M)
+        if body:
+            break
+    else:
+        raise CheckError(f"no LEF has the macro {macro}")
+    uses, shapes = {}, defaultdict(list)
+    for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", body.group(1), re.S | re.M):
+        use = re.search(r"USE (\w+)", pin_body)
+        if not use or use.group(1) not in ("POWER", "GROUND"):
+            continue
+        uses[pin] = use.group(1)
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes[pin, layer].append(tuple(float(value) for value in words[1:5]))
+    if sorted(uses.values()) != ["GROUND", "POWER"]:
+        raise CheckError(f"{path}: {macro} has not one power and one ground pin")
+    return uses, shapes
+
+
+def options_of(words):
+    """Options of one Tcl command line, {option: value}, with True for a flag."""
+    options = {}
+    for i, word in enumerate(words):
+        if word.startswith("-") and not re.fullmatch(r"-[\d.]+", word):
+            following = words[i + 1] if i + 1 < len(words) else "-"
+            options[word] = True if following.startswith("-") and not re.fullmatch(r"-[\d.]+", following) \
+                else following
+    return options
+
+
+def read_tile_grid(path):
+    """Straps of the tile's core grid: {layer: (width, spacing, pitch, offset, first use)}, lengths in um."""
+    straps = {}
+    grid = None
+    starts_with = "GROUND"
+    with open(path) as script:
+        for line in script:
+            words = line.split()
+            options = options_of(words[1:])
+            if words[:1] == ["define_pdn_grid"] and grid is None and "-macro" not in options:
+                grid = options.get("-name")
+                starts_with = options.get("-starts_with", starts_with)
+            if words[:1] != ["add_pdn_stripe"] or "-followpins" in options or options.get("-grid", grid) != grid:
+                continue
+            try:
+                straps[options["-layer"]] = (float(options["-width"]), float(options["-spacing"]),
+                                             float(options["-pitch"]), float(options.get("-offset", 0)),
+                                             options.get("-starts_with", starts_with))
+            except (KeyError, ValueError):
+                raise CheckError(f"{path}: unparsed strap line: {line.strip()}")
+    if not straps:
+        raise CheckError(f"{path}: no straps of a core grid")
+    return straps
+
+
+def tile_core(uses, supply_pins, grid, directions):
+    """The tile's core corner (x, y) in um, modulo the strap pitch, from the supply pins that its grid laid."""
+    corner = {}
+    for (pin, layer), boxes in sorted(supply_pins.items()):
+        if layer not in grid or grid[layer][4] != uses[pin]:
+            continue
+        offset, pitch = grid[layer][3], grid[layer][2]
+        axis = "y" if directions.get(layer) == "HORIZONTAL" else "x"
+        for box in boxes:
+            centre = (box[1] + box[3]) / 2 if axis == "y" else (box[0] + box[2]) / 2
+            residue = round((centre - offset) % pitch, 3) % pitch
+            if corner.setdefault(axis, (residue, layer))[0] != residue:
+                raise CheckError(f"the tile's {layer} supply pins lie on no single strap pattern ({centre:.3f} um)")
+    if set(corner) != {"x", "y"}:
+        raise CheckError("the tile's supply pins give no core corner in both x and y")
+    return corner["x"], corner["y"]
+
+
 # DEF
 def points_of(tokens):
     """Splits the tokens of one routing statement into points, RECT patches and via names."""
@@ -91,7 +172,7 @@ def points_of(tokens):
 
 
 def read_def(path):
-    design = {"tracks": defaultdict(list), "components": {}, "pins": {}, "nets": {}, "vias": {}}
+    design = {"tracks": defaultdict(list), "components": {}, "pins": {}, "nets": {}, "vias": {}, "special": {}}
     section = None
     statement = []
     with open(path) as def_file:
@@ -111,7 +192,7 @@ def read_def(path):
                         raise CheckError(f"{path}: unparsed line: {line.strip()}")
                     axis, start, count, step, layer = match.groups()
                     design["tracks"][layer, axis].append((int(start), int(count), int(step)))
-                elif words[0] in ("VIAS", "COMPONENTS", "PINS", "NETS"):
+                elif words[0] in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
                 continue
             if words[:2] == ["END", section]:
@@ -142,6 +223,8 @@ def read_def(path):
                                                                       for layer, *box in shapes])
             elif section == "NETS":
                 design["nets"][text[1].replace("\\", "")] = text[2:]
+            elif section == "SPECIALNETS":
+                design["special"][text[1]] = text[2:]
     for key in ("dbu", "die"):
         if key not in design:
             raise CheckError(f"{path}: no {key}")
@@ -181,6 +264,49 @@ def net_parts(tokens):
     if current:
         statements.append(current)
     return terms, statements
+
+
+def special_shapes(tokens):
+    """Straps (layer, width, (x0, y0), (x1, y1)) and vias (name, (x, y)) of one special net entry."""
+    straps, placed_vias = [], []
+    layer = width = None
+    points = []
+
+    def close():
+        if len(points) == 2:
+            straps.append((layer, width, points[0], points[1]))
+        elif len(points) > 2:
+            raise CheckError(f"a special wire on {layer} has {len(points)} points")
+
+    i = 0
+    while i < len(tokens):
+        token = tokens[i]
+        if token in ("ROUTED", "FIXED", "COVER", "NEW"):
+            close()
+            layer, width, points = tokens[i + 1], int(tokens[i + 2]), []
+            i += 3
+        elif token == "+" and tokens[i + 1] == "SHAPE":
+            i += 3
+        elif token in ("+", ";"):
+            close()
+            layer, points = None, []
+            i += 1
+        elif layer is None:
+            i += 1
+        elif token == "(":
+            end = tokens.index(")", i)
+            x, y = tokens[i + 1:end]
+            last = points[-1] if points else None
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            i = end + 1
+        elif points and token not in ("DO", "MASK"):
+            placed_vias.append((token, points[-1]))
+            points = []
+            i += 1
+        else:
+            raise CheckError(f"unparsed special wiring near: {' '.join(tokens[i:i + 6])}")
+    close()
+    return straps, placed_vias
 
 
 # GEOMETRY
@@ -327,6 +453,132 @@ def channel_usage(guide_path, design, tile_boxes, directions):
     return usage
 
 
+def strap_phases(args, design, macros, directions, tech_vias):
+    """Offset of every M6 and M7 strap of the pair from the strap phase of the tiles beside it."""
+    dbu = design["dbu"]
+    master = design["components"][TILES[0]][0]
+    size = macros[master][0]
+    grid = read_tile_grid(args.tile_grid)
+    uses, supply_pins = read_supply_pins(args.lef, master)
+    (core_x, x_from), (core_y, y_from) = tile_core(uses, supply_pins, grid, directions)
+    figures = [f"tile straps from {args.tile_grid}, core corner at x {core_x:.3f}, y {core_y:.3f} um "
+               f"(modulo the pitch) from the {x_from} and {y_from} supply pins of the tile's LEF"]
+    vias = dict(tech_vias)
+    vias.update(design["vias"])
+
+    # Each tile's strap centres of each net on each layer: {(tile, layer, net): (phase, pitch)} in database units.
+    phases = {}
+    boxes = {}
+    for tile in TILES:
+        origin = design["components"][tile][1]
+        boxes[tile] = transform((0, 0) + size, size, origin, dbu)
+        for layer in args.strap_layers:
+            if layer not in grid:
+                raise CheckError(f"{args.tile_grid}: no {layer} straps in the tile's grid")
+            width, spacing, pitch, offset, first = grid[layer]
+            horizontal = directions[layer] == "HORIZONTAL"
+            first_centre = (core_y if horizontal else core_x) + offset
+            for pin, use in uses.items():
+                local = first_centre + (0 if use == first else width + spacing)
+                placed = transform((local, local, local, local), size, origin, dbu)
+                phases[tile, layer, pin] = (placed[1] if horizontal else placed[0], round(pitch * dbu))
+
+    def offset_nm(value, tile, layer, net):
+        phase, pitch = phases[tile, layer, net]
+        distance = (value - phase) % pitch
+        if distance > pitch / 2:
+            distance -= pitch
+        return distance * 1000 / dbu
+
+    beside_counts = defaultdict(lambda: [0, 0, None])
+    other_counts = defaultdict(lambda: [0, 0, None])
+    straps_of = {layer: 0 for layer in args.strap_layers}
+    unjoined = []
+    report = []
+    for net, tokens in sorted(design["special"].items()):
+        if net not in uses:
+            continue
+        straps, placed_vias = special_shapes(tokens)
+        joins = defaultdict(list)
+        for name, (x, y) in placed_vias:
+            if name not in vias:
+                raise CheckError(f"via {name} of {net} is not known")
+            joins[y].append((x, vias[name]))
+        for layer, width, start, end in straps:
+            if layer not in args.strap_layers:
+                continue
+            horizontal = directions[layer] == "HORIZONTAL"
+            across, along = (1, 0) if horizontal else (0, 1)
+            if start[across] != end[across]:
+                raise CheckError(f"{net} has a {layer} strap that does not run along the layer")
+            straps_of[layer] += 1
+            centre = start[across]
+            low, high = centre - width // 2, centre + width - width // 2
+            first, last = sorted((start[along], end[along]))
+            gaps = {}
+            for tile, box in boxes.items():
+                gaps[tile] = max(box[across] - high, low - box[across + 2], 0)
+            offsets = {tile: offset_nm(centre, tile, layer, net) for tile in TILES}
+            beside = [tile for tile in TILES if gaps[tile] == 0]
+            if beside:
+                where = "beside " + " and ".join(beside)
+                for tile in beside:
+                    entry = beside_counts[layer, tile]
+                    entry[0] += 1
+                    if offsets[tile] != 0:
+                        entry[1] += 1
+                        if entry[2] is None or abs(offsets[tile]) > abs(entry[2][0]):
+                            entry[2] = (offsets[tile], net, centre)
+            else:
+                # Between the tiles either phase will do. Outside them the nearer tile's does, or either where both
+                # are as near, as for the vertical straps east and west of the tiles.
+                between = len({box[across] > high for box in boxes.values()}) == 2
+                nearest = min(gaps.values())
+                allowed = TILES if between else [tile for tile in TILES if gaps[tile] == nearest]
+                where = "in the channel" if between else "beside neither tile, nearest " + " and ".join(allowed)
+                entry = other_counts[layer]
+                entry[0] += 1
+                if all(offsets[tile] != 0 for tile in allowed):
+                    entry[1] += 1
+                    if entry[2] is None:
+                        entry[2] = (min(offsets[tile] for tile in allowed), net, centre)
+            axes = ("y", "x") if horizontal else ("x", "y")
+            line = (f"{layer} {net} {axes[0]} {centre / dbu:.3f} {axes[1]} {first / dbu:.3f}-{last / dbu:.3f} "
+                    f"{where}: " + ", ".join(f"{tile} {offsets[tile]:+.1f} nm" for tile in TILES))
+            if horizontal:
+                on_strap = [metals for x, metals in joins.get(centre, []) if first <= x <= last and layer in metals]
+                below = sum(1 for metals in on_strap if metals[0] != layer)
+                above = sum(1 for metals in on_strap if metals[-1] != layer)
+                line += f", vias down {below} up {above}"
+                if not below or not above:
+                    unjoined.append(f"{net} y {centre / dbu:.3f} x {first / dbu:.3f}-{last / dbu:.3f}")
+            report.append(line)
+    if args.strap_report:
+        with open(args.strap_report, "w") as out:
+            out.write("\n".join(report) + "\n")
+
+    failures = [f"FAIL: the pair has no {layer} straps" for layer, count in straps_of.items() if not count]
+    for (layer, tile), (count, off, worst) in sorted(beside_counts.items()):
+        figures.append(f"{layer} straps beside {tile}: {count}, {count - off} on its strap phase")
+        if off:
+            axis = "y" if directions[layer] == "HORIZONTAL" else "x"
+            failures.append(f"FAIL: {off} of {count} {layer} straps beside {tile} lie off its strap phase, "
+                            f"worst {worst[0]:+.1f} nm ({worst[1]} {axis} {worst[2] / dbu:.3f})")
+    for layer, (count, off, first) in sorted(other_counts.items()):
+        figures.append(f"{layer} straps beside neither tile: {count}, {count - off} on a neighbouring tile's phase")
+        if off:
+            failures.append(f"FAIL: {off} of {count} {layer} straps beside neither tile lie off their neighbours' "
+                            f"phases, such as {first[1]} at {first[2] / dbu:.3f} ({first[0]:+.1f} nm)")
+    crossing = [layer for layer in args.strap_layers if directions[layer] == "HORIZONTAL"]
+    total = sum(straps_of[layer] for layer in crossing)
+    figures.append(f"{' '.join(crossing)} straps with vias to the layers below and above: {total - len(unjoined)} "
+                   f"of {total}")
+    if unjoined:
+        failures.append(f"FAIL: {len(unjoined)} {' '.join(crossing)} straps lack a via below or above, "
+                        f"such as {unjoined[0]}")
+    return figures, failures
+
+
 def run(args):
     failures = []
     figures = []
@@ -382,6 +634,11 @@ def run(args):
     if farthest[0] > STAND_IN_REACH:
         failures.append(f"FAIL: stand-in cell {farthest[1]} stands {farthest[0]:.3f} um from its tile, "
                         f"over {STAND_IN_REACH:g} um")
+
+    # SUPPLY STRAPS
+    strap_figures, strap_failures = strap_phases(args, design, macros, directions, tech_vias)
+    figures += strap_figures
+    failures += strap_failures
 
     if args.stage == "global":
         return figures, failures
@@ -467,6 +724,9 @@ def main():
     parser.add_argument("--supply-prefix", help="the supply reports are PREFIX{VDD,VSS}.rpt")
     parser.add_argument("--table", required=True, help="stand-in table of the netlist")
     parser.add_argument("--channel-layers", nargs="+", default=["M2", "M3", "M4", "M5", "M6", "M7"])
+    parser.add_argument("--tile-grid", required=True, help="the tile's grid script, for its strap positions")
+    parser.add_argument("--strap-layers", nargs="+", default=["M6", "M7"])
+    parser.add_argument("--strap-report", help="file for one line a strap")
     parser.add_argument("--record", help="file that gets the figures and faults")
     parser.add_argument("--name", default="pair")
     args = parser.parse_args()
