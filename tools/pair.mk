@@ -18,7 +18,7 @@ LAYOUT_VERSION := $(shell $(LAYOUT_EXE) -version 2>/dev/null)
 
 PAIR_TRACKS = python3 scripts/pair_tracks.py
 PAIR_CHECKS = python3 scripts/pair_checks.py --tech-lef $(PAIR_TECH_LEF) --lef $(PAIR_CELL_LEF) $(PAIR_TILE)/dpd_tile.lef \
-    --table $(PAIR_DIR)/stand_in.txt
+    --table $(PAIR_DIR)/stand_in.txt --tile-grid flow/scripts/tile_pdn.tcl
 
 # PLACEMENTS
 # Each run has a folder of its own under PAIR_DIR, with the options of its plan, the last stage that it routes and
@@ -71,7 +71,7 @@ define pair_checks
 	    echo "$(2), $$stage: $$(tail -n 1 $(1)/tracks_$$stage.log)"; \
 	done
 	$(PAIR_CHECKS) --name '$(2)' --def $(1)/routed.def --log $(1)/route.log --guides $(1)/route.guide \
-	    --drc $(1)/drc.rpt --supply-prefix $(1)/supply_ --record $(1)/checks.txt
+	    --drc $(1)/drc.rpt --supply-prefix $(1)/supply_ --strap-report $(1)/straps.txt --record $(1)/checks.txt
 endef
 
 .PHONY: pair pair-views pair-r0 pair-mx
@@ -88,12 +88,13 @@ pair-mx: pair-views $(PAIR_DIR)/mx/route.log
 
 # CASES
 # Each bad input must fail its check with the expected line: the unsnapped pitch the track rule at the
-# floorplan, a channel far too narrow the global route, and edits of the routed R0 layout the result checks.
+# floorplan, a channel far too narrow the global route, and edits of the routed R0 layout the result checks,
+# among them the M6 straps beside the south tile put back on the north tile's phase.
 PAIR_PLAN_unsnapped := --south-orient R0 --channel $(PAIR_CHANNEL) --pitch 242.77
 PAIR_STAGE_unsnapped := floorplan
 PAIR_PLAN_narrow := --south-orient R0 --channel 8
 PAIR_STAGE_narrow := global
-PAIR_CASE_EDITS := open_net unfed_cell far_cell
+PAIR_CASE_EDITS := open_net unfed_cell far_cell north_phase bare_strap
 $(foreach edit,$(PAIR_CASE_EDITS),$(eval PAIR_PLAN_$(edit) := $(PAIR_PLAN_r0)))
 $(foreach edit,$(PAIR_CASE_EDITS),$(eval PAIR_STAGE_$(edit) := route))
 $(foreach edit,$(PAIR_CASE_EDITS),$(eval PAIR_FAULT_$(edit) := tests/cases/pair/$(edit).tcl))
@@ -122,6 +123,14 @@ pair-cases: pair-views $(foreach case,r0 unsnapped narrow $(PAIR_CASE_EDITS),$(P
 	$(call pair_case,far_cell,$(PAIR_CHECKS) --def $(PAIR_DIR)/far_cell/routed.def \
 	    --log $(PAIR_DIR)/far_cell/route.log --guides $(PAIR_DIR)/far_cell/route.guide \
 	    --drc $(PAIR_DIR)/far_cell/drc.rpt --supply-prefix $(PAIR_DIR)/far_cell/supply_,^FAIL: stand-in cell .* over 20 um)
+	$(call pair_case,north_phase,$(PAIR_CHECKS) --def $(PAIR_DIR)/north_phase/routed.def \
+	    --log $(PAIR_DIR)/north_phase/route.log --guides $(PAIR_DIR)/north_phase/route.guide \
+	    --drc $(PAIR_DIR)/north_phase/drc.rpt \
+	    --supply-prefix $(PAIR_DIR)/north_phase/supply_,^FAIL: 152 of 152 M6 straps beside u_south .* -184.0 nm)
+	$(call pair_case,bare_strap,$(PAIR_CHECKS) --def $(PAIR_DIR)/bare_strap/routed.def \
+	    --log $(PAIR_DIR)/bare_strap/route.log --guides $(PAIR_DIR)/bare_strap/route.guide \
+	    --drc $(PAIR_DIR)/bare_strap/drc.rpt \
+	    --supply-prefix $(PAIR_DIR)/bare_strap/supply_,^FAIL: 2 M6 straps lack a via below or above)
 	$(call pair_case,violation,$(PAIR_CHECKS) --def $(PAIR_DIR)/r0/routed.def --log $(PAIR_DIR)/r0/route.log \
 	    --guides $(PAIR_DIR)/r0/route.guide --drc tests/cases/pair/short.rpt \
 	    --supply-prefix $(PAIR_DIR)/r0/supply_,^FAIL: 1 detailed-route violations)
