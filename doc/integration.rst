@@ -209,8 +209,8 @@ We place both tiles in R0, one above the other at the same x, at a pitch of 242.
   leave on the other.
 - R0 is the orientation that was signed off. A mirrored tile has been routed in the trial below,
   but not signed off.
-- At the same x the M9 straps of both tiles lie on one 10.8 um grid, so one supply pattern serves
-  both.
+- At the same x the vertical straps of both tiles (M7 and M9) lie on one grid, so one vertical
+  supply pattern serves both. The horizontal straps do not line up, as set out below.
 
 The north tile's south edge (``clk_dsp``, ``rst_dsp_n``, ``scan_en``, ``scan_mode``, 176 scan
 pins and ``rx_out``) then faces the south tile's north edge (``rx_in``, the AHB pins, ``clk_fab``
@@ -238,11 +238,20 @@ north tile's 271 M6 pins 18 nm off their tracks, so it is snapped up to 242.816 
 tracks), a channel of 40.046 um. The M7 pins need nothing more, since both tiles stand at the same
 x. The south tile's origin must lie on the same 64 nm grid of the chip's tracks.
 
+The pitch is no multiple of the tile's 5.4 um M6 strap pitch (242.816 um is 44 x 5.4 um and
+5.216 um), so an M6 grid at the north tile's y lies 184 nm off the south tile's straps. A chip grid
+must therefore take each tile's own M6 y beside it (see "Supply" for the positions) and change
+phase in the channel, where either tile's y will do as long as the straps keep their spacing. With
+the south tile in MX its VDD strap lies below its VSS strap, so the pattern beside it starts with
+VDD.
+
 Run 13 laid out the pair on this pitch with the worst case of 786 wires, a driver or receiver
 standing in for the chip at every port of both tiles and a supply grid for those cells in the
-channel and around the pair. It routed without global-route overflow or detailed-route violations,
-and every one of the 1,057 signal pins of each tile was joined. The busiest cross-section of the
-channel used these tracks at global route:
+channel and around the pair. The grid's M6 straps run in two bands that meet at the middle of the
+channel, each at the y of the tile beside it, and every M6 and M7 strap of the pair lies on the
+strap positions of the tile beside it. The pair routed without global-route overflow or
+detailed-route violations, and every one of the 1,057 signal pins of each tile was joined. The
+busiest cross-section of the channel used these tracks at global route:
 
 .. list-table:: Channel tracks used at global route (run 13, R0/R0, channel 40.046 um)
    :header-rows: 1
@@ -253,15 +262,15 @@ channel used these tracks at global route:
      - Tracks in the channel
    * - M2
      - horizontal
-     - 156
+     - 158
      - 1,039
    * - M4
      - horizontal
-     - 188
+     - 187
      - 834
    * - M6
      - horizontal
-     - 102
+     - 101
      - 625
    * - M3, M5, M7
      - vertical

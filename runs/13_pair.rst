@@ -2,10 +2,12 @@ Run 13: the two-tile trial
 ==========================
 
 Run 13 laid out the two tiles that the chip carries, from the tile's hand-off views of release 1.1
-alone (the ECO's tile), and routed the chip's side of every port. It is ``make pair`` at commit
-535fbab, started from an empty ``build/pair/`` with 4 threads. It took 38 s in all, of which the
-router took 4.0 s for the R0/R0 placement and 5.6 s for R0/MX, and the checks and the picture the
-rest. The router peaked at 726 MB.
+alone (the ECO's tile), and routed the chip's side of every port. Its first pass left the M6 straps
+beside the south tile off that tile's own strap positions (see "Strap phase"). The figures below
+are those of the second pass, ``make pair`` and then ``make pair-cases`` at commit 269be72, started
+from an empty ``build/pair/`` with 4 threads. ``make pair`` took 32 s in all, of which the router
+took 3.3 s for each placement, and the checks and the picture the rest. The router peaked at
+736 MB. ``make pair-cases`` took 99 s.
 
 What was laid out
 -----------------
@@ -22,9 +24,9 @@ What was laid out
 - Each stand-in cell is put across from its tile pin, 2.5 or 3.4 um out from the tile, and then
   legalized.
 - The supply grid has M1 and M2 rails and straps of the tile's widths and pitches: M5 and M7 at the
-  tiles' x, M6 at the north tile's y. No strap comes within 2 um of a tile, so the tile pins'
-  wires leave on their own layer. M8 and M9 are left to the chip's mesh, and the tiles' supply
-  pins stay open in the pair.
+  tiles' x, and M6 beside each tile at that tile's y. No strap comes within 2 um of a tile, so the
+  tile pins' wires leave on their own layer. M8 and M9 are left to the chip's mesh, and the tiles'
+  supply pins stay open in the pair.
 - Signals route on M2 to M7 outside the tiles, which are obstructions on every layer.
 
 The snapped pitch
@@ -55,6 +57,80 @@ every layer in R0. The north tile is in phase in x on every layer and in y on M6
 off on M1 and M3 to M5, 86 nm on the M2 rows and 16 nm on M8 and M9. No pin or shape that the pair
 reaches lies on those layers, and the chip's mesh meets the vertical M9 straps, whose x is in phase.
 
+Strap phase
+-----------
+
+The tile's M6 straps lie at y = 2.673 um (VSS) and 3.057 um (VDD) in its own coordinates, repeating
+every 5.4 um, and its M7 straps at x = 4.160 um (VSS) and 4.832 um (VDD). The first pass laid every
+M6 strap of the pair at the north tile's y. The pitch of 242.816 um is 44 x 5.4 um and 5.216 um, so
+beside the south tile the straps lay 184 nm below that tile's own. In R0/MX it was worse: the
+mirrored tile has its VDD strap below its VSS strap, so the pair's VSS straps lay 2,178 nm and its
+VDD straps 2,454 nm from the tile's.
+
+``flow/pair/pair.tcl`` now lays M6 in two bands that meet at the middle of the channel. The band
+beside the south tile takes that tile's y and, in MX, starts with VDD. The band above takes the
+north tile's y. The south band ends a strap spacing short of the north band's first strap, which
+leaves the closest straps at the seam 4.544 um apart in R0/R0 and 1.890 um apart in R0/MX. Both
+bands belong to one grid, so the vias to M5 and to M7 (``-cut_pitch 0.078``) are made as before.
+
+``scripts/pair_checks.py`` lists every M6 and M7 strap of the pair in ``straps.txt`` beside the run,
+with its offset from the strap phase of each tile and its vias to the layers below and above. It
+fails on any offset of a strap beside a tile (overlapping the tile's span across the strap), on a
+strap in the channel that follows neither tile, on one outside the tiles that does not follow the
+nearer tile, and on an M6 strap without a via to M5 or to M7. The tile's LEF gives only its M8 and
+M9 supply pins, and M6 and M7 lie under its obstruction, so the strap positions are taken from the
+tile's grid script ``flow/scripts/tile_pdn.tcl``. The LEF's M8 and M9 pins together with the
+script's offsets give the tile's core corner (2.160 um in x and y), and the script's M6 and M7
+straps are placed from there. These positions agree with the M6 and M7 straps in the tile's
+hand-off GDS. Lines of ``straps.txt`` (R0/R0)::
+
+    M6 VSS y 28.593 x 2.808-22.740 beside u_south: u_north +184.0 nm, u_south +0.0 nm, vias down 10 up 4
+    M6 VSS y 244.593 x 2.808-372.660 in the channel: u_north +184.0 nm, u_south +0.0 nm, vias down 172 up 69
+    M6 VSS y 249.809 x 2.808-372.660 in the channel: u_north +0.0 nm, u_south -184.0 nm, vias down 172 up 69
+    M7 VDD x 343.952 y 230.762-266.664 beside u_north and u_south: u_north +0.0 nm, u_south +0.0 nm
+
+.. list-table:: Straps off the strap phase of the tile beside them
+   :header-rows: 1
+
+   * - Straps
+     - First pass, R0/R0
+     - First pass, R0/MX
+     - Second pass, R0/R0
+     - Second pass, R0/MX
+   * - M6 beside the north tile
+     - 0 of 152
+     - 0 of 152
+     - 0 of 152
+     - 0 of 152
+   * - M6 beside the south tile
+     - 152 of 152, -184 nm
+     - 152 of 152, +2,178 nm (VSS) and -2,454 nm (VDD)
+     - 0 of 152
+     - 0 of 152
+   * - M6 beside neither tile
+     - 8 of 30, -184 nm
+     - 8 of 30
+     - 0 of 30
+     - 0 of 32
+   * - M7 beside each tile
+     - 0 of 357
+     - 0 of 357
+     - 0 of 357
+     - 0 of 357
+   * - M7 beside neither tile
+     - 0 of 25
+     - 0 of 25
+     - 0 of 25
+     - 0 of 25
+   * - M6 straps with vias to M5 and M7
+     - 334 of 334
+     - 334 of 334
+     - 334 of 334
+     - 336 of 336
+
+The first pass's figures come from the same check run on the routed DEFs of that pass. The eight
+straps beside neither tile were those below the south tile.
+
 Results
 -------
 
@@ -75,10 +151,10 @@ Results
      - 0
    * - Global-route wire length (um)
      - 129,442
-     - 141,933
+     - 141,928
    * - Detailed-route violations
-     - 0 (46 at the first pass)
-     - 0 (55 at the first pass)
+     - 0 (112 at the first iteration)
+     - 0 (50 at the first iteration)
    * - Open nets
      - 0 of 4,228
      - 0 of 4,228
@@ -91,6 +167,9 @@ Results
    * - Farthest stand-in cell from its tile (um)
      - 3.510
      - 3.524
+   * - M6 and M7 straps off the phase of the tile beside them
+     - 0
+     - 0
 
 The channel's busiest cross-section, counted from the global route's guides:
 
@@ -102,16 +181,16 @@ The channel's busiest cross-section, counted from the global route's guides:
      - R0/MX
      - Tracks in the channel
    * - M2, horizontal
-     - 156
-     - 159
+     - 158
+     - 162
      - 1,039 (1,038)
    * - M4, horizontal
-     - 188
-     - 186
+     - 187
+     - 185
      - 834
    * - M6, horizontal
-     - 102
-     - 105
+     - 101
+     - 99
      - 625
    * - M3, M5, M7 across the middle line
      - 5, 3, 0
@@ -120,12 +199,15 @@ The channel's busiest cross-section, counted from the global route's guides:
 
 In R0/MX the south tile's south edge faces the channel, so 874 wires turn there. Over the whole
 die global route used 2.87% of the resources (3.16% in R0/MX), and the router's tightest spot was
-the west end of the channel at 48% of what it can fill. ``scripts/pair_checks.py`` takes the
+the west end of the channel at 48% of what it can fill (47% in R0/MX). The first pass had used
+156, 188 and 102 tracks on M2, M4 and M6 in R0/R0, so the moved straps changed the channel's use by
+two tracks at most. ``scripts/pair_checks.py`` takes the
 overflow from the global route's final congestion table, the violations from the detailed route's
 report, the supply from the power-grid check's list of unconnected instances, and the open nets
 from its own trace of each net's wires, vias and pin shapes in the routed DEF. The power-grid check
 lists the two tiles as unconnected, since their supply comes from the chip's mesh, and no other
-instance.
+instance. The only shapes that it finds unconnected are the tiles' own M8 and M9 pins, so every
+strap of the pair reaches the grid's M7 pins.
 
 ``doc/pair_channel.png`` shows the routed channel of R0/R0 with 12 um of each tile, drawn from the
 routed DEF by ``scripts/floorplan_picture.py``.
@@ -133,7 +215,8 @@ routed DEF by ``scripts/floorplan_picture.py``.
 Channel width
 -------------
 
-Side runs of the same script at other channel widths, at their own snapped pitches:
+Side runs of the same script in R0/R0 at other channel widths, at their own snapped pitches, with
+the straps of the second pass:
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +231,14 @@ Side runs of the same script at other channel widths, at their own snapped pitch
      - 0
      - 0 violations, no open net
    * - 10.030
-     - 644
+     - 733
      - not run
    * - 8.046 (the case below)
-     - 4,270
+     - 4,259
      - not run
 
-So 40 um is not bound by the wires in this trial. It leaves the 20 um band of the port timing
+In the first pass, with every M6 strap at the north tile's y, the 10.030 and 8.046 um channels
+overflowed by 644 and 4,270. So 40 um is not bound by the wires in this trial. It leaves the 20 um band of the port timing
 beside each tile edge, which the stand-in cells did not need here.
 
 Cases
@@ -170,14 +254,20 @@ with the line below:
      - Failure line
    * - pitch 242.77 um, floorplan only
      - ``FAIL: 271 of 271 M6 pins of u_north lie off the M6 tracks, worst +18.0 nm (ch_data[0])``
-   * - 8 um channel, global route only (5 s)
-     - ``FAIL: global route overflow 4270``
+   * - 8 um channel, global route only (7 s)
+     - ``FAIL: global route overflow 4259``
    * - one net's wire removed after routing
      - ``FAIL: 1 open nets, such as south_rx_in_tile[0]``
    * - one driver moved into the tile's halo, off the rails
      - ``FAIL: 1 cells without VDD from the grid, such as south_drive_rx_in_0``
    * - one driver moved to the core's edge
      - ``FAIL: stand-in cell north_drive_ch_data_0 stands 23.382 um from its tile, over 20 um``
+   * - M6 straps below the channel's middle and their vias moved onto the north tile's phase, as in
+       the first pass
+     - ``FAIL: 152 of 152 M6 straps beside u_south lie off its strap phase, worst -184.0 nm (VDD y
+       228.593)``
+   * - the vias between M5, M6 and M7 taken off the lowest VSS strap beside the south tile
+     - ``FAIL: 2 M6 straps lack a via below or above, such as VSS y 28.593 x 353.100-372.660``
    * - a violation report with one short
      - ``FAIL: 1 detailed-route violations``
 
@@ -204,8 +294,12 @@ What was not checked
 - No DRC or LVS of the pair beyond the router's own check, and no GDS was merged.
 - The chip's M8 and M9 mesh and its joins to the tiles and to the pair's M7 straps. The grid
   builder dropped 152 vias between M2 and M5 along the north edge of the north tile's halo, where
-  no stand-in cell stands. M6 straps beside the south tile lie 184 nm off that tile's own M6 strap
-  positions in R0/R0, since the pitch is not a multiple of 5.4 um.
+  no stand-in cell stands.
+- The M1 and M2 rails. They follow the pair's single set of rows, which are in phase with the
+  south tile's rows in R0/R0 but 86 nm off the north tile's, and 14 nm off the mirrored south
+  tile's in R0/MX. The rails meet no shape of a tile, and the strap check does not cover them.
+- The spacing of the straps at the seam of the two M6 bands is left to the router's check, which
+  found no violation.
 - The pair pins' places are the trial's. A chip that brings the channel's wires in from other sides
   or across the tiles' ends has other turns.
 - The MX tile's timing, supply analysis and sign-off.
