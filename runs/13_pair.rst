@@ -297,7 +297,10 @@ What was not checked
   no stand-in cell stands.
 - The M1 and M2 rails. They follow the pair's single set of rows, which are in phase with the
   south tile's rows in R0/R0 but 86 nm off the north tile's, and 14 nm off the mirrored south
-  tile's in R0/MX. The rails meet no shape of a tile, and the strap check does not cover them.
+  tile's in R0/MX. They were left so, because the platform's M2 tracks repeat with the 0.27 um row
+  and one set of tracks spans the die, so rows at the north tile's phase would leave the stand-in
+  cells beside it off their M2 tracks. The rails meet no shape of a tile, and the strap check does
+  not cover them.
 - The spacing of the straps at the seam of the two M6 bands is left to the router's check, which
   found no violation.
 - The pair pins' places are the trial's. A chip that brings the channel's wires in from other sides
