@@ -70,7 +70,8 @@ $(SYN_DIR)/dpd_tile_eco1.synth.sha: content-stamps-always $(ECO_STAMP)
 	$(call content_stamp,$(SYNTH_TCL) $(ECO_DESIGN) $(ECO_SOURCES) $(TILE_SDC) $(SIGNOFF_SDC_HELPER) \
 	    $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(GATESYN_VERSION)' dpd_tile_eco1 blackbox dpd_slice)
 
-$(ECO_SYNTH): $(SYN_DIR)/dpd_tile_eco1.synth.sha $(ECO_STAMP)
+# The stamp covers the content of the patched sources, so a fresh copy of them alone never synthesizes again.
+$(ECO_SYNTH): $(SYN_DIR)/dpd_tile_eco1.synth.sha
 	@mkdir -p $(SYN_DIR) $(@D)
 	printf '%s\n' $(ECO_SOURCES) > $(SYN_DIR)/dpd_tile_eco1.files
 	gatesyn $(SYNTH_TCL) dpd_tile $(@D) $(TILE_SDC) $(SYN_DIR)/dpd_tile_eco1.files dpd_slice > $(@D)/synth.log 2>&1 \
