@@ -331,6 +331,55 @@ layout-tile-sdc: layout-eco
 	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
 
+# MODE VIEWS
+# The shift views of both levels, the scan_en sessions whose scan_en arcs go into them, and the reset pins' delays
+# at the tile, each corner in a session of its own, from the same routed results as the functional views. A tile
+# shift session reads the slice clock gates' setting after the shift constraints. The tile's scan_en session
+# reads the slices as their shift views with their scan_en arcs, since the functional views have none; the other
+# tile sessions read the functional slice views, as sign-off does.
+LAYOUT_SLICE_MODE_VIEWS ?= $(HANDOFF_WORK)/dpd_slice/mode_views
+LAYOUT_TILE_MODE_VIEWS ?= $(HANDOFF_WORK)/dpd_tile/mode_views
+LAYOUT_TILE_SHIFT_SLICES ?= $(HANDOFF_WORK)/dpd_tile/slice_shift
+LAYOUT_RESET_PINS := rst_dsp_n rst_dac_n rst_obs_n rst_fab_n
+LAYOUT_RESET_TRANSITIONS := 0 5 10 15 20 30 40 60 80 120 160 240 320
+LAYOUT_SLICE_MODE_MAKE = $(LAYOUT_SLICE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_views.tcl \
+    VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(LAYOUT_SLICE_MODE_VIEWS)
+LAYOUT_TILE_MODE_MAKE = $(LAYOUT_TILE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_mode_views.tcl \
+    VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(LAYOUT_TILE_MODE_VIEWS)
+LAYOUT_TILE_RESET_SESSION = VIEW_RESET_PINS='$(LAYOUT_RESET_PINS)' \
+    VIEW_RESET_TRANSITIONS='$(LAYOUT_RESET_TRANSITIONS)'
+LAYOUT_TILE_SHIFT_SDCS = $(CURDIR)/constraints/dpd_tile.shift.sdc $(CURDIR)/constraints/dpd_tile.shift_gates.sdc
+
+.PHONY: layout-slice-mode-views layout-tile-mode-views
+layout-slice-mode-views: layout-slice-final
+	@mkdir -p $(LAYOUT_SLICE_MODE_VIEWS)
+	for corner in slow typ fast; do \
+	    $(LAYOUT_SLICE_MODE_MAKE) CORNERS=$$corner VIEW_SDCS='$(CURDIR)/constraints/dpd_slice.shift.sdc' \
+	        VIEW_LIBRARY=dpd_slice_shift_$$corner RUN_LOG_NAME_STEM=shift_$$corner || exit 1; \
+	    $(LAYOUT_SLICE_MODE_MAKE) CORNERS=$$corner \
+	        VIEW_SDCS='$(CURDIR)/constraints/dpd_slice.shift.sdc $(CURDIR)/constraints/dpd_slice.scan_en.sdc' \
+	        VIEW_LIBRARY=dpd_slice_scan_en_$$corner RUN_LOG_NAME_STEM=scan_en_$$corner || exit 1; \
+	done
+
+layout-tile-mode-views: layout-eco handoff-slice-liberty
+	@mkdir -p $(LAYOUT_TILE_MODE_VIEWS) $(LAYOUT_TILE_SHIFT_SLICES)
+	cp $(LAYOUT_SLICE_LEF) $(LAYOUT_TILE_SHIFT_SLICES)/
+	for corner in slow typ fast; do \
+	    cp $(HANDOFF_SLICE_LIBS)/dpd_slice_shift_$$corner.lib $(LAYOUT_TILE_SHIFT_SLICES)/dpd_slice_$$corner.lib; \
+	done
+	for corner in slow typ fast; do \
+	    $(LAYOUT_TILE_MODE_MAKE) CORNERS=$$corner VIEW_SDCS='$(CURDIR)/constraints/dpd_tile.func.sdc' \
+	        $(LAYOUT_TILE_RESET_SESSION) VIEW_RESET_FILE=$(CURDIR)/$(LAYOUT_TILE_MODE_VIEWS)/resets_func_$$corner.tsv \
+	        RUN_LOG_NAME_STEM=resets_func_$$corner || exit 1; \
+	    $(LAYOUT_TILE_MODE_MAKE) CORNERS=$$corner \
+	        VIEW_SDCS='$(LAYOUT_TILE_SHIFT_SDCS)' VIEW_LIBRARY=dpd_tile_shift_$$corner $(LAYOUT_TILE_RESET_SESSION) \
+	        VIEW_RESET_FILE=$(CURDIR)/$(LAYOUT_TILE_MODE_VIEWS)/resets_shift_$$corner.tsv \
+	        RUN_LOG_NAME_STEM=shift_$$corner || exit 1; \
+	    $(LAYOUT_TILE_MODE_MAKE) CORNERS=$$corner SLICE_VIEWS=$(CURDIR)/$(LAYOUT_TILE_SHIFT_SLICES) \
+	        VIEW_SDCS='$(LAYOUT_TILE_SHIFT_SDCS) $(CURDIR)/constraints/dpd_tile.scan_en.sdc' \
+	        VIEW_LIBRARY=dpd_tile_scan_en_$$corner RUN_LOG_NAME_STEM=scan_en_$$corner || exit 1; \
+	done
+
 # ECO 1
 # The ECO stage works on the routed tile of the release, which it only reads, and writes its database as the
 # fill stage of a flow variant of its own. The flow's final report and GDS merge then run on it as on the release,
