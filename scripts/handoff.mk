@@ -1,30 +1,76 @@
 # HAND-OFF VIEWS
 # Each level's views for chip integration, from the routed results that make signoff leaves, then read back. The
 # layout include writes the tile's views, from ECO 1 of release 1.1, and both levels' standalone constraints; the
-# slice's views are those that the tile was built and signed off with.
+# slice's functional views are those that the tile was built and signed off with.
 HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= /opt/eda/bin/python3
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --platform $(ASAP7_DIR) --threads 4
 
-# $(1) level, $(2) routed results, $(3) folder with its GDS, LEF and Liberty views
+# $(1) level, $(2) routed results, $(3) folder with its GDS and LEF, $(4) with its functional Liberty views,
+# $(5) with its shift views
 define handoff_collect
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(3)/$(1).gds $(3)/$(1).lef $(foreach corner,slow typ fast,$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(3)/$(1).gds $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/
+	cp $(foreach corner,slow typ fast,$(4)/$(1)_$(corner).lib $(5)/$(1)_shift_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	for corner in slow typ fast; do cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
-	cp $(LAYOUT_HANDOFF_SDC)/$(1).func.sdc $(LAYOUT_HANDOFF_SDC)/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	cp $(LAYOUT_HANDOFF_SDC)/$(1).func.sdc $(LAYOUT_HANDOFF_SDC)/$(1).shift.sdc constraints/$(1).scan_en.sdc \
+	    $(HANDOFF_DIR)/$(1)/
 endef
+
+# LIBERTY VIEWS
+# The tile's functional views get the reset pins' arcs, and the shift views of both levels their scan_en arcs
+# and, at the tile, the reset pins' arcs of shift mode. Each reset arc is related to the clock of its pin's own
+# domain, which the chip's reset release is timed with. The margin covers sign-off's extraction against the
+# routed session's on the reset paths. Every scan and reset pin and scan_en must have its arcs.
+HANDOFF_SIGNOFF ?= build/signoff/$(ECO_NAME)/timing
+HANDOFF_RESET_MARGIN ?= 5
+HANDOFF_SLICE_LIBS ?= $(HANDOFF_WORK)/dpd_slice/liberty
+HANDOFF_TILE_LIBS ?= $(HANDOFF_WORK)/dpd_tile/liberty
+HANDOFF_TILE_CLOCKS := clk_dsp clk_dac clk_obs clk_fab
+HANDOFF_RESET_ARGS = --related rst_dsp_n=clk_dsp --related rst_dac_n=clk_dac --related rst_obs_n=clk_obs \
+    --related rst_fab_n=clk_fab --margin $(HANDOFF_RESET_MARGIN) --clocks '$(HANDOFF_TILE_CLOCKS)'
+HANDOFF_TILE_SHIFT_ARCS = --arcs 'scan_in[*]=88' --arcs 'scan_out[*]=88' --arcs 'rst_*_n=4' --arcs scan_en=1
+HANDOFF_SLICE_SHIFT_ARCS = --arcs 'scan_in[*]=16' --arcs 'scan_out[*]=16' --arcs rst_n=1 --arcs scan_en=1 \
+    --clocks clk
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
+
+.PHONY: handoff-slice-liberty handoff-tile-liberty
+handoff-slice-liberty: layout-slice-mode-views
+	@mkdir -p $(HANDOFF_SLICE_LIBS)
+	$(foreach corner,slow typ fast,python3 scripts/liberty_views.py \
+	    --raw $(LAYOUT_SLICE_MODE_VIEWS)/dpd_slice_shift_$(corner).lib \
+	    --scan-en $(LAYOUT_SLICE_MODE_VIEWS)/dpd_slice_scan_en_$(corner).lib $(HANDOFF_SLICE_SHIFT_ARCS) \
+	    --out $(HANDOFF_SLICE_LIBS)/dpd_slice_shift_$(corner).lib \
+	    --record $(HANDOFF_SLICE_LIBS)/dpd_slice_shift_$(corner).txt &&) true
+
+handoff-tile-liberty: layout-tile-views layout-tile-mode-views
+	@mkdir -p $(HANDOFF_TILE_LIBS)
+	$(foreach corner,slow typ fast,python3 scripts/liberty_views.py \
+	    --raw $(LAYOUT_TILE_VIEWS)/dpd_tile_$(corner).lib --arcs 'rst_*_n=4' $(HANDOFF_RESET_ARGS) \
+	    --resets $(LAYOUT_TILE_MODE_VIEWS)/resets_func_$(corner).tsv --bound 888.9 \
+	    --signoff $(HANDOFF_SIGNOFF)/func/$(call signoff_corner,$(corner))/sta.tsv \
+	    --out $(HANDOFF_TILE_LIBS)/dpd_tile_$(corner).lib --record $(HANDOFF_TILE_LIBS)/dpd_tile_$(corner).txt && \
+	python3 scripts/liberty_views.py \
+	    --raw $(LAYOUT_TILE_MODE_VIEWS)/dpd_tile_shift_$(corner).lib $(HANDOFF_TILE_SHIFT_ARCS) $(HANDOFF_RESET_ARGS) \
+	    --resets $(LAYOUT_TILE_MODE_VIEWS)/resets_shift_$(corner).tsv --bound 5000 \
+	    --signoff $(HANDOFF_SIGNOFF)/shift/$(call signoff_corner,$(corner))/sta.tsv \
+	    --scan-en $(LAYOUT_TILE_MODE_VIEWS)/dpd_tile_scan_en_$(corner).lib \
+	    --out $(HANDOFF_TILE_LIBS)/dpd_tile_shift_$(corner).lib \
+	    --record $(HANDOFF_TILE_LIBS)/dpd_tile_shift_$(corner).txt &&) true
 
 .PHONY: handoff handoff-slice handoff-tile handoff-cases
 handoff: handoff-slice handoff-tile
 
-handoff-slice: layout-slice-views layout-slice-sdc
-	$(call handoff_collect,dpd_slice,$(LAYOUT_SLICE_RESULTS),$(LAYOUT_SLICE_VIEWS))
+handoff-slice: layout-slice-views layout-slice-sdc handoff-slice-liberty
+	$(call handoff_collect,dpd_slice,$(LAYOUT_SLICE_RESULTS),$(LAYOUT_SLICE_VIEWS),$(LAYOUT_SLICE_VIEWS),\
+	    $(HANDOFF_SLICE_LIBS))
 	$(HANDOFF_CHECK) --level dpd_slice --dir $(HANDOFF_DIR)/dpd_slice --work $(HANDOFF_WORK)/readback/dpd_slice \
 	    --supply-layers M5
 
-handoff-tile: handoff-slice layout-tile-views layout-tile-sdc
-	$(call handoff_collect,dpd_tile,$(LAYOUT_ECO_RESULTS),$(LAYOUT_TILE_VIEWS))
+handoff-tile: handoff-slice layout-tile-views layout-tile-sdc handoff-tile-liberty
+	$(call handoff_collect,dpd_tile,$(LAYOUT_ECO_RESULTS),$(LAYOUT_TILE_VIEWS),$(HANDOFF_TILE_LIBS),\
+	    $(HANDOFF_TILE_LIBS))
 	$(HANDOFF_CHECK) --level dpd_tile --dir $(HANDOFF_DIR)/dpd_tile --work $(HANDOFF_WORK)/readback/dpd_tile \
 	    --macro-views $(HANDOFF_DIR)/dpd_slice --contains dpd_slice=4 --supply-layers M8,M9
 

@@ -15,6 +15,8 @@ from flat import Fault, check_spef, libraries
 
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
+LIBERTY_MODES = {"func": "", "shift": "_shift"}
+SDC_SETS = {"func": ("func",), "shift": ("shift",), "scan_en": ("shift", "scan_en")}
 MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")
 CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
 TECH_LEF = "asap7_tech_1x_201209.lef"
@@ -122,9 +124,10 @@ def main():
         return os.path.join(folder, f"{level}{suffix}")
 
     files = {"gds": view(".gds"), "lef": args.lef or view(".lef"), "netlist": view(".v")}
-    files.update({f"lib_{corner}": view(f"_{corner}.lib") for corner in CORNERS})
+    files.update({f"lib{tag}_{corner}": view(f"{tag}_{corner}.lib") for tag in LIBERTY_MODES.values()
+                  for corner in CORNERS})
     files.update({f"spef_{corner}": view(f"_{corner}.spef") for corner in CORNERS})
-    files.update({f"sdc_{mode}": view(f".{mode}.sdc") for mode in MODES})
+    files.update({f"sdc_{mode}": view(f".{mode}.sdc") for mode in (*MODES, "scan_en")})
 
     try:
         missing = [path for path in files.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
@@ -132,7 +135,7 @@ def main():
             raise Fault("missing or empty view: " + ", ".join(missing))
 
         # CONSTRAINTS, STANDALONE
-        for mode in MODES:
+        for mode in (*MODES, "scan_en"):
             text = open(files[f"sdc_{mode}"], errors="replace").read()
             found = HELPER.search(text)
             if found:
@@ -151,9 +154,12 @@ def main():
         check_spef(files["spef_slow"], f"{level}_slow.spef")
 
         # LEF AND LIBERTY
-        rows = session(args, "views", {"HANDOFF_LEF": files["lef"],
-                                       **{f"HANDOFF_LIB_{corner}": files[f"lib_{corner}"] for corner in CORNERS}},
-                       "views")
+        # Each mode's views are read in a session of their own, since they define the same cell.
+        rows = []
+        for mode, tag in LIBERTY_MODES.items():
+            rows += session(args, "views", {"HANDOFF_LEF": files["lef"], "HANDOFF_LIB_TAG": tag,
+                                            **{f"HANDOFF_LIB_{corner}": files[f"lib{tag}_{corner}"]
+                                               for corner in CORNERS}}, f"views_{mode}")
         dbu = int(next(row[1] for row in rows if row[0] == "dbu"))
         width, height = (int(value) for value in next(row[1:3] for row in rows if row[0] == "size"))
         macro_class = next(row[3] for row in rows if row[0] == "size")
@@ -165,7 +171,7 @@ def main():
         obstructions = defaultdict(list)
         for row in (row for row in rows if row[0] == "obs"):
             obstructions[row[1]].append(tuple(int(value) for value in row[2:6]))
-        lib_pins = {corner: {} for corner in CORNERS}
+        lib_pins = {f"{tag}_{corner}": {} for tag in LIBERTY_MODES.values() for corner in CORNERS}
         for row in (row for row in rows if row[0] == "libpin"):
             lib_pins[row[1]][row[2]] = DIRECTIONS.get(row[3], row[3])
 
@@ -180,14 +186,17 @@ def main():
         netlist_env = {"HANDOFF_CELL_LEFS": " ".join(cell_lefs), "HANDOFF_CELL_LIBS": " ".join(cell_libs),
                        "HANDOFF_NETLIST": files["netlist"]}
         sessions = {}
-        for mode in MODES:
-            extra = {"HANDOFF_SDC": files[f"sdc_{mode}"]}
+        for mode, sdcs in SDC_SETS.items():
+            extra = {"HANDOFF_SDC": " ".join(files[f"sdc_{name}"] for name in sdcs)}
             if mode == "func":
                 extra["HANDOFF_SPEF"] = files["spef_slow"]
             sessions[mode] = session(args, "netlist", {**netlist_env, **extra}, f"netlist_{mode}")
         ports = {row[1]: DIRECTIONS.get(row[2], row[2]) for row in sessions["func"] if row[0] == "port"}
         ports = {name: ports[name] for name in without_buses(set(ports))}
-        clocks = {mode: next(row[1] for row in sessions[mode] if row[0] == "clocks") for mode in MODES}
+        clocks = {mode: next(row[1] for row in sessions[mode] if row[0] == "clocks") for mode in SDC_SETS}
+        scan_en_case = next(row[1] for row in sessions["scan_en"] if row[0] == "scan_en")
+        if scan_en_case != "free":
+            faults.append(f"scan_en is held at {scan_en_case} after {level}.scan_en.sdc")
         annotation = [row for row in sessions["func"] if row[0] in ("unannotated", "partial", "unread")]
         if not any(row[0] == "spef" for row in sessions["func"]):
             faults.append("the SPEF was not read")
@@ -252,9 +261,9 @@ def main():
                       f"the LEF 0 0 to {size_um[0]:.3f} {size_um[1]:.3f}")
     signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     compare(faults, "LEF", {name: pin["io"] for name, pin in signal.items()}, ports)
-    for corner in CORNERS:
-        names = without_buses(set(lib_pins[corner]))
-        compare(faults, f"{corner} Liberty", {name: lib_pins[corner][name] for name in names}, ports)
+    for key, pins_ in lib_pins.items():
+        names = without_buses(set(pins_))
+        compare(faults, f"{key.lstrip('_')} Liberty", {name: pins_[name] for name in names}, ports)
     supply_layers = {}
     for name, use in SUPPLIES.items():
         if name not in pins or pins[name]["use"] != use:
@@ -285,9 +294,10 @@ def main():
         for name, layers_ in supply_layers.items()) + " (shapes)")
     read.append("  obstructions: " + ", ".join(
         f"{layer}{'' if whole[layer] else ' (part)'}" for layer in sorted(obstructions)))
-    for corner in CORNERS:
-        read.append(f"{level}_{corner}.lib: openroad read_liberty -corner {corner}, cell {level}_{corner}/{level}, "
-                    f"{len(without_buses(set(lib_pins[corner])))} pins")
+    for tag in LIBERTY_MODES.values():
+        for corner in CORNERS:
+            read.append(f"{level}{tag}_{corner}.lib: openroad read_liberty -corner {corner}, "
+                        f"cell {level}{tag}_{corner}/{level}, {len(without_buses(set(lib_pins[f'{tag}_{corner}'])))} pins")
     read.append(f"{level}.v: openroad read_verilog and link_design, {len(ports)} ports "
                 f"({sum(1 for d in ports.values() if d == 'input')} in, "
                 f"{sum(1 for d in ports.values() if d == 'output')} out), equal to the LEF's and each Liberty's pins")
@@ -301,6 +311,8 @@ def main():
     for mode in MODES:
         read.append(f"{level}.{mode}.sdc: openroad read_sdc on the netlist without the sign-off helper, "
                     f"no warning, {clocks[mode]} clocks")
+    read.append(f"{level}.scan_en.sdc: openroad read_sdc after {level}.shift.sdc, no warning, "
+                f"{clocks['scan_en']} clocks, scan_en free")
     read.append(f"{level}.gds: KLayout, top cell {level}, {gds_box[2] - gds_box[0]:.3f} x {gds_box[3] - gds_box[1]:.3f} um "
                 f"from the origin, {layers} layers with shapes, {layout.cells()} cells")
     for line in contained:

@@ -25,16 +25,18 @@ if { $::env(HANDOFF_PART) eq "views" } {
   }
 
   # LIBERTY, ONE FILE A CORNER
+  # The library's name tells the mode (none for the functional views) and the corner.
+  set tag $::env(HANDOFF_LIB_TAG)
   set corners {slow typ fast}
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $::env(HANDOFF_LIB_$corner)
-    set cell [get_lib_cells -quiet ${level}_$corner/$level]
+    set cell [get_lib_cells -quiet ${level}${tag}_$corner/$level]
     if { [llength $cell] != 1 } {
-      error "read-back: $::env(HANDOFF_LIB_$corner) has no cell ${level}_$corner/$level"
+      error "read-back: $::env(HANDOFF_LIB_$corner) has no cell ${level}${tag}_$corner/$level"
     }
     foreach pin [get_lib_pins -of_objects $cell] {
-      puts $out [join [list libpin $corner [get_name $pin] [get_property $pin direction]] "\t"]
+      puts $out [join [list libpin ${tag}_$corner [get_name $pin] [get_property $pin direction]] "\t"]
     }
   }
 } else {
@@ -88,8 +90,12 @@ if { $::env(HANDOFF_PART) eq "views" } {
   }
 
   # CONSTRAINTS
-  read_sdc $::env(HANDOFF_SDC)
+  foreach sdc $::env(HANDOFF_SDC) {
+    read_sdc $sdc
+  }
   puts $out "clocks\t[llength [all_clocks]]"
+  set scan_en [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
+  puts $out "scan_en\t[expr { $scan_en in {0 1} ? $scan_en : "free" }]"
 
   # SRAMS AT THE PORTS
   # The memories have typical views only, so a port path through one would
