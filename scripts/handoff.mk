@@ -74,9 +74,12 @@ handoff-tile: handoff-slice layout-tile-views layout-tile-sdc handoff-tile-liber
 	$(HANDOFF_CHECK) --level dpd_tile --dir $(HANDOFF_DIR)/dpd_tile --work $(HANDOFF_WORK)/readback/dpd_tile \
 	    --macro-views $(HANDOFF_DIR)/dpd_slice --contains dpd_slice=4 --supply-layers M8,M9
 
-# The case leaves one pin out of the slice's LEF, and the read-back must fail on that pin.
+# The case leaves one pin out of the slice's LEF, and the read-back must fail on that pin. The second takes the
+# arcs of scan_out[3] out of the slice's shift view, and the view must be refused for that pin. The third makes
+# sign-off's slack from rst_fab_n at one endpoint 20 ps worse, past the margin over the routed session, and the
+# tile's functional view must be refused.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
-handoff-cases: handoff-slice
+handoff-cases: handoff-slice handoff-tile-liberty
 	@mkdir -p $(HANDOFF_CASES)
 	python3 tests/cases/handoff/drop_pin.py --pin 'env_in[0]' $(HANDOFF_DIR)/dpd_slice/dpd_slice.lef \
 	    $(HANDOFF_CASES)/no_pin.lef
@@ -85,3 +88,21 @@ handoff-cases: handoff-slice
 	    echo "case no_pin.lef: the read-back passed a LEF without env_in[0]"; exit 1; fi
 	@grep -E '^FAIL: the LEF lacks port env_in\[0\]$$' $(HANDOFF_CASES)/no_pin.txt || \
 	    { echo "case no_pin.lef: the failure was not the missing pin"; cat $(HANDOFF_CASES)/no_pin.txt; exit 1; }
+	python3 tests/cases/handoff/drop_arcs.py --pin 'scan_out[3]' $(LAYOUT_SLICE_MODE_VIEWS)/dpd_slice_shift_slow.lib \
+	    $(HANDOFF_CASES)/no_arcs.lib
+	@if python3 scripts/liberty_views.py --raw $(HANDOFF_CASES)/no_arcs.lib $(HANDOFF_SLICE_SHIFT_ARCS) \
+	    --scan-en $(LAYOUT_SLICE_MODE_VIEWS)/dpd_slice_scan_en_slow.lib --out $(HANDOFF_CASES)/no_arcs_view.lib \
+	    --record $(HANDOFF_CASES)/no_arcs.txt > /dev/null; then \
+	    echo "case no_arcs.lib: a shift view without arcs at scan_out[3] passed"; exit 1; fi
+	@grep -E '^FAIL: scan_out\[3\] \(output\) has no clock-to-output arc$$' $(HANDOFF_CASES)/no_arcs.txt || \
+	    { echo "case no_arcs.lib: the failure was not the missing arcs"; cat $(HANDOFF_CASES)/no_arcs.txt; exit 1; }
+	python3 tests/cases/handoff/worse_slack.py --start rst_fab_n --by 20 $(HANDOFF_SIGNOFF)/func/SS/sta.tsv \
+	    $(HANDOFF_CASES)/worse_reset.tsv
+	@if python3 scripts/liberty_views.py --raw $(LAYOUT_TILE_VIEWS)/dpd_tile_slow.lib --arcs 'rst_*_n=4' \
+	    $(HANDOFF_RESET_ARGS) --resets $(LAYOUT_TILE_MODE_VIEWS)/resets_func_slow.tsv --bound 888.9 \
+	    --signoff $(HANDOFF_CASES)/worse_reset.tsv --out $(HANDOFF_CASES)/worse_reset.lib \
+	    --record $(HANDOFF_CASES)/worse_reset.txt > /dev/null; then \
+	    echo "case worse_reset.tsv: a reset arc short of sign-off's delay passed"; exit 1; fi
+	@grep -E "^FAIL: sign-off's delay from rst_fab_n to .* exceeds the routed session's by 19\.[0-9] ps" \
+	    $(HANDOFF_CASES)/worse_reset.txt || \
+	    { echo "case worse_reset.tsv: the failure was not the reset margin"; cat $(HANDOFF_CASES)/worse_reset.txt; exit 1; }
