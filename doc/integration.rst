@@ -17,15 +17,47 @@ Views
 -----
 
 ``make handoff`` writes the views of the tile into ``build/handoff/dpd_tile/`` and those of the slice
-into ``build/handoff/dpd_slice/``, from the routed results that ``make signoff`` leaves: GDS, LEF
-abstract, Liberty and SPEF at the slow, typical and fast corners, the final netlist, and the
-sign-off SDC of each mode with the sign-off helper resolved so that it reads standalone. It then
-reads every view back and fails on a mismatch. The tile's views are written from the ECO's
-database, and the slice's are those of 1.0. Each folder keeps the record of that read-back
-(``readback.txt``), and in run 12 both levels read back without a mismatch. The LEF, the Liberty
-views and the netlist carry the same 1,057 signal pins. The read-back does not compare the GDS with
-the LEF pin by pin or run DRC or LVS on the views. ``make liberty-ports`` times each level's
-Liberty views at its ports against the routed level (section Liberty views against sign-off).
+into ``build/handoff/dpd_slice/``, from the routed results that ``make signoff`` leaves. The tile's
+views are written from the ECO's database, and the slice's are those of 1.0. It then reads every
+view back and fails on a mismatch.
+
+.. list-table:: Hand-off files of a level (LEVEL is ``dpd_tile`` or ``dpd_slice``)
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``, ``LEVEL.lef``
+     - the layout that sign-off judged, and its abstract
+   * - ``LEVEL.v``, ``LEVEL_slow.spef`` (also ``_typ``, ``_fast``)
+     - the final netlist and its parasitics, one extraction for every corner
+   * - ``LEVEL_slow.lib`` (also ``_typ``, ``_fast``)
+     - functional mode, library ``LEVEL_slow`` and so on
+   * - ``LEVEL_shift_slow.lib`` (also ``_typ``, ``_fast``)
+     - shift mode with the ``scan_en`` arcs, library ``LEVEL_shift_slow`` and so on
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the sign-off constraints of each mode, with the sign-off helper resolved so that they read
+       standalone
+   * - ``LEVEL.scan_en.sdc``
+     - read after ``LEVEL.shift.sdc``, frees ``scan_en`` (section Scan)
+   * - ``readback.txt``
+     - the record of the read-back
+
+Every Liberty view is written from the routed level at one corner in a session of its own, from
+its mode's constraints without ``set_driving_cell``. The cell keeps the level's name in both modes,
+so the chip reads one set of views per mode. The slice's functional views are byte for byte those
+that the tile was built and signed off with. The tile's functional views differ from the timing
+model only at the four reset pins (section Resets). The shift views are timed with every clock pin
+at 100 MHz and ``scan_mode`` at 1. At the tile the slice clock gates' test enable is held at 0 in
+these sessions, so that the slice chains are timed through the gates' clock arc, as sign-off times
+them. Every ``scan_in``, ``scan_out`` and reset pin and ``scan_en`` has its arcs in every shift
+view, and every clock pin is a clock pin of the view. ``make handoff`` fails otherwise, and its
+record of each view lies in ``build/handoff_work/LEVEL/liberty/``.
+
+In the release 1.2 hand-off both levels read back without a mismatch. The LEF, the Liberty views
+of both modes and the netlist carry the same 1,057 signal pins at the tile and 295 at the slice.
+The read-back does not compare the GDS with the LEF pin by pin or run DRC or LVS on the views.
+``make liberty-ports`` times each level's Liberty views at its ports against the routed level
+(section Liberty views against sign-off).
 
 Release 1.1
 -----------
@@ -518,6 +550,87 @@ The project's reset check ran the RTL in four states with every reset at its 40 
 the clocks running, all four together and each alone, and found no unknown value at the control
 outputs (run 12, on the RTL of 1.1, 2,498 checks at the tile and 787 at the slice).
 
+Reset pin timing
+~~~~~~~~~~~~~~~~
+
+The constraints bound each reset pin by a maximum delay that ignores clock latency, 888.9 ps in
+functional mode and 5000 ps in shift mode. The bound runs from the pin to every reset synchronizer
+and bypass input in functional mode, and to every register of the pin's domain in shift mode, with
+the endpoint's setup or recovery time included. The tile's Liberty views turn that bound into one
+setup arc a pin, related to the clock pin of the pin's own domain:
+
+.. list-table:: Reset pin arcs
+   :header-rows: 1
+
+   * - Pin
+     - Related clock pin
+     - Arc, functional mode (ps)
+     - Arc, shift mode (ps)
+   * - ``rst_dsp_n``
+     - ``clk_dsp``
+     - D + 5
+     - D + 5 + 5000
+   * - ``rst_dac_n``
+     - ``clk_dac``
+     - D + 5 + 2666.7
+     - D + 5 + 5000
+   * - ``rst_obs_n``
+     - ``clk_obs``
+     - D + 5 + 888.9
+     - D + 5 + 5000
+   * - ``rst_fab_n``
+     - ``clk_fab``
+     - D + 5 + 1777.8
+     - D + 5 + 5000
+
+D is the tile's worst delay from the pin at the pin's input transition, and each arc holds
+D + M + T - B, with the margin M of 5 ps, the related clock's period T and the bound B. The chip's
+setup check a + S <= T at the clock pin is then a + D + M <= B. In words, the reset's arrival at
+the tile pin, counted from the chip's launching edge, plus the tile's own delay stays within the
+bound. The arc counts from the clock edge at the tile's clock pin and credits none of the tile's
+clock latency. Where the chip's tree brings the tile's clock pin early to balance the tile's
+insertion delay, the check is pessimistic by that amount. The pins have no hold arc, since removal
+is not timed.
+
+We relate each pin to its own domain's clock because the chip releases each reset from a register
+of that domain. Its timer then sees a path within one clock and checks it without any constraint of
+the chip's own, whereas a path to another domain's clock pin would be a crossing that the chip may
+leave untimed.
+
+Each arc is a table over the reset pin's input transition from 0 to 320 ps, which covers every pin's
+maximum transition. Each value was timed at that transition on the routed tile, rise and fall
+apart, and raised by up to 1.3 ps where a transition halfway between two table points gave more
+than the straight line between them. The margin covers sign-off's extraction. Timed with the
+sign-off drivers, sign-off's delay on the paths that its reports start at a reset pin exceeded the
+routed session's by at most 3.4 ps (``rst_dsp_n``, shift mode, FF), and ``make handoff`` fails if
+any path exceeds it by more than 5 ps. The views carry no other arc at these pins.
+
+.. list-table:: D + M at 0 ps input transition, worse of rise and fall (ps, release 1.2 hand-off)
+   :header-rows: 1
+
+   * - Pin
+     - Functional SS / TT / FF
+     - Shift SS / TT / FF
+   * - ``rst_dsp_n``
+     - 302.8 / 215.6 / 172.2
+     - 1342.2 / 937.4 / 713.1
+   * - ``rst_dac_n``
+     - 66.6 / 49.5 / 40.2
+     - 1120.9 / 782.8 / 596.5
+   * - ``rst_obs_n``
+     - 159.0 / 122.0 / 99.1
+     - 832.1 / 564.6 / 418.6
+   * - ``rst_fab_n``
+     - 46.9 / 32.9 / 25.5
+     - 556.6 / 371.2 / 272.1
+
+At 320 ps of input transition the figures grow by up to 65 ps in functional mode and 67 ps in
+shift mode. Sign-off gives D with a ``BUFx4_ASAP7_75t_R`` driving the pin, which in the chip belongs
+to a: 331.1, 228.9 and 180.3 ps for ``rst_dsp_n`` and 49.7, 32.9 and 23.8 ps for ``rst_fab_n`` in
+functional mode, and 1344.9, 938.4 and 713.4 ps and 547.9, 365.2 and 266.4 ps in shift mode.
+``rst_dac_n`` and ``rst_obs_n`` start no path of sign-off's reports, since another pin's path is
+worse at each of their endpoints.
+
 Scan
 ----
 
@@ -561,6 +674,48 @@ The project's scan check shifted a pattern through all 16 slice chains and all 2
 the stitched netlists of run 12, the top chains in the ECO's final netlist, and each gave it back
 after exactly its traced length. The 64 slice chains were not shifted through the tile pins in one
 netlist.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` is held constant in both sign-off modes, at 1 in shift mode and at 0 in functional mode,
+so neither mode times it. It reaches about 19,000 scan flops. ``LEVEL.scan_en.sdc``, read after the
+shift constraints, takes its case analysis off and gives it input delays, and a session of its own
+at each corner writes the ``scan_en`` arcs that the shift views carry. At the tile that session
+reads the slices as their shift views with these arcs.
+
+The budget is one test clock cycle (10 ns) from the test controller's edge to the next capture edge
+at every scan flop. The chip has half of it, 5000 ps, to bring ``scan_en`` to the tile pin, and
+the tile takes the other half, less the 300 ps setup uncertainty. The controller holds ``scan_en``
+for 30 ps past its edge at the pin. Both figures count from the clk_dsp reference register of the
+shift constraints, as the other shift budgets do. The tile's top takes up to 500 ps of its half to
+the slice pins, so the slice's budget is 5500 ps.
+
+.. list-table:: ``scan_en`` arcs, worst over the table (ps, release 1.2 hand-off)
+   :header-rows: 1
+
+   * - Level, related clock
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - tile, ``clk_dsp``
+     - 413.8 / 307.2 / 223.4
+     - 123.9 / 91.7 / 76.9
+   * - tile, ``clk_dac``
+     - 496.9 / 377.1 / 298.0
+     - -58.4 / -44.3 / -34.1
+   * - tile, ``clk_obs``
+     - 464.0 / 350.1 / 273.4
+     - -54.4 / -42.5 / -32.0
+   * - tile, ``clk_fab``
+     - 379.9 / 279.8 / 215.1
+     - -142.3 / -106.6 / -83.7
+   * - slice, ``clk``
+     - 275.8 / 206.1 / 156.3
+     - 39.0 / 42.4 / 42.2
+
+The tile therefore uses well under 1 ns of its 5 ns. Timed at SS with these budgets, the 3,932
+endpoints of ``scan_en`` at the tile, the four slice pins among them, have 3957 ps of setup slack
+and 184 ps of hold slack at the worst.
 
 IR drop
 -------
@@ -732,8 +887,8 @@ Every figure that involves them is an estimate:
 Open items
 ----------
 
-- The tile's Liberty is optimistic at the four reset pins (section Liberty views against sign-off),
-  and there is no Liberty view of shift mode.
+- The reset arcs, the shift views and the ``scan_en`` arcs of release 1.2 have not been timed at
+  the ports against the routed levels (section Liberty views against sign-off).
 - The port paths have not been timed with the chip's tree.
 - A mirrored tile and the 40 um channel between the two tiles have not been checked.
 - Dynamic IR drop and electromigration were not analysed.
