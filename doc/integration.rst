@@ -588,9 +588,10 @@ D + M + T - B, with the margin M of 5 ps, the related clock's period T and the b
 setup check a + S <= T at the clock pin is then a + D + M <= B. In words, the reset's arrival at
 the tile pin, counted from the chip's launching edge, plus the tile's own delay stays within the
 bound. The arc counts from the clock edge at the tile's clock pin and credits none of the tile's
-clock latency. Where the chip's tree brings the tile's clock pin early to balance the tile's
-insertion delay, the check is pessimistic by that amount. The pins have no hold arc, since removal
-is not timed.
+clock latency, so with propagated clocks the check is exact. Where the chip's tree brings the tile's
+clock pin early to balance the tile's insertion delay, and where a timer with ideal clocks takes the
+views' clock tree delay off the required time (248 ps for ``clk_dsp`` at SS in OpenSTA), the check
+is pessimistic by that amount. The pins have no hold arc, since removal is not timed.
 
 We relate each pin to its own domain's clock because the chip releases each reset from a register
 of that domain. Its timer then sees a path within one clock and checks it without any constraint of
