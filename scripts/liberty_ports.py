@@ -9,7 +9,9 @@ import sys
 import time
 
 from flat import CORNERS, Fault, libraries
-from release_tables import list_table, read_reasons, reason_for
+from port_compare import (ABSENT, CHECKS, KINDS, NO_REPORT, REASON_KEYS, RESET_TOLERANCE_PS, UNTIMED, judge_table,
+                          read_table, write_table)
+from release_tables import read_signed_reasons
 
 LEVELS = ("dpd_slice", "dpd_tile")
 MODES = ("func", "shift")
@@ -147,6 +149,7 @@ def session(args, name, settings, folder):
 
 
 def read_results(path, name):
+    """Each port's setup and hold slack (ps, or None where the session times no path through it)."""
     slacks, ports = {}, None
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
@@ -155,21 +158,20 @@ def read_results(path, name):
                 ports = int(fields[1])
             elif fields[0] == "clock_ports" and len(fields) == 2:
                 continue
-            elif fields[0] == "slack" and len(fields) == 8:
-                group, direction, check, slack = fields[1:5]
-                slacks[(group, direction, check)] = (None if slack == "none" else float(slack), fields[5], fields[6])
+            elif fields[0] == "pin" and len(fields) == 5 and fields[2] in ("input", "output"):
+                slacks[fields[1]] = (fields[2], *(None if value == "none" else float(value) for value in fields[3:]))
             else:
                 raise ValueError
         except ValueError:
             raise Fault(f"{name} results line {number}: unreadable: {line.strip()[:80]}") from None
     if ports is None or not slacks:
-        raise Fault(f"{name} results: missing section {'ports' if ports is None else 'slack'}")
+        raise Fault(f"{name} results: missing section {'ports' if ports is None else 'pin'}")
     return slacks
 
 
 def signoff_report(path):
-    """The worst slack that the sign-off report gives each port group (ps): every output port is an endpoint there,
-    while an input port shows only where it starts its endpoint's worst path."""
+    """Each port's worst slack in the sign-off report (ps), and the reference register of each clock. Every
+    output port is an endpoint there, while an input port shows only where it starts its endpoint's worst path."""
     found, references = {}, {}
     rows = 0
     for number, line in enumerate(open(need(path, "sign-off timing report")), 1):
@@ -187,18 +189,53 @@ def signoff_report(path):
             raise Fault(f"{path} line {number}: unreadable slack: {fields[4]}") from None
         rows += 1
         check = "setup" if fields[1] == "max" else "hold"
+        pins = []
         if fields[2].startswith("output"):
-            key = (re.sub(r"\[\d+\]$", "", fields[5]), "output", check)
-        elif "/" not in fields[6] and fields[6]:
-            key = (re.sub(r"\[\d+\]$", "", fields[6]), "input", check)
-        else:
-            continue
-        found[key] = min(slack, found.get(key, slack))
+            pins.append(fields[5])
+        if fields[6] and "/" not in fields[6]:
+            pins.append(fields[6])
+        for pin in pins:
+            found[pin, check] = min(slack, found.get((pin, check), slack))
     if not rows:
         raise Fault(f"{path}: missing section slack")
     if not references:
         raise Fault(f"{path}: missing section reference")
     return found, references
+
+
+def liberty_arcs(path, cell):
+    """The pins of a Liberty cell with a timing arc, in a timing group of their own or as its related pin."""
+    opening = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+    related = re.compile(r'^\s*related_pin\s*:\s*"([^"]*)"')
+    stack, timed, pins, found = [], set(), set(), False
+    for number, line in enumerate(open(need(path, f"{cell} Liberty")), 1):
+        group = opening.match(line)
+        if group:
+            stack.append(group.groups())
+        inside = len(stack) > 1 and stack[1] == ("cell", cell)
+        if inside:
+            found = True
+            names = [name for kind, name in stack[2:] if kind in ("pin", "bus")]
+            if group and group.group(1) in ("pin", "bus"):
+                pins.add(group.group(2))
+            if group and group.group(1) == "timing":
+                if not names:
+                    raise Fault(f"{path} line {number}: timing group outside a pin")
+                timed.add(names[-1])
+            pin = related.match(line)
+            if pin and stack[-1][0] == "timing":
+                timed.update(pin.group(1).split())
+        for _ in range(line.count("{") - (1 if group else 0)):
+            stack.append(("", ""))
+        for _ in range(line.count("}")):
+            if not stack:
+                raise Fault(f"{path} line {number}: unbalanced braces")
+            stack.pop()
+    if stack:
+        raise Fault(f"{path}: unbalanced braces at the end")
+    if not found or not pins:
+        raise Fault(f"{path}: no pins of cell {cell}")
+    return {pin for pin in pins if pin in timed or re.sub(r"\[\d+\]$", "", pin) in timed}, pins
 
 
 def routed_sdc(source, references, out):
@@ -222,8 +259,11 @@ def routed_sdc(source, references, out):
     return out
 
 
-def cell(value, digits=1):
-    return "--" if value is None else f"{value:.{digits}f}"
+def concatenated(sources, out):
+    with open(out, "w") as handle:
+        for source in sources:
+            handle.write(open(source).read().rstrip("\n") + "\n")
+    return out
 
 
 def main():
@@ -237,13 +277,15 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--signoff-runs", required=True)
     parser.add_argument("--tile-run", default="dpd_tile", help="the tile's sign-off run in that folder")
+    parser.add_argument("--scan-en-sdc", default="constraints/{level}.scan_en.sdc")
+    parser.add_argument("--shift-gates", default="constraints/dpd_tile.shift_gates.sdc")
     parser.add_argument("--reasons", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                           "release_reasons.toml"))
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
-    parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--kinds", nargs="+", default=list(KINDS))
     parser.add_argument("--build", default="build/release")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once")
     parser.add_argument("--timeout", type=int, default=900, help="s for each session")
     parser.add_argument("--limit-ps", type=float, default=5.0, help="difference that needs a reason")
@@ -253,7 +295,7 @@ def main():
     args.build = os.path.abspath(args.build)
     folder = os.path.join(args.build, "liberty_ports")
     os.makedirs(folder, exist_ok=True)
-    for name in ("liberty_ports.rst", "liberty_ports.txt"):
+    for name in ("liberty_ports.rst", "liberty_ports.txt", "liberty_ports/pins.tsv"):
         if os.path.exists(os.path.join(args.build, name)):
             os.remove(os.path.join(args.build, name))
 
@@ -265,7 +307,7 @@ def main():
         return 1
 
     # INPUTS
-    jobs, reports = {}, {}
+    jobs, reports, arcs, parsed = {}, {}, {}, {}
     try:
         for corner in CORNERS:
             if corner not in args.corners:
@@ -273,7 +315,10 @@ def main():
         for corner in args.corners:
             if corner not in VIEWS:
                 raise Fault(f"unknown corner {corner}")
-        reasons = read_reasons(need(args.reasons, "reasons"), "liberty")
+        for kind in args.kinds:
+            if kind not in KINDS:
+                raise Fault(f"unknown kind {kind}")
+        read_signed_reasons(need(args.reasons, "reasons"), "liberty", REASON_KEYS)
         results = {"dpd_slice": args.slice_results, "dpd_tile": args.tile_results}
         runs = {"dpd_slice": "dpd_slice", "dpd_tile": args.tile_run}
         for level in args.levels:
@@ -282,35 +327,59 @@ def main():
                           os.path.join(folder, f"{level}_ports.v"))
             netlist = need(os.path.join(results[level], "6_final.v"), f"{level} netlist")
             spef = need(os.path.join(results[level], "6_final.spef"), f"{level} parasitics")
+            sdc = {mode: need(os.path.join(handoff, f"{level}.{mode}.sdc"), f"{level} {mode} SDC") for mode in MODES}
+            if "scan_en" in args.kinds:
+                sdc["scan_en"] = need(args.scan_en_sdc.format(level=level), f"{level} scan_en SDC")
+            gates = [need(args.shift_gates, "tile shift clock-gate SDC")] if level == "dpd_tile" else []
+            needed = sorted({"func" if kind == "func" else "shift" for kind in args.kinds})
             for corner in args.corners:
                 cells = libraries(args.platform, corner)
-                view = need(os.path.join(handoff, f"{level}_{VIEWS[corner]}.lib"), f"{level} {corner} Liberty")
-                inside = [need(os.path.join(args.handoff, "dpd_slice", f"dpd_slice_{VIEWS[corner]}.lib"),
-                               f"dpd_slice {corner} Liberty")] if level == "dpd_tile" else []
-                for mode in args.modes:
-                    key = (level, mode, corner)
-                    work = os.path.join(folder, f"{level}_{mode}_{corner}")
+                views, slice_views = {}, {}
+                for mode in needed:
+                    name = f"{level}_{VIEWS[corner]}.lib" if mode == "func" else f"{level}_shift_{VIEWS[corner]}.lib"
+                    views[mode] = need(os.path.join(handoff, name),
+                                       f"{level} {corner} {'' if mode == 'func' else 'shift '}Liberty")
+                    arcs[level, mode, corner], _ = liberty_arcs(views[mode], level)
+                if level == "dpd_tile":
+                    for mode in sorted({"shift" if kind == "scan_en" else "func" for kind in args.kinds}):
+                        name = f"dpd_slice_{VIEWS[corner]}.lib" if mode == "func" else \
+                            f"dpd_slice_shift_{VIEWS[corner]}.lib"
+                        slice_views[mode] = need(os.path.join(args.handoff, "dpd_slice", name),
+                                                 f"dpd_slice {corner} {'' if mode == 'func' else 'shift '}Liberty")
+                for kind in args.kinds:
+                    key = (level, kind, corner)
+                    mode = "func" if kind == "func" else "shift"
+                    work = os.path.join(folder, f"{level}_{kind}_{corner}")
                     os.makedirs(work, exist_ok=True)
-                    sdc = model_sdc(need(os.path.join(handoff, f"{level}.{mode}.sdc"), f"{level} {mode} SDC"),
-                                    corner, os.path.join(work, "model.sdc"))
+                    path = os.path.join(args.signoff_runs, runs[level], "timing", mode, corner, "sta.tsv")
+                    if path not in parsed:
+                        parsed[path] = signoff_report(path)
+                    report, references = parsed[path]
+                    reports[key] = report if kind != "scan_en" else None
+                    sources = [sdc[mode]] + ([sdc["scan_en"]] if kind == "scan_en" else [])
+                    source = concatenated(sources, os.path.join(work, "handoff.sdc"))
                     jobs[key + ("model",)] = {
-                        "PORTS_NETLISTS": top, "PORTS_TOP": f"{level}_ports", "PORTS_SDC": sdc,
-                        "PORTS_LIBS": " ".join(cells + [view])}
-                    reports[key], references = signoff_report(
-                        os.path.join(args.signoff_runs, runs[level], "timing", mode, corner, "sta.tsv"))
+                        "PORTS_NETLISTS": top, "PORTS_TOP": f"{level}_ports",
+                        "PORTS_SDC": model_sdc(source, corner, os.path.join(work, "model.sdc")),
+                        "PORTS_LIBS": " ".join(cells + [views[mode]])}
+                    # The tile's slices are timed with the functional view in both modes, as sign-off times them.
+                    # With scan_en free, only the shift view has the slices' scan_en arcs.
+                    inside = [slice_views["shift" if kind == "scan_en" else "func"]] if slice_views else []
+                    routed = [routed_sdc(source, references, os.path.join(work, "routed.sdc"))]
                     jobs[key + ("routed",)] = {
                         "PORTS_NETLISTS": netlist, "PORTS_TOP": level, "PORTS_SPEF": spef,
-                        "PORTS_SDC": routed_sdc(need(os.path.join(handoff, f"{level}.{mode}.sdc"), f"{level} {mode} SDC"),
-                                                references, os.path.join(work, "routed.sdc")),
+                        "PORTS_SDC": " ".join(routed + (gates if kind != "func" else [])),
                         "PORTS_LIBS": " ".join(cells + inside)}
     except (Fault, ValueError, OSError) as error:
         return fail(error)
 
     # SESSIONS
+    # The routed tile's sessions are the longest, so they start first.
     found, seconds, faults = {}, {}, []
+    order = sorted(jobs, key=lambda key: (key[3] != "routed", key[0] != "dpd_tile"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {key: pool.submit(session, args, " ".join(key), settings, os.path.join(folder, "_".join(key)))
-                   for key, settings in jobs.items()}
+        futures = {key: pool.submit(session, args, " ".join(key), jobs[key], os.path.join(folder, "_".join(key)))
+                   for key in order}
         for key, future in futures.items():
             try:
                 found[key], seconds[key] = future.result()
@@ -319,82 +388,73 @@ def main():
     if faults:
         return fail("; ".join(faults[:3]))
 
-    # COMPARISON
-    tables, unexplained, largest = [], [], None
-    for level in args.levels:
-        for mode in args.modes:
-            rows = []
-            model_keys = found[(level, mode, args.corners[0], "model")]
-            routed_keys = found[(level, mode, args.corners[0], "routed")]
-            if set(model_keys) != set(routed_keys):
-                missing = sorted(set(model_keys) ^ set(routed_keys))
-                return fail(f"{level} {mode}: the Liberty and the routed level differ in their ports: {missing[:3]}")
-            for group, direction, check in sorted(model_keys, key=lambda key: (key[1], key[0], key[2])):
-                if check != "setup":
-                    continue
+    # PIN TABLE
+    rows = []
+    try:
+        for level in args.levels:
+            for kind in args.kinds:
                 for corner in args.corners:
-                    row = [f"``{group}``", {"input": "in", "output": "out"}[direction], corner]
-                    notes = []
-                    for check in ("setup", "hold"):
-                        key = (group, direction, check)
-                        model = found[(level, mode, corner, "model")][key][0]
-                        routed = found[(level, mode, corner, "routed")][key][0]
-                        report = reports[(level, mode, corner)].get(key)
-                        difference = None if model is None or routed is None else model - routed
-                        row += [cell(model), cell(routed), cell(difference, 1)]
-                        if (model is None) != (routed is None):
-                            notes.append(f"{check}: timed on one side only")
-                            unexplained.append(f"{level} {mode} {corner} {group} {check} timed on one side only")
-                        elif difference is not None and abs(difference) > args.limit_ps:
-                            entry = reason_for(reasons, difference, level=level, mode=mode, corner=corner,
-                                               group=group, direction=direction, check=check)
-                            if entry is None:
-                                unexplained.append(f"{level} {mode} {corner} {group} {check} {difference:+.1f} ps")
-                                notes.append(f"{check}: NO REASON")
+                    key = (level, kind, corner)
+                    model, routed = found[key + ("model",)], found[key + ("routed",)]
+                    if set(model) != set(routed):
+                        odd = sorted(set(model) ^ set(routed))
+                        raise Fault(f"{' '.join(key)}: the Liberty and the routed level differ in their ports: "
+                                    f"{', '.join(odd[:3])}")
+                    for pin in sorted(model):
+                        direction = model[pin][0]
+                        if routed[pin][0] != direction:
+                            raise Fault(f"{' '.join(key)} {pin}: an {direction} in the Liberty only")
+                        for index, check in enumerate(CHECKS, 1):
+                            liberty, timed = model[pin][index], routed[pin][index]
+                            if reports[key] is None:
+                                report = NO_REPORT
                             else:
-                                notes.append(f"{check}: {' '.join(entry['reason'].split())}")
-                            if largest is None or abs(difference) > abs(largest[0]):
-                                largest = (difference, level, mode, corner, group, check,
-                                           entry["reason"] if entry else "no reason")
-                        # The routed session must agree with sign-off where its report has the port.
-                        if report is not None and routed is not None:
-                            gap = routed - report
-                            if gap > args.limit_ps or (direction == "output" and abs(gap) > args.limit_ps):
-                                entry = reason_for(reasons, gap, level=level, mode=mode, corner=corner,
-                                                   group=group, direction=direction, check="report")
-                                if entry is None:
-                                    unexplained.append(f"{level} {mode} {corner} {group} {check} off the sign-off "
-                                                       f"report by {gap:+.1f} ps")
-                        row.append(cell(report))
-                    row.append("; ".join(notes))
-                    rows.append(row)
-            tables.append(list_table(
-                f"{level}, {mode} mode: worst slack at each port group (ps)",
-                ["Ports", "Dir.", "Corner", "Setup, Liberty", "Setup, routed", "Difference", "Setup, sign-off report",
-                 "Hold, Liberty", "Hold, routed", "Difference", "Hold, sign-off report", "Reason"],
-                rows, [12, 5, 5, 7, 7, 7, 7, 7, 7, 7, 7, 22]))
+                                report = reports[key].get((pin, check), ABSENT)
+                            rows.append({
+                                "level": level, "kind": kind, "corner": corner, "pin": pin, "direction": direction,
+                                "check": check, "liberty": UNTIMED if liberty is None else liberty,
+                                "routed": UNTIMED if timed is None else timed, "signoff": report,
+                                "arcs": "yes" if pin in arcs[level, "func" if kind == "func" else "shift", corner]
+                                else "no"})
+                    unknown = sorted({pin for pin, _ in reports[key] or {} if pin not in model})
+                    if unknown:
+                        raise Fault(f"{' '.join(key)}: the sign-off report names ports that the sessions lack: "
+                                    f"{', '.join(unknown[:3])}")
+        table = os.path.join(folder, "pins.tsv")
+        write_table(rows, table, "Written by scripts/liberty_ports.py: each port's slack in the Liberty, the routed "
+                                 "level and the sign-off report (ps).")
+        read_table(table)
+    except (Fault, ValueError, OSError) as error:
+        return fail(error)
 
-    elapsed = time.time() - started
-    text = ["Hand-off Liberty against the routed levels at their ports", "=" * 57, "",
-            "Each level's hand-off Liberty is timed in a top of its own ports with the hand-off SDC. Each budget "
-            "counts from its reference register, whose mean arrival at the corner (from the SDC's comments) is "
-            "added to every input budget and taken from every output budget. The routed level is timed with its "
-            "SPEF, its clock tree and the project's SDC, as sign-off times it (the tile with its slices as their "
-            "hand-off Liberty). The sign-off report column gives the report's own figure where it has one: every "
-            "output port is an endpoint there, but an input port shows only where it starts the worst path of its "
-            "endpoint, so its figure bounds the group's slack from above. A difference over "
-            f"{args.limit_ps:g} ps has a written reason.", ""] + tables
-    with open(os.path.join(args.build, "liberty_ports.rst"), "w") as handle:
-        handle.write("\n".join(text))
-    if unexplained:
-        return fail(f"{len(unexplained)} differences without a reason, first {', '.join(unexplained[:3])}")
-    worst = "no difference over the limit" if largest is None else \
-        f"largest difference {largest[0]:+.1f} ps ({' '.join(largest[1:6])})"
-    line = f"liberty ports: PASS: {len(jobs)} sessions, {worst} ({elapsed:.0f} s)"
-    with open(os.path.join(args.build, "liberty_ports.txt"), "w") as handle:
-        handle.write(line + "\n")
-    print(line)
-    return 0
+    # RECORD
+    preamble = [
+        "Each level's hand-off Liberty is timed in a top of its own ports with the hand-off SDC, the functional "
+        "views in func mode and the shift views in shift mode. Each budget counts from its reference register, "
+        "whose mean arrival at the corner (from the SDC's comments) is added to every input budget and taken from "
+        "every output budget. The routed level is timed with its SPEF, its clock tree and the hand-off SDC with "
+        "sign-off's reference registers, the tile with its slices as their hand-off Liberty. Each session reads "
+        "the setup and hold slack of every port pin from one timing update.",
+        "",
+        "A difference is optimistic where the Liberty's slack is larger than the routed level's or sign-off's, "
+        "and pessimistic where it is smaller. Every difference over "
+        f"{args.limit_ps:g} ps has a written reason of its sign and within its bound. A reset pin may differ only "
+        f"on the pessimistic side, by any amount with a reason, and an optimistic reset difference over "
+        f"{RESET_TOLERANCE_PS:g} ps fails whatever the reasons say. A pin fails where one side times it and the "
+        "other does not, and where its view has no arc: every scan and reset pin and scan_en in the shift views, "
+        "and every pin in the functional views that the routed level times.",
+        "",
+        "Every output port is an endpoint in the sign-off report, but an input port shows only where it starts "
+        "its endpoint's worst path, so for inputs that figure bounds the slack from above and only differences "
+        "above it are judged. The scan_en rows come from sessions with scan_en free (the shift SDC and the "
+        "level's scan_en SDC) and compare the Liberty against the routed level only, because sign-off holds "
+        "scan_en constant in both modes and has no figure for it.",
+    ]
+    ran = f"{len(jobs)} sessions, {time.time() - started:.0f} s"
+    try:
+        return judge_table(rows, args.reasons, args.build, args.limit_ps, preamble, ran)
+    except (ValueError, OSError) as error:
+        return fail(error)
 
 
 if __name__ == "__main__":

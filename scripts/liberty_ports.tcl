@@ -28,51 +28,48 @@ foreach spef $::env(PORTS_SPEF) {
 # CONSTRAINTS
 set_cmd_units -time ps -capacitance fF
 set ::clock_tree_built 1
-read_sdc $::env(PORTS_SDC)
+foreach sdc $::env(PORTS_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-# PORT GROUPS
+# CLOCK PORTS
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         if {[get_property $source is_port]} { lappend clock_ports [get_full_name $source] }
     }
 }
-set groups [dict create]
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} continue
-    set direction [get_property $port direction]
-    if {$direction ni {input output}} continue
-    regsub {\[\d+\]$} $name "" group
-    dict lappend groups "$group $direction" $port
-}
-if {![dict size $groups]} { error "no ports" }
 
+# PORT SLACKS
+# The first slack query updates the timing once, and every later one reads the slacks of that update. A port
+# without a constrained path reads INF, or it keeps a required time of exactly 0 (an unconnected input, or one
+# without a clocked arrival), so both are taken as untimed.
 set results [open $out/results.tsv w]
 puts $results "ports\t[llength [get_ports *]]"
 puts $results "clock_ports\t[join [lsort $clock_ports] ,]"
-dict for {key ports} $groups {
-    lassign $key group direction
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    foreach {delay check} {max setup min hold} {
-        set worst ""
-        set start ""
-        set end ""
-        foreach path [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-                set start [get_full_name [get_property $path startpoint]]
-                set end [get_full_name [get_property $path endpoint]]
-            }
+set timed 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in $clock_ports || $direction ni {input output}} continue
+    set pin [sta::get_port_pin $port]
+    set row [list pin $name $direction]
+    foreach {bound check} {max setup min hold} {
+        set slack [get_property $pin slack_$bound]
+        set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $bound]
+        if {$slack in {INF -INF} || $path eq "NULL" || [$path required] == 0} {
+            set slack none
+        } else {
+            incr timed
         }
-        if {$worst eq ""} { set worst none }
-        puts $results "slack\t$group\t$direction\t$check\t$worst\t$start\t$end\t[llength $ports]"
+        lappend row $slack
     }
+    puts $results [join $row \t]
 }
 close $results
+if {!$timed} { error "no port is timed" }
 
 } message]} {
     puts "liberty ports failed: $message"

@@ -26,11 +26,17 @@ POWER_ARGS = --timer $(POWER_TIMER) --simulator '$(SIM_VERILATE)' --bench-root $
 
 # The port sessions run in sta, as sign-off does. The router's timer counts a -reference_pin budget from the
 # reference register's early arrival for a maximum as well, which puts the slice's output slacks 20 ps below
-# sign-off's at SS.
+# sign-off's at SS. Two sessions of two threads keep the target within four threads.
 PORTS_TIMER ?= sta
-PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_INPUTS)
+PORTS_THREADS ?= 2
+PORTS_JOBS ?= 2
+PORTS_SCAN_EN_SDC ?= constraints/{level}.scan_en.sdc
+PORTS_SHIFT_GATES ?= constraints/dpd_tile.shift_gates.sdc
+PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_INPUTS) \
+    --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(PORTS_SCAN_EN_SDC)' \
+    --shift-gates $(PORTS_SHIFT_GATES)
 
-.PHONY: power-corners liberty-ports release-cases
+.PHONY: power-corners liberty-ports release-cases liberty-ports-case
 power-corners:
 	python3 scripts/power_corners.py $(POWER_ARGS) --build $(RELEASE_BUILD)
 
@@ -69,3 +75,34 @@ release-cases:
 	    --build $(RELEASE_CASES)/no_power > $(RELEASE_CASES)/no_power.log 2>&1; then \
 	    echo "case no_power: the power ran against a sign-off report without its power figures"; exit 1; fi
 	@grep -E '^power corners: FAIL: .*report.json: missing section power' $(RELEASE_CASES)/no_power.log
+
+# PORT COMPARISON ON A TABLE
+# The comparison alone, on a committed table and without a build: the table passes, and each change to it fails
+# for its own reason. The reasons lose the sign of their first entry in the last case.
+PORTS_TABLE := tests/cases/release/ports.tsv
+PORTS_TABLE_CASES := build/release_table_cases
+PORTS_COMPARE = python3 scripts/port_compare.py
+comma := ,
+liberty-ports-case:
+	@rm -rf $(PORTS_TABLE_CASES) && mkdir -p $(PORTS_TABLE_CASES)
+	$(PORTS_COMPARE) --table $(PORTS_TABLE) --build $(PORTS_TABLE_CASES)/good
+	$(call ports_table_case,optimistic_reset,dpd_tile func SS rst_dsp_n setup,routed+0.5,\
+	    dpd_tile func SS rst_dsp_n setup: optimistic reset difference \+0\.5 ps against the routed level$$)
+	$(call ports_table_case,one_side,dpd_tile shift SS scan_out[0] hold,none,\
+	    dpd_tile shift SS scan_out\[0\] hold: timed on one side only$(comma) by the routed level$$)
+	$(call ports_table_case,wrong_sign,dpd_tile func SS ch_sync setup,routed-8,\
+	    dpd_tile func SS ch_sync setup: pessimistic difference -8\.0 ps of the Liberty against the routed level$(comma) no reason covers it$$)
+	sed '0,/^sign = /{/^sign = /d}' scripts/release_reasons.toml > $(PORTS_TABLE_CASES)/unsigned.toml
+	@if $(PORTS_COMPARE) --table $(PORTS_TABLE) --reasons $(PORTS_TABLE_CASES)/unsigned.toml \
+	    --build $(PORTS_TABLE_CASES)/unsigned > $(PORTS_TABLE_CASES)/unsigned.log 2>&1; then \
+	    echo "case unsigned: the comparison took a reason without a sign"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: .*unsigned.toml: \[\[liberty\]\] entry 1 \(clock latency\) has no sign' \
+	    $(PORTS_TABLE_CASES)/unsigned.log
+
+# $(1) case, $(2) row, $(3) its new Liberty figure, $(4) the failure line after its prefix
+define ports_table_case
+	python3 tests/cases/release/break_table.py $(PORTS_TABLE) $(PORTS_TABLE_CASES)/$(1).tsv --row '$(2)' --liberty $(3)
+	@if $(PORTS_COMPARE) --table $(PORTS_TABLE_CASES)/$(1).tsv --build $(PORTS_TABLE_CASES)/$(1) \
+	    > $(PORTS_TABLE_CASES)/$(1).log 2>&1; then echo "case $(1): the comparison passed it"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: $(strip $(4))' $(PORTS_TABLE_CASES)/$(1).log
+endef
