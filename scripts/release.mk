@@ -43,8 +43,12 @@ power-corners:
 liberty-ports:
 	python3 scripts/liberty_ports.py $(PORTS_ARGS) --build $(RELEASE_BUILD)
 
-# Each case must fail before any session: a hand-off folder without the slice's fast Liberty, a sign-off timing
-# report cut short inside a line, a run without the FF corner and a sign-off report without its power figures.
+# Each case must fail for its own reason. The first four fail before any session: a hand-off folder without the
+# slice's fast Liberty, a sign-off timing report cut short inside a line, a power run without the FF corner and a
+# sign-off report without its power figures. The tile's views as the hand-off writes them before correction lack
+# the shift views, and their functional reset arcs are optimistic. A slice shift view with scan_in[0]'s hold arc
+# 20 ps optimistic and a tile shift view without scan_en's arcs each fail at that pin. To save time, the cases
+# that run sessions time only the level and kind that they change.
 RELEASE_CASES := $(RELEASE_BUILD)/cases
 release-cases:
 	@rm -rf $(RELEASE_CASES) && mkdir -p $(RELEASE_CASES)/handoff $(RELEASE_CASES)/signoff/$(RELEASE_TILE_RUN)
@@ -75,6 +79,43 @@ release-cases:
 	    --build $(RELEASE_CASES)/no_power > $(RELEASE_CASES)/no_power.log 2>&1; then \
 	    echo "case no_power: the power ran against a sign-off report without its power figures"; exit 1; fi
 	@grep -E '^power corners: FAIL: .*report.json: missing section power' $(RELEASE_CASES)/no_power.log
+	$(call ports_case_views,views_11)
+	rm $(RELEASE_CASES)/views/views_11/dpd_tile/*.lib
+	cp -s $(foreach corner,slow typ fast,$(abspath $(HANDOFF_WORK))/dpd_tile/views/dpd_tile_$(corner).lib) \
+	    $(RELEASE_CASES)/views/views_11/dpd_tile/
+	@if python3 scripts/liberty_ports.py $(PORTS_ARGS) --handoff $(RELEASE_CASES)/views/views_11 \
+	    --build $(RELEASE_CASES)/views_11 > $(RELEASE_CASES)/views_11.log 2>&1; then \
+	    echo "case views_11: the port timing passed the tile's views without shift views"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: missing input dpd_tile SS shift Liberty' $(RELEASE_CASES)/views_11.log
+	@if python3 scripts/liberty_ports.py $(PORTS_ARGS) --handoff $(RELEASE_CASES)/views/views_11 --levels dpd_tile \
+	    --kinds func --build $(RELEASE_CASES)/views_11_func > $(RELEASE_CASES)/views_11_func.log 2>&1; then \
+	    echo "case views_11: the port timing passed the tile's optimistic reset arcs"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: dpd_tile func SS rst_dsp_n setup: optimistic reset difference \+[0-9.]+ ps against the routed level$$' \
+	    $(RELEASE_CASES)/views_11_func.log
+	$(call ports_case_views,scan_hold)
+	rm $(RELEASE_CASES)/views/scan_hold/dpd_slice/dpd_slice_shift_slow.lib
+	python3 tests/cases/release/edit_liberty.py $(RELEASE_HANDOFF)/dpd_slice/dpd_slice_shift_slow.lib \
+	    $(RELEASE_CASES)/views/scan_hold/dpd_slice/dpd_slice_shift_slow.lib --pin 'scan_in[0]' --hold-optimistic 20
+	@if python3 scripts/liberty_ports.py $(PORTS_ARGS) --handoff $(RELEASE_CASES)/views/scan_hold --levels dpd_slice \
+	    --kinds shift --build $(RELEASE_CASES)/scan_hold > $(RELEASE_CASES)/scan_hold.log 2>&1; then \
+	    echo "case scan_hold: the port timing passed an optimistic scan_in hold arc"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: dpd_slice shift SS scan_in\[0\] hold: optimistic difference \+[0-9.]+ ps of the Liberty against the routed level, no reason covers it$$' \
+	    $(RELEASE_CASES)/scan_hold.log
+	$(call ports_case_views,no_scan_en)
+	rm $(RELEASE_CASES)/views/no_scan_en/dpd_tile/dpd_tile_shift_slow.lib
+	python3 tests/cases/release/edit_liberty.py $(RELEASE_HANDOFF)/dpd_tile/dpd_tile_shift_slow.lib \
+	    $(RELEASE_CASES)/views/no_scan_en/dpd_tile/dpd_tile_shift_slow.lib --pin scan_en --drop-arcs
+	@if python3 scripts/liberty_ports.py $(PORTS_ARGS) --handoff $(RELEASE_CASES)/views/no_scan_en --levels dpd_tile \
+	    --kinds shift --build $(RELEASE_CASES)/no_scan_en > $(RELEASE_CASES)/no_scan_en.log 2>&1; then \
+	    echo "case no_scan_en: the port timing passed a shift view without scan_en's arcs"; exit 1; fi
+	@grep -E '^liberty ports: FAIL: dpd_tile shift SS scan_en setup: no timing arc in the shift view$$' \
+	    $(RELEASE_CASES)/no_scan_en.log
+
+# $(1) case: a hand-off folder of links to the release's views, whose changed files the case replaces
+define ports_case_views
+	rm -rf $(RELEASE_CASES)/views/$(1) && mkdir -p $(RELEASE_CASES)/views/$(1)
+	cp -rs $(abspath $(RELEASE_HANDOFF))/. $(RELEASE_CASES)/views/$(1)/
+endef
 
 # PORT COMPARISON ON A TABLE
 # The comparison alone, on a committed table and without a build: the table passes, and each change to it fails
