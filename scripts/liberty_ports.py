@@ -9,8 +9,8 @@ import sys
 import time
 
 from flat import CORNERS, Fault, libraries
-from port_compare import (ABSENT, CHECKS, KINDS, NO_REPORT, REASON_KEYS, RESET_TOLERANCE_PS, UNTIMED, judge_table,
-                          read_table, write_table)
+from port_compare import (ABSENT, CHECKS, KINDS, NO_REPORT, REASON_KEYS, RESET_PINS, RESET_TOLERANCE_PS, UNTIMED,
+                          judge_table, matches, read_table, write_table)
 from release_tables import read_signed_reasons
 
 LEVELS = ("dpd_slice", "dpd_tile")
@@ -204,38 +204,77 @@ def signoff_report(path):
 
 
 def liberty_arcs(path, cell):
-    """The pins of a Liberty cell with a timing arc, in a timing group of their own or as its related pin."""
+    """The pins of a Liberty cell with a timing arc, in a timing group of their own or as its related pin, and the
+    related pins of each pin's setup and recovery arcs."""
     opening = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
     related = re.compile(r'^\s*related_pin\s*:\s*"([^"]*)"')
-    stack, timed, pins, found = [], set(), set(), False
+    kind = re.compile(r'^\s*timing_type\s*:\s*"?(\w+)"?\s*;')
+    stack, timed, pins, checks, found = [], set(), set(), {}, False
+    group = None
     for number, line in enumerate(open(need(path, f"{cell} Liberty")), 1):
-        group = opening.match(line)
-        if group:
-            stack.append(group.groups())
-        inside = len(stack) > 1 and stack[1] == ("cell", cell)
-        if inside:
+        opened = opening.match(line)
+        if opened:
+            stack.append(opened.groups())
+        if len(stack) > 1 and stack[1] == ("cell", cell):
             found = True
-            names = [name for kind, name in stack[2:] if kind in ("pin", "bus")]
-            if group and group.group(1) in ("pin", "bus"):
-                pins.add(group.group(2))
-            if group and group.group(1) == "timing":
+            names = [name for kind_, name in stack[2:] if kind_ in ("pin", "bus")]
+            if opened and opened.group(1) in ("pin", "bus"):
+                pins.add(opened.group(2))
+            if opened and opened.group(1) == "timing":
                 if not names:
                     raise Fault(f"{path} line {number}: timing group outside a pin")
                 timed.add(names[-1])
-            pin = related.match(line)
-            if pin and stack[-1][0] == "timing":
-                timed.update(pin.group(1).split())
-        for _ in range(line.count("{") - (1 if group else 0)):
+                group = {"pin": names[-1], "depth": len(stack), "related": [], "type": ""}
+            if group is not None:
+                if related.match(line):
+                    group["related"] += related.match(line).group(1).split()
+                if kind.match(line):
+                    group["type"] = kind.match(line).group(1)
+        for _ in range(line.count("{") - (1 if opened else 0)):
             stack.append(("", ""))
         for _ in range(line.count("}")):
             if not stack:
                 raise Fault(f"{path} line {number}: unbalanced braces")
             stack.pop()
+        if group is not None and len(stack) < group["depth"]:
+            timed.update(group["related"])
+            if group["type"].startswith(("setup", "recovery")):
+                checks.setdefault(group["pin"], set()).update(group["related"])
+            group = None
     if stack:
         raise Fault(f"{path}: unbalanced braces at the end")
     if not found or not pins:
         raise Fault(f"{path}: no pins of cell {cell}")
-    return {pin for pin in pins if pin in timed or re.sub(r"\[\d+\]$", "", pin) in timed}, pins
+    return {pin for pin in pins if pin in timed or re.sub(r"\[\d+\]$", "", pin) in timed}, checks
+
+
+def bounded_ports(source):
+    """The ports that the SDC bounds with a set_max_delay -ignore_clock_latency from the port, also inside a
+    foreach loop over port names."""
+    loops, ports = [], set()
+    for number, line in joined(source):
+        loop = re.match(r"^\s*foreach\s+(\w+)\s+\{([^}]*)\}\s+\{\s*$", line)
+        if loop:
+            loops.append((loop.group(1), loop.group(2).split()))
+            continue
+        if re.match(r"^\s*\}\s*$", line) and loops:
+            loops.pop()
+            continue
+        if not re.match(r"^\s*set_max_delay\s", line) or "-ignore_clock_latency" not in line or \
+                "[get_ports" not in line:
+            continue
+        start = re.search(r"-from\s+\[get_ports\s+(\$\w+|\{[^}]*\}|[^\s\]]+)\]", line)
+        if not start:
+            raise Fault(f"{source} line {number}: unreadable port bound: {line.strip()[:80]}")
+        names = start.group(1)
+        if names.startswith("$"):
+            values = [values for variable, values in loops if variable == names[1:]]
+            if not values:
+                raise Fault(f"{source} line {number}: {names} is no loop's port")
+            ports.update(values[-1])
+        else:
+            ports.update(names.strip("{}").split())
+    return ports
 
 
 def routed_sdc(source, references, out):
@@ -307,7 +346,7 @@ def main():
         return 1
 
     # INPUTS
-    jobs, reports, arcs, parsed = {}, {}, {}, {}
+    jobs, reports, arcs, checks, parsed = {}, {}, {}, {}, {}
     try:
         for corner in CORNERS:
             if corner not in args.corners:
@@ -339,7 +378,7 @@ def main():
                     name = f"{level}_{VIEWS[corner]}.lib" if mode == "func" else f"{level}_shift_{VIEWS[corner]}.lib"
                     views[mode] = need(os.path.join(handoff, name),
                                        f"{level} {corner} {'' if mode == 'func' else 'shift '}Liberty")
-                    arcs[level, mode, corner], _ = liberty_arcs(views[mode], level)
+                    arcs[level, mode, corner], checks[level, mode, corner] = liberty_arcs(views[mode], level)
                 if level == "dpd_tile":
                     for mode in sorted({"shift" if kind == "scan_en" else "func" for kind in args.kinds}):
                         name = f"dpd_slice_{VIEWS[corner]}.lib" if mode == "func" else \
@@ -358,10 +397,14 @@ def main():
                     reports[key] = report if kind != "scan_en" else None
                     sources = [sdc[mode]] + ([sdc["scan_en"]] if kind == "scan_en" else [])
                     source = concatenated(sources, os.path.join(work, "handoff.sdc"))
+                    # The view turns a reset pin's bound into setup arcs against the pin's own clocks, which the chip
+                    # checks with those clocks' periods, so the wrapper does the same.
+                    resets = [f"{pin} {clock}" for pin in sorted(bounded_ports(source)) if matches(pin, RESET_PINS)
+                              for clock in sorted(checks[level, mode, corner].get(pin, ()))]
                     jobs[key + ("model",)] = {
                         "PORTS_NETLISTS": top, "PORTS_TOP": f"{level}_ports",
                         "PORTS_SDC": model_sdc(source, corner, os.path.join(work, "model.sdc")),
-                        "PORTS_LIBS": " ".join(cells + [views[mode]])}
+                        "PORTS_LIBS": " ".join(cells + [views[mode]]), "PORTS_RESET_CLOCKS": " ".join(resets)}
                     # The tile's slices are timed with the functional view in both modes, as sign-off times them.
                     # With scan_en free, only the shift view has the slices' scan_en arcs.
                     inside = [slice_views["shift" if kind == "scan_en" else "func"]] if slice_views else []

@@ -34,6 +34,26 @@ foreach sdc $::env(PORTS_SDC) {
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
+# RESET PINS
+# Each pair is a reset pin of the model and a clock pin of its setup arcs. The arc holds the SDC's bound against
+# that clock's period, so the pin is bounded by the period, still without clock latency.
+set resets {}
+if {[info exists ::env(PORTS_RESET_CLOCKS)]} { set resets $::env(PORTS_RESET_CLOCKS) }
+foreach {pin port} $resets {
+    unset_path_exceptions -setup -from [get_ports $pin]
+}
+foreach {pin port} $resets {
+    set found 0
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] ne $port} continue
+            set_max_delay -ignore_clock_latency [get_property $clock period] -from [get_ports $pin] -to $clock
+            incr found
+        }
+    }
+    if {!$found} { error "no clock at $port for the reset pin $pin" }
+}
+
 # CLOCK PORTS
 set clock_ports {}
 foreach clock [all_clocks] {

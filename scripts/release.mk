@@ -13,10 +13,9 @@ RELEASE_SIGNOFF ?= build/signoff
 RELEASE_THREADS ?= 4
 RELEASE_JOBS ?= 2
 RELEASE_TIMEOUT ?= 900
-RELEASE_INPUTS = --platform $(ASAP7_DIR) --slice-results $(RELEASE_SLICE_RESULTS) \
-    --tile-results $(RELEASE_TILE_RESULTS) --signoff-runs $(RELEASE_SIGNOFF) --tile-run $(RELEASE_TILE_RUN) \
-    --threads $(RELEASE_THREADS) \
-    --jobs $(RELEASE_JOBS) --timeout $(RELEASE_TIMEOUT)
+RELEASE_FILES = --platform $(ASAP7_DIR) --slice-results $(RELEASE_SLICE_RESULTS) \
+    --tile-results $(RELEASE_TILE_RESULTS) --signoff-runs $(RELEASE_SIGNOFF) --tile-run $(RELEASE_TILE_RUN)
+RELEASE_INPUTS = $(RELEASE_FILES) --threads $(RELEASE_THREADS) --jobs $(RELEASE_JOBS) --timeout $(RELEASE_TIMEOUT)
 
 # The power sessions read both levels flat, which the router's timer does in seconds. The activity comes from the
 # bench's workload run on the routed netlists, about half an hour, and is kept while its inputs are unchanged.
@@ -32,7 +31,7 @@ PORTS_THREADS ?= 2
 PORTS_JOBS ?= 2
 PORTS_SCAN_EN_SDC ?= constraints/{level}.scan_en.sdc
 PORTS_SHIFT_GATES ?= constraints/dpd_tile.shift_gates.sdc
-PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_INPUTS) \
+PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES) --timeout $(RELEASE_TIMEOUT) \
     --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(PORTS_SCAN_EN_SDC)' \
     --shift-gates $(PORTS_SHIFT_GATES)
 
