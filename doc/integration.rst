@@ -802,75 +802,197 @@ rest through their cells.
 Liberty views against sign-off
 ------------------------------
 
-``make liberty-ports`` times each level's hand-off Liberty in a wrapper of its own ports with the
-hand-off SDC, and the routed level with its SPEF, its clock tree and sign-off's reference registers,
-at SS, TT and FF in both modes, and compares the worst slack of every port group. Every difference
-over 5 ps has a written reason in ``scripts/release_reasons.toml``, and a difference beyond its
-reason's bound fails the target. Run 12 passed with the tile of the ECO:
+``make liberty-ports`` times each level's hand-off Liberty at its ports, pin by pin, against the
+routed level and against sign-off's own timing report, at SS, TT and FF. Each session reads one
+corner, updates the timing once and then reads the setup and hold slack of every port pin. Three
+kinds of session run at each level:
 
-.. list-table:: Largest differences, Liberty less routed slack (ps, run 12)
+.. list-table:: Port sessions
    :header-rows: 1
 
-   * - Level and ports
-     - Check, corner
+   * - Kind
+     - Liberty side
+     - Routed side
+     - Sign-off report
+   * - func
+     - functional views, func SDC
+     - func SDC, slices as their functional views
+     - func mode
+   * - shift
+     - shift views, shift SDC
+     - shift SDC and the tile's clock-gate setting, slices as their functional views
+     - shift mode
+   * - scan_en
+     - shift views, shift SDC and the level's scan_en SDC
+     - the same SDC files and the tile's clock-gate setting, slices as their shift views
+     - none
+
+The Liberty is timed in a top of the level's own ports with the hand-off SDC. Each budget counts
+from a reference register that this top does not contain, so the SDC's mean arrival of that clock,
+derated, is added to every input budget and taken from every output budget. The tile's views turn
+the bound on a reset pin (``set_max_delay -ignore_clock_latency``) into a setup arc against the
+pin's own clock, which the chip checks with that clock's period. In the Liberty's session each
+reset pin is therefore bounded by that period, still without clock latency. The routed level is
+timed with its netlist, the router's SPEF and the hand-off SDC with sign-off's reference registers
+written in, and the tile holds its slices as Liberty cells, as sign-off times it. In the tile's
+shift and scan_en sessions the routed side also holds the slice clock gates' test enable at 0, so
+that the slice chains are timed through the gates' clock arc as sign-off times them. With it,
+``scan_in[30]`` reads hold +30.9 ps and setup +6562.1 ps at SS, against sign-off's +31.0 and
++6562.0 ps (release 1.1 build).
+
+Every pin is judged as follows:
+
+- The Liberty and the routed level must both time it or both leave it untimed. Where sign-off's
+  report has the pin, the routed level must time it, and every output that the routed level times
+  must be in the report.
+- Every ``scan_in``, ``scan_out`` and reset pin and ``scan_en`` must have arcs in the shift views,
+  and every pin that the routed level times in functional mode must have arcs in the functional
+  views.
+- A difference is optimistic where the Liberty's slack is larger than the routed level's or
+  sign-off's, and pessimistic where it is smaller. A difference over 5 ps needs a written reason in
+  ``scripts/release_reasons.toml`` of the same sign whose bound covers it. The routed session must
+  also agree with the report within such a reason.
+- A reset pin may differ only on the pessimistic side. An optimistic reset difference over
+  0.01 ps fails whatever the reasons say, the tolerance being the rounding of two Liberty values
+  printed to 0.01 ps.
+- The report gives an input port's slack only where the port starts the worst path of an endpoint,
+  so for inputs that figure bounds the slack from above, and only the optimistic side is judged
+  against it.
+- Sign-off holds ``scan_en`` constant in both modes, so the scan_en rows compare the Liberty
+  against the routed level only. The other pins of those sessions are not judged there.
+
+The record ``build/release/liberty_ports.rst`` gives a table by port group for each level and kind
+of session and lists every failing pin, ``build/release/liberty_ports.txt`` gives the verdict, and
+``build/release/liberty_ports/pins.tsv`` holds every pin's figures. The 36 sessions take about
+4 minutes at two sessions of two threads. ``make cases`` fails the target on the tile's views as
+the hand-off writes them before correction, on a ``scan_in`` hold arc made 20 ps optimistic and on
+a shift view without the ``scan_en`` arcs, and ``make liberty-ports-case`` checks the comparison
+alone on a small table in CI.
+
+.. list-table:: Written reasons
+   :header-rows: 1
+
+   * - Reason
+     - Sign
+     - Bound (ps)
+     - Against
+     - Cause
+   * - clock latency
+     - optimistic at inputs, pessimistic at outputs
+     - 12
+     - routed level
+     - the mean arrival that the Liberty's session adds, against the routed early and late arrivals
+       of the reference register (162.5 and 196.9 ps about the slice's mean of 179.5 ps at SS)
+   * - extraction
+     - optimistic, pessimistic
+     - 18, 24
+     - routed session against the report
+     - sign-off's own extraction at each corner, against the router's SPEF that the views are
+       written from
+   * - latency and extraction
+     - optimistic, pessimistic at outputs
+     - 18, 26
+     - sign-off report
+     - both of the above
+   * - reset margin
+     - pessimistic at the tile's reset pins
+     - 36
+     - routed level
+     - the tile's worst delay from the pin with a 5 ps margin in each reset arc
+
+The release 1.2 views, compared on the release 1.1 build, fail at one pin. The slice's ``rst_n`` is
+an ordinary input budget of the slice, and its functional and shift views are optimistic there by
+the clock latency, like every other slice input:
+
+.. list-table:: Failing pin, release 1.2 views on the release 1.1 build (ps)
+   :header-rows: 1
+
+   * - Pin
+     - Check
+     - SS
+     - TT
+     - FF
+   * - slice, ``rst_n``, against the routed level
+     - setup
+     - +8.3
+     - +5.2
+     - +3.6
+   * - slice, ``rst_n``, against the routed level
+     - hold
+     - +8.0
+     - +5.0
+     - +3.2
+   * - slice, ``rst_n``, against sign-off
+     - setup
+     - +6.5
+     - +4.0
+     - +2.8
+   * - slice, ``rst_n``, against sign-off
+     - hold
+     - +9.2
+     - +5.9
+     - +4.1
+
+Every other difference lies within its reason. The largest are these, and the shift sessions give
+the same differences at the pins timed in functional mode here:
+
+.. list-table:: Largest differences, release 1.2 views on the release 1.1 build (ps)
+   :header-rows: 1
+
+   * - Level and pin
+     - Kind, check, corner
      - Liberty
      - Routed
      - Sign-off report
      - Difference
-   * - slice, ``env_out``
-     - setup, SS
-     - 101.2
-     - 110.1
-     - 110.6
-     - -8.9
-   * - slice, ``con_data``
-     - hold, SS
-     - 99.5
-     - 107.8
-     - 106.5
-     - -8.3
-   * - tile, ``rx_out``
-     - setup, SS
-     - 135.0
-     - 143.0
-     - 141.5
-     - -7.9
-   * - tile, ``ch_sync``
-     - hold, SS
-     - 92.6
+   * - tile, ``ch_data[8]``
+     - func, setup, SS
+     - 335.6
+     - 329.1
+     - 318.3
+     - +17.3 against sign-off
+   * - tile, ``ahb_hrdata[25]``
+     - func, setup, SS
+     - 894.3
+     - 896.9
+     - 919.9
+     - -25.6 against sign-off
+   * - tile, ``rx_in[150]``
+     - func, hold, TT
+     - 90.0
+     - 79.4
      - 86.1
-     - 81.7
-     - +6.5
+     - +10.6 against the routed level
+   * - slice, ``env_out[8]``
+     - func, setup, SS
+     - 106.9
+     - 115.9
+     - 116.5
+     - -8.9 against the routed level
+   * - tile, ``rst_obs_n``
+     - shift, setup, SS
+     - 4118.9
+     - 4154.0
+     - --
+     - -35.1 against the routed level
    * - tile, ``rst_dsp_n``
-     - setup, SS, func
-     - 723.2
+     - func, setup, SS
+     - 535.5
      - 548.8
      - 557.8
-     - +174.4
-   * - tile, ``rst_dac_n``
-     - setup, SS, shift
-     - 5075.3
-     - 3863.5
-     -
-     - +1211.7
+     - -13.3 against the routed level
+   * - tile, ``scan_en``
+     - scan_en, hold, TT
+     - 170.5
+     - 160.2
+     - --
+     - +10.4 against the routed level
 
-The sign-off report gives an input port's figure only where the port starts the worst path of an
-endpoint, so for inputs it bounds the slack from above. Apart from the reset pins, the differences
-come from the clock latency: each budget counts from a reference register that the Liberty does not
-contain, so the wrapper adds the SDC's mean arrival, while the routed early and late arrivals lie
-further apart. The Liberty is therefore optimistic at the inputs and pessimistic at the outputs, by
-up to 9 ps at SS and 5 ps at FF against the routed timing. At ``ch_sync``'s hold, where sign-off
-picks its reference register afresh for each layout, the Liberty's 92.6 ps stands against 80.6 to
-81.9 ps in sign-off's runs of both tiles. The chip's hold check at the tile's inputs must keep that
-margin.
-
-The tile's Liberty is wrong at its four reset pins, and this stays open. Their SDC bound is a
-``set_max_delay -ignore_clock_latency``, which the model turns into a setup arc against the
-capturing register's clock, so it credits that register's insertion delay: it is optimistic by up
-to 174 ps in functional mode. In shift mode, where the synchronizers are bypassed, the model still
-holds the functional arcs and is optimistic by up to 1.2 ns. Chip integration must time the reset
-pins from the hand-off SDC's bound, not from the Liberty. There is no Liberty view of shift mode,
-so the scan ports' shift timing (up to 70 ps apart) must also come from the SDC.
+The tile's functional reset arcs of release 1.1 were optimistic by up to 174 ps against the SDC's
+bound (run 12) and by up to 1.86 ns against their clocks' periods, and it had no shift views. With the release 1.2 views every reset pin of the tile is pessimistic in both modes,
+by 5 to 35 ps, and the shift views time the scan ports and ``scan_en``. ``ahb_htrans[0]`` is not
+connected in the tile, so no side times it. The chip's hold check at the tile's inputs must keep
+the clock latency's margin of up to 11 ps.
 
 What rests on typical-only SRAM views
 -------------------------------------
@@ -888,8 +1010,6 @@ Every figure that involves them is an estimate:
 Open items
 ----------
 
-- The reset arcs, the shift views and the ``scan_en`` arcs of release 1.2 have not been timed at
-  the ports against the routed levels (section Liberty views against sign-off).
 - The port paths have not been timed with the chip's tree.
 - A mirrored tile and the 40 um channel between the two tiles have not been checked.
 - Dynamic IR drop and electromigration were not analysed.
