@@ -76,7 +76,7 @@ def read_table(path):
     if header is None or not rows:
         raise ValueError(f"{path}: missing section {'header' if header is None else 'rows'}")
 
-    # every corner of a level and kind has the same pins, each with both checks
+    # Same pins at every corner
     pins = {}
     for row in rows:
         pins.setdefault((row["level"], row["kind"]), {}).setdefault(row["corner"], set()).add(
@@ -136,14 +136,14 @@ def compare(rows, reasons, limit):
         timed = {side: isinstance(value, float) for side, value in
                  (("liberty", liberty), ("routed", routed), ("signoff", report))}
 
-        # arcs
+        # Arcs
         if row["arcs"] == "no":
             if row["kind"] != "func" and matches(row["pin"], LISTED_PINS):
                 fail(row, "no timing arc in the shift view")
             elif row["kind"] == "func" and timed["routed"]:
                 fail(row, "no timing arc in the functional view, which the routed level times")
 
-        # sides
+        # One side only
         if timed["liberty"] != timed["routed"]:
             fail(row, f"timed on one side only, by the {'Liberty' if timed['liberty'] else 'routed level'}")
         if timed["signoff"] and not timed["routed"]:
