@@ -16,6 +16,10 @@ AGAINST = {"routed": "the routed level", "signoff": "the sign-off report", "repo
 UNTIMED, ABSENT, NO_REPORT = "none", "-", "n/a"
 
 RESET_PINS = ("rst_*",)
+# The tile's reset pins are asynchronous, bounded by a maximum delay that ignores clock latency, and their arcs are
+# the views' own. The slice's rst_n is a synchronous input with a port budget like any other, so its arcs carry the
+# same clock-latency difference as the other inputs and the reset rule does not apply to it.
+ASYNCHRONOUS_RESETS = {"dpd_tile": RESET_PINS}
 LISTED_PINS = ("scan_in*", "scan_out*", "rst_*", "scan_en")
 SCAN_EN_PINS = ("scan_en",)
 
@@ -117,7 +121,8 @@ def compare(rows, reasons, limit):
                      direction=row["direction"], check=row["check"], against=against)
         sign = "optimistic" if value > 0 else "pessimistic"
         entry, status = None, "within the limit"
-        if against != "report" and matches(row["pin"], RESET_PINS) and value > RESET_TOLERANCE_PS:
+        if against != "report" and matches(row["pin"], ASYNCHRONOUS_RESETS.get(row["level"], ())) and \
+                value > RESET_TOLERANCE_PS:
             status = "optimistic reset"
             fail(row, f"optimistic reset difference {value:+.1f} ps against {AGAINST[against]}")
         elif abs(value) > limit:
