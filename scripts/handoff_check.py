@@ -155,11 +155,13 @@ def main():
 
         # LEF AND LIBERTY
         # Each mode's views are read in a session of their own, since they define the same cell.
+        # Both sessions read the same LEF, so its rows are taken from the first alone.
         rows = []
         for mode, tag in LIBERTY_MODES.items():
-            rows += session(args, "views", {"HANDOFF_LEF": files["lef"], "HANDOFF_LIB_TAG": tag,
+            found = session(args, "views", {"HANDOFF_LEF": files["lef"], "HANDOFF_LIB_TAG": tag,
                                             **{f"HANDOFF_LIB_{corner}": files[f"lib{tag}_{corner}"]
                                                for corner in CORNERS}}, f"views_{mode}")
+            rows += found if not rows else [row for row in found if row[0] == "libpin"]
         dbu = int(next(row[1] for row in rows if row[0] == "dbu"))
         width, height = (int(value) for value in next(row[1:3] for row in rows if row[0] == "size"))
         macro_class = next(row[3] for row in rows if row[0] == "size")
