@@ -1,13 +1,14 @@
 Run 13: the two-tile trial
 ==========================
 
-Run 13 laid out the two tiles that the chip carries, from the tile's hand-off views of release 1.1
-alone (the ECO's tile), and routed the chip's side of every port. Its first pass left the M6 straps
-beside the south tile off that tile's own strap positions (see "Strap phase"). The figures below
-are those of the second pass, ``make pair`` and then ``make pair-cases`` at commit 269be72, started
-from an empty ``build/pair/`` with 4 threads. ``make pair`` took 32 s in all, of which the router
-took 3.3 s for each placement, and the checks and the picture the rest. The router peaked at
-736 MB. ``make pair-cases`` took 99 s.
+Run 13 laid out the two tiles that the chip carries, from the tile's hand-off views alone (the
+ECO's tile), and routed the chip's side of every port. Its first development pass left the M6
+straps beside the south tile off that tile's own strap positions (see "Strap phase"). The figures
+below are those of the second development pass, ``make pair`` and then ``make pair-cases`` at
+commit 1e8f58d from an empty ``build/pair/`` with 4 threads, and the release pass of run 13 at
+``acca0d3`` (``13_release_1_2.rst``) gave the same figures in both placements. ``make pair`` took
+32 s in all, of which the router took 3.3 to 3.6 s for each placement, and the checks and the
+picture the rest. The router peaked at 738 MB. ``make pair-cases`` took 99 s.
 
 What was laid out
 -----------------

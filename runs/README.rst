@@ -199,3 +199,45 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 2,694
      - ``12_release_1_1.rst``
+   * - 13
+     - dpd_slice
+     - GDS, whole sign-off without ``--record`` and release bars: SIGNOFF PASS, figures equal to
+       run 12
+     - +22.1
+     - 0
+     - +12.4
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,396
+     - ``13_release_1_2.rst``
+   * - 13
+     - dpd_tile 1.0
+     - GDS, whole sign-off without ``--record``: SIGNOFF PASS, figures equal to run 12
+     - +90.1
+     - 0
+     - +10.9
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,691
+     - ``13_release_1_2.rst``
+   * - 13
+     - dpd_tile, ECO 1
+     - ECO stage, whole sign-off without ``--record`` and release bars: SIGNOFF PASS, figures equal
+       to run 12; hand-off views of both modes
+     - +82.4
+     - 0
+     - +10.9
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,694
+     - ``13_release_1_2.rst``
+   * - 13
+     - two tiles
+     - detailed route of the pair in R0/R0 and R0/MX, not timed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 2,114 stand-in cells
+     - ``13_pair.rst``
