@@ -45,7 +45,10 @@ Port           func  shift  Effect
 ``scan_mode``  0     1      clock gates forced open through SE, reset synchronizers bypassed to their pins
 =============  ====  =====  ===========================================================================
 
-Both are held by case analysis, so each mode sees one value. The resets are never held.
+Both are held by case analysis, so each mode sees one value. The resets are never held. For the
+hand-off views ``scan_en`` is also timed free in shift mode, with the level's ``scan_en`` constraints
+read after the shift constraints (``dpd_tile.scan_en.sdc``, ``dpd_slice.scan_en.sdc``). Sign-off
+does not read them. The budget is in the integration notes, section Scan enable.
 
 Tile ports
 ----------

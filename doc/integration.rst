@@ -6,12 +6,15 @@ The radio carries two ``dpd_tile`` instances, one per polarization. A tile is a 
 chains, and it is built and signed off on its own. The chip reaches it only through its edge pins
 and the supply shapes on M9.
 
-These notes are for release 1.1, the tile of release 1.0 with ECO 1 applied to its routed database
-(section Release 1.1 below). Figures are from run 12, the release run of release 1.1 (the routed
-tile, its sign-off, its hand-off views and the project's own checks), unless a table says otherwise.
-Tables marked run 10 give figures of the 1.0 layout that ECO 1 does not change. Where run 12
-measured them again on the ECO's tile (clock arrivals, insertion delays and IR drop), they agree
-within 0.3 ps and 0.01%.
+These notes are for release 1.2. Its tile is that of release 1.1, the tile of release 1.0 with
+ECO 1 applied to its routed database (section Release 1.1 below), and release 1.2 adds hand-off
+views, scripts and the two-tile trial without changing a layout. Figures of the layout are from run
+12, the release run of release 1.1 (the routed tile, its sign-off and the project's own checks),
+unless a table says otherwise. Run 13, the release run of release 1.2, rebuilt every level from a
+clean checkout and reproduced them within sign-off's record, and its figures are those of the
+views, the port comparison and the two-tile trial. Tables marked run 10 give figures of the 1.0
+layout that ECO 1 does not change. Where run 12 measured them again on the ECO's tile (clock
+arrivals, insertion delays and IR drop), they agree within 0.3 ps and 0.01%.
 
 Views
 -----
@@ -58,6 +61,20 @@ of both modes and the netlist carry the same 1,057 signal pins at the tile and 2
 The read-back does not compare the GDS with the LEF pin by pin or run DRC or LVS on the views.
 ``make liberty-ports`` times each level's Liberty views at its ports against the routed level
 (section Liberty views against sign-off).
+
+Release 1.2
+-----------
+
+For the chip, the views of release 1.2 differ from those of 1.1 only as follows:
+
+- The GDS, LEF, netlist and SPEF of both levels and the slice's functional Liberty views are those
+  of release 1.1.
+- The tile's functional Liberty carries its own arcs at the four reset pins (section Reset pin
+  timing). Every other arc is that of 1.1.
+- Both levels gain shift-mode Liberty views with the ``scan_en`` arcs, and a ``scan_en`` SDC that is
+  read after the shift SDC (section Scan enable).
+- The two tiles stand at a pitch of 242.816 um, snapped to the routing tracks, in place of the
+  242.77 um suggested before (section Two tiles).
 
 Release 1.1
 -----------
@@ -838,7 +855,7 @@ written in, and the tile holds its slices as Liberty cells, as sign-off times it
 shift and scan_en sessions the routed side also holds the slice clock gates' test enable at 0, so
 that the slice chains are timed through the gates' clock arc as sign-off times them. With it,
 ``scan_in[30]`` reads hold +30.9 ps and setup +6562.1 ps at SS, against sign-off's +31.0 and
-+6562.0 ps (release 1.1 build).
++6562.0 ps (run 13).
 
 Every pin is judged as follows:
 
@@ -852,7 +869,8 @@ Every pin is judged as follows:
   sign-off's, and pessimistic where it is smaller. A difference over 5 ps needs a written reason in
   ``scripts/release_reasons.toml`` of the same sign whose bound covers it. The routed session must
   also agree with the report within such a reason.
-- A reset pin may differ only on the pessimistic side. An optimistic reset difference over
+- A reset pin of the tile, which the SDC bounds by a maximum delay that ignores clock latency,
+  may differ only on the pessimistic side. An optimistic reset difference over
   0.01 ps fails whatever the reasons say, the tolerance being the rounding of two Liberty values
   printed to 0.01 ps.
 - The report gives an input port's slack only where the port starts the worst path of an endpoint,
@@ -900,43 +918,14 @@ alone on a small table in CI.
      - routed level
      - the tile's worst delay from the pin with a 5 ps margin in each reset arc
 
-The release 1.2 views, compared on the release 1.1 build, fail at one pin. The slice's ``rst_n`` is
-an ordinary input budget of the slice, and its functional and shift views are optimistic there by
-the clock latency, like every other slice input:
+In run 13 the release 1.2 views passed, 16,176 pin checks over both levels, three session kinds
+and three corners (``make liberty-ports``, 221 s)::
 
-.. list-table:: Failing pin, release 1.2 views on the release 1.1 build (ps)
-   :header-rows: 1
+    liberty ports: PASS: 16176 pin checks, largest optimistic +17.3 ps (dpd_tile shift SS ch_data[8]
+    setup against the sign-off report, latency and extraction), largest pessimistic -35.1 ps
+    (dpd_tile shift SS rst_obs_n setup against the routed level, reset margin)
 
-   * - Pin
-     - Check
-     - SS
-     - TT
-     - FF
-   * - slice, ``rst_n``, against the routed level
-     - setup
-     - +8.3
-     - +5.2
-     - +3.6
-   * - slice, ``rst_n``, against the routed level
-     - hold
-     - +8.0
-     - +5.0
-     - +3.2
-   * - slice, ``rst_n``, against sign-off
-     - setup
-     - +6.5
-     - +4.0
-     - +2.8
-   * - slice, ``rst_n``, against sign-off
-     - hold
-     - +9.2
-     - +5.9
-     - +4.1
-
-Every other difference lies within its reason. The largest are these, and the shift sessions give
-the same differences at the pins timed in functional mode here:
-
-.. list-table:: Largest differences, release 1.2 views on the release 1.1 build (ps)
+.. list-table:: Largest differences of the Liberty views (ps, run 13)
    :header-rows: 1
 
    * - Level and pin
@@ -946,7 +935,7 @@ the same differences at the pins timed in functional mode here:
      - Sign-off report
      - Difference
    * - tile, ``ch_data[8]``
-     - func, setup, SS
+     - func and shift, setup, SS
      - 335.6
      - 329.1
      - 318.3
@@ -958,17 +947,23 @@ the same differences at the pins timed in functional mode here:
      - 919.9
      - -25.6 against sign-off
    * - tile, ``rx_in[150]``
-     - func, hold, TT
+     - scan_en free, hold, TT
      - 90.0
      - 79.4
-     - 86.1
+     - --
      - +10.6 against the routed level
-   * - slice, ``env_out[8]``
-     - func, setup, SS
-     - 106.9
-     - 115.9
-     - 116.5
-     - -8.9 against the routed level
+   * - tile, ``scan_en``
+     - scan_en free, hold, TT
+     - 170.5
+     - 160.2
+     - --
+     - +10.4 against the routed level
+   * - slice, ``rst_n``
+     - func and shift, hold, SS
+     - 31.8
+     - 23.8
+     - 22.6
+     - +8.0 against the routed level, +9.2 against sign-off
    * - tile, ``rst_obs_n``
      - shift, setup, SS
      - 4118.9
@@ -981,18 +976,20 @@ the same differences at the pins timed in functional mode here:
      - 548.8
      - 557.8
      - -13.3 against the routed level
-   * - tile, ``scan_en``
-     - scan_en, hold, TT
-     - 170.5
-     - 160.2
-     - --
-     - +10.4 against the routed level
+
+Every reset pin of the tile is pessimistic in both modes, by 4.8 to 35.1 ps against the routed
+level. Of the 35.1 ps at ``rst_obs_n``, 5 ps is the views' margin and up to 1.3 ps the raising of
+the table. We have not traced the rest, which stays on the safe side. The slice's ``rst_n`` is a
+synchronous input with a port budget, and its arcs carry the clock-latency difference of every
+slice input (up to +8.3 ps at SS), as in release 1.1. The slice's views are inputs of the tile's
+build and stay as they were. The chip's hold check at the inputs of either level must keep that
+clock-latency margin of up to 11 ps. ``ahb_htrans[0]`` is not connected in the tile, so no side
+times it.
 
 The tile's functional reset arcs of release 1.1 were optimistic by up to 174 ps against the SDC's
-bound (run 12) and by up to 1.86 ns against their clocks' periods, and it had no shift views. With the release 1.2 views every reset pin of the tile is pessimistic in both modes,
-by 5 to 35 ps, and the shift views time the scan ports and ``scan_en``. ``ahb_htrans[0]`` is not
-connected in the tile, so no side times it. The chip's hold check at the tile's inputs must keep
-the clock latency's margin of up to 11 ps.
+bound (run 12), and by up to 1.86 ns against their clocks' periods, and there were no shift views.
+``make cases`` shows the comparison failing on those views, on a scan_in hold arc made 20 ps
+optimistic and on a shift view without the ``scan_en`` arcs.
 
 What rests on typical-only SRAM views
 -------------------------------------
@@ -1010,7 +1007,10 @@ Every figure that involves them is an estimate:
 Open items
 ----------
 
-- The port paths have not been timed with the chip's tree.
-- A mirrored tile and the 40 um channel between the two tiles have not been checked.
-- Dynamic IR drop and electromigration were not analysed.
+- The port paths have not been timed with the chip's clock tree. The views and the port
+  comparison time the tile from its own pins.
+- Dynamic IR drop and electromigration were not analysed. The kit gives no current-density rules,
+  so there is nothing to check electromigration against.
+- The two-tile trial was routed but not timed, and its layout was not run through DRC or LVS. A
+  tile in MX was routed in the trial and has not been signed off.
 - Every SRAM figure rests on typical-only views.
