@@ -11,6 +11,8 @@ LAYOUT_TIMEOUT ?= 600
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
 LAYOUT_SIZES ?= build/pnr/floorplan
+LAYOUT_CONFIG_dpd_slice ?= flow/dpd_slice/config.mk
+LAYOUT_CONFIG_dpd_tile ?= flow/dpd_tile/config.mk
 LAYOUT_SLICE_NETLIST ?= $(SYNTH_slice)
 LAYOUT_SLICE_SDC ?= constraints/dpd_slice.func.sdc
 LAYOUT_SLICE_AREA ?= $(dir $(SYNTH_slice))cell_usage.txt
@@ -39,7 +41,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # real inputs change.
 # $(1) level, $(2) home, $(3) SDC, $(4) further variables
 layout_make = timeout -k 30 $(LAYOUT_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
+    DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG_$(1)) WORK_HOME=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
     FLOORPLAN_SIZES=$(CURDIR)/$(LAYOUT_SIZES) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1 $(4) \
     -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.sdc \
@@ -89,7 +91,7 @@ $(LAYOUT_SLICE_STAMPS)/netlist.sha: layout-always $(LAYOUT_SLICE_RESULTS)/1_2_yo
 	    $(LAYOUT_SLICE_RESULTS)/1_synth.odb)
 
 $(LAYOUT_SLICE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
-	$(call layout_stamp,flow/dpd_slice/config.mk $(LAYOUT_SIZES)/dpd_slice.mk flow/scripts/slice_floorplan.tcl \
+	$(call layout_stamp,$(sort flow/dpd_slice/config.mk $(LAYOUT_CONFIG_dpd_slice)) $(LAYOUT_SIZES)/dpd_slice.mk flow/scripts/slice_floorplan.tcl \
 	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl,$(LAYOUT_SLICE_RESULTS)/2_1_floorplan.odb)
 
 $(LAYOUT_SLICE_STAMPS)/grid.sha: layout-always
@@ -141,7 +143,7 @@ layout-slice-abstract: layout-slice-place
 LAYOUT_LATE_TIMEOUT ?= 3600
 
 $(LAYOUT_SLICE_STAMPS)/cts.sha: layout-always
-	$(call layout_stamp,flow/dpd_slice/cts.mk flow/dpd_slice/flow.sdc $(LAYOUT_SLICE_SDC) \
+	$(call layout_stamp,flow/dpd_slice/cts.mk $(sort flow/dpd_slice/flow.sdc $(dir $(LAYOUT_CONFIG_dpd_slice))flow.sdc) $(LAYOUT_SLICE_SDC) \
 	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl,\
 	    $(LAYOUT_SLICE_RESULTS)/4_1_cts.odb)
 
@@ -202,7 +204,7 @@ $(LAYOUT_TILE_STAMPS)/netlist.sha: layout-always $(LAYOUT_TILE_RESULTS)/1_2_yosy
 	    $(LAYOUT_TILE_RESULTS)/1_synth.odb)
 
 $(LAYOUT_TILE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
-	$(call layout_stamp,flow/dpd_tile/config.mk $(LAYOUT_SIZES)/dpd_tile.mk flow/scripts/tile_floorplan.tcl \
+	$(call layout_stamp,$(sort flow/dpd_tile/config.mk $(LAYOUT_CONFIG_dpd_tile)) $(LAYOUT_SIZES)/dpd_tile.mk flow/scripts/tile_floorplan.tcl \
 	    flow/dpd_tile/wire_rc.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl $(LAYOUT_SLICE_LEF) \
 	    $(LAYOUT_SLICE_LIB),\
 	    $(LAYOUT_TILE_RESULTS)/1_synth.odb)
@@ -241,7 +243,7 @@ layout-tile-timing: layout-tile-place
 	@sed -n '1,3p' $(LAYOUT_TILE_REPORTS)/3_place_timing.rpt
 
 $(LAYOUT_TILE_STAMPS)/cts.sha: layout-always
-	$(call layout_stamp,flow/dpd_tile/cts.mk flow/dpd_tile/flow.sdc $(LAYOUT_TILE_SDC) \
+	$(call layout_stamp,flow/dpd_tile/cts.mk $(sort flow/dpd_tile/flow.sdc $(dir $(LAYOUT_CONFIG_dpd_tile))flow.sdc) $(LAYOUT_TILE_SDC) \
 	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl,\
 	    $(LAYOUT_TILE_RESULTS)/4_1_cts.odb)
 
