@@ -14,6 +14,7 @@ include scripts/handoff.mk
 include scripts/cells.mk
 include scripts/release.mk
 include scripts/pair.mk
+include scripts/grade.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
