@@ -15,6 +15,7 @@ include scripts/cells.mk
 include scripts/release.mk
 include scripts/pair.mk
 include scripts/grade.mk
+include scripts/pins.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
@@ -55,7 +56,7 @@ signoff-early: layout-slice-global-place $(SYNTH_tile)
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then ECO 1 on the routed tile, the sign-off command on the slice, the
 # release's tile and the ECO, and the project's own checks on the release and on the ECO, with the clock plan and
-# cell breakdown that the documents quote. Each step runs even when an earlier one fails, and the target fails if
+# cell breakdown that the documents quote. The 1.2 GHz grade's two levels follow, built, signed off and checked. Each step runs even when an earlier one fails, and the target fails if
 # any did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff release
@@ -68,17 +69,20 @@ signoff: layout-slice-views layout-tile-final
 	for check in targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources eco-checks; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	exit $$status
 
 # The bad inputs of the project's checks that read routed layouts: each must make its check fail.
 .PHONY: cases
 cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff-cases release-cases pair-cases
 
-# The release bars on the slice and on the ECO's tile, on what make signoff and make handoff left.
+# The release bars on the slice, on the ECO's tile and on the grade's two levels, on what make signoff and make
+# handoff left.
 release:
 	status=0; \
 	signoff run signoff/dpd_slice.toml -j 8 --release || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j 8 --release || status=1; \
+	$(MAKE) --no-print-directory grade-release || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -354,3 +354,94 @@ Checks
 synthesized netlist: no query that matches nothing, a reason on every exception, the derates, uncertainties,
 budgets, drivers and loads. On the first synthesis both levels passed in both modes (lock, sdc, constrained and
 exceptions, with the slice a black box at the tile). Slack is judged only on the placed and routed design.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (Fennec-DPD specification, section 1.2 GHz grade) has its own SDCs:
+``dpd_slice_1g2.func.sdc``, ``dpd_slice_1g2.shift.sdc``, ``dpd_tile_1g2.func.sdc`` and
+``dpd_tile_1g2.shift.sdc``. They differ from the 1.125 GHz files only in the periods, the
+uncertainties, the port budgets and the bounds given below, and the grade's sign-off configurations
+hold the same figures. ``dpd_slice.scan_en.sdc``, ``dpd_tile.scan_en.sdc`` and
+``dpd_tile.shift_gates.sdc`` serve both grades, because shift mode is the same in both.
+
+==========================  ===========  ===============  ==============
+Clock                       Period (ps)  Setup unc. (ps)  Hold unc. (ps)
+==========================  ===========  ===============  ==============
+``clk_dsp``                 833.3        25               10
+``clk_sl0`` .. ``clk_sl3``  833.3        25               10
+``clk_dac``                 3333.3       100              10
+``clk_obs``                 1666.7       50               10
+``clk_fab``                 2666.7       80               10
+``clk`` (slice)             833.3        25               10
+==========================  ===========  ===============  ==============
+
+The setup uncertainty is 3% of the period on every clock. On ``clk_dsp`` and the slice clocks
+that is 25.0 ps, the figure that they already have at 1.125 GHz. ``clk_dac`` stays at four
+``clk_dsp`` periods, and ``clk_fab`` keeps its period and its 80 ps.
+
+Tile budgets at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's neighbours keep the share of their clock's period that they have at 1.125 GHz, so each
+budget on a clock whose period shrinks is multiplied by 0.9375 (1.125 / 1.2). The result is rounded
+up to the ps, which gives the fraction to the neighbour and never to the tile.
+
+============================  =======  ==================  ========  ==============
+Ports                         Clock    1.125 GHz max (ps)  x 0.9375  Grade max (ps)
+============================  =======  ==================  ========  ==============
+``ch_data``, ``ch_sync``      clk_dsp  355                 332.8     333
+``rx_in`` / ``rx_out``        clk_dsp  445                 417.2     418
+``dac_data``, ``dac_valid``   clk_dac  1600                1500.0    1500
+``obs_data``, ``obs_valid``   clk_obs  800                 750.0     750
+``ahb_*``                     clk_fab  1450                ..        1450
+============================  =======  ==================  ========  ==============
+
+The minimum delays, the drivers and the loads are those of section Tile ports. The scan ports keep
+their 300 ps in functional mode and 3000 ps in shift mode, which are ours and not a neighbour's
+share. Shift mode keeps the functional budgets on the functional ports, as at 1.125 GHz, so the
+grade's shift SDCs carry the grade's budgets and both modes agree with the grade's sign-off
+configuration.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+In functional mode every reset pin and every clock-domain crossing of section Resets and
+clock-domain crossings is bounded by one grade ``clk_dsp`` period, 833.3 ps, which is still the
+shortest period on either side of each crossing. ``clk_fab`` is now 3.2 ``clk_dsp`` periods and
+no longer a whole multiple of it. The bounds do not depend on that, because each is a
+``set_max_delay -ignore_clock_latency`` with the hold check released, so the phase between the two
+clocks does not enter it. Shift mode is unchanged: every clock at 10 ns with 300 ps of setup uncertainty,
+the crossings timed as ordinary paths and the reset pins bounded at 5000 ps.
+
+Slice budgets at 833.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We derive the slice budgets again as in section Slice budgets, from the same floorplan and clock
+plan: 300 ps for the longest top route, 90 ps from clock to output and 20 ps of setup in a top
+register, the planned 30 ps of late launch and early capture, and 25 ps of setup uncertainty. The
+external part of each port is wire and cells, which do not scale with the clock. The inputs
+therefore stay at 420 ps and the outputs at 350 ps, and the slice's own share loses the whole
+55.6 ps. With T = 833.3 ps:
+
+==========================================  =========  =========================================  ========  ================
+Slice ports                                 Direction  External part (ps)                         Max (ps)  Slice keeps (ps)
+==========================================  =========  =========================================  ========  ================
+``smp_*``                                   in         30 late launch + 90 clock to output + 300  420       388.3
+``rst_n``, ``cfg_*``, ``seq_*``             in         30 + 90 + 300                              420       388.3
+``cfg_done``, ``cfg_rdata``, ``seq_ready``  out        30 early capture + 300 + 20 setup          350       458.3
+``con_*``                                   out        30 + 300 + 20                              350       458.3
+``env_in``                                  in         254.2 in the sending slice + 300           555       253.3
+``env_out``                                 out        300 + 254.2 in the receiving slice         555       253.3
+``scan_in``, ``scan_out`` (func)            both       300 at the tile + 200 in the south strip   500       308.3
+``scan_in``, ``scan_out`` (shift)           both       3000 at the tile + 200                     3200      6500
+==========================================  =========  =========================================  ========  ================
+
+The envelope exchange splits 833.3 - 25 - 300 = 508.3 ps evenly, 254.2 ps for each slice. The
+budget of 300 + 254.2 = 554.2 ps is rounded up to 555 ps, so each slice keeps 253.3 ps for its
+clock to output or its setup, 28.6 ps less than at 1.125 GHz. The minimum delays, the drivers and
+the loads are those of section Slice budgets.
+
+The slice's worst path has 744.5 ps in cells and +22.1 ps of slack at 888.9 ps. At 833.3 ps the
+same path would be near -34 ps, and to close with some margin its cells must come down to about
+705 ps.

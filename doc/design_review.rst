@@ -236,3 +236,67 @@ the release as planned and the released design's notes, constraints and view scr
        views. The integration notes state its settling budget.
      - the shift views' check that every listed pin has arcs, and the bad input of ``make
        liberty-ports`` with scan_en's arcs removed.
+
+1.2 GHz grade review
+--------------------
+
+The plan of the 1.2 GHz grade was reviewed as the architecture was. The grade's bench runs keep
+their names, and their cases are in ``tests/cases/grade_1g2/<run>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The ``meet`` and ``swaps`` runs need clk_fab at three clk_dsp periods. The bench places an
+       AHB access in an exact clk_dsp cycle by counting a clk_fab period as three, and 2,667 ps is
+       3.0003 periods at 1.125 GHz but 3.2 at the grade. An access then lands a cycle early or
+       late: a read at CYCLE_COUNT 44 against a window of 45 to 47, a CLIPPED clear in the wrong
+       cycle, a load that displaces a swap.
+     - high
+     - The grade's ``meet`` and ``swaps`` runs set clk_fab to 2,500 ps, three grade periods, and
+       their settings give the reason. The other ten runs keep 2,667 ps.
+     - the grade's bench, all twelve runs: ``make grade-bench``, and the ``bench`` check of the
+       grade tile's sign-off.
+   * - G2
+     - Useful skew breaks the top-to-slice skew limit. The tile has 79.8 ps of the 100 ps, and the
+       squarer's capture registers are already clocked near the slice's latest arrival, so
+       clocking them 35 to 60 ps later gives about 111 to 136 ps.
+     - medium
+     - Useful skew never clocks a slice capture register later than the latest slice arrival of
+       release 1.2. It may clock launch registers earlier. The skew script runs at the clock-tree
+       stage.
+     - the insertion-delay and skew script and the clock plan on the grade's tile, at the
+       clock-tree stage and routed.
+   * - G3
+     - The release pass fails the record check. ``runs/signoff.csv`` has no rows for the grade's
+       levels, and the check fails a level without rows. A pass with ``--record`` on every level
+       would write the 1.2 rows anew instead of comparing them.
+     - medium
+     - The grade's two levels are recorded once, with ``--record`` on those two alone, and their
+       rows are committed before the release pass, which runs without ``--record``.
+     - the release run: the record check passes on all five levels.
+   * - G4
+     - Accesses meant for the first cycle after a reset fall inside it. The resets in the
+       operation files last 40 ns, which is 45 cycles at 1.125 GHz and 48 at the grade, while the
+       access that follows stays 45 cycles later. The run passes, but it no longer makes the
+       required access in the first cycle after each reset ends.
+     - medium
+     - The grade's operation times are generated from the grade's clocks. Every reset lasts at
+       least the specification's minimum length, and every access that follows one is made in
+       the first cycle after the release.
+     - bench runs ``resets`` and ``meet`` of the grade. Their case files (``tests/cases/grade_1g2``,
+       written by ``tests/cases/generate_grade.py``) state where the generator placed each access
+       that follows a reset.
+   * - G5
+     - The closure budget was misstated. The slice's worst path has 744.5 ps in cells and
+       +22.1 ps of slack at 888.9 ps, so at 833.3 ps it is near -34 ps and its cells must come
+       down to about 705 ps. The plan's "budget near 790 ps" read as already met.
+     - low
+     - The plan states the 705 ps figure (Fennec-DPD constraints notes, section 1.2 GHz grade).
+     - the grade slice's placement and sign-off runs, each with the worst path before and after.

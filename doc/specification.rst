@@ -400,6 +400,130 @@ Modes are ``func`` and ``shift``. In ``shift`` the test controller drives every 
 (``scan_mode``), and the reset synchronizers pass their pins straight through. The top's chains
 cross domains through lockup latches. Capture is not a mode of this block.
 
+1.2 GHz grade
+-------------
+
+A second speed grade serves radios that run 300 MS/s a chain. It is the tile of release 1.2, the
+RTL of release 1.0 with the CLIPPED flag of ECO 1, closed with clk_dsp and the slice clocks at
+1.2 GHz (833.3 ps). The grade is cycle-exact with release 1.2: the latency is 34 cycles, two chain
+samples are taken a cycle and TAPS is 2. Its outline, pins and ports are those of release 1.2.
+The rest of this document holds for the grade, with the figures of this section in place of the
+1.125 GHz ones. The measured figures in section Floorplan and clock plan are those of the
+1.125 GHz layout.
+
+The grade's levels are ``dpd_slice_1g2`` and ``dpd_tile_1g2``. These names are used for the
+sign-off configurations, the design files, the build folders and the views. Modules, clocks, modes
+and ports keep their release 1.2 names. The grade's tile is built with the grade's slice views.
+
+.. list-table:: Clocks of the 1.2 GHz grade
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Relation to clk_dsp
+   * - clk_dsp, clk_sl0 .. clk_sl3
+     - 833.3
+     - 25
+     - chip PLL, slice clocks gated from it
+   * - clk_dac
+     - 3333.3
+     - 100
+     - four clk_dsp periods, frequency-locked, phase free
+   * - clk_obs
+     - 1666.7
+     - 50
+     - asynchronous
+   * - clk_fab
+     - 2666.7
+     - 80
+     - asynchronous, period unchanged
+
+The hold uncertainty stays 10 ps on every clock. Shift mode is unchanged, with every clock pin at
+100 MHz and 300 ps of setup uncertainty. The FIFO moves one word every 3333.3 ps on both sides.
+Note that clk_fab is 3.2 grade periods, so its edges move by a fifth of a clk_dsp period from one
+clk_fab cycle to the next. At 1.125 GHz it is 3.0003 periods, and the phase holds for a few hundred
+cycles.
+
+Each neighbour of the tile keeps the share of its clock's period that it has at 1.125 GHz. The
+budgets on clk_dsp, clk_dac and clk_obs are therefore the 1.125 GHz budgets times 0.9375, rounded
+up to the ps. The AHB budgets stay as they are, because clk_fab keeps its period. The minimum delays are unchanged, so every
+input is held 30 ps past the edge and every output 30 ps at the neighbour. The derivation is in
+the Fennec-DPD constraints notes, section 1.2 GHz grade.
+
+.. list-table:: Port budgets of the 1.2 GHz grade, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - ``ch_data``, ``ch_sync``
+     - clk_dsp
+     - 333 / 30
+     -
+   * - ``rx_in`` / ``rx_out``
+     - clk_dsp
+     - 418 / 30
+     - 418 / -30
+   * - ``dac_data``, ``dac_valid``
+     - clk_dac
+     -
+     - 1500 / -30
+   * - ``obs_data``, ``obs_valid``
+     - clk_obs
+     - 750 / 30
+     -
+   * - ``ahb_*``
+     - clk_fab
+     - 1450 / 30
+     - 1450 / -30
+
+The functional ports keep these budgets in shift mode, and the scan ports keep those of release
+1.2. The slice's port budgets are derived again for 833.3 ps in the same section of the
+constraints notes.
+
+The static IR-drop analysis takes 4.3 mW for a 256x128 macro and 2.7 mW for every other macro,
+the 1.125 GHz figures scaled with the access rate. As at 1.125 GHz, the tile's analysis gives
+each slice its own workload power at its supply pins, and for the grade that figure is taken from
+the grade's routed slice.
+
+.. list-table:: Targets of the 1.2 GHz grade, unchanged from 1.125 GHz
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Setup slack
+     - at least 0 at SS with OCV, with the uncertainties above
+   * - Latency to the converter FIFO
+     - exactly 34 cycles, at most 40
+   * - Throughput
+     - 2 chain samples a cycle
+   * - Hold slack
+     - at least 0 at SS, TT and FF, with 10 ps of hold uncertainty and 30 ps of port hold
+   * - Skew
+     - 80 ps in a slice, 100 ps top to slice
+   * - Insertion delay
+     - 350 ps from a slice pin, 595 ps from the tile pin
+   * - Hold buffers, share of cell area
+     - under 8% in a slice, under 10% at the top
+   * - SLVT share of cells
+     - at most 32%
+   * - Routing layers
+     - M1 to M5 in a slice, M1 to M7 at the top, M8 and M9 for power
+   * - Static IR drop
+     - 1% in a slice, 2% at the top
+   * - Scan chains
+     - 16 a slice and 24 at the top, at most 400 flops a chain
+   * - Die area
+     - 11,743 um2 a slice and 65,523 um2 the tile, the 1.125 GHz outlines of 61.776 x 190.08 um
+       and 323.136 x 202.77 um
+
+Each reset pin must still be held low for at least 40 ns (section Resets). At the grade that
+covers 48 clk_dsp, 24 clk_obs, 15 clk_fab and 12 clk_dac cycles, which is still enough for every
+far side to see the reset through its synchronizer (three cycles of its own clock) and for its own
+release (two cycles).
+
 Resets
 ------
 

@@ -8,7 +8,7 @@ FLAT_TIMER ?= $(LAYOUT_EXE)
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 900
 FLAT_ARGS = --timer $(FLAT_TIMER) --threads $(FLAT_THREADS) --timeout $(FLAT_TIMEOUT) --platform $(ASAP7_DIR) \
-    --slice-results $(LAYOUT_SLICE_RESULTS) --tile-results $(LAYOUT_TILE_RESULTS)
+    --slice-results $(LAYOUT_SLICE_RESULTS) --tile-results $(LAYOUT_TILE_RESULTS) --constraints $(CONSTRAINTS_DIR)
 
 .PHONY: flat-timing flat-timing-cases
 flat-timing:
@@ -41,7 +41,7 @@ flat-timing-cases:
 # functional mode, one session for each corner. The tables are written in reStructuredText to CLOCK_PLAN_BUILD.
 CLOCK_PLAN_BUILD := build/clock_plan
 CLOCK_PLAN_ARGS = --timer $(FLAT_TIMER) --threads $(FLAT_THREADS) --timeout $(FLAT_TIMEOUT) --platform $(ASAP7_DIR) \
-    --slice-results $(LAYOUT_SLICE_RESULTS) --tile-results $(LAYOUT_TILE_RESULTS)
+    --slice-results $(LAYOUT_SLICE_RESULTS) --tile-results $(LAYOUT_TILE_RESULTS) --constraints $(CONSTRAINTS_DIR)
 
 .PHONY: clock-plan clock-plan-cases
 clock-plan:

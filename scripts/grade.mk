@@ -24,3 +24,58 @@ GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
 # grade-TARGET runs TARGET of the 1.125 GHz rules on the grade's levels, for example grade-layout-slice-place.
 grade-%: layout-sizes eco-source
 	$(GRADE_MAKE) $*
+
+# CONSTRAINTS UNDER THE MODULE NAMES
+# The project's checks find a level's constraints as MODULE.MODE.sdc in one folder. The grade's folder links each
+# name to the grade's file; the scan_en sessions and the slice clock gates' setting serve both grades.
+GRADE_CONSTRAINTS := build/grade_$(GRADE)/constraints
+GRADE_SDC_LINKS := $(foreach level,dpd_slice dpd_tile,$(foreach mode,func shift,$(GRADE_CONSTRAINTS)/$(level).$(mode).sdc)) \
+    $(GRADE_CONSTRAINTS)/dpd_slice.scan_en.sdc $(GRADE_CONSTRAINTS)/dpd_tile.scan_en.sdc \
+    $(GRADE_CONSTRAINTS)/dpd_tile.shift_gates.sdc
+
+$(GRADE_CONSTRAINTS)/%.sdc: layout-always
+	@mkdir -p $(@D)
+	@level=$$(echo $* | cut -d. -f1); rest=$$(echo $* | cut -d. -f2-); \
+	source=constraints/$${level}_$(GRADE).$$rest.sdc; [ -f $$source ] || source=constraints/$*.sdc; \
+	ln -sfn $(CURDIR)/$$source $@
+
+.PHONY: grade-constraints
+grade-constraints: $(GRADE_SDC_LINKS)
+
+# PROJECT CHECKS ON THE GRADE
+# The checks of the release, run on the grade's routed levels and sources, each into a folder of its own.
+GRADE_BUILD := build/grade_$(GRADE)
+GRADE_CHECK_VARIABLES = CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) TARGETS_BUILD=$(GRADE_BUILD)/targets \
+    TARGETS_SLICE_LIMITS=signoff/$(GRADE_SLICE).limits.toml TARGETS_TILE_LIMITS=signoff/$(GRADE_TILE).limits.toml \
+    FLAT_BUILD=$(GRADE_BUILD)/flat CLOCK_PLAN_BUILD=$(GRADE_BUILD)/clock_plan CHECKS_DIR=$(GRADE_BUILD)/checks \
+    CELLS_BUILD=$(GRADE_BUILD)/cells
+GRADE_CHECKS := targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources
+
+.PHONY: grade-checks grade-layout
+grade-checks: grade-constraints layout-sizes eco-source
+	status=0; for check in $(GRADE_CHECKS); do \
+	    $(GRADE_MAKE) $(GRADE_CHECK_VARIABLES) $$check || status=1; \
+	done; exit $$status
+
+# Both levels of the grade to GDS, with the slice's views.
+grade-layout: layout-sizes eco-source
+	$(GRADE_MAKE) layout-tile-final
+
+# SIGN-OFF OF THE GRADE
+# The sign-off command on both levels of the grade, then the project's checks on them. Each step runs even when an
+# earlier one fails. GRADE_SIGNOFF_ARGS=--record writes the grade's figures to runs/signoff.csv; make signoff passes
+# its own arguments on.
+GRADE_SIGNOFF_ARGS ?=
+.PHONY: grade-signoff grade-release
+grade-signoff: grade-layout
+	status=0; \
+	signoff run signoff/$(GRADE_SLICE).toml -j 8 $(GRADE_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(GRADE_TILE).toml -j 8 $(GRADE_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+grade-release:
+	status=0; \
+	signoff run signoff/$(GRADE_SLICE).toml -j 8 --release || status=1; \
+	signoff run signoff/$(GRADE_TILE).toml -j 8 --release || status=1; \
+	exit $$status

@@ -2,16 +2,20 @@
 # The specification's targets that the sign-off command does not measure, on each level's latest layout stage.
 # A stage that has only a database is written out as DEF by the layout tool first.
 TARGETS_BUILD := build/targets
+CONSTRAINTS_DIR ?= constraints
+TARGETS_SLICE_LIMITS ?= signoff/dpd_slice.limits.toml
+TARGETS_TILE_LIMITS ?= signoff/dpd_tile.limits.toml
 TARGETS_SLICE_LOGS = $(LAYOUT_SLICE_HOME)/logs/asap7/dpd_slice/base
 TARGETS_TILE_LOGS = $(LAYOUT_TILE_HOME)/logs/asap7/dpd_tile/base
 TARGETS_COMMON = --platform $(ASAP7_DIR) --plan $(LAYOUT_SIZES)/plan.json --export-tool $(LAYOUT_EXE) \
-    --slice-results $(LAYOUT_SLICE_RESULTS) --slice-views $(patsubst %/,%,$(dir $(LAYOUT_SLICE_LEF)))
+    --slice-results $(LAYOUT_SLICE_RESULTS) --slice-views $(patsubst %/,%,$(dir $(LAYOUT_SLICE_LEF))) \
+    --constraints $(CONSTRAINTS_DIR)
 TARGETS_SLICE = --design dpd_slice --results $(LAYOUT_SLICE_RESULTS) $(addprefix --logs ,$(TARGETS_SLICE_LOGS)) \
-    --config flow/dpd_slice/config.mk --limits signoff/dpd_slice.limits.toml $(TARGETS_COMMON)
+    --config $(LAYOUT_CONFIG_dpd_slice) --limits $(TARGETS_SLICE_LIMITS) $(TARGETS_COMMON)
 TARGETS_TILE_FLOORPLAN = $(LAYOUT_TILE_RESULTS)/2_floorplan.def
 TARGETS_TILE = --design dpd_tile --results $(LAYOUT_TILE_RESULTS) $(addprefix --logs ,$(TARGETS_TILE_LOGS)) \
     --floorplan-def $(TARGETS_TILE_FLOORPLAN) \
-    --config flow/dpd_tile/config.mk --limits signoff/dpd_tile.limits.toml $(TARGETS_COMMON)
+    --config $(LAYOUT_CONFIG_dpd_tile) --limits $(TARGETS_TILE_LIMITS) $(TARGETS_COMMON)
 
 .PHONY: targets-slice targets-tile targets-case targets-hold-case
 targets-slice:
