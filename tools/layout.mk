@@ -13,6 +13,7 @@ ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_SIZES ?= build/pnr/floorplan
 LAYOUT_CONFIG_dpd_slice ?= flow/dpd_slice/config.mk
 LAYOUT_CONFIG_dpd_tile ?= flow/dpd_tile/config.mk
+CONSTRAINTS_DIR ?= constraints
 LAYOUT_SLICE_NETLIST ?= $(SYNTH_slice)
 LAYOUT_SLICE_SDC ?= constraints/dpd_slice.func.sdc
 LAYOUT_SLICE_AREA ?= $(dir $(SYNTH_slice))cell_usage.txt
@@ -297,12 +298,13 @@ layout-check-cases: layout-slice-floorplan
 # The tile's GDS, LEF and Liberty views are written as the slice's are, one corner a session, from the routed
 # results of ECO 1, which this step only reads: its logs and views go to a work folder of their own.
 HANDOFF_WORK ?= build/handoff_work
+LAYOUT_TILE_ROUTED ?= layout-eco
 LAYOUT_TILE_VIEWS ?= $(HANDOFF_WORK)/dpd_tile/views
 LAYOUT_TILE_VIEWS_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LAYOUT_TILE_SDC),\
     SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_ECO_RESULTS) VIEW_STRAP_PINS=M8)
 
 .PHONY: layout-tile-views
-layout-tile-views: layout-eco
+layout-tile-views: $(LAYOUT_TILE_ROUTED)
 	@mkdir -p $(LAYOUT_TILE_VIEWS)
 	for corner in slow typ fast; do \
 	    $(LAYOUT_TILE_VIEWS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
@@ -322,14 +324,14 @@ LAYOUT_TILE_SDC_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LA
 layout-slice-sdc: layout-slice-final
 	for mode in func shift; do \
 	    $(LAYOUT_SLICE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_sdc.tcl CORNERS='slow typ fast' \
-	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/constraints/dpd_slice.$$mode.sdc \
+	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/dpd_slice.$$mode.sdc \
 	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
 
-layout-tile-sdc: layout-eco
+layout-tile-sdc: $(LAYOUT_TILE_ROUTED)
 	for mode in func shift; do \
 	    $(LAYOUT_TILE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_sdc.tcl CORNERS='slow typ fast' \
-	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/constraints/dpd_tile.$$mode.sdc \
+	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/dpd_tile.$$mode.sdc \
 	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
 
@@ -350,27 +352,27 @@ LAYOUT_TILE_MODE_MAKE = $(LAYOUT_TILE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/sc
     VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(LAYOUT_TILE_MODE_VIEWS)
 LAYOUT_TILE_RESET_SESSION = VIEW_RESET_PINS='$(LAYOUT_RESET_PINS)' \
     VIEW_RESET_TRANSITIONS='$(LAYOUT_RESET_TRANSITIONS)'
-LAYOUT_TILE_SHIFT_SDCS = $(CURDIR)/constraints/dpd_tile.shift.sdc $(CURDIR)/constraints/dpd_tile.shift_gates.sdc
+LAYOUT_TILE_SHIFT_SDCS = $(CURDIR)/$(CONSTRAINTS_DIR)/dpd_tile.shift.sdc $(CURDIR)/$(CONSTRAINTS_DIR)/dpd_tile.shift_gates.sdc
 
 .PHONY: layout-slice-mode-views layout-tile-mode-views
 layout-slice-mode-views: layout-slice-final
 	@mkdir -p $(LAYOUT_SLICE_MODE_VIEWS)
 	for corner in slow typ fast; do \
-	    $(LAYOUT_SLICE_MODE_MAKE) CORNERS=$$corner VIEW_SDCS='$(CURDIR)/constraints/dpd_slice.shift.sdc' \
+	    $(LAYOUT_SLICE_MODE_MAKE) CORNERS=$$corner VIEW_SDCS='$(CURDIR)/$(CONSTRAINTS_DIR)/dpd_slice.shift.sdc' \
 	        VIEW_LIBRARY=dpd_slice_shift_$$corner RUN_LOG_NAME_STEM=shift_$$corner || exit 1; \
 	    $(LAYOUT_SLICE_MODE_MAKE) CORNERS=$$corner \
-	        VIEW_SDCS='$(CURDIR)/constraints/dpd_slice.shift.sdc $(CURDIR)/constraints/dpd_slice.scan_en.sdc' \
+	        VIEW_SDCS='$(CURDIR)/$(CONSTRAINTS_DIR)/dpd_slice.shift.sdc $(CURDIR)/$(CONSTRAINTS_DIR)/dpd_slice.scan_en.sdc' \
 	        VIEW_LIBRARY=dpd_slice_scan_en_$$corner RUN_LOG_NAME_STEM=scan_en_$$corner || exit 1; \
 	done
 
-layout-tile-mode-views: layout-eco handoff-slice-liberty
+layout-tile-mode-views: $(LAYOUT_TILE_ROUTED) handoff-slice-liberty
 	@mkdir -p $(LAYOUT_TILE_MODE_VIEWS) $(LAYOUT_TILE_SHIFT_SLICES)
 	cp $(LAYOUT_SLICE_LEF) $(LAYOUT_TILE_SHIFT_SLICES)/
 	for corner in slow typ fast; do \
 	    cp $(HANDOFF_SLICE_LIBS)/dpd_slice_shift_$$corner.lib $(LAYOUT_TILE_SHIFT_SLICES)/dpd_slice_$$corner.lib; \
 	done
 	for corner in slow typ fast; do \
-	    $(LAYOUT_TILE_MODE_MAKE) CORNERS=$$corner VIEW_SDCS='$(CURDIR)/constraints/dpd_tile.func.sdc' \
+	    $(LAYOUT_TILE_MODE_MAKE) CORNERS=$$corner VIEW_SDCS='$(CURDIR)/$(CONSTRAINTS_DIR)/dpd_tile.func.sdc' \
 	        $(LAYOUT_TILE_RESET_SESSION) VIEW_RESET_FILE=$(CURDIR)/$(LAYOUT_TILE_MODE_VIEWS)/resets_func_$$corner.tsv \
 	        RUN_LOG_NAME_STEM=resets_func_$$corner || exit 1; \
 	    $(LAYOUT_TILE_MODE_MAKE) CORNERS=$$corner \
@@ -378,7 +380,7 @@ layout-tile-mode-views: layout-eco handoff-slice-liberty
 	        VIEW_RESET_FILE=$(CURDIR)/$(LAYOUT_TILE_MODE_VIEWS)/resets_shift_$$corner.tsv \
 	        RUN_LOG_NAME_STEM=shift_$$corner || exit 1; \
 	    $(LAYOUT_TILE_MODE_MAKE) CORNERS=$$corner SLICE_VIEWS=$(CURDIR)/$(LAYOUT_TILE_SHIFT_SLICES) \
-	        VIEW_SDCS='$(LAYOUT_TILE_SHIFT_SDCS) $(CURDIR)/constraints/dpd_tile.scan_en.sdc' \
+	        VIEW_SDCS='$(LAYOUT_TILE_SHIFT_SDCS) $(CURDIR)/$(CONSTRAINTS_DIR)/dpd_tile.scan_en.sdc' \
 	        VIEW_LIBRARY=dpd_tile_scan_en_$$corner RUN_LOG_NAME_STEM=scan_en_$$corner || exit 1; \
 	done
 
