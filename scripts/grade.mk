@@ -79,3 +79,42 @@ grade-release:
 	signoff run signoff/$(GRADE_SLICE).toml -j 8 --release || status=1; \
 	signoff run signoff/$(GRADE_TILE).toml -j 8 --release || status=1; \
 	exit $$status
+
+# HAND-OFF OF THE GRADE
+# The release's hand-off rules on the grade's routed levels, with the grade's constraints and reset bound, into a
+# hand-off folder of its own whose level folders carry the module names, as the hand-off checks read them. Each
+# level's views are also reached by the grade's level name under the release's hand-off folder.
+GRADE_HANDOFF := build/handoff_$(GRADE)
+GRADE_SIGNOFF_RUNS ?= build/signoff
+GRADE_HANDOFF_VARIABLES = CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) HANDOFF_DIR=$(GRADE_HANDOFF) \
+    HANDOFF_WORK=$(GRADE_BUILD)/handoff_work LAYOUT_TILE_ROUTED=layout-tile-final LAYOUT_ECO_VARIANT=base \
+    HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_RUNS)/$(GRADE_TILE)/timing HANDOFF_RESET_BOUND=833.3
+
+.PHONY: grade-handoff
+grade-handoff: grade-constraints layout-sizes eco-source
+	$(GRADE_MAKE) $(GRADE_HANDOFF_VARIABLES) handoff
+	@mkdir -p $(HANDOFF_DIR)
+	ln -sfn $(CURDIR)/$(GRADE_HANDOFF)/dpd_slice $(HANDOFF_DIR)/$(GRADE_SLICE)
+	ln -sfn $(CURDIR)/$(GRADE_HANDOFF)/dpd_tile $(HANDOFF_DIR)/$(GRADE_TILE)
+
+# RELEASE FIGURES OF THE GRADE
+# Workload power at each corner on the grade's clocks, and the grade's hand-off Liberty against its routed levels
+# and sign-off runs, pin by pin, as for the release.
+GRADE_SLICE_RESULTS = $(GRADE_SLICE_HOME)/layout/results/asap7/dpd_slice/base
+GRADE_TILE_RESULTS = $(GRADE_TILE_HOME)/layout/results/asap7/dpd_tile/base
+GRADE_RELEASE_FILES = --platform $(ASAP7_DIR) --slice-results $(GRADE_SLICE_RESULTS) \
+    --tile-results $(GRADE_TILE_RESULTS) --signoff-runs $(GRADE_SIGNOFF_RUNS) --slice-run $(GRADE_SLICE) \
+    --tile-run $(GRADE_TILE) --timeout $(RELEASE_TIMEOUT)
+
+.PHONY: grade-power-corners grade-liberty-ports
+grade-power-corners: eco-source
+	python3 scripts/power_corners.py --timer $(POWER_TIMER) --simulator '$(SIM_VERILATE)' --bench-root $(ECO_SRC) \
+	    --workload tests/cases/grade_$(GRADE)/workload --period 0.8333 --sdc constraints/$(GRADE_TILE).func.sdc \
+	    --limits signoff/$(GRADE_SLICE).limits.toml signoff/$(GRADE_TILE).limits.toml \
+	    --tile-toml signoff/$(GRADE_TILE).toml $(GRADE_RELEASE_FILES) --threads $(RELEASE_THREADS) \
+	    --jobs $(RELEASE_JOBS) --build $(GRADE_BUILD)/release
+
+grade-liberty-ports:
+	python3 scripts/liberty_ports.py --timer $(PORTS_TIMER) --handoff $(GRADE_HANDOFF) $(GRADE_RELEASE_FILES) \
+	    --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(PORTS_SCAN_EN_SDC)' \
+	    --shift-gates $(PORTS_SHIFT_GATES) --build $(GRADE_BUILD)/release

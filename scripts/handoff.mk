@@ -14,7 +14,7 @@ define handoff_collect
 	cp $(foreach corner,slow typ fast,$(4)/$(1)_$(corner).lib $(5)/$(1)_shift_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	for corner in slow typ fast; do cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
-	cp $(LAYOUT_HANDOFF_SDC)/$(1).func.sdc $(LAYOUT_HANDOFF_SDC)/$(1).shift.sdc constraints/$(1).scan_en.sdc \
+	cp $(LAYOUT_HANDOFF_SDC)/$(1).func.sdc $(LAYOUT_HANDOFF_SDC)/$(1).shift.sdc $(CONSTRAINTS_DIR)/$(1).scan_en.sdc \
 	    $(HANDOFF_DIR)/$(1)/
 endef
 
@@ -25,6 +25,7 @@ endef
 # routed session's on the reset paths. Every scan and reset pin and scan_en must have its arcs.
 HANDOFF_SIGNOFF ?= build/signoff/$(ECO_NAME)/timing
 HANDOFF_RESET_MARGIN ?= 5
+HANDOFF_RESET_BOUND ?= 888.9
 HANDOFF_SLICE_LIBS ?= $(HANDOFF_WORK)/dpd_slice/liberty
 HANDOFF_TILE_LIBS ?= $(HANDOFF_WORK)/dpd_tile/liberty
 HANDOFF_TILE_CLOCKS := clk_dsp clk_dac clk_obs clk_fab
@@ -48,7 +49,7 @@ handoff-tile-liberty: layout-tile-views layout-tile-mode-views
 	@mkdir -p $(HANDOFF_TILE_LIBS)
 	$(foreach corner,slow typ fast,python3 scripts/liberty_views.py \
 	    --raw $(LAYOUT_TILE_VIEWS)/dpd_tile_$(corner).lib --arcs 'rst_*_n=4' $(HANDOFF_RESET_ARGS) \
-	    --resets $(LAYOUT_TILE_MODE_VIEWS)/resets_func_$(corner).tsv --bound 888.9 \
+	    --resets $(LAYOUT_TILE_MODE_VIEWS)/resets_func_$(corner).tsv --bound $(HANDOFF_RESET_BOUND) \
 	    --signoff $(HANDOFF_SIGNOFF)/func/$(call signoff_corner,$(corner))/sta.tsv \
 	    --out $(HANDOFF_TILE_LIBS)/dpd_tile_$(corner).lib --record $(HANDOFF_TILE_LIBS)/dpd_tile_$(corner).txt && \
 	python3 scripts/liberty_views.py \
@@ -99,7 +100,7 @@ handoff-cases: handoff-slice handoff-tile-liberty
 	python3 tests/cases/handoff/worse_slack.py --start rst_fab_n --by 20 $(HANDOFF_SIGNOFF)/func/SS/sta.tsv \
 	    $(HANDOFF_CASES)/worse_reset.tsv
 	@if python3 scripts/liberty_views.py --raw $(LAYOUT_TILE_VIEWS)/dpd_tile_slow.lib --arcs 'rst_*_n=4' \
-	    $(HANDOFF_RESET_ARGS) --resets $(LAYOUT_TILE_MODE_VIEWS)/resets_func_slow.tsv --bound 888.9 \
+	    $(HANDOFF_RESET_ARGS) --resets $(LAYOUT_TILE_MODE_VIEWS)/resets_func_slow.tsv --bound $(HANDOFF_RESET_BOUND) \
 	    --signoff $(HANDOFF_CASES)/worse_reset.tsv --out $(HANDOFF_CASES)/worse_reset.lib \
 	    --record $(HANDOFF_CASES)/worse_reset.txt > /dev/null; then \
 	    echo "case worse_reset.tsv: a reset arc short of sign-off's delay passed"; exit 1; fi

@@ -315,6 +315,7 @@ def main():
     parser.add_argument("--tile-results", required=True)
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--signoff-runs", required=True)
+    parser.add_argument("--slice-run", default="dpd_slice", help="the slice's sign-off run in that folder")
     parser.add_argument("--tile-run", default="dpd_tile", help="the tile's sign-off run in that folder")
     parser.add_argument("--scan-en-sdc", default="constraints/{level}.scan_en.sdc")
     parser.add_argument("--shift-gates", default="constraints/dpd_tile.shift_gates.sdc")
@@ -359,7 +360,7 @@ def main():
                 raise Fault(f"unknown kind {kind}")
         read_signed_reasons(need(args.reasons, "reasons"), "liberty", REASON_KEYS)
         results = {"dpd_slice": args.slice_results, "dpd_tile": args.tile_results}
-        runs = {"dpd_slice": "dpd_slice", "dpd_tile": args.tile_run}
+        runs = {"dpd_slice": args.slice_run, "dpd_tile": args.tile_run}
         for level in args.levels:
             handoff = os.path.join(args.handoff, level)
             top = wrapper(level, need(os.path.join(handoff, f"{level}.v"), f"{level} hand-off netlist"),

@@ -22,6 +22,6 @@ picture-slice: layout-slice-final
 	    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef,440)
 
 # The tile of release 1.1 is the ECO's database.
-picture-tile: layout-eco
+picture-tile: $(LAYOUT_TILE_ROUTED)
 	$(call picture_recipe,dpd_tile,$(LAYOUT_ECO_RESULTS)/6_final.def,\
 	    $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(LAYOUT_SLICE_LEF),800)

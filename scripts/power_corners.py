@@ -19,8 +19,6 @@ from release_tables import list_table, read_reasons, reason_for
 SRAMS = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")
 BENCH_FILES = ("tb/tb_ahb_monitor.sv", "tb/tb_dpd_tile.sv")
 SRAM_MODELS = tuple(f"tb/macros/{sram}.v" for sram in SRAMS)
-WORKLOAD = "tests/cases/workload"
-PERIOD_NS = "0.8889"
 # Leakage at SS against TT, as the platform's cells give it; the check only catches a corner read twice.
 LEAKAGE_RATIO = (3.0, 15.0)
 
@@ -123,10 +121,10 @@ def activity(args, folder):
                 "slice": need(os.path.join(args.slice_results, "6_final.v"), "slice netlist")}
     bench = [os.path.join(args.bench_root, path) for path in SRAM_MODELS + BENCH_FILES]
     sources = [need(path, "bench source") for path in bench + [args.trace]]
-    workload = os.path.join(args.bench_root, WORKLOAD)
+    workload = args.workload or os.path.join(args.bench_root, "tests", "cases", "workload")
     need(os.path.join(workload, "stim.hex"), "workload run")
     inputs = list(netlists.values()) + sources + models + sorted(glob.glob(os.path.join(workload, "*")))
-    stamp = digest(inputs, [args.simulator, PERIOD_NS])
+    stamp = digest(inputs, [args.simulator, args.period])
     table = os.path.join(folder, "activity.tsv")
     saif = os.path.join(folder, "activity.saif")
     stamp_path = os.path.join(folder, "stamp")
@@ -159,7 +157,7 @@ def activity(args, folder):
             code = "time-out"
     if code != 0:
         raise Fault(f"bench build ended with {code}, see {log}")
-    run = [os.path.join(folder, "obj", "bench"), f"+case={workload}", f"+period_ns={PERIOD_NS}", f"+saif={saif}"]
+    run = [os.path.join(folder, "obj", "bench"), f"+case={workload}", f"+period_ns={args.period}", f"+saif={saif}"]
     log = os.path.join(folder, "workload.log")
     with open(log, "w") as handle:
         try:
@@ -272,9 +270,9 @@ def sram_counts(netlist):
     return {name: len(re.findall(rf"^\s*{name}\s+\S+\s*\(", text, re.M)) for name in SRAMS}
 
 
-def signoff_figures(folder, tile_run):
+def signoff_figures(folder, slice_run, tile_run):
     figures = {}
-    for level, run in (("dpd_slice", "dpd_slice"), ("dpd_tile", tile_run)):
+    for level, run in (("dpd_slice", slice_run), ("dpd_tile", tile_run)):
         path = need(os.path.join(folder, run, "report.json"), f"{run} sign-off report")
         try:
             report = json.load(open(path))
@@ -358,8 +356,11 @@ def main():
     parser.add_argument("--limits", nargs="+", default=["signoff/dpd_slice.limits.toml", "signoff/dpd_tile.limits.toml"])
     parser.add_argument("--tile-toml", default="signoff/dpd_tile.toml")
     parser.add_argument("--signoff-runs", required=True, help="folder with the sign-off runs of both levels")
+    parser.add_argument("--slice-run", default="dpd_slice", help="the slice's sign-off run in that folder")
     parser.add_argument("--tile-run", default="dpd_tile", help="the tile's sign-off run in that folder")
     parser.add_argument("--bench-root", default=".", help="folder that holds the bench's tb/ and tests/cases/")
+    parser.add_argument("--workload", help="the workload run folder, tests/cases/workload of the bench by default")
+    parser.add_argument("--period", default="0.8889", help="clk_dsp period of the workload run, ns")
     parser.add_argument("--reasons", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                           "release_reasons.toml"))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -405,7 +406,7 @@ def main():
         counted_slice = tile_toml.get("power", {}).get("macro_mw", {}).get("dpd_slice")
         if not isinstance(counted_slice, (int, float)):
             raise Fault(f"{args.tile_toml} states no power.macro_mw.dpd_slice")
-        signoff = signoff_figures(args.signoff_runs, args.tile_run)
+        signoff = signoff_figures(args.signoff_runs, args.slice_run, args.tile_run)
         for level, values in signoff.items():
             if values["corner"] != "TT":
                 raise Fault(f"the {level} sign-off measured power at {values['corner']}, not TT")

@@ -2,7 +2,6 @@
 # The specification's targets that the sign-off command does not measure, on each level's latest layout stage.
 # A stage that has only a database is written out as DEF by the layout tool first.
 TARGETS_BUILD := build/targets
-CONSTRAINTS_DIR ?= constraints
 TARGETS_SLICE_LIMITS ?= signoff/dpd_slice.limits.toml
 TARGETS_TILE_LIMITS ?= signoff/dpd_tile.limits.toml
 TARGETS_SLICE_LOGS = $(LAYOUT_SLICE_HOME)/logs/asap7/dpd_slice/base
