@@ -1,7 +1,10 @@
 # CLOCKS
 create_clock -name clk_dsp -period 833.3 [get_ports clk_dsp]
-create_clock -name clk_dac -period 3333.3 [get_ports clk_dac]
-create_clock -name clk_obs -period 1666.7 [get_ports clk_obs]
+# clk_dac is four clk_dsp periods and clk_obs is taken as two, each 0.1 ps under the specification's rounded
+# figure, so that the timer finds a common period with clk_dsp. Otherwise it aligns their edges arbitrarily, and
+# the shift chains' lockup latch from clk_dac into clk_obs becomes a zero-cycle path in functional mode.
+create_clock -name clk_dac -period 3333.2 [get_ports clk_dac]
+create_clock -name clk_obs -period 1666.6 [get_ports clk_obs]
 create_clock -name clk_fab -period 2666.7 [get_ports clk_fab]
 
 # Each slice clock is a gated branch of clk_dsp. It is defined on the clock gate output with -combinational so that
