@@ -15,6 +15,7 @@ include scripts/cells.mk
 include scripts/release.mk
 include scripts/pair.mk
 include scripts/grade.mk
+include scripts/grade_bench.mk
 include scripts/pins.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
@@ -90,4 +91,4 @@ release:
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
     layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case \
     eco-lint eco-model-test eco-vectors-check eco-bench signoff-eco-front eco-cones-case pair-track-case \
-    liberty-ports-case
+    liberty-ports-case $(GRADE_BENCH_CI) grade-bench-self-test

@@ -92,7 +92,7 @@ GRADE_HANDOFF_VARIABLES = CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) HANDOFF_DIR=$(GRA
 
 .PHONY: grade-handoff
 grade-handoff: grade-constraints layout-sizes eco-source
-	$(GRADE_MAKE) $(GRADE_HANDOFF_VARIABLES) handoff
+	$(GRADE_MAKE) $(GRADE_HANDOFF_VARIABLES) handoff-slice handoff-tile
 	@mkdir -p $(HANDOFF_DIR)
 	ln -sfn $(CURDIR)/$(GRADE_HANDOFF)/dpd_slice $(HANDOFF_DIR)/$(GRADE_SLICE)
 	ln -sfn $(CURDIR)/$(GRADE_HANDOFF)/dpd_tile $(HANDOFF_DIR)/$(GRADE_TILE)
@@ -118,3 +118,10 @@ grade-liberty-ports:
 	python3 scripts/liberty_ports.py --timer $(PORTS_TIMER) --handoff $(GRADE_HANDOFF) $(GRADE_RELEASE_FILES) \
 	    --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(PORTS_SCAN_EN_SDC)' \
 	    --shift-gates $(PORTS_SHIFT_GATES) --build $(GRADE_BUILD)/release
+
+# PICTURE OF THE GRADE
+.PHONY: grade-picture
+grade-picture: layout-sizes eco-source
+	$(GRADE_MAKE) PICTURE_DIR=$(GRADE_BUILD)/pictures LAYOUT_TILE_ROUTED=layout-tile-final LAYOUT_ECO_VARIANT=base \
+	    picture-tile
+	cp $(GRADE_BUILD)/pictures/dpd_tile.png doc/$(GRADE_TILE).png

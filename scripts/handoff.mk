@@ -61,7 +61,10 @@ handoff-tile-liberty: layout-tile-views layout-tile-mode-views
 	    --record $(HANDOFF_TILE_LIBS)/dpd_tile_shift_$(corner).txt &&) true
 
 .PHONY: handoff handoff-slice handoff-tile handoff-cases
+# The 1.2 GHz grade's views follow, and its tile must keep every pin of the release's tile.
 handoff: handoff-slice handoff-tile
+	$(MAKE) --no-print-directory grade-handoff
+	$(MAKE) --no-print-directory pin-compare
 
 handoff-slice: layout-slice-views layout-slice-sdc handoff-slice-liberty
 	$(call handoff_collect,dpd_slice,$(LAYOUT_SLICE_RESULTS),$(LAYOUT_SLICE_VIEWS),$(LAYOUT_SLICE_VIEWS),\

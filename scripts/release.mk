@@ -36,11 +36,18 @@ PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES
     --shift-gates $(PORTS_SHIFT_GATES)
 
 .PHONY: power-corners liberty-ports release-cases liberty-ports-case
+# Both grades, one after the other; the target fails if either does.
 power-corners:
-	python3 scripts/power_corners.py $(POWER_ARGS) --build $(RELEASE_BUILD)
+	status=0; \
+	python3 scripts/power_corners.py $(POWER_ARGS) --build $(RELEASE_BUILD) || status=1; \
+	$(MAKE) --no-print-directory grade-power-corners || status=1; \
+	exit $$status
 
 liberty-ports:
-	python3 scripts/liberty_ports.py $(PORTS_ARGS) --build $(RELEASE_BUILD)
+	status=0; \
+	python3 scripts/liberty_ports.py $(PORTS_ARGS) --build $(RELEASE_BUILD) || status=1; \
+	$(MAKE) --no-print-directory grade-liberty-ports || status=1; \
+	exit $$status
 
 # Each case must fail for its own reason. The first four fail before any session: a hand-off folder without the
 # slice's fast Liberty, a sign-off timing report cut short inside a line, a power run without the FF corner and a
