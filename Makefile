@@ -91,4 +91,4 @@ release:
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
     layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case \
     eco-lint eco-model-test eco-vectors-check eco-bench signoff-eco-front eco-cones-case pair-track-case \
-    liberty-ports-case $(GRADE_BENCH_CI) grade-bench-self-test
+    liberty-ports-case $(GRADE_BENCH_CI) grade-bench-self-test grade-signoff-early

@@ -370,15 +370,25 @@ Clock                       Period (ps)  Setup unc. (ps)  Hold unc. (ps)
 ==========================  ===========  ===============  ==============
 ``clk_dsp``                 833.3        25               10
 ``clk_sl0`` .. ``clk_sl3``  833.3        25               10
-``clk_dac``                 3333.3       100              10
-``clk_obs``                 1666.7       50               10
+``clk_dac``                 3333.2       100              10
+``clk_obs``                 1666.6       50               10
 ``clk_fab``                 2666.7       80               10
 ``clk`` (slice)             833.3        25               10
 ==========================  ===========  ===============  ==============
 
 The setup uncertainty is 3% of the period on every clock. On ``clk_dsp`` and the slice clocks
-that is 25.0 ps, the figure that they already have at 1.125 GHz. ``clk_dac`` stays at four
-``clk_dsp`` periods, and ``clk_fab`` keeps its period and its 80 ps.
+that is 25.0 ps, the figure that they already have at 1.125 GHz. ``clk_fab`` keeps its period and
+its 80 ps.
+
+The specification's rounded periods of ``clk_dac`` and ``clk_obs`` (3,333.3 and 1,666.7 ps) are
+not whole multiples of 833.3 ps, so the timer finds no common period with ``clk_dsp`` and aligns
+their edges arbitrarily. With 3,333.3 and 1,666.7 ps, sign-off timed the shift chain's lockup
+latch from ``clk_dac`` into an ``clk_obs`` scan flop as a zero-cycle path in functional mode and
+failed it by 101 ps at SS. The SDC therefore gives ``clk_dac`` exactly four ``clk_dsp`` periods,
+3,333.2 ps, which it is in the chip, and ``clk_obs`` two, 1,666.6 ps. Both are 0.1 ps faster than
+the specification's figures, which sign-off accepts as no easier. The flow's own SDC of the tile
+also releases setup between ``clk_dac``, ``clk_obs`` and ``clk_fab``, which share no functional
+path, so that its repair spends nothing on such alignments.
 
 Tile budgets at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -125,3 +125,11 @@ grade-picture: layout-sizes eco-source
 	$(GRADE_MAKE) PICTURE_DIR=$(GRADE_BUILD)/pictures LAYOUT_TILE_ROUTED=layout-tile-final LAYOUT_ECO_VARIANT=base \
 	    picture-tile
 	cp $(GRADE_BUILD)/pictures/dpd_tile.png doc/$(GRADE_TILE).png
+
+# EARLY SIGN-OFF OF THE GRADE
+# Each level's synthesized netlist, as CI checks the release's tile; the reports go to a folder of their own.
+.PHONY: grade-signoff-early
+grade-signoff-early: layout-sizes eco-source
+	$(GRADE_MAKE) synth-slice synth-tile
+	signoff run signoff/$(GRADE_SLICE).toml --early $(GRADE_SLICE_HOME)/synth/netlist.v --out $(GRADE_BUILD)/early/$(GRADE_SLICE)
+	signoff run signoff/$(GRADE_TILE).toml --early $(GRADE_TILE_HOME)/synth/netlist.v --out $(GRADE_BUILD)/early/$(GRADE_TILE)
