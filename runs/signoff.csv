@@ -14,6 +14,21 @@ dpd_slice,setup_slack_ns,0.022083
 dpd_slice,synth_cells,27800
 dpd_slice,timed_endpoints,15992
 dpd_slice,wire_length_um,156914
+dpd_slice_1g2,bench_cycles,19452
+dpd_slice_1g2,bench_latency_cycles,34
+dpd_slice_1g2,bench_samples_per_cycle,2
+dpd_slice_1g2,cell_area_um2,4515
+dpd_slice_1g2,core_area_um2,11203
+dpd_slice_1g2,die_area_um2,11742.4
+dpd_slice_1g2,excepted_endpoints,0
+dpd_slice_1g2,exceptions,2
+dpd_slice_1g2,hold_slack_ns,0.014161
+dpd_slice_1g2,period_ns,0.8333
+dpd_slice_1g2,power_mw,28.2926
+dpd_slice_1g2,setup_slack_ns,0.019027
+dpd_slice_1g2,synth_cells,29135
+dpd_slice_1g2,timed_endpoints,15992
+dpd_slice_1g2,wire_length_um,163820
 dpd_tile,bench_cycles,19452
 dpd_tile,bench_latency_cycles,34
 dpd_tile,bench_samples_per_cycle,2
@@ -30,6 +45,22 @@ dpd_tile,setup_slack_ns,0.090068
 dpd_tile,synth_cells,11589
 dpd_tile,timed_endpoints,19404
 dpd_tile,wire_length_um,295385
+dpd_tile_1g2,bench_cycles,19452
+dpd_tile_1g2,bench_latency_cycles,34
+dpd_tile_1g2,bench_samples_per_cycle,2
+dpd_tile_1g2,cell_area_um2,2705.64
+dpd_tile_1g2,core_area_um2,63269
+dpd_tile_1g2,die_area_um2,65522.3
+dpd_tile_1g2,excepted_endpoints,8858
+dpd_tile_1g2,exceptions,20
+dpd_tile_1g2,hold_slack_ns,0.014168
+dpd_tile_1g2,max_delays_ns,5.8333
+dpd_tile_1g2,period_ns,0.8333
+dpd_tile_1g2,power_mw,169.157
+dpd_tile_1g2,setup_slack_ns,0.085994
+dpd_tile_1g2,synth_cells,11694
+dpd_tile_1g2,timed_endpoints,19428
+dpd_tile_1g2,wire_length_um,293902
 dpd_tile_eco1,bench_cycles,19452
 dpd_tile_eco1,bench_latency_cycles,34
 dpd_tile_eco1,bench_samples_per_cycle,2

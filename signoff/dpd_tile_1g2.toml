@@ -20,6 +20,8 @@ name = "dpd_slice"
 lef = "build/dpd_slice_1g2/layout/views/dpd_slice.lef"
 gds = "build/dpd_slice_1g2/layout/views/dpd_slice.gds"
 lib = { slow = "build/dpd_slice_1g2/layout/views/dpd_slice_slow.lib", typical = "build/dpd_slice_1g2/layout/views/dpd_slice_typ.lib", fast = "build/dpd_slice_1g2/layout/views/dpd_slice_fast.lib" }
+# The grade's slice is signed off under its level name.
+report = "build/signoff/dpd_slice_1g2/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
