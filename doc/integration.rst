@@ -91,6 +91,76 @@ the tile of 1.1 differs from that of 1.0 only as follows:
 - Firmware clears CLIPPED only once OUT_STAMP shows the word of a swap's boundary, because words
   formed up to 34 cycles after the boundary still carry the old sets.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is a second build of the tile for a radio that runs 300 MS/s a chain. Its levels
+are ``dpd_tile_1g2`` and ``dpd_slice_1g2``, built from the function of release 1.2 (the RTL of 1.0
+with ECO 1) through the whole flow at 833.3 ps, with the outline, pins, ports and cycle counts of
+release 1.2 (the Fennec-DPD specification, section 1.2 GHz grade). A chip takes one grade or the
+other, and the cell and library names are the same in both. For the chip, the grade differs from
+the 1.125 GHz tile only as follows.
+
+.. list-table:: Clocks and functional port budgets of the grade
+   :header-rows: 1
+
+   * - Pin or ports
+     - 1.125 GHz
+     - 1.2 GHz grade
+   * - ``clk_dsp`` (and the slice clocks inside)
+     - 888.9 ps
+     - 833.3 ps
+   * - ``clk_dac``, four clk_dsp periods
+     - 3555.6 ps
+     - 3333.3 ps
+   * - ``clk_obs``
+     - 1777.8 ps
+     - 1666.7 ps
+   * - ``clk_fab``
+     - 2666.7 ps
+     - 2666.7 ps
+   * - ``ch_data``, ``ch_sync`` input
+     - 355 ps
+     - 333 ps
+   * - ``rx_in`` input, ``rx_out`` output
+     - 445 ps
+     - 418 ps
+   * - ``dac_data``, ``dac_valid`` output
+     - 1600 ps
+     - 1500 ps
+   * - ``obs_data``, ``obs_valid`` input
+     - 800 ps
+     - 750 ps
+   * - ``ahb_*``, scan ports, shift mode
+     - unchanged
+     - unchanged
+
+- Each neighbour keeps the share of its clock's period that it has at 1.125 GHz. The minimum
+  delays (30 ps in, -30 ps out), the port drivers and loads and shift mode at 100 MHz are
+  unchanged. The reset pins keep the minimum low time of 40 ns (48 clk_dsp cycles at the grade).
+- clk_dac stays frequency-locked at exactly a quarter of clk_dsp. The grade's SDC gives clk_dac
+  3333.2 ps and clk_obs 1666.6 ps, exactly four and two clk_dsp periods, so that the timer finds a
+  common period (the Fennec-DPD constraints notes, section 1.2 GHz grade). A chip SDC that uses the
+  rounded figures can see the scan chain's lockup latch from clk_dac into clk_obs as a zero-cycle
+  path in functional mode.
+- Run 14 signed off both levels: setup +19.0 ps in the slice and +86.0 ps at the top, hold +14.2 ps
+  at both, flat timing of the whole tile +14.5 ps setup and +13.3 ps hold (FF). At SS the tree
+  reaches the slice pins 136.5 to 146.7 ps after the ``clk_dsp`` pin and the registers 291.2 to
+  330.5 ps after it, 69.3 ps of skew between top and slices.
+- Power and IR drop are higher with the clock. The grade's sign-off counts 4.3 mW for each
+  256x128 macro and 2.7 mW for each other macro, its workload power at TT is 169.2 mW a tile and
+  28.3 mW a slice, and the static drop is 0.20% in the slice and 1.38% at the top (VDD), 1.58% of
+  the 3%. Section Power gives the other corners.
+- The views are written as for release 1.2, from the grade's routed levels, into
+  ``build/handoff_1g2/dpd_tile/`` and ``build/handoff_1g2/dpd_slice/``, which are also reached as
+  ``build/handoff/dpd_tile_1g2/`` and ``build/handoff/dpd_slice_1g2/``. The tile's reset arcs are
+  bounded by one grade period, 833.3 ps.
+- ``make handoff`` holds the grade's tile LEF to the tile LEF of release 1.2 pin by pin: every pin
+  with the same name, direction, use, layer and shapes, and the same size and origin. The chip
+  floorplan, the pin and supply positions of sections Pins and Supply and the two-tile trial of
+  section Two tiles therefore hold for both grades. The trial was not routed again with the
+  grade's LEF.
+
 Outline
 -------
 

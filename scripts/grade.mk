@@ -83,12 +83,15 @@ grade-release:
 # HAND-OFF OF THE GRADE
 # The release's hand-off rules on the grade's routed levels, with the grade's constraints and reset bound, into a
 # hand-off folder of its own whose level folders carry the module names, as the hand-off checks read them. Each
-# level's views are also reached by the grade's level name under the release's hand-off folder.
+# level's views are also reached by the grade's level name under the release's hand-off folder. Sign-off's delay
+# from a reset pin exceeded the routed session's by up to 13.8 ps at single endpoints of the grade's tile (rst_dsp_n
+# in shift mode, run 14), against 3.4 ps at 1.125 GHz, so the grade's reset arcs take a margin of 15 ps.
 GRADE_HANDOFF := build/handoff_$(GRADE)
 GRADE_SIGNOFF_RUNS ?= build/signoff
 GRADE_HANDOFF_VARIABLES = CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) HANDOFF_DIR=$(GRADE_HANDOFF) \
     HANDOFF_WORK=$(GRADE_BUILD)/handoff_work LAYOUT_TILE_ROUTED=layout-tile-final LAYOUT_ECO_VARIANT=base \
-    HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_RUNS)/$(GRADE_TILE)/timing HANDOFF_RESET_BOUND=833.3
+    HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_RUNS)/$(GRADE_TILE)/timing HANDOFF_RESET_BOUND=833.3 \
+    HANDOFF_RESET_MARGIN=15
 
 .PHONY: grade-handoff
 grade-handoff: grade-constraints layout-sizes eco-source

@@ -78,9 +78,10 @@ if { $::env(HANDOFF_PART) eq "views" } {
         puts $out [join [list unread $line] "\t"]
         continue
       }
+      # A driver alone on its net (an unused full-adder carry) reads back with the net NULL.
       set net [get_nets -quiet -of_objects $pin]
       set loads 0
-      if { [llength $net] == 1 } {
+      if { [llength $net] == 1 && $net ne "NULL" } {
         set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
       }
