@@ -102,7 +102,7 @@ grade-handoff: grade-constraints layout-sizes eco-source
 
 # RELEASE FIGURES OF THE GRADE
 # Workload power at each corner on the grade's clocks, and the grade's hand-off Liberty against its routed levels
-# and sign-off runs, pin by pin, as for the release.
+# and sign-off runs, pin by pin, as for the release. The grade's written reasons carry its own bounds.
 GRADE_SLICE_RESULTS = $(GRADE_SLICE_HOME)/layout/results/asap7/dpd_slice/base
 GRADE_TILE_RESULTS = $(GRADE_TILE_HOME)/layout/results/asap7/dpd_tile/base
 GRADE_RELEASE_FILES = --platform $(ASAP7_DIR) --slice-results $(GRADE_SLICE_RESULTS) \
@@ -115,12 +115,12 @@ grade-power-corners: eco-source
 	    --workload tests/cases/grade_$(GRADE)/workload --period 0.8333 --sdc constraints/$(GRADE_TILE).func.sdc \
 	    --limits signoff/$(GRADE_SLICE).limits.toml signoff/$(GRADE_TILE).limits.toml \
 	    --tile-toml signoff/$(GRADE_TILE).toml $(GRADE_RELEASE_FILES) --threads $(RELEASE_THREADS) \
-	    --jobs $(RELEASE_JOBS) --build $(GRADE_BUILD)/release
+	    --jobs $(RELEASE_JOBS) --reasons scripts/release_reasons_$(GRADE).toml --build $(GRADE_BUILD)/release
 
 grade-liberty-ports:
 	python3 scripts/liberty_ports.py --timer $(PORTS_TIMER) --handoff $(GRADE_HANDOFF) $(GRADE_RELEASE_FILES) \
 	    --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(PORTS_SCAN_EN_SDC)' \
-	    --shift-gates $(PORTS_SHIFT_GATES) --build $(GRADE_BUILD)/release
+	    --shift-gates $(PORTS_SHIFT_GATES) --reasons scripts/release_reasons_$(GRADE).toml --build $(GRADE_BUILD)/release
 
 # PICTURE OF THE GRADE
 .PHONY: grade-picture

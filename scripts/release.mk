@@ -36,11 +36,15 @@ PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES
     --shift-gates $(PORTS_SHIFT_GATES)
 
 .PHONY: power-corners liberty-ports release-cases liberty-ports-case
-# Both grades, one after the other; the target fails if either does.
+# Both grades side by side, since each spends most of its time in its own workload simulation; the target fails if
+# either does.
 power-corners:
+	@mkdir -p $(RELEASE_BUILD)
+	$(MAKE) --no-print-directory grade-power-corners > $(RELEASE_BUILD)/grade_power_corners.log 2>&1 & grade=$$!; \
 	status=0; \
 	python3 scripts/power_corners.py $(POWER_ARGS) --build $(RELEASE_BUILD) || status=1; \
-	$(MAKE) --no-print-directory grade-power-corners || status=1; \
+	wait $$grade || status=1; \
+	cat $(RELEASE_BUILD)/grade_power_corners.log; \
 	exit $$status
 
 liberty-ports:
