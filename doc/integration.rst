@@ -154,7 +154,16 @@ the 1.125 GHz tile only as follows.
 - The views are written as for release 1.2, from the grade's routed levels, into
   ``build/handoff_1g2/dpd_tile/`` and ``build/handoff_1g2/dpd_slice/``, which are also reached as
   ``build/handoff/dpd_tile_1g2/`` and ``build/handoff/dpd_slice_1g2/``. The tile's reset arcs are
-  bounded by one grade period, 833.3 ps.
+  bounded by one grade period, 833.3 ps, and take a margin of 15 ps instead of 5 ps, because
+  sign-off's delay from a reset pin exceeded the routed session's by up to 13.8 ps at single
+  endpoints of the grade (rst_dsp_n in shift mode). At SS the functional arc of rst_dsp_n is 271.2
+  to 331.9 ps against clk_dsp over 0 to 320 ps of input transition.
+- ``make liberty-ports`` compares the grade's views pin by pin as for 1.2, with the grade's own
+  written reasons: 16,176 pin checks passed on run 14's views. The Liberty is optimistic by up to
+  18.8 ps (``rx_in[10]`` hold at SS against sign-off) and 16.2 ps (``rx_in[149]`` hold against the
+  routed level), against 17.3 ps at 1.2, so the chip should keep that much hold margin at the
+  ``rx_in`` pins when it times them with the views. The largest pessimism is -27.7 ps at
+  ``rst_obs_n`` (setup against the routed level, the reset margin).
 - ``make handoff`` holds the grade's tile LEF to the tile LEF of release 1.2 pin by pin: every pin
   with the same name, direction, use, layer and shapes, and the same size and origin. The chip
   floorplan, the pin and supply positions of sections Pins and Supply and the two-tile trial of

@@ -241,3 +241,25 @@ a macro is an estimate.
      - 0 (router)
      - 2,114 stand-in cells
      - ``13_pair.rst``
+   * - 14
+     - dpd_slice_1g2
+     - GDS, whole sign-off with ``--record`` on the grade's two levels alone: SIGNOFF PASS; the
+       project's checks
+     - +19.0
+     - 0
+     - +14.2
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,515
+     - ``14_grade_1g2.rst``
+   * - 14
+     - dpd_tile_1g2
+     - GDS, whole sign-off with ``--record``: levels failed until the tile named the grade slice's
+       report, then SIGNOFF PASS; the project's checks, flat +14.5 / +13.3 ps
+     - +86.0
+     - 0
+     - +14.2
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,706
+     - ``14_grade_1g2.rst``
