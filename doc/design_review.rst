@@ -262,7 +262,8 @@ their names, and their cases are in ``tests/cases/grade_1g2/<run>``.
      - The grade's ``meet`` and ``swaps`` runs set clk_fab to 2,500 ps, three grade periods, and
        their settings give the reason. The other ten runs keep 2,667 ps.
      - the grade's bench, all twelve runs: ``make grade-bench``, and the ``bench`` check of the
-       grade tile's sign-off.
+       grade tile's sign-off (run 14, 18 of 18 items). With 2,667 ps the ``meet`` run fails
+       (a read at CYCLE_COUNT 47 against 48 to 50).
    * - G2
      - Useful skew breaks the top-to-slice skew limit. The tile has 79.8 ps of the 100 ps, and the
        squarer's capture registers are already clocked near the slice's latest arrival, so
@@ -272,7 +273,8 @@ their names, and their cases are in ``tests/cases/grade_1g2/<run>``.
        release 1.2. It may clock launch registers earlier. The skew script runs at the clock-tree
        stage.
      - the insertion-delay and skew script and the clock plan on the grade's tile, at the
-       clock-tree stage and routed.
+       clock-tree stage and routed. Run 14 applied no useful skew; the slice registers are clocked
+       303.0 to 330.5 ps after the pin at SS (release 1.2: 323.9 to 340.8 ps), 69.3 ps of skew.
    * - G3
      - The release pass fails the record check. ``runs/signoff.csv`` has no rows for the grade's
        levels, and the check fails a level without rows. A pass with ``--record`` on every level
@@ -280,7 +282,8 @@ their names, and their cases are in ``tests/cases/grade_1g2/<run>``.
      - medium
      - The grade's two levels are recorded once, with ``--record`` on those two alone, and their
        rows are committed before the release pass, which runs without ``--record``.
-     - the release run: the record check passes on all five levels.
+     - the grade's rows written by run 14; the release run: the record check passes on all five
+       levels.
    * - G4
      - Accesses meant for the first cycle after a reset fall inside it. The resets in the
        operation files last 40 ns, which is 45 cycles at 1.125 GHz and 48 at the grade, while the
@@ -299,4 +302,5 @@ their names, and their cases are in ``tests/cases/grade_1g2/<run>``.
        down to about 705 ps. The plan's "budget near 790 ps" read as already met.
      - low
      - The plan states the 705 ps figure (Fennec-DPD constraints notes, section 1.2 GHz grade).
-     - the grade slice's placement and sign-off runs, each with the worst path before and after.
+     - the grade slice's placement and sign-off runs, each with the worst path before and after
+       (run 14: -8.6 ps at placement, +19.0 ps in sign-off).
