@@ -150,7 +150,10 @@ the 1.125 GHz tile only as follows.
 - Power and IR drop are higher with the clock. The grade's sign-off counts 4.3 mW for each
   256x128 macro and 2.7 mW for each other macro, its workload power at TT is 169.2 mW a tile and
   28.3 mW a slice, and the static drop is 0.20% in the slice and 1.38% at the top (VDD), 1.58% of
-  the 3%. Section Power gives the other corners.
+  the 3%. ``make power-corners`` gives the grade's workload at SS, TT and FF on run 14's layout:
+  156.9, 169.0 and 191.8 mW a tile, 25.8, 28.2 and 32.9 mW a slice, within 0.4% of sign-off at TT.
+  Every figure is an estimate, since 93.4 mW of the tile is SRAM power. Two tiles draw about
+  338 mW at TT, about 483 mA at 0.7 V.
 - The views are written as for release 1.2, from the grade's routed levels, into
   ``build/handoff_1g2/dpd_tile/`` and ``build/handoff_1g2/dpd_slice/``, which are also reached as
   ``build/handoff/dpd_tile_1g2/`` and ``build/handoff/dpd_slice_1g2/``. The tile's reset arcs are
