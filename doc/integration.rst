@@ -6,9 +6,12 @@ The radio carries two ``dpd_tile`` instances, one per polarization. A tile is a 
 chains, and it is built and signed off on its own. The chip reaches it only through its edge pins
 and the supply shapes on M9.
 
-These notes are for release 1.2. Its tile is that of release 1.1, the tile of release 1.0 with
-ECO 1 applied to its routed database (section Release 1.1 below), and release 1.2 adds hand-off
-views, scripts and the two-tile trial without changing a layout. Figures of the layout are from run
+These notes are for release 1.3, which adds the 1.2 GHz grade (section 1.2 GHz grade) and leaves
+the 1.125 GHz tile of release 1.2 as it is. That tile is the tile of release 1.1, the tile of
+release 1.0 with ECO 1 applied to its routed database (section Release 1.1 below), and release 1.2
+adds hand-off views, scripts and the two-tile trial without changing a layout. Run 15, the
+release run of 1.3, rebuilt all five levels from a clean checkout and reproduced the recorded
+figures of both grades. Figures of the layout are from run
 12, the release run of release 1.1 (the routed tile, its sign-off and the project's own checks),
 unless a table says otherwise. Run 13, the release run of release 1.2, rebuilt every level from a
 clean checkout and reproduced them within sign-off's record, and its figures are those of the
@@ -143,7 +146,7 @@ the 1.125 GHz tile only as follows.
   common period (the Fennec-DPD constraints notes, section 1.2 GHz grade). A chip SDC that uses the
   rounded figures can see the scan chain's lockup latch from clk_dac into clk_obs as a zero-cycle
   path in functional mode.
-- Run 14 signed off both levels: setup +19.0 ps in the slice and +86.0 ps at the top, hold +14.2 ps
+- Run 14 signed off both levels, and run 15, the release run of 1.3, reproduced its figures: setup +19.0 ps in the slice and +86.0 ps at the top, hold +14.2 ps
   at both, flat timing of the whole tile +14.5 ps setup and +13.3 ps hold (FF). At SS the tree
   reaches the slice pins 136.5 to 146.7 ps after the ``clk_dsp`` pin and the registers 291.2 to
   330.5 ps after it, 69.3 ps of skew between top and slices.

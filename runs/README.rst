@@ -263,3 +263,15 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 2,706
      - ``14_grade_1g2.rst``
+   * - 15
+     - all five levels
+     - release run of 1.3 at ``0e49ff8``: ``make signoff`` without ``--record`` (SIGNOFF PASS on
+       the slice, the 1.0 tile, the ECO and both grade levels, record passing), hand-off of both
+       grades, power, port comparison, pair, cases, pictures and release bars
+     - +22.1, +90.1, +82.4; grade +19.0, +86.0
+     - 0
+     - +12.4, +10.9, +10.9; grade +14.2, +14.2
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - as runs 13 and 14
+     - ``15_release_1_3.rst``
