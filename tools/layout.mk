@@ -22,6 +22,11 @@ LAYOUT_TILE_NETLIST ?= $(SYNTH_tile)
 LAYOUT_TILE_SDC ?= constraints/dpd_tile.func.sdc
 LAYOUT_TILE_AREA ?= $(dir $(SYNTH_tile))cell_usage.txt
 LAYOUT_TILE_HOME ?= build/dpd_tile/layout
+# Further hook scripts and plans of a level's grid and clock-tree stages, such as the spare cells of revision B0.
+LAYOUT_SLICE_GRID_FILES ?=
+LAYOUT_SLICE_CTS_FILES ?=
+LAYOUT_TILE_GRID_FILES ?=
+LAYOUT_TILE_CTS_FILES ?=
 
 LAYOUT_SLICE_RESULTS = $(LAYOUT_SLICE_HOME)/results/asap7/dpd_slice/base
 LAYOUT_SLICE_REPORTS = $(LAYOUT_SLICE_HOME)/reports/asap7/dpd_slice/base
@@ -96,8 +101,8 @@ $(LAYOUT_SLICE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
 	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl,$(LAYOUT_SLICE_RESULTS)/2_1_floorplan.odb)
 
 $(LAYOUT_SLICE_STAMPS)/grid.sha: layout-always
-	$(call layout_stamp,flow/scripts/slice_pdn.tcl flow/scripts/checks.tcl flow/scripts/floorplan_checks.tcl,\
-	    $(LAYOUT_SLICE_RESULTS)/2_4_floorplan_pdn.odb)
+	$(call layout_stamp,flow/scripts/slice_pdn.tcl flow/scripts/checks.tcl flow/scripts/floorplan_checks.tcl \
+	    $(LAYOUT_SLICE_GRID_FILES),$(LAYOUT_SLICE_RESULTS)/2_4_floorplan_pdn.odb)
 
 $(LAYOUT_SLICE_STAMPS)/place.sha: layout-always
 	$(call layout_stamp,flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl flow/scripts/place_checks.tcl,\
@@ -144,8 +149,8 @@ layout-slice-abstract: layout-slice-place
 LAYOUT_LATE_TIMEOUT ?= 3600
 
 $(LAYOUT_SLICE_STAMPS)/cts.sha: layout-always
-	$(call layout_stamp,flow/dpd_slice/cts.mk $(sort flow/dpd_slice/flow.sdc $(dir $(LAYOUT_CONFIG_dpd_slice))flow.sdc) $(LAYOUT_SLICE_SDC) \
-	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl,\
+	$(call layout_stamp,flow/dpd_slice/cts.mk $(sort flow/dpd_slice/flow.sdc $(wildcard $(dir $(LAYOUT_CONFIG_dpd_slice))flow.sdc)) $(LAYOUT_SLICE_SDC) \
+	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl $(LAYOUT_SLICE_CTS_FILES),\
 	    $(LAYOUT_SLICE_RESULTS)/4_1_cts.odb)
 
 $(LAYOUT_SLICE_STAMPS)/route.sha: layout-always
@@ -211,8 +216,8 @@ $(LAYOUT_TILE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
 	    $(LAYOUT_TILE_RESULTS)/1_synth.odb)
 
 $(LAYOUT_TILE_STAMPS)/grid.sha: layout-always
-	$(call layout_stamp,flow/scripts/tile_pdn.tcl flow/scripts/checks.tcl flow/scripts/floorplan_checks.tcl,\
-	    $(LAYOUT_TILE_RESULTS)/2_4_floorplan_pdn.odb)
+	$(call layout_stamp,flow/scripts/tile_pdn.tcl flow/scripts/checks.tcl flow/scripts/floorplan_checks.tcl \
+	    $(LAYOUT_TILE_GRID_FILES),$(LAYOUT_TILE_RESULTS)/2_4_floorplan_pdn.odb)
 
 $(LAYOUT_TILE_STAMPS)/place.sha: layout-always
 	$(call layout_stamp,flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl flow/scripts/place_checks.tcl \
@@ -244,8 +249,8 @@ layout-tile-timing: layout-tile-place
 	@sed -n '1,3p' $(LAYOUT_TILE_REPORTS)/3_place_timing.rpt
 
 $(LAYOUT_TILE_STAMPS)/cts.sha: layout-always
-	$(call layout_stamp,flow/dpd_tile/cts.mk $(sort flow/dpd_tile/flow.sdc $(dir $(LAYOUT_CONFIG_dpd_tile))flow.sdc) $(LAYOUT_TILE_SDC) \
-	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl,\
+	$(call layout_stamp,flow/dpd_tile/cts.mk $(sort flow/dpd_tile/flow.sdc $(wildcard $(dir $(LAYOUT_CONFIG_dpd_tile))flow.sdc)) $(LAYOUT_TILE_SDC) \
+	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl $(LAYOUT_TILE_CTS_FILES),\
 	    $(LAYOUT_TILE_RESULTS)/4_1_cts.odb)
 
 $(LAYOUT_TILE_STAMPS)/route.sha: layout-always
