@@ -5,6 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include eco/eco.mk
+include eco/eco2/eco2.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk

@@ -6,7 +6,9 @@
 ECO_NAME := dpd_tile_eco1
 ECO_HOME := build/eco1
 ECO_SRC := $(ECO_HOME)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# ECO 1's own patches, by name and in the order in which they were always applied. ECO 2 keeps its patches in a
+# folder of its own, so that none of them reaches this copy, the 1.2 GHz grade or revision B0.
+ECO_PATCHES := eco/bench.patch eco/model.patch eco/rtl.patch
 ECO_COPIED := rtl tb model tests/cases
 ECO_DESIGN := eco/$(ECO_NAME).json
 ECO_STAMP := $(ECO_SRC)/patched
