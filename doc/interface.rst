@@ -186,7 +186,8 @@ Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero and 
      - RW1C
      - 0
      - 0 SYNC_MISPLACED, 1 LATE_SWAP, 2 FIFO_OVERFLOW, 3 FIFO_UNDERFLOW, 4 CON_SYNC_MISMATCH,
-       5 ARM_WHILE_BUSY, 6 OBS_ABORTED, 7 CLIPPED (release 1.1, ECO 1)
+       5 ARM_WHILE_BUSY, 6 OBS_ABORTED, 7 CLIPPED (release 1.1, ECO 1), 15:8 CLIP_CHAIN with
+       bit 8+c for chain c (revision B1, ECO 2)
    * - 0x0028
      - CAPTURE_CONTROL
      - RW
@@ -248,6 +249,15 @@ the swap's boundary, or CYCLE_COUNT is 40 past IN_STAMP of that boundary: words 
 cycles after the boundary still carry the old sets, so a clear made as soon as SWAP_COUNT changes
 can be followed by the flag set again by old-gain words.
 
+Per-chain clipping (ECO 2 of revision B1): FLAGS bit 8+c, CLIP_CHAIN[c], is set by every output word
+in which the saturation to 12 bits changed the I or Q part of chain c, with the timing of CLIPPED (from
+cycle W+1, whether or not the FIFO takes the word). A dropped group sets no bit, and only ``rst_dsp_n``
+clears them besides a write of 1. Each bit is cleared by a write of 1 to itself alone: bit 7 clears
+CLIPPED and no CLIP_CHAIN bit, and a write of 0 leaves a bit as it is. Firmware writes back exactly the
+bits that it read as 1, so that a chain that clips between the read and the clear stays flagged.
+Revisions without ECO 2 (releases 1.1 to 1.3 and revision B0) read bits 15:8 as 0 and ignore writes
+to them.
+
 Requests that meet
 ------------------
 
@@ -258,6 +268,12 @@ Requests that meet
      - Outcome
    * - FLAGS write of 1 and the flag's event in the same cycle
      - the flag stays set
+   * - FLAGS write of 1 to bit 8+c and a clipped word on another chain d in the same cycle
+     - bit 8+c is cleared and bit 8+d is set
+   * - FLAGS write of 1 to bit 7 while CLIP_CHAIN bits are set
+     - CLIPPED is cleared, every CLIP_CHAIN bit stays as it was
+   * - FLAGS read, a clipped word on chain c, then a write of the bits that the read returned
+     - CLIP_CHAIN[c] stays set if the read returned it as 0
    * - LOAD and ARM in one COMMAND write
      - both act: the swap and the trigger fall on the same boundary if the slices are ready
    * - LOAD while a swap is wanted

@@ -174,6 +174,28 @@ Q part of any of its eight chains, that is, when the rounded sum lies outside -2
   CYCLE_COUNT is 40 past the boundary, because a clear made as soon as SWAP_COUNT changes can be
   followed by the flag set again by words formed with the old sets.
 
+Per-chain clipping flags (ECO 2, revision B1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B1 adds CLIP_CHAIN, FLAGS bits 15:8, so that the firmware's gain loop can see which chains
+clipped. Bit 8+c belongs to chain c (0 to 7).
+
+- A word sets bit 8+c when ``sat`` to 12 bits changed the I part, the Q part or both of chain c.
+  The timing is that of CLIPPED: the word formed in cycle ``W`` sets its bits from cycle W+1,
+  whether or not the FIFO takes it. A word that clips sets CLIPPED and its chains' bits together.
+- Each bit is cleared by a write of 1 to itself and by nothing else but ``rst_dsp_n``. A write of 1
+  to bit 7 clears CLIPPED alone, and a write of 0 to any bit leaves it as it is. A write may clear
+  any set of bits at once.
+- An event on chain c in the cycle in which a write clears bit 8+c keeps the bit set. An event on
+  another chain in that cycle sets its own bit as usual.
+- A group dropped by a misplaced ``ch_sync`` forms no word and sets no bit.
+- ``rst_dsp_n`` clears all eight bits. No other reset changes them.
+
+Per-bit clearing is needed because words go on clipping between the firmware's read of FLAGS and
+its clear, which takes about 20 clk_dsp cycles to cross from clk_fab. A clear of all nine bits
+through bit 7 would lose a chain that clipped in that time. The firmware therefore writes back
+exactly the bits that it read as 1.
+
 Configuration and coefficient sets
 ----------------------------------
 
