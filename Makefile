@@ -17,6 +17,7 @@ include scripts/release.mk
 include scripts/pair.mk
 include scripts/grade.mk
 include scripts/grade_bench.mk
+include scripts/b0.mk
 include scripts/pins.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)

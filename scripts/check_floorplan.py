@@ -4,6 +4,7 @@
 import argparse
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -69,7 +70,9 @@ def read_lef(paths):
                 rects = [tuple(map(float, r)) for r in
                          re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
                 use = re.search(r"USE\s+(\w+)", pin.group(2))
-                pins[pin.group(1)] = (use.group(1) if use else "SIGNAL", rects)
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = (use.group(1) if use else "SIGNAL", rects,
+                                      direction.group(1) if direction else "INPUT")
             macros[match.group(1)] = {"size": tuple(map(float, size.groups())) if size else (0.0, 0.0),
                                       "class": kind.group(1) if kind else "CORE", "pins": pins}
     return macros, layers
@@ -198,7 +201,7 @@ def pin_side(pin, die, tolerance=0.5):
 def pin_facing(macro, orient):
     """Edge of the placed macro on which its signal pins stand."""
     width = macro["size"][0]
-    xs = [(r[0] + r[2]) / 2 for use, rects in macro["pins"].values() if use == "SIGNAL" for r in rects]
+    xs = [(r[0] + r[2]) / 2 for use, rects, _ in macro["pins"].values() if use == "SIGNAL" for r in rects]
     if not xs:
         return None
     near_left = sum(1 for x in xs if x < width / 2) > len(xs) / 2
@@ -212,6 +215,10 @@ def read_settings(config):
     settings = {}
     with open(config) as handle:
         for line in handle:
+            # A level that builds on another's settings includes them from its own folder.
+            include = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if include:
+                settings.update(read_settings(os.path.join(os.path.dirname(config), include.group(1))))
             match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -478,6 +485,127 @@ def check_scan_enable(design):
     return faults
 
 
+# SPARE CELLS
+SPARE_PREFIX = "spare_"
+SPARE_REACH = 12.0           # um from a cluster's planned point to each of its cells
+TIES = re.compile(r"^TIE(HI|LO)")
+CHAIN_LOADS = re.compile(r"^(SDF[HL]x|DLL|DHL|(CK)?BUF|(CK)?INV|HB)")
+
+
+def read_spare_plan(path):
+    cells, clusters = [], []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "cells":
+                cells = words[1:]
+            elif words[0] == "cluster" and len(words) == 6:
+                clusters.append({"name": words[1], "x": float(words[2]), "y": float(words[3]),
+                                 "clock": words[4], "label": words[5]})
+            else:
+                raise Fault(f"cannot read '{line.strip()}' in {path}")
+    if not cells or not clusters:
+        raise Fault(f"{path} names no cells or no clusters")
+    return cells, clusters
+
+
+def check_spares(design, stage, plan_path, macros):
+    """Holds the spares of a DEF to the plan: present, tied, unread, placed, on their clock."""
+    cells, clusters = read_spare_plan(plan_path)
+    faults = []
+    components = design["components"]
+    nets = design["nets"]
+    by_pin = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            by_pin[(inst, pin)] = net
+    port_of_net = {}
+    for name, pin in design["pins"].items():
+        port_of_net.setdefault(pin["net"], name)
+
+    def direction(master, pin):
+        return macros.get(master, {}).get("pins", {}).get(pin, ("SIGNAL", [], "INPUT"))
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst != "PIN" and inst in components:
+                if direction(components[inst]["master"], pin)[2] == "OUTPUT":
+                    return inst, pin
+        return None
+
+    def clock_source(net):
+        """The port that a clock net is driven from, through buffers and inverters."""
+        for _ in range(64):
+            if net in port_of_net:
+                return port_of_net[net]
+            found = driver(net)
+            if found is None or not re.match(r"^(CK)?(BUF|INV|HB)", components[found[0]]["master"]):
+                return None
+            inputs = [by_pin.get((found[0], p)) for p, d in macros[components[found[0]]["master"]]["pins"].items()
+                      if d[0] == "SIGNAL" and d[2] == "INPUT"]
+            net = inputs[0] if inputs else None
+        return None
+
+    spares = {n for n in components if n.startswith(SPARE_PREFIX)}
+    counted = set()
+    area = 0.0
+    for cluster in clusters:
+        prefix = f"{SPARE_PREFIX}{cluster['name']}_"
+        members = sorted(n for n in spares if n.startswith(prefix))
+        counted.update(members)
+        have = sorted(components[n]["master"] for n in members)
+        if have != sorted(cells):
+            missing = sorted(set(cells) - set(have)) or "a cell"
+            faults.append(f"{stage}: cluster {cluster['name']} holds {len(members)} of {len(cells)} spares, "
+                          f"missing {missing}")
+        for name in members:
+            component = components[name]
+            master = component["master"]
+            area += macros[master]["size"][0] * macros[master]["size"][1]
+            if component["status"] != "FIXED":
+                faults.append(f"{stage}: {name} is {component['status']}, not FIXED")
+            elif math.hypot(component["x"] - cluster["x"], component["y"] - cluster["y"]) > SPARE_REACH:
+                faults.append(f"{stage}: {name} stands {math.hypot(component['x'] - cluster['x'], component['y'] - cluster['y']):.1f} um "
+                              f"from its cluster's point")
+            for pin, (use, _, kind) in macros[master]["pins"].items():
+                if use != "SIGNAL":
+                    continue
+                net = by_pin.get((name, pin))
+                if kind == "INPUT":
+                    if net is None:
+                        if pin == "SI" and stage == "floorplan":
+                            continue
+                        faults.append(f"{stage}: {name}/{pin} is floating")
+                    elif pin == "CLK":
+                        source = clock_source(net)
+                        if source != cluster["clock"]:
+                            faults.append(f"{stage}: {name}/CLK is on {source or 'no port'}, the plan {cluster['clock']}")
+                    elif pin in ("SE", "SI"):
+                        continue
+                    else:
+                        tie = driver(net)
+                        if tie is None or not TIES.match(components[tie[0]]["master"]):
+                            faults.append(f"{stage}: {name}/{pin} is not tied")
+                elif net is not None:
+                    loads = [(i, p) for i, p in nets.get(net, []) if (i, p) != (name, pin)]
+                    if TIES.match(master):
+                        read = [f"{i}/{p}" for i, p in loads if not i.startswith(SPARE_PREFIX)]
+                    elif master.startswith("SDF"):
+                        read = [f"{i}/{p}" for i, p in loads if i != "PIN"
+                                and not (CHAIN_LOADS.match(components.get(i, {}).get("master", ""))
+                                         and p in ("SI", "D", "A"))]
+                    else:
+                        read = [f"{i}/{p}" for i, p in loads]
+                    if read:
+                        faults.append(f"{stage}: {name}/{pin} is read by {read[0]}")
+    for name in sorted(spares - counted):
+        faults.append(f"{stage}: {name} is in no cluster of the plan")
+    figures = {f"{stage}_spares": len(spares), f"{stage}_spare_area_um2": round(area, 3)}
+    return faults, figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, choices=sorted(TARGETS))
@@ -488,6 +616,7 @@ def main():
     parser.add_argument("--plan", required=True, help="plan.json of the floorplan sizes")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files, such as block abstracts")
+    parser.add_argument("--spares", help="the level's spare plan: every spare is checked at the floorplan and in --def")
     args = parser.parse_args()
 
     try:
@@ -502,8 +631,14 @@ def main():
             limits = tomllib.load(handle)
         with open(args.plan) as handle:
             plan = json.load(handle)[args.design]
-        faults, figures = check(args.design, read_def(args.placed), read_def(args.floorplan_def), macros,
-                                layers, read_settings(args.config), limits, plan)
+        placed, start = read_def(args.placed), read_def(args.floorplan_def)
+        faults, figures = check(args.design, placed, start, macros, layers, read_settings(args.config), limits, plan)
+        if args.spares:
+            stage = "final" if "6_final" in os.path.basename(args.placed) else "placed"
+            for stage, design in (("floorplan", start), (stage, placed)):
+                spare_faults, spare_figures = check_spares(design, stage, args.spares, macros)
+                faults += spare_faults
+                figures.update(spare_figures)
     except (Fault, OSError, KeyError, ValueError, AttributeError) as error:
         print(f"check_floorplan {args.design}: FAIL, cannot check: {error}")
         return 1
