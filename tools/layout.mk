@@ -419,3 +419,36 @@ layout-eco: layout-tile-final $(ECO_EDITS) $(LAYOUT_TILE_STAMPS)/eco.sha
 	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl \
 	        ECO_REPORTS=$(CURDIR)/$(LAYOUT_ECO_REPORTS) RUN_LOG_NAME_STEM=6_eco_report; \
 	fi
+
+# METAL-ONLY ECO
+# A change on spare cells works on the routed tile as ECO 1 does, which it only reads, and writes its database as
+# the fill stage of a flow variant of its own; its edits take spares and route the changed nets, and add, remove,
+# move or resize no cell. The flow's final report and GDS merge then run on it, and the worst paths through the
+# taken spares are reported from the final database.
+LAYOUT_SPARE_ECO_VARIANT ?= b1
+LAYOUT_SPARE_ECO_EDITS ?=
+LAYOUT_SPARE_ECO_RESULTS = $(LAYOUT_TILE_HOME)/results/asap7/dpd_tile/$(LAYOUT_SPARE_ECO_VARIANT)
+LAYOUT_SPARE_ECO_REPORTS = $(LAYOUT_TILE_HOME)/reports/asap7/dpd_tile/$(LAYOUT_SPARE_ECO_VARIANT)
+LAYOUT_SPARE_ECO_LOGS = $(LAYOUT_TILE_HOME)/logs/asap7/dpd_tile/$(LAYOUT_SPARE_ECO_VARIANT)
+
+$(LAYOUT_TILE_STAMPS)/spare_eco.sha: layout-always $(LAYOUT_SPARE_ECO_EDITS)
+	$(call layout_stamp,flow/scripts/eco_spares_apply.tcl flow/scripts/eco_report.tcl $(LAYOUT_SPARE_ECO_EDITS) \
+	    $(LAYOUT_TILE_RESULTS)/6_final.odb,\
+	    $(LAYOUT_SPARE_ECO_RESULTS)/6_final.gds)
+
+.PHONY: layout-spare-eco
+layout-spare-eco: LAYOUT_TIMEOUT = $(LAYOUT_LATE_TIMEOUT)
+layout-spare-eco: layout-tile-final $(LAYOUT_SPARE_ECO_EDITS) $(LAYOUT_TILE_STAMPS)/spare_eco.sha
+	@if [ -f $(LAYOUT_SPARE_ECO_RESULTS)/6_final.gds ]; then echo "layout-spare-eco: up to date"; else \
+	    rm -rf $(LAYOUT_SPARE_ECO_RESULTS) $(LAYOUT_SPARE_ECO_REPORTS) $(LAYOUT_SPARE_ECO_LOGS) && \
+	    mkdir -p $(LAYOUT_SPARE_ECO_RESULTS) $(LAYOUT_SPARE_ECO_REPORTS) $(LAYOUT_SPARE_ECO_LOGS) && \
+	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_SPARE_ECO_VARIANT) run \
+	        RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_spares_apply.tcl ECO_BASE=$(CURDIR)/$(LAYOUT_TILE_RESULTS) \
+	        ECO_EDITS=$(CURDIR)/$(LAYOUT_SPARE_ECO_EDITS) ECO_REPORTS=$(CURDIR)/$(LAYOUT_SPARE_ECO_REPORTS) \
+	        RUN_LOG_NAME_STEM=6_0_eco && \
+	    cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_SPARE_ECO_RESULTS)/6_1_fill.sdc && \
+	    cp $(LAYOUT_TILE_RESULTS)/6_final.sdc $(LAYOUT_SPARE_ECO_RESULTS)/6_final.sdc && \
+	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_SPARE_ECO_VARIANT) do-6_report do-gds && \
+	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_SPARE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl \
+	        ECO_REPORTS=$(CURDIR)/$(LAYOUT_SPARE_ECO_REPORTS) RUN_LOG_NAME_STEM=6_eco_report; \
+	fi

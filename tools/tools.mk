@@ -78,6 +78,23 @@ $(ECO_SYNTH): $(SYN_DIR)/dpd_tile_eco1.synth.sha
 	    || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
+# ECO 2's RTL with the release's settings: the reference for revision B1's equivalence and for its new logic.
+$(SYN_DIR)/dpd_tile_b1.synth.sha: content-stamps-always $(ECO2_STAMP)
+	$(call content_stamp,$(SYNTH_TCL) $(ECO2_DESIGN) $(ECO2_SOURCES) $(TILE_SDC) $(SIGNOFF_SDC_HELPER) \
+	    $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(GATESYN_VERSION)' dpd_tile_b1 blackbox dpd_slice)
+
+$(ECO2_SYNTH): $(SYN_DIR)/dpd_tile_b1.synth.sha
+	@mkdir -p $(SYN_DIR) $(@D)
+	printf '%s\n' $(ECO2_SOURCES) > $(SYN_DIR)/dpd_tile_b1.files
+	gatesyn $(SYNTH_TCL) dpd_tile $(@D) $(TILE_SDC) $(SYN_DIR)/dpd_tile_b1.files dpd_slice > $(@D)/synth.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+# A metal-only change's new logic, written as a module of its own, mapped onto the spare cells' types alone.
+# $(1) module file, $(2) output netlist, $(3) the spare plan that names the types
+SPARE_SYNTH_TCL := tools/spare_synth.tcl
+spare_synth = gatesyn $(SPARE_SYNTH_TCL) $(1) $(2) $(3) > $(2:.v=.log) 2>&1 || { rm -f $(2); tail -n 30 $(2:.v=.log); exit 1; }
+
 $(addprefix $(SLICE_SYNTH_DIR)/,cell_usage.txt units.tsv summary.txt): $(SYNTH_slice) ;
 $(addprefix $(TILE_SYNTH_DIR)/,cell_usage.txt units.tsv summary.txt): $(SYNTH_tile) ;
 
