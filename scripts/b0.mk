@@ -39,9 +39,9 @@ SPARE_LEFS = $(foreach vt,R L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_
 .PHONY: b0-spare-plans
 b0-spare-plans: layout-sizes eco-source
 	$(MAKE) --no-print-directory $(B0_PLAIN_VARIABLES) layout-slice-global-place layout-tile-global-place
-	python3 scripts/spare_plan.py --design dpd_slice --def $(B0_PLAIN_SLICE_DEF) $(SPARE_LEFS) --clusters 23 \
+	python3 scripts/spare_plan.py --design dpd_slice --def $(B0_PLAIN_SLICE_DEF) $(SPARE_LEFS) --area 41.6 \
 	    --clock clk --bin 24 --source "the global placement of revision B0's slice without spares" --out $(B0_SLICE_PLAN)
-	python3 scripts/spare_plan.py --design dpd_tile --def $(B0_PLAIN_TILE_DEF) $(SPARE_LEFS) --clusters 19 \
+	python3 scripts/spare_plan.py --design dpd_tile --def $(B0_PLAIN_TILE_DEF) $(SPARE_LEFS) --area 34.4 \
 	    --clock clk_dsp --bin 40 --source "the global placement of revision B0's tile without spares" --out $(B0_TILE_PLAN)
 
 # Both levels of B0 to GDS, with the slice's views.

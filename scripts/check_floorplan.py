@@ -493,27 +493,30 @@ CHAIN_LOADS = re.compile(r"^(SDF[HL]x|DLL|DHL|(CK)?BUF|(CK)?INV|HB)")
 
 
 def read_spare_plan(path):
-    cells, clusters = [], []
+    kinds, clusters = {}, []
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if words[0] == "cells":
-                cells = words[1:]
-            elif words[0] == "cluster" and len(words) == 6:
+            if words[0] == "cells" and len(words) > 2:
+                kinds[words[1]] = words[2:]
+            elif words[0] == "cluster" and len(words) == 7:
                 clusters.append({"name": words[1], "x": float(words[2]), "y": float(words[3]),
-                                 "clock": words[4], "label": words[5]})
+                                 "clock": words[4], "label": words[5], "kind": words[6]})
             else:
                 raise Fault(f"cannot read '{line.strip()}' in {path}")
-    if not cells or not clusters:
+    if not kinds or not clusters:
         raise Fault(f"{path} names no cells or no clusters")
-    return cells, clusters
+    for cluster in clusters:
+        if cluster["kind"] not in kinds:
+            raise Fault(f"cluster {cluster['name']} is of kind {cluster['kind']}, which {path} does not list")
+    return kinds, clusters
 
 
 def check_spares(design, stage, plan_path, macros):
     """Holds the spares of a DEF to the plan: present, tied, unread, placed, on their clock."""
-    cells, clusters = read_spare_plan(plan_path)
+    kinds, clusters = read_spare_plan(plan_path)
     faults = []
     components = design["components"]
     nets = design["nets"]
@@ -555,6 +558,7 @@ def check_spares(design, stage, plan_path, macros):
         prefix = f"{SPARE_PREFIX}{cluster['name']}_"
         members = sorted(n for n in spares if n.startswith(prefix))
         counted.update(members)
+        cells = kinds[cluster["kind"]]
         have = sorted(components[n]["master"] for n in members)
         if have != sorted(cells):
             missing = sorted(set(cells) - set(have)) or "a cell"

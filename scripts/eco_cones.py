@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 
 import argparse
+import itertools
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -190,6 +192,9 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
 
+LIBERTY_TEXT = {}        # cell -> {pin: the Liberty function as written}
+
+
 def read_liberty_functions(paths):
     import gzip
     functions = {}
@@ -212,6 +217,7 @@ def read_liberty_functions(paths):
                     expression = match.group(1)
                     python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
                     functions.setdefault(cell, {})[pin] = compile(python, cell + "." + pin, "eval")
+                    LIBERTY_TEXT.setdefault(cell, {})[pin] = python
     return functions
 
 
@@ -287,6 +293,9 @@ def main():
     parser.add_argument("--prefix", default="eco1", help="prefix of new gate and net names")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--keep-base", action="store_true",
+                        help="a metal-only change: no base gate is removed, the rewired ones are left in place")
+    parser.add_argument("--module", help="also write the new gates as a module of their own, for mapping")
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
@@ -400,6 +409,7 @@ def main():
     register_outputs = {}
 
     gates = {}
+    gates_by_name = {}
 
     def realize_gate(instance, pin):
         if instance in gates:
@@ -407,6 +417,7 @@ def main():
         else:
             name = "%s_g%d" % (args.prefix, len(new_gates))
             new_gates.append(name)
+            gates_by_name[name] = reference.cells[instance]
             outputs = {}
             gates[instance] = (name, outputs)
             edits.append(("cell", name, reference.cells[instance], instance))
@@ -425,6 +436,82 @@ def main():
         for pin, net in sorted(reference.pins[instance].items()):
             if reference.direction(instance, pin) == "output":
                 edits.append(("connect", instance, pin, realize_register_output(instance, pin)))
+    # BASE TERMS
+    # In a metal-only change the old logic of a changed register input stays. Where the new function is the old
+    # one joined with a single net of the reference (an OR or an AND), only that net's cone is new, and one gate
+    # joins it to the old net.
+    def cone_size(net, limit=400):
+        seen, frontier = set(), [net]
+        while frontier and len(seen) < limit:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            driver = reference.driver.get(current)
+            if driver is None or driver[0] == "" or is_leaf_master(reference.cells[driver[0]]):
+                continue
+            if current != net and existing.get(reference_simulation.of(current)) is not None:
+                continue
+            seen.add(current)
+            instance = driver[0]
+            frontier += [n for p, n in reference.pins[instance].items() if reference.direction(instance, p) != "output"]
+        return len(seen)
+
+    def base_term(net, old):
+        """Nets of the reference whose AND, joined to the old input by an OR, gives the new function."""
+        target = reference_simulation.of(net)
+        before = layout_simulation.of(old)
+        needed = target & ~before
+        if before & ~target or not needed:
+            return None
+        candidates, frontier, seen = [], [net], set()
+        while frontier and len(seen) < 4000:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            value = reference_simulation.of(current)
+            for inverted, word in ((False, value), (True, ~value & MASK)):
+                if word & needed == needed and word != target:
+                    candidates.append((cone_size(current) + inverted, (current, inverted), word))
+            driver = reference.driver.get(current)
+            if driver is None or driver[0] == "" or is_leaf_master(reference.cells[driver[0]]):
+                continue
+            instance = driver[0]
+            frontier += [n for p, n in reference.pins[instance].items() if reference.direction(instance, p) != "output"]
+        candidates = sorted(candidates)[:40]
+        best = None
+        for count in (1, 2, 3):
+            for group in itertools.combinations(candidates, count):
+                value = MASK
+                for _, _, part in group:
+                    value &= part
+                if before | value == target:
+                    size = sum(g[0] for g in group) + count
+                    if best is None or size < best[0]:
+                        best = (size, [g[1] for g in group])
+            if best is not None:
+                return best[1]
+        return None
+
+    def new_gate(kind, inputs):
+        name = "%s_g%d" % (args.prefix, len(new_gates))
+        new_gates.append(name)
+        gates_by_name[name] = kind
+        edits.append(("cell", name, kind, "the old input joined with the new term"))
+        for pin, net in zip("ABC", inputs):
+            edits.append(("connect", name, pin, net))
+        output = new_net("%s_n%d" % (args.prefix, len(new_nets)))
+        edits.append(("connect", name, "Y", output))
+        return output
+
+    def realize_joined(old, terms):
+        parts = [new_gate("INVx1_ASAP7_75t_R", [realize(term)]) if inverted else realize(term)
+                 for term, inverted in terms]
+        if len(parts) > 1:
+            parts = [new_gate({2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R"}[len(parts)], parts)]
+        anchors["base term"] += 1
+        return new_gate("OR2x2_ASAP7_75t_R", [old, parts[0]])
+
     rewired = []
     for instance, pin, net in changed:
         if instance in new_registers:
@@ -433,8 +520,14 @@ def main():
             edits.append(("connect", instance, pin, realize(net)))
         elif instance:
             old = layout_net(instance, pin)
+            terms = base_term(net, old) if args.keep_base else None
+            if terms is not None:
+                target = realize_joined(old, terms)
+                realized[net] = target
+            else:
+                target = realize(net)
             edits.append(("disconnect", instance, pin))
-            edits.append(("connect", instance, pin, realize(net)))
+            edits.append(("connect", instance, pin, target))
             rewired.append((instance, pin, old))
         else:
             fail("output port %s changes, which is not handled" % net)
@@ -464,8 +557,55 @@ def main():
             if layout.direction(instance, pin) != "output":
                 removed_loads[other] += 1
                 queue.append(other)
+    if args.keep_base:
+        swept = []
     for instance in swept:
         edits.append(("remove", instance))
+
+    # PATCH MODULE
+    # The new gates as continuous assignments of their cells' functions, between the nets that the layout already
+    # has (inputs) and the nets that registers and rewired pins take (outputs), for a mapping of their own.
+    patch = None
+    if args.module:
+        gate_outputs = {}
+        gate_inputs = {}
+        for edit in edits:
+            if edit[0] == "connect" and edit[1] in gates_by_name:
+                if directions[gates_by_name[edit[1]]].get(edit[2]) == "output":
+                    gate_outputs[edit[3]] = (edit[1], edit[2])
+                else:
+                    gate_inputs.setdefault(edit[1], {})[edit[2]] = edit[3]
+        taken = set()
+        for edit in edits:
+            if edit[0] == "connect" and edit[1] not in gates_by_name:
+                taken.add(edit[3])
+        outputs = sorted(n for n in gate_outputs if n in taken)
+        inputs = sorted(set(n for pins in gate_inputs.values() for n in pins.values()) - set(gate_outputs))
+        names = {}
+        for index, net in enumerate(inputs):
+            names[net] = "in_%d" % index
+        for index, net in enumerate(outputs):
+            names[net] = "out_%d" % index
+        for net in sorted(gate_outputs):
+            names.setdefault(net, "w_%d" % len(names))
+        lines = ["module %s (%s);" % (os.path.splitext(os.path.basename(args.module))[0],
+                                      ", ".join(names[n] for n in inputs + outputs))]
+        lines += ["  input %s;" % names[n] for n in inputs]
+        lines += ["  output %s;" % names[n] for n in outputs]
+        lines += ["  wire %s;" % names[n] for n in sorted(gate_outputs) if n not in outputs]
+        for net in sorted(gate_outputs):
+            gate, pin = gate_outputs[net]
+            master = gates_by_name[gate]
+            text = LIBERTY_TEXT.get(master, {}).get(pin)
+            if text is None:
+                fail("no function for pin %s of %s" % (pin, master))
+            pins = gate_inputs.get(gate, {})
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: names[pins[m.group(1)]], text)
+            lines.append("  assign %s = %s;  // %s %s" % (names[net], expression, gate, master))
+        lines.append("endmodule")
+        with open(args.module, "w") as handle:
+            handle.write("// Generated by scripts/eco_cones.py. Do not edit.\n" + "\n".join(lines) + "\n")
+        patch = {"inputs": {names[n]: n for n in inputs}, "outputs": {names[n]: n for n in outputs}}
 
     # OUTPUT
     with open(args.tcl, "w") as handle:
@@ -493,6 +633,12 @@ def main():
         "rewired": ["%s/%s" % (i, p) for i, p, _ in rewired],
         "swept": swept,
         "anchors": dict(anchors),
+        "registers": {instance: {"master": scan_masters[reference.cells[instance]],
+                                 "pins": {pin: (register_outputs.get((instance, pin)) or realized.get(net, net))
+                                          for pin, net in sorted(reference.pins[instance].items())}}
+                      for instance in new_registers},
+        "rewired_to": {"%s/%s" % (i, p): realized[n] for i, p, n in changed if i and i not in new_registers},
+        "patch": patch,
     }
     json.dump(summary, open(args.summary, "w"), indent=2)
     print("eco cones: %d changed endpoints, %d new registers, %d new gates, %d rewired pins, %d swept gates"

@@ -6,28 +6,35 @@ import re
 import sys
 from collections import defaultdict
 
-# CLUSTER
-# Two flops of the cluster's clock, the commonest small gates, two buffers for
-# repeaters and hold delay, and one tie cell of each kind for the inputs.
-CLUSTER = [
-    "SDFHx1_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R",
-    "INVx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R",
-    "NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R",
-    "AOI21x1_ASAP7_75t_R", "OAI21x1_ASAP7_75t_R", "AOI22x1_ASAP7_75t_R",
-    "XOR2x1_ASAP7_75t_R",
-    "BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R",
-    "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R",
-]
+# CLUSTERS
+# A cluster holds two flops of its clock, the commonest small gates, two
+# buffers for repeaters and hold delay, and one tie cell of each kind. Beside
+# the register bank, where a change to the registers' decode and flags needs
+# many small gates, a logic cluster holds three NAND2 and NOR2 and four
+# inverters in place of one and two.
+FLOPS = ["SDFHx1_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R"]
+BUFFERS_AND_TIES = ["BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"]
+KINDS = {
+    "standard": FLOPS + ["INVx1_ASAP7_75t_R"] * 2 + ["NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R",
+                "AOI21x1_ASAP7_75t_R", "OAI21x1_ASAP7_75t_R", "AOI22x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R"]
+                + BUFFERS_AND_TIES,
+    "logic": FLOPS + ["INVx1_ASAP7_75t_R"] * 4 + ["NAND2x1_ASAP7_75t_R"] * 3 + ["NOR2x1_ASAP7_75t_R"] * 3
+             + ["AOI21x1_ASAP7_75t_R"] * 2 + ["OAI21x1_ASAP7_75t_R", "AOI22x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R"]
+             + BUFFERS_AND_TIES,
+}
 
 # EXTRA CLUSTERS
-# Beside the logic where the block's changes have landed, and beside the logic
-# of the other clocks: name pattern, clusters, clock, label.
+# Beside the logic where the block's changes have landed so far, and beside the
+# logic of the other clocks: name pattern, clusters, clock, label, kind. A
+# pattern that starts with < names the logic that feeds the matching register,
+# two gates deep, here the saturation of the summer's output stage.
 EXTRA = {
     "dpd_tile": [
-        (r"^u_control/u_registers/(flags|response_rdata)", 4, "clk_dsp", "register_bank"),
-        (r"^u_summer/word_pair_clipped", 4, "clk_dsp", "summer_output"),
-        (r"^u_control/u_ahb_slave/", 1, "clk_fab", "ahb_slave"),
-        (r"^u_obs_capture/", 1, "clk_obs", "observation_capture"),
+        (r"^u_control/u_registers/(flags|response_rdata)", 6, "clk_dsp", "register_bank", "logic"),
+        (r"^u_summer/word_pair_clipped", 2, "clk_dsp", "summer_output", "standard"),
+        (r"<u_summer/word_pair_clipped\[3\]", 2, "clk_dsp", "summer_saturation", "standard"),
+        (r"^u_control/u_ahb_slave/", 1, "clk_fab", "ahb_slave", "standard"),
+        (r"^u_obs_capture/", 1, "clk_obs", "observation_capture", "standard"),
     ],
     "dpd_slice": [],
 }
@@ -73,13 +80,34 @@ def read_def(path, sizes):
         y = int(place.group(2)) / units + height / 2
         cells[name] = (master, x, y, width * height)
     clocks = {}
+    pins = {}
+    nets = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1), re.S | re.M):
         net = unescape(match.group(1))
-        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+        nets[net] = [(unescape(i), p) for i, p in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+        for instance, pin in nets[net]:
+            pins[(instance, pin)] = net
             if pin == "CLK":
-                clocks[unescape(instance)] = net
-    return cells, clocks
+                clocks[instance] = net
+    return cells, clocks, (pins, nets)
+
+
+def fan_in(pattern, logic, connections, depth):
+    """Cells that drive the D pins of the matching registers, so many gates deep."""
+    pins, nets = connections
+    found = set()
+    frontier = [pins[(n, "D")] for n in sorted(logic) if re.match(pattern, n) and (n, "D") in pins]
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            for instance, pin in nets.get(net, []):
+                if instance in logic and pin in ("Y", "CON", "SN") and instance not in found:
+                    found.add(instance)
+                    following += [pins[(instance, p)] for p in ("A", "B", "A1", "A2", "B1", "B2", "C", "D")
+                                  if (instance, p) in pins]
+        frontier = following
+    return sorted(found)
 
 
 def centroid(members):
@@ -116,7 +144,7 @@ def main():
     parser.add_argument("--design", required=True, choices=sorted(EXTRA))
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF before the clock tree")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--clusters", type=int, required=True, help="clusters in all")
+    parser.add_argument("--area", type=float, required=True, help="spare area in all, um2")
     parser.add_argument("--clock", required=True, help="clock of clusters in regions without flops")
     parser.add_argument("--bin", type=float, default=24.0, help="region size, um")
     parser.add_argument("--source", required=True, help="what the placed DEF is, for the file's first line")
@@ -124,28 +152,32 @@ def main():
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    missing = [m for m in CLUSTER if m not in sizes]
+    missing = sorted({m for cells in KINDS.values() for m in cells if m not in sizes})
     if missing:
         fail("no LEF size for %s" % ", ".join(missing))
-    cells, clocks = read_def(args.placed, sizes)
+    cells, clocks, connections = read_def(args.placed, sizes)
     logic = {n: c for n, c in cells.items() if not SKIPPED.match(c[0]) and c[3] < 50.0}
     if not logic:
         fail("no placed standard cells in %s" % args.placed)
 
     # EXTRA CLUSTERS
     clusters = []
-    for pattern, count, clock, label in EXTRA[args.design]:
-        members = [(n,) + logic[n][1:] for n in sorted(logic) if re.match(pattern, n)]
+    for pattern, count, clock, label, kind in EXTRA[args.design]:
+        if pattern.startswith("<"):
+            members = [(n,) + logic[n][1:] for n in fan_in(pattern[1:], logic, connections, 2)]
+        else:
+            members = [(n,) + logic[n][1:] for n in sorted(logic) if re.match(pattern, n)]
         if clock != args.clock:
             members = [m for m in members if clocks.get(m[0]) == clock] or members
         if len(members) < count:
             fail("group %s has %d cells for %d clusters" % (label, len(members), count))
         for index, part in enumerate(split_by_location(members, count)):
             x, y = centroid(part)
-            clusters.append(("%s_%d" % (label, index), x, y, clock, label))
-    base = args.clusters - len(clusters)
+            clusters.append(("%s_%d" % (label, index), x, y, clock, label, kind))
+    kind_area = {kind: sum(sizes[m][0] * sizes[m][1] for m in cells) for kind, cells in KINDS.items()}
+    base = int((args.area - sum(kind_area[c[5]] for c in clusters)) // kind_area["standard"])
     if base < 1:
-        fail("%d clusters leave none for the regions" % args.clusters)
+        fail("%.3f um2 leaves no cluster for the regions" % args.area)
 
     # REGIONS
     # Clusters go to regions in proportion to their standard-cell area, by
@@ -173,19 +205,18 @@ def main():
                 if member[0] in clocks:
                     votes[clocks[member[0]]] += member[3]
             clock = max(sorted(votes), key=lambda c: votes[c]) if votes else args.clock
-            clusters.append(("region_%d_%d_%d" % (key[0], key[1], index), x, y, clock, "area"))
+            clusters.append(("region_%d_%d_%d" % (key[0], key[1], index), x, y, clock, "area", "standard"))
 
     # PLAN
-    area = sum(sizes[m][0] * sizes[m][1] for m in CLUSTER)
+    total_area = sum(kind_area[c[5]] for c in clusters)
     with open(args.out, "w") as handle:
         handle.write("# Generated by scripts/spare_plan.py from %s. Do not edit.\n" % args.source)
-        handle.write("# %d clusters of %.4f um2, %.3f um2 in all; positions in um\n"
-                     % (len(clusters), area, area * len(clusters)))
-        handle.write("cells %s\n" % " ".join(CLUSTER))
-        for name, x, y, clock, label in clusters:
-            handle.write("cluster %s %.3f %.3f %s %s\n" % (name, x, y, clock, label))
-    print("spare plan %s: %d clusters (%d by area), %.3f um2" % (args.design, len(clusters), base,
-                                                                  area * len(clusters)))
+        handle.write("# %d clusters, %.3f um2 of %.3f um2; positions in um\n" % (len(clusters), total_area, args.area))
+        for kind in sorted(KINDS):
+            handle.write("cells %s %s\n" % (kind, " ".join(KINDS[kind])))
+        for name, x, y, clock, label, kind in clusters:
+            handle.write("cluster %s %.3f %.3f %s %s %s\n" % (name, x, y, clock, label, kind))
+    print("spare plan %s: %d clusters (%d by area), %.3f um2" % (args.design, len(clusters), base, total_area))
 
 
 if __name__ == "__main__":

@@ -81,3 +81,48 @@ eco2-released-sources-case: $(ECO_STAMP) $(ECO2_STAMP)
 	    echo "case leaked sources: the comparison passed ECO 2's copy"; exit 1; fi
 	@changed=$$(diff $(ECO2_RELEASED_LIST) $(ECO2_HOME)/leaked_sources.sha256 | grep -c '^>'); \
 	    echo "case leaked sources: $$changed files differ"; [ $$changed -eq 4 ]
+
+# METAL-ONLY CHANGE ON REVISION B0
+# The cones that ECO 2 alters are derived from its synthesis against B0's routed tile, with no base gate removed.
+# The new gates, written as a module of their own, are mapped onto the spare types alone, and each new cell and
+# register is given an unused spare of its type (a flop of its own clock) near its pins. ECO2_STAGE names the B0
+# tile stage that the change is derived on: the routed tile for revision B1, the placed one for the trial that
+# decides the spare plan before B0 is routed.
+ECO2_BASE_RESULTS := build/dpd_tile_b0/layout/results/asap7/dpd_tile/base
+ECO2_BASE_SYNTH := build/dpd_tile_b0/synth/netlist.v
+ECO2_STAGE ?= 6_final
+ECO2_WORK = $(ECO2_HOME)/$(ECO2_STAGE)
+ECO2_PLAN := flow/dpd_tile_b0/spares.txt
+# A spare may stand at most this far, um, from the best place of its cell, the box of median points of its pins.
+ECO2_REACH ?= 80
+ECO2_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef) \
+    build/dpd_slice_b0/layout/views/dpd_slice.lef
+
+$(ECO2_WORK)/cones.json: $(ECO2_SYNTH) $(ECO2_BASE_SYNTH) $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --base $(ECO2_BASE_SYNTH) --reference $(ECO2_SYNTH) \
+	    --layout $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).v $(addprefix --lef ,$(ECO2_LEFS)) \
+	    $(addprefix --liberty ,$(SYNTH_CELL_LIBS)) --prefix eco2 --keep-base --module $(@D)/eco2_patch.v \
+	    --tcl $(@D)/cones.tcl --summary $@
+
+$(ECO2_WORK)/mapped.v: $(ECO2_WORK)/cones.json $(ECO2_PLAN) $(SPARE_SYNTH_TCL)
+	$(call spare_synth,$(@D)/eco2_patch.v,$@,$(ECO2_PLAN))
+
+$(ECO2_WORK)/edits.tcl: $(ECO2_WORK)/mapped.v $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).def scripts/eco_spares.py
+	python3 scripts/eco_spares.py --summary $(@D)/cones.json --mapped $(@D)/mapped.v \
+	    --def $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).def --plan $(ECO2_PLAN) $(addprefix --lef ,$(ECO2_LEFS)) \
+	    --reach $(ECO2_REACH) --tcl $@.new --report $(@D)/spares_taken.txt
+	mv $@.new $@
+
+# The trial on B0's placement.
+.PHONY: eco2-trial
+eco2-trial: eco2-source
+	$(MAKE) --no-print-directory ECO2_STAGE=3_3_place_gp $(ECO2_HOME)/3_3_place_gp/edits.tcl
+
+# Revision B1: the change on B0's routed tile, routed, with its final report and GDS.
+.PHONY: eco2-layout
+eco2-layout: eco2-source
+	$(B0_MAKE) layout-tile-final
+	$(MAKE) --no-print-directory $(ECO2_HOME)/6_final/edits.tcl
+	$(B0_MAKE) LAYOUT_SPARE_ECO_EDITS=$(ECO2_HOME)/6_final/edits.tcl layout-spare-eco

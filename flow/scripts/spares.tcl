@@ -13,7 +13,7 @@ if { $scan_enable == "NULL" } {
   error "spares: no net scan_en"
 }
 
-set masters {}
+set kinds [dict create]
 set clusters {}
 set handle [open $plan_file]
 while { [gets $handle line] >= 0 } {
@@ -22,18 +22,20 @@ while { [gets $handle line] >= 0 } {
   }
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
-    cells { set masters [lrange $words 1 end] }
+    cells { dict set kinds [lindex $words 1] [lrange $words 2 end] }
     cluster { lappend clusters [lrange $words 1 end] }
     default { error "spares: cannot read '$line' in $plan_file" }
   }
 }
 close $handle
-if { $masters == {} } {
+if { [dict size $kinds] == 0 } {
   error "spares: $plan_file names no cells"
 }
-foreach name $masters {
-  if { [$db findMaster $name] == "NULL" } {
-    error "spares: no master $name"
+dict for {kind masters} $kinds {
+  foreach name $masters {
+    if { [$db findMaster $name] == "NULL" } {
+      error "spares: no master $name"
+    }
   }
 }
 
@@ -156,7 +158,10 @@ proc pin_of { inst names } {
 # CLUSTERS
 set added 0
 foreach cluster $clusters {
-  lassign $cluster name x_um y_um clock label
+  lassign $cluster name x_um y_um clock label kind
+  if { ![dict exists $kinds $kind] } {
+    error "spares: cluster $name is of kind $kind, which the plan does not list"
+  }
   set x [expr { round($x_um * $dbu) }]
   set y [expr { round($y_um * $dbu) }]
   set clock_net [$block findNet $clock]
@@ -168,7 +173,7 @@ foreach cluster $clusters {
   set zero [odb::dbNet_create $block ${prefix}_zero]
   set flops 0
   set index 0
-  foreach master_name $masters {
+  foreach master_name [dict get $kinds $kind] {
     set master [$db findMaster $master_name]
     regexp {^([A-Z]+[0-9]*)} $master_name -> kind
     switch -glob -- $kind {
