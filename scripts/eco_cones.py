@@ -296,6 +296,10 @@ def main():
     parser.add_argument("--keep-base", action="store_true",
                         help="a metal-only change: no base gate is removed, the rewired ones are left in place")
     parser.add_argument("--module", help="also write the new gates as a module of their own, for mapping")
+    parser.add_argument("--directed", action="store_true",
+                        help="match rare nets of the changed cones by a second, directed set of patterns")
+    parser.add_argument("--least-ones", type=int, default=64,
+                        help="ones and zeros that a net's random word needs before it may stand for another")
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
@@ -339,13 +343,101 @@ def main():
         if instance and instance not in new_registers and instance not in layout.cells:
             fail("changed register %s is not in the layout" % instance)
 
+    # DIRECTED PATTERNS
+    # A wide decode (a register address and a write) is almost never true under random values, so it cannot be
+    # matched. A second set of patterns makes each rare net of the changed cones true in turn, by choosing inputs
+    # that give each gate the wanted output back to registers and ports, and a net is then known by both words.
+    directed_values = {}
+    reference_directed = layout_directed = None
+    if args.directed:
+        chooser = __import__("random").Random(20261226)
+        cone, frontier = set(), [net for _, _, net in changed]
+        while frontier:
+            current = frontier.pop()
+            if current in cone:
+                continue
+            cone.add(current)
+            driver = reference.driver.get(current)
+            if driver and driver[0] and not is_leaf_master(reference.cells[driver[0]]):
+                instance = driver[0]
+                frontier += [n for p, n in reference.pins[instance].items() if reference.direction(instance, p) != "output"]
+        rare = sorted(n for n in cone if bin(reference_simulation.of(n)).count("1") < args.least_ones)
+
+        def justify(net, value, assignment, budget):
+            if budget[0] <= 0:
+                return False
+            budget[0] -= 1
+            driver = reference.driver.get(net)
+            if driver is None:
+                return False
+            instance, pin = driver
+            key = None
+            if instance == "":
+                key = ("port", net)
+            elif is_leaf_master(reference.cells[instance]):
+                function = function_of(reference.cells[instance])
+                if function in ("TIEHI", "TIELO"):
+                    return value == (function == "TIEHI")
+                key = ("leaf", instance, pin)
+            if key is not None:
+                if key in assignment:
+                    return assignment[key] == value
+                assignment[key] = value
+                return True
+            master = reference.cells[instance]
+            code = functions[master][pin]
+            inputs = [(p, n) for p, n in sorted(reference.pins[instance].items())
+                      if reference.direction(instance, p) != "output"]
+            combos = list(itertools.product((0, 1), repeat=len(inputs)))
+            chooser.shuffle(combos)
+            for combo in combos:
+                if eval(code, {}, {p: b for (p, _), b in zip(inputs, combo)}) & 1 != value:
+                    continue
+                trial = dict(assignment)
+                if all(justify(n, b, trial, budget) for (_, n), b in zip(inputs, combo)):
+                    assignment.clear()
+                    assignment.update(trial)
+                    return True
+            return False
+
+        patterns = []
+        for index in range(WIDTH if rare else 0):
+            target = rare[index % len(rare)]
+            assignment = {}
+            for _ in range(8):
+                assignment = {}
+                if justify(target, 1, assignment, [2000]):
+                    break
+                assignment = {}
+            patterns.append(assignment)
+        keys = sorted({key for assignment in patterns for key in assignment})
+        for key in keys:
+            word = random_word()
+            for index, assignment in enumerate(patterns):
+                if key in assignment:
+                    word = (word & ~(1 << index)) | (assignment[key] << index)
+            directed_values[key] = word
+        reference_directed = Simulation(reference, functions, directed_values)
+        layout_directed = Simulation(layout, functions, directed_values)
+        made = sum(1 for n in rare if reference_directed.of(n))
+        print("eco cones: %d rare nets in the changed cones, %d of them made true by directed patterns" % (len(rare), made))
+
+    def reference_key(net):
+        if reference_directed is None:
+            return reference_simulation.of(net)
+        return (reference_simulation.of(net), reference_directed.of(net))
+
     # SIGNALS THAT THE LAYOUT ALREADY HAS
     # Only words with enough ones and zeros count, since a rare function (a wide decode) can match another by chance.
     existing = {}
     for net in sorted(layout.driver):
         word = layout_simulation.of(net)
         ones = bin(word).count("1")
-        if 64 <= ones <= WIDTH - 64:
+        if layout_directed is not None:
+            second = layout_directed.of(net)
+            ones += min(bin(second).count("1"), WIDTH - bin(second).count("1"))
+            word = (word, second)
+        if args.least_ones <= ones <= (WIDTH if layout_directed is None else 2 * WIDTH) - args.least_ones:
             existing.setdefault(word, net)
 
     # CONE COPY
@@ -391,7 +483,7 @@ def main():
                 result = layout_net(instance, pin)
                 anchors["register or macro"] += 1
         else:
-            held = existing.get(reference_simulation.of(net))
+            held = existing.get(reference_key(net))
             if held is not None:
                 result = held
                 anchors["layout net"] += 1
@@ -449,7 +541,7 @@ def main():
             driver = reference.driver.get(current)
             if driver is None or driver[0] == "" or is_leaf_master(reference.cells[driver[0]]):
                 continue
-            if current != net and existing.get(reference_simulation.of(current)) is not None:
+            if current != net and existing.get(reference_key(current)) is not None:
                 continue
             seen.add(current)
             instance = driver[0]

@@ -96,6 +96,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--reach", type=float, required=True,
                         help="largest distance, um, from a cell's best place to its spare")
+    parser.add_argument("--repeat", type=float, default=40.0,
+                        help="distance, um, from a net's driver to its farthest new load, beyond which a spare buffer drives them")
+    parser.add_argument("--slacks", help="setup slack, ps, at the driver of each layout net that the change reads")
+    parser.add_argument("--critical-slack", type=float, default=300.0,
+                        help="slack, ps, below which a net weighs more in the choice of spares")
+    parser.add_argument("--critical-weight", type=float, default=8.0,
+                        help="added weight of a net with no slack")
+    parser.add_argument("--fanout", type=int, default=3, help="new loads that a base net takes without a repeater")
     parser.add_argument("--prefix", default="eco2")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -180,19 +188,48 @@ def main():
             points.setdefault(net, []).append((components[instance]["x"], components[instance]["y"]))
     assigned = {}
 
+    # CRITICAL NETS
+    # A layout net whose driver has little setup slack weighs more in the wire that a spare costs, and so does
+    # every new net behind it up to the next register, so that the cells on late paths stand close to their late
+    # inputs and to each other.
+    slacks = {}
+    if args.slacks:
+        for line in open(args.slacks):
+            name, value = line.split()
+            slacks[name] = float(value) if value not in ("INF", "-INF") else float("inf")
+    weights = {}
+    for net, slack in slacks.items():
+        weights[net] = 1.0 + args.critical_weight * max(0.0, 1.0 - slack / args.critical_slack)
+    for _ in range(len(items)):
+        grown = False
+        for key, item in items.items():
+            if item["register"]:
+                continue
+            master = item["kind"].split("@")[0]
+            inputs = [n for p, n in item["pins"].items() if p != "CLK" and directions.get(master, {}).get(p) == "input"]
+            outputs = [n for p, n in item["pins"].items() if directions.get(master, {}).get(p) == "output"]
+            weight = max([weights.get(n, 1.0) for n in inputs] or [1.0])
+            for net in outputs:
+                if weights.get(net, 1.0) < weight:
+                    weights[net] = weight
+                    grown = True
+        if not grown:
+            break
+
     def known_points(key):
         item = items[key]
         found = []
         for pin, net in item["pins"].items():
             if pin == "CLK":
                 continue
+            weight = weights.get(net, 1.0)
             where = location(net)
             if where:
-                found.append(where)
-            found += points.get(net, [])
+                found.append(where + (weight,))
+            found += [p + (weight,) for p in points.get(net, [])]
             for other, spare in assigned.items():
                 if other != key and net in items[other]["pins"].values():
-                    found.append(spare[1:])
+                    found.append(spare[1:] + (weight,))
         return found
 
     def best_place(found):
@@ -201,6 +238,9 @@ def main():
         ys = sorted(p[1] for p in found)
         count = len(found)
         return xs[(count - 1) // 2], ys[(count - 1) // 2], xs[count // 2], ys[count // 2]
+
+    def wire(found, at_x, at_y):
+        return sum((abs(p[0] - at_x) + abs(p[1] - at_y)) * p[2] for p in found)
 
     def detour(found, at_x, at_y):
         low_x, low_y, high_x, high_y = best_place(found)
@@ -227,8 +267,9 @@ def main():
 
     # ASSIGNMENT
     # The first places go by order, so the cells of each type are given their spares again together, at the
-    # least total detour, with the others where they stand, until nothing changes.
-    for _ in range(6):
+    # least total wire to their pins, with the others where they stand, until nothing changes. Wire rather than
+    # distance from the best place keeps a chain of new cells together, where each hop adds delay.
+    for _ in range(12):
         changed = False
         for kind in sorted({item["kind"] for item in items.values()}):
             keys = sorted(k for k in items if items[k]["kind"] == kind)
@@ -236,7 +277,7 @@ def main():
             costs = []
             for key in keys:
                 found = known_points(key)
-                costs.append([detour(found, s[1], s[2]) for s in spares])
+                costs.append([wire(found, s[1], s[2]) for s in spares])
             choice = assignment(costs)
             for key, column in zip(keys, choice):
                 if assigned[key] != spares[column]:
@@ -273,12 +314,64 @@ def main():
     def final_net(net):
         return renamed.get(net, net)
 
+    # REPEATERS
+    # A net whose new loads stand far from its driver takes a free spare buffer beside the driver, which drives
+    # the new loads alone: a base net then keeps its own loads and timing, and a small spare drives no long wire.
+    def driver_point(net):
+        for key, item in items.items():
+            spare = assigned[key]
+            master = components[spare[0]]["master"]
+            for pin, other in item["pins"].items():
+                if final_net(other) == net and directions.get(master, {}).get(pin) == "output":
+                    return spare[1], spare[2]
+        return location(net)
+
+    used = {spare[0] for spare in assigned.values()}
+    loads = {}
+    for key, item in items.items():
+        master = components[assigned[key][0]]["master"]
+        for pin, net in item["pins"].items():
+            if pin != "CLK" and directions.get(master, {}).get(pin) == "input":
+                loads.setdefault(final_net(net), []).append((key, pin, assigned[key][1], assigned[key][2]))
+    rewired = {}
+    for target, net in summary["rewired_to"].items():
+        instance = target.rsplit("/", 1)[0]
+        loads.setdefault(final_net(net), []).append(
+            (None, target, components[instance]["x"], components[instance]["y"]))
+    buffers = []
+    for net in sorted(loads):
+        source = driver_point(net)
+        if source is None:
+            continue
+        far = max(abs(x - source[0]) + abs(y - source[1]) for _, _, x, y in loads[net])
+        # A base net also gets one where more new loads would hang on its driver than a few.
+        if far <= args.repeat and not (net in layout["nets"] and len(loads[net]) > args.fanout):
+            continue
+        free = [s for kind in ("BUFx4_ASAP7_75t_R", "BUFx2_ASAP7_75t_R") for s in pool.get(kind, []) if s[0] not in used]
+        if not free:
+            fail("no free spare buffer to drive net %s, whose new loads stand %.1f um from its driver" % (net, far))
+        buffer = min(free, key=lambda s: (abs(s[1] - source[0]) + abs(s[2] - source[1]), s[0]))
+        used.add(buffer[0])
+        driven = "%s_r%d" % (args.prefix, len(buffers))
+        buffers.append((buffer[0], net, driven, far))
+        for key, pin, _, _ in loads[net]:
+            if key is None:
+                rewired[pin] = driven
+            else:
+                items[key]["pins"][pin] = driven
+        taken.append(("repeater of " + net, components[buffer[0]]["master"], buffer[0], 0.0, source[0], source[1]))
+
     # EDITS
     new_nets = sorted({final_net(net) for item in items.values() for net in item["pins"].values()
                        if final_net(net) not in layout["nets"] and net != "clk_dsp"
                        and not re.match(r"^clk_", net)})
     lines = ["# Generated by scripts/eco_spares.py from %s and %s. Do not edit." % (args.summary, args.mapped)]
+    new_nets = sorted(set(new_nets) | {driven for _, _, driven, _ in buffers})
     lines += ["spare_net {%s}" % net for net in new_nets]
+    for buffer, net, driven, far in buffers:
+        lines.append("spare_take {%s}   ;# repeater, new loads %.1f um away" % (buffer, far))
+        lines.append("spare_connect {%s} A {%s}" % (buffer, net))
+        lines.append("spare_connect {%s} Y {%s}" % (buffer, driven))
     for key in sorted(items):
         item = items[key]
         spare = assigned[key][0]
@@ -293,7 +386,7 @@ def main():
     for target, net in sorted(summary["rewired_to"].items()):
         instance, pin = target.rsplit("/", 1)
         lines.append("eco_disconnect {%s} %s" % (instance, pin))
-        lines.append("spare_connect {%s} %s {%s}" % (instance, pin, final_net(net)))
+        lines.append("spare_connect {%s} %s {%s}" % (instance, pin, rewired.get(target, final_net(net))))
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -306,8 +399,8 @@ def main():
         for key, kind, spare, distance, x, y in taken:
             handle.write("%s %s %s %.1f %.1f %.1f\n" % (key, kind, spare, distance, x, y))
     left_over = {kind: len(spares) - kinds.get(kind, 0) for kind, spares in sorted(pool.items())}
-    print("eco spares: %d cells on spares, %d new nets, %d rewired pins, largest distance %.1f um"
-          % (len(taken), len(new_nets), len(summary["rewired_to"]), max(t[3] for t in taken)))
+    print("eco spares: %d cells on spares (%d repeaters), %d new nets, %d rewired pins, largest distance %.1f um"
+          % (len(taken), len(buffers), len(new_nets), len(summary["rewired_to"]), max(t[3] for t in taken)))
     print("eco spares: taken %s" % ", ".join("%s %d" % kv for kv in sorted(kinds.items())))
     print("eco spares: left %s" % ", ".join("%s %d" % kv for kv in left_over.items()))
 

@@ -94,7 +94,7 @@ ECO2_STAGE ?= 6_final
 ECO2_WORK = $(ECO2_HOME)/$(ECO2_STAGE)
 ECO2_PLAN := flow/dpd_tile_b0/spares.txt
 # A spare may stand at most this far, um, from the best place of its cell, the box of median points of its pins.
-ECO2_REACH ?= 80
+ECO2_REACH ?= 120
 ECO2_LEFS = $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef) \
     build/dpd_slice_b0/layout/views/dpd_slice.lef
@@ -103,16 +103,26 @@ $(ECO2_WORK)/cones.json: $(ECO2_SYNTH) $(ECO2_BASE_SYNTH) $(ECO2_BASE_RESULTS)/$
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --base $(ECO2_BASE_SYNTH) --reference $(ECO2_SYNTH) \
 	    --layout $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).v $(addprefix --lef ,$(ECO2_LEFS)) \
-	    $(addprefix --liberty ,$(SYNTH_CELL_LIBS)) --prefix eco2 --keep-base --module $(@D)/eco2_patch.v \
+	    $(addprefix --liberty ,$(SYNTH_CELL_LIBS)) --prefix eco2 --keep-base --directed --module $(@D)/eco2_patch.v \
 	    --tcl $(@D)/cones.tcl --summary $@
 
 $(ECO2_WORK)/mapped.v: $(ECO2_WORK)/cones.json $(ECO2_PLAN) $(SPARE_SYNTH_TCL)
 	$(call spare_synth,$(@D)/eco2_patch.v,$@,$(ECO2_PLAN))
 
-$(ECO2_WORK)/edits.tcl: $(ECO2_WORK)/mapped.v $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).def scripts/eco_spares.py
+# On the routed tile the spares are chosen by timing too: the setup slack at the driver of each net that the
+# change reads weighs that net's wire.
+ECO2_SLACKS = $(if $(filter 6_final,$(ECO2_STAGE)),$(ECO2_WORK)/slacks.txt)
+
+
+$(ECO2_WORK)/slacks.txt: $(ECO2_WORK)/cones.json
+	python3 -c 'import json, sys; print("\n".join(n for n in json.load(open(sys.argv[1]))["patch"]["inputs"].values() if not n.startswith("eco2_")))' \
+	    $< > $(@D)/slack_nets.txt
+	$(B0_MAKE) SLACK_NETS=$(@D)/slack_nets.txt SLACK_FILE=$@ layout-tile-slacks
+
+$(ECO2_WORK)/edits.tcl: $(ECO2_WORK)/mapped.v $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).def scripts/eco_spares.py $(ECO2_SLACKS)
 	python3 scripts/eco_spares.py --summary $(@D)/cones.json --mapped $(@D)/mapped.v \
 	    --def $(ECO2_BASE_RESULTS)/$(ECO2_STAGE).def --plan $(ECO2_PLAN) $(addprefix --lef ,$(ECO2_LEFS)) \
-	    --reach $(ECO2_REACH) --tcl $@.new --report $(@D)/spares_taken.txt
+	    $(addprefix --slacks ,$(ECO2_SLACKS)) --reach $(ECO2_REACH) --tcl $@.new --report $(@D)/spares_taken.txt
 	mv $@.new $@
 
 # The trial on B0's placement.
