@@ -452,3 +452,12 @@ layout-spare-eco: layout-tile-final $(LAYOUT_SPARE_ECO_EDITS) $(LAYOUT_TILE_STAM
 	    $(LAYOUT_TILE_MAKE) FLOW_VARIANT=$(LAYOUT_SPARE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl \
 	        ECO_REPORTS=$(CURDIR)/$(LAYOUT_SPARE_ECO_REPORTS) RUN_LOG_NAME_STEM=6_eco_report; \
 	fi
+
+# Setup slack at the drivers of the nets listed in SLACK_NETS on the routed tile, written to SLACK_FILE, for a
+# change that must choose its spares by timing.
+SLACK_NETS ?=
+SLACK_FILE ?=
+.PHONY: layout-tile-slacks
+layout-tile-slacks: layout-tile-final
+	$(LAYOUT_TILE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/net_slacks.tcl SLACK_NETS=$(CURDIR)/$(SLACK_NETS) \
+	    SLACK_FILE=$(CURDIR)/$(SLACK_FILE) RUN_LOG_NAME_STEM=net_slacks
