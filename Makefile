@@ -93,4 +93,6 @@ release:
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases signoff-front \
     layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case \
     eco-lint eco-model-test eco-vectors-check eco-bench signoff-eco-front eco-cones-case pair-track-case \
-    liberty-ports-case $(GRADE_BENCH_CI) grade-bench-self-test grade-signoff-early
+    liberty-ports-case $(GRADE_BENCH_CI) grade-bench-self-test grade-signoff-early \
+    eco2-lint eco2-model-test eco2-vectors-check eco2-bench signoff-eco2-front eco2-released-sources \
+    eco2-released-sources-case signoff-b0-front b0-signoff-early b0-spare-cases eco2-mapping-cases

@@ -304,3 +304,67 @@ their names, and their cases are in ``tests/cases/grade_1g2/<run>``.
      - The plan states the 705 ps figure (Fennec-DPD constraints notes, section 1.2 GHz grade).
      - the grade slice's placement and sign-off runs, each with the worst path before and after
        (run 14: -8.6 ps at placement, +19.0 ps in sign-off).
+
+Revision B0 and ECO 2 review
+----------------------------
+
+The plan of release 1.4 (revision B0 with spare cells, and ECO 2 as the metal-only revision B1) was
+reviewed as the architecture was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ECO 2's patches leak into ECO 1, the grade and B0. ECO 1's rule applied every ``eco/*.patch``
+       in name order to the one copy that ECO 1, the grade and B0 build from. A patch named before
+       ECO 1's fails to apply and stops every patched level. One named after it puts CLIP_CHAIN into
+       ECO 1's tile (21 new registers against its goal of 48 cells), rebuilds the grade and leaves
+       B1 nothing to change.
+     - high
+     - ECO 2's patches, copy and make include are in ``eco/eco2/``, and its copy is ECO 1's copy
+       with ECO 2's patches. ECO 1's include names its three patches.
+     - CI: ``make eco2-released-sources`` compares the files that ECO 1's tile and the grade's
+       levels synthesize with a committed list, and its case (ECO 2's copy in place of ECO 1's)
+       fails on the four patched files. The release pass's record check on ECO 1 and the grade.
+   * - S2
+     - The top's spares break the starting-utilization check. The top stands at 52.6% against 52%
+       within one point, and 2% of its cell area in spares gives about 53.2%. The outline cannot
+       grow, because the B0 LEF must equal release 1.2's.
+     - high
+     - The top's spares take the headroom only: 34.35 um2 in 16 clusters, 52.99% at the floorplan.
+       The reach that results is stated in the spare report.
+     - the floorplan check with the spare plan on B0's floorplan and final database (run 16), and
+       the spare report (reach 235.7 um at the top, 37.8 um in the slice).
+   * - S3
+     - The pool cannot carry ECO 2 where it goes. On a uniform grid only two or three clusters lie
+       within 25 um of the register bank, against about 16 flops and 40 gates. Some flops near it
+       are on clk_fab, and HB delay cells are barred, which leaves hold at FF to one buffer a
+       cluster.
+     - high
+     - Clusters follow the logic, with six logic clusters beside the register bank and four at the
+       summer's saturation and clipping registers. A flop's clock is part of its type. ECO 2's
+       mapping was tried on B0's placement before B0 was signed off, and the plan changed there.
+     - the mapping trial (run 16: 96 spares needed, the plan changed twice); ``make
+       eco2-mapping-cases``; B1's flow report (run 17: +38.2 ps SS setup, +14.3 ps FF hold).
+   * - S4
+     - Clearing CLIP_CHAIN through bit 7 loses events. Firmware reads 0x0880 (chain 3). Before its
+       clear of bit 7 crosses in, chain 5 clips and sets bit 13, and the clear wipes all nine bits.
+     - high
+     - Each CLIP_CHAIN bit is cleared by a write of 1 to itself. Bit 7 clears CLIPPED alone.
+     - ECO 2's bench: ``meet`` (a read, a word on chain 1, then the write-back of the bits read keeps
+       chain 1) and ``extremes`` (bit 7 alone, a write of 0, two bits at once).
+   * - S5
+     - Spare flops lose their places in the scan swap. The swap destroys every DFFHQN and recreates
+       it unplaced, the stitch's rough placement scatters them, and the placer's buffer removal can
+       delete spare buffers.
+     - medium
+     - Spares are added after the scan swap, taps and grid, as scan flops, FIXED, with gates and
+       ties do-not-touch; the flops are set do-not-touch once the tree is built.
+     - the floorplan check with the spare plan at the floorplan and in the final database of both
+       B0 levels, and its cases (a missing cluster, a floating input).

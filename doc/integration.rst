@@ -176,6 +176,34 @@ the 1.125 GHz tile only as follows.
   section Two tiles therefore hold for both grades. The trial was not routed again with the
   grade's LEF.
 
+Revisions B0 and B1
+-------------------
+
+Revision B0 (``dpd_tile_b0`` with ``dpd_slice_b0``) is a respin of the 1.125 GHz tile with spare
+cells at both levels, and revision B1 (``dpd_tile_b1``) is ECO 2 made on B0 in the metal layers
+alone (the Fennec-DPD specification, sections Revision B0 and Revision B1). Release 1.4 is to hand
+over B1's tile with B0's slice. Its release pass has not been run yet, and the hand-off views of
+B0 and B1 are not written: the tables of these notes hold for release 1.2.
+
+For the chip, B0 and B1 keep:
+
+- the outline, the origin and every pin of release 1.2's tile, with the same layers and shapes
+  (``make b0-pin-compare``: 1,059 pins against release 1.2's hand-off LEF), and every pin of the
+  release 1.0 slice (297 pins);
+- the clocks, modes, constraints, port budgets and cycle counts of release 1.2, with 24 top scan
+  chains and 16 in each slice;
+- the function of release 1.2 in B0. B1 adds CLIP_CHAIN, FLAGS bits 15:8, bit 8+c for chain c,
+  each cleared by a write of 1 to itself (Fennec-DPD interface, FLAGS). Firmware written for
+  release 1.2 reads those bits as 0 in B0 and may see them set in B1; it writes back exactly the
+  bits that it read.
+
+Spares for a later metal-only change are listed in the spare report (Fennec-DPD spare cells), with
+those that B1 left by region. After B1 the top keeps 12 clk_dsp flops (8 in the east column, 4 at
+the summer, none beside the register bank), two clk_fab flops beside the AHB slave, two clk_obs
+flops beside the observation capture, and 123 gates and buffers, 50 of them beside the register
+bank. Each slice keeps its 23 clusters. A further change to the register bank that needs new flops
+has to take them from the clusters at the summer or in the east column, 150 um and more away.
+
 Outline
 -------
 

@@ -546,6 +546,79 @@ covers 48 clk_dsp, 24 clk_obs, 15 clk_fab and 12 clk_dac cycles, which is still 
 far side to see the reset through its synchronizer (three cycles of its own clock) and for its own
 release (two cycles).
 
+Revision B0: spare cells
+------------------------
+
+Revision B0 is an all-layer base with the function of release 1.2 (the RTL of release 1.0 with
+ECO 1, TAPS 2, latency 34) and spare cells at both levels, so that a fix found later can be made
+in the metal layers alone. Its levels are ``dpd_slice_b0`` and ``dpd_tile_b0``, at 1.125 GHz with
+the constraints, floorplans, outlines and pins of release 1.2. The B0 tile is built with the B0
+slice's views. The 1.2 GHz grade holds no spares.
+
+Spares are a layout item. A flow stage adds them after the scan swap, the taps and the grid, and
+places them FIXED before global placement. A cluster holds:
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - standard
+     - two SDFHx1 on the cluster's clock, two INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1,
+       AOI22x1, XOR2x1, BUFx2, BUFx4, TIEHIx1, TIELOx1
+     - 1.808
+   * - logic
+     - as standard, with four INVx1, three NAND2x1, three NOR2x1, four AOI21x1 and two OAI21x1
+     - 2.712
+
+All cells are RVT, the flavor of the netlist's flops and most of its gates. The gates are the
+commonest small functions of the top's netlist (inverters, AND-OR forms) and those that ECO 1's
+change used, in the drives that repair can size around; BUFx2 and BUFx4 serve as repeaters and
+hold delay, since the flow bars the HB delay cells. The logic kind serves the register bank, where
+a change to a register's decode, flags and read data needs many small gates, as the mapping trial
+of ECO 2 showed.
+
+- A spare flop is a scan flop on the clock of its region (clk_dsp in most of the top, clk_fab
+  beside the AHB slave, clk_obs beside the observation capture, the slice clock in the slice), so
+  the clock tree is built and balanced with it and the stitch puts it into a chain. A change that
+  takes it keeps it testable.
+- Gate inputs are tied (AND forms high, OR forms and single inputs low), outputs stay open, and
+  nothing reads a spare but the next flop of its chain.
+- Gates and ties are do-not-touch from their insertion, and flops from the end of the clock tree,
+  so that the placer's buffer removal and every repair keep them.
+- The clusters follow the logic. A plan for each level comes from the global placement of B0's
+  own netlist without spares: clusters are spread in proportion to the standard-cell area of
+  40 um regions (24 um in the slice), and the top has extra clusters beside the register bank,
+  the summer's saturation and clipping registers, the AHB slave and the observation capture.
+- The area comes from the starting-utilization headroom. The top holds 16 clusters, 34.35 um2,
+  and stands at 52.99% at the floorplan against the specification's 52% within one point. The
+  slice holds 23 standard clusters, 41.58 um2, at 58.31%.
+
+The floorplan check holds each spare to its plan at the floorplan and in the final database:
+present, tied, unread, placed FIXED within 12 um of its cluster's point, and clocked from its
+plan's clock. The spare report (Fennec-DPD spare cells) gives the count by type and clock, the area
+and the reach.
+
+Revision B1: ECO 2 as a metal-only change
+-----------------------------------------
+
+Revision B1 is ECO 2 (section Per-chain clipping flags) on the routed B0 tile. Every cell of B0
+stays in its place, fill included. No cell is added, removed, moved or resized; only wires and vias
+change. The B0 slice is kept.
+
+The change is derived from the synthesis of ECO 2's RTL against B0's routed netlist. Registers
+keep their names, and nets that the layout already has are found by random simulation and, for
+wide decodes that random values never make true, by a second set of directed patterns. No base
+gate is removed: each changed read-data input is joined to its old net by one new term. The new
+logic is mapped onto the spare types alone, and each new cell takes an unused spare of its type
+(a flop of its own clock) within 120 um of its best place, the box of median points of its pins.
+The spares are chosen by least wire, where a net whose driver has little setup slack weighs more,
+and a net whose new loads stand over 40 um from its driver, or a base net that would take more
+than three new loads, gets a spare buffer as repeater. A new register whose input misses hold at
+the fast corner takes spare buffers ahead of it. A change that the spares cannot carry fails with
+the missing type or the distance.
+
 Resets
 ------
 

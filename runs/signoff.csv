@@ -29,6 +29,21 @@ dpd_slice_1g2,setup_slack_ns,0.019027
 dpd_slice_1g2,synth_cells,29135
 dpd_slice_1g2,timed_endpoints,15992
 dpd_slice_1g2,wire_length_um,163820
+dpd_slice_b0,bench_cycles,19452
+dpd_slice_b0,bench_latency_cycles,34
+dpd_slice_b0,bench_samples_per_cycle,2
+dpd_slice_b0,cell_area_um2,4444.58
+dpd_slice_b0,core_area_um2,11203
+dpd_slice_b0,die_area_um2,11742.4
+dpd_slice_b0,excepted_endpoints,0
+dpd_slice_b0,exceptions,2
+dpd_slice_b0,hold_slack_ns,0.012651
+dpd_slice_b0,period_ns,0.8889
+dpd_slice_b0,power_mw,26.1764
+dpd_slice_b0,setup_slack_ns,0.019104
+dpd_slice_b0,synth_cells,27800
+dpd_slice_b0,timed_endpoints,16084
+dpd_slice_b0,wire_length_um,157374
 dpd_tile,bench_cycles,19452
 dpd_tile,bench_latency_cycles,34
 dpd_tile,bench_samples_per_cycle,2
@@ -61,6 +76,38 @@ dpd_tile_1g2,setup_slack_ns,0.085994
 dpd_tile_1g2,synth_cells,11694
 dpd_tile_1g2,timed_endpoints,19428
 dpd_tile_1g2,wire_length_um,293902
+dpd_tile_b0,bench_cycles,19452
+dpd_tile_b0,bench_latency_cycles,34
+dpd_tile_b0,bench_samples_per_cycle,2
+dpd_tile_b0,cell_area_um2,2792.41
+dpd_tile_b0,core_area_um2,63269
+dpd_tile_b0,die_area_um2,65522.3
+dpd_tile_b0,excepted_endpoints,8862
+dpd_tile_b0,exceptions,20
+dpd_tile_b0,hold_slack_ns,0.012386
+dpd_tile_b0,max_delays_ns,5.8889
+dpd_tile_b0,period_ns,0.8889
+dpd_tile_b0,power_mw,157.323
+dpd_tile_b0,setup_slack_ns,0.078779
+dpd_tile_b0,synth_cells,11594
+dpd_tile_b0,timed_endpoints,19496
+dpd_tile_b0,wire_length_um,299365
+dpd_tile_b1,bench_cycles,19452
+dpd_tile_b1,bench_latency_cycles,34
+dpd_tile_b1,bench_samples_per_cycle,2
+dpd_tile_b1,cell_area_um2,2792.41
+dpd_tile_b1,core_area_um2,63269
+dpd_tile_b1,die_area_um2,65522.3
+dpd_tile_b1,excepted_endpoints,8878
+dpd_tile_b1,exceptions,20
+dpd_tile_b1,hold_slack_ns,0.012181
+dpd_tile_b1,max_delays_ns,5.8889
+dpd_tile_b1,period_ns,0.8889
+dpd_tile_b1,power_mw,157.332
+dpd_tile_b1,setup_slack_ns,0.059311
+dpd_tile_b1,synth_cells,11788
+dpd_tile_b1,timed_endpoints,19528
+dpd_tile_b1,wire_length_um,302529
 dpd_tile_eco1,bench_cycles,19452
 dpd_tile_eco1,bench_latency_cycles,34
 dpd_tile_eco1,bench_samples_per_cycle,2

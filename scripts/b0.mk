@@ -93,3 +93,44 @@ b0-spare-cases: layout-sizes eco-source
 	    { echo "case missing_cluster: the missing cluster was not the failure"; exit 1; }
 	@grep -E '^fault: floorplan: $(B0_CASE_FLOATING) is floating' $(B0_BUILD)/cases/floating_input.txt || \
 	    { echo "case floating_input: the floating input was not the failure"; exit 1; }
+
+# PROJECT CHECKS ON B0
+# The release's checks on B0's routed levels and sources, each into a folder of its own.
+B0_CHECK_VARIABLES = TARGETS_BUILD=$(B0_BUILD)/targets FLAT_BUILD=$(B0_BUILD)/flat \
+    CLOCK_PLAN_BUILD=$(B0_BUILD)/clock_plan CHECKS_DIR=$(B0_BUILD)/checks CELLS_BUILD=$(B0_BUILD)/cells
+B0_CHECKS := targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources
+
+.PHONY: b0-checks
+b0-checks: layout-sizes eco-source
+	status=0; for check in $(B0_CHECKS); do \
+	    $(B0_MAKE) $(B0_CHECK_VARIABLES) $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory b0-spare-check || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION OF B0
+# The sign-off command's front checks of both B0 configurations, and the early sign-off of B0's synthesized
+# netlists, each into a folder of its own.
+.PHONY: signoff-b0-front b0-signoff-early
+signoff-b0-front: eco-source
+	signoff run signoff/$(B0_SLICE).toml --only lock,design,bench --out $(B0_BUILD)/front/$(B0_SLICE)
+	signoff run signoff/$(B0_TILE).toml --only lock,design,bench --out $(B0_BUILD)/front/$(B0_TILE)
+
+b0-signoff-early: layout-sizes eco-source
+	$(B0_MAKE) synth-slice synth-tile
+	signoff run signoff/$(B0_SLICE).toml --early $(B0_SLICE_HOME)/synth/netlist.v --out $(B0_BUILD)/early/$(B0_SLICE)
+	signoff run signoff/$(B0_TILE).toml --early $(B0_TILE_HOME)/synth/netlist.v --out $(B0_BUILD)/early/$(B0_TILE)
+
+# PINS OF B0
+# B0's tile keeps every pin of release 1.2's tile, with its size and origin (the committed table of release 1.2's
+# hand-off LEF), and B0's slice keeps every pin of release 1.0's slice. The tile's LEF is written from B0's routed
+# tile as the hand-off writes it.
+B0_HANDOFF_WORK := $(B0_BUILD)/handoff_work
+.PHONY: b0-pin-compare
+b0-pin-compare: layout-sizes eco-source
+	$(B0_MAKE) HANDOFF_WORK=$(B0_HANDOFF_WORK) LAYOUT_TILE_ROUTED=layout-tile-final LAYOUT_ECO_VARIANT=base \
+	    layout-tile-views
+	status=0; \
+	$(PIN_COMPARE) compare $(PINS_TABLE) $(B0_HANDOFF_WORK)/dpd_tile/views/dpd_tile.lef || status=1; \
+	$(PIN_COMPARE) compare $(LAYOUT_SLICE_LEF) $(B0_SLICE_LEF) || status=1; \
+	exit $$status

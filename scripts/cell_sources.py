@@ -11,6 +11,7 @@ import sys
 # Repair and tree steps name their cells after a fixed prefix. A cell that matches no rule and is not in the
 # synthesized netlist stops the script, so that a new kind of cell is never counted under a wrong heading.
 NAMED_SOURCES = [
+    (r"spare_.*", "spare cells"),
     (r"hold\d+", "hold buffers"),
     (r"(rebuffer|split|remap)\d+|.*_clone\d*", "timing repair"),
     (r"load_slew\d+", "design repair: slew"),
@@ -176,7 +177,7 @@ def main():
                     area["resizing of synthesized logic"] += delta
                     count["resizing of synthesized logic"] += 1
                 continue
-            if TIE_MASTERS.match(master):
+            if TIE_MASTERS.match(master) and not name.startswith("spare_"):
                 source = "tie cells"
             else:
                 source = next((label for pattern, label in NAMED_SOURCES if re.fullmatch(pattern, name)), None)

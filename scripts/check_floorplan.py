@@ -514,8 +514,9 @@ def read_spare_plan(path):
     return kinds, clusters
 
 
-def check_spares(design, stage, plan_path, macros):
-    """Holds the spares of a DEF to the plan: present, tied, unread, placed, on their clock."""
+def check_spares(design, stage, plan_path, macros, taken=()):
+    """Holds the spares of a DEF to the plan: present, tied, unread, placed, on their clock. A spare that a change
+    has taken is held to being present, placed and on its clock only."""
     kinds, clusters = read_spare_plan(plan_path)
     faults = []
     components = design["components"]
@@ -577,6 +578,8 @@ def check_spares(design, stage, plan_path, macros):
                 if use != "SIGNAL":
                     continue
                 net = by_pin.get((name, pin))
+                if name in taken and pin != "CLK":
+                    continue
                 if kind == "INPUT":
                     if net is None:
                         if pin == "SI" and stage == "floorplan":
@@ -607,6 +610,11 @@ def check_spares(design, stage, plan_path, macros):
     for name in sorted(spares - counted):
         faults.append(f"{stage}: {name} is in no cluster of the plan")
     figures = {f"{stage}_spares": len(spares), f"{stage}_spare_area_um2": round(area, 3)}
+    if taken:
+        missing = sorted(set(taken) - spares)
+        if missing:
+            faults.append(f"{stage}: the taken spare {missing[0]} is not in the layout")
+        figures[f"{stage}_spares_taken"] = len(set(taken) & spares)
     return faults, figures
 
 
@@ -621,6 +629,7 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files, such as block abstracts")
     parser.add_argument("--spares", help="the level's spare plan: every spare is checked at the floorplan and in --def")
+    parser.add_argument("--spares-taken", help="a change's list of the spares that it took, one name first on a line")
     args = parser.parse_args()
 
     try:
@@ -639,8 +648,13 @@ def main():
         faults, figures = check(args.design, placed, start, macros, layers, read_settings(args.config), limits, plan)
         if args.spares:
             stage = "final" if "6_final" in os.path.basename(args.placed) else "placed"
+            taken = []
+            if args.spares_taken:
+                with open(args.spares_taken) as handle:
+                    taken = [line.split()[0] for line in handle if line.strip()]
             for stage, design in (("floorplan", start), (stage, placed)):
-                spare_faults, spare_figures = check_spares(design, stage, args.spares, macros)
+                spare_faults, spare_figures = check_spares(design, stage, args.spares, macros,
+                                                           taken if design is placed else ())
                 faults += spare_faults
                 figures.update(spare_figures)
     except (Fault, OSError, KeyError, ValueError, AttributeError) as error:

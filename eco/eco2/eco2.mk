@@ -49,7 +49,7 @@ eco2-bench-self-test: $(ECO2_STAMP)
 # The sign-off command's front checks of revision B1's configuration, on ECO 2's copy.
 .PHONY: signoff-eco2-front
 signoff-eco2-front: eco2-source
-	signoff run signoff/$(ECO2_NAME).toml --only lock,design,bench
+	signoff run signoff/$(ECO2_NAME).toml --only lock,design,bench --out $(ECO2_HOME)/front
 
 # SOURCES OF THE RELEASED LEVELS
 # The files that ECO 1's tile and the 1.2 GHz grade's two levels synthesize from, ECO 1's patched copy among them,
@@ -136,3 +136,74 @@ eco2-layout: eco2-source
 	$(B0_MAKE) layout-tile-final
 	$(MAKE) --no-print-directory $(ECO2_HOME)/6_final/edits.tcl
 	$(B0_MAKE) LAYOUT_SPARE_ECO_EDITS=$(ECO2_HOME)/6_final/edits.tcl layout-spare-eco
+
+# PROJECT CHECKS ON REVISION B1
+# The release's checks on B1's routed tile and ECO 2's sources, each into a folder of its own, and the spare check,
+# which holds the taken spares to their places and clocks and the others to the plan as in B0.
+ECO2_RESULTS = build/dpd_tile_b0/layout/results/asap7/dpd_tile/b1
+ECO2_REPORTS = build/dpd_tile_b0/layout/reports/asap7/dpd_tile/b1
+ECO2_LOGS = build/dpd_tile_b0/layout/logs/asap7/dpd_tile
+ECO2_CHECK_MAKE = $(B0_MAKE) LAYOUT_TILE_RESULTS=$(ECO2_RESULTS)
+ECO2_CHECKS := eco2-targets eco2-flat-timing eco2-scan-check eco2-reset-check eco2-clock-plan eco2-spare-check
+
+.PHONY: eco2-checks $(ECO2_CHECKS)
+eco2-checks:
+	status=0; for check in $(ECO2_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+eco2-targets:
+	$(ECO2_CHECK_MAKE) targets-tile TARGETS_BUILD=$(ECO2_HOME)/targets \
+	    TARGETS_TILE_LOGS='$(ECO2_LOGS)/base $(ECO2_LOGS)/b1' TARGETS_TILE_FLOORPLAN=$(ECO2_BASE_RESULTS)/2_floorplan.def
+
+eco2-flat-timing:
+	$(ECO2_CHECK_MAKE) flat-timing FLAT_BUILD=$(ECO2_HOME)/flat
+
+eco2-scan-check: $(ECO2_STAMP)
+	$(ECO2_CHECK_MAKE) scan-check-tile CHECKS_DIR=$(ECO2_HOME)/checks SCAN_TILE_LAYOUT= \
+	    SCAN_TILE_NETLIST=$(ECO2_RESULTS)/6_final.v
+
+eco2-reset-check: $(ECO2_STAMP)
+	$(MAKE) --no-print-directory reset-check-tile CHECKS_DIR=$(ECO2_HOME)/checks TILE_SOURCES='$(ECO2_SOURCES)'
+
+eco2-clock-plan:
+	$(ECO2_CHECK_MAKE) clock-plan CLOCK_PLAN_BUILD=$(ECO2_HOME)/clock_plan
+
+eco2-spare-check:
+	@mkdir -p $(ECO2_HOME)/checks
+	set -o pipefail; $(call b0_floorplan_check,dpd_tile,$(ECO2_RESULTS)/6_final.def,$(ECO2_BASE_RESULTS)/2_floorplan.def,\
+	    --lef $(B0_SLICE_LEF) --spares-taken $(ECO2_REPORTS)/eco_cells.txt) | tee $(ECO2_HOME)/checks/spares.txt
+
+# MAPPING CASES
+# Each case takes spares out of B0's placed tile and must make the mapping trial fail on what is missing: every
+# spare NOR2 (a type), and the three logic clusters at the east end of the register bank (the reach).
+ECO2_TRIAL = $(ECO2_HOME)/3_3_place_gp
+ECO2_CASES = $(ECO2_HOME)/cases
+eco2_trial_spares = python3 scripts/eco_spares.py --summary $(ECO2_TRIAL)/cones.json --mapped $(ECO2_TRIAL)/mapped.v \
+    --def $(1) --plan $(ECO2_PLAN) $(addprefix --lef ,$(ECO2_LEFS)) --reach $(ECO2_REACH) \
+    --tcl $(ECO2_CASES)/edits.tcl --report $(ECO2_CASES)/taken.txt
+
+.PHONY: eco2-mapping-cases
+eco2-mapping-cases: eco2-trial
+	@mkdir -p $(ECO2_CASES)
+	python3 tests/cases/spares/damage.py --def $(ECO2_BASE_RESULTS)/3_3_place_gp.def \
+	    --drop-master NOR2x1_ASAP7_75t_R --out $(ECO2_CASES)/no_nor2.def
+	python3 tests/cases/spares/damage.py --def $(ECO2_BASE_RESULTS)/3_3_place_gp.def \
+	    $(foreach index,3 4 5,--drop-cluster register_bank_$(index)) --out $(ECO2_CASES)/no_register_bank.def
+	@if $(call eco2_trial_spares,$(ECO2_CASES)/no_nor2.def) > $(ECO2_CASES)/no_nor2.txt; then \
+	    echo "case no_nor2.def: the mapping passed without NOR2 spares"; exit 1; fi
+	@grep -E '^eco spares: FAIL: no free spare of type NOR2x1_ASAP7_75t_R' $(ECO2_CASES)/no_nor2.txt || \
+	    { echo "case no_nor2.def: the missing type was not the failure"; cat $(ECO2_CASES)/no_nor2.txt; exit 1; }
+	@if $(call eco2_trial_spares,$(ECO2_CASES)/no_register_bank.def) > $(ECO2_CASES)/no_register_bank.txt; then \
+	    echo "case no_register_bank.def: the mapping passed without the register bank's clusters"; exit 1; fi
+	@grep -E '^eco spares: FAIL: .* needs a spare within $(ECO2_REACH) um' $(ECO2_CASES)/no_register_bank.txt || \
+	    { echo "case no_register_bank.def: the distance was not the failure"; cat $(ECO2_CASES)/no_register_bank.txt; exit 1; }
+
+# SPARE REPORT
+# The spares of both B0 levels and what revision B1 took, into doc/.
+SPARE_REPORT_SOURCE ?= the working build
+.PHONY: spare-report
+spare-report:
+	python3 scripts/spare_report.py --level dpd_slice_b0 flow/dpd_slice_b0/spares.txt $(B0_SLICE_RESULTS)/6_final.def \
+	    --level dpd_tile_b0 $(ECO2_PLAN) $(ECO2_BASE_RESULTS)/6_final.def \
+	    --change dpd_tile_b1 $(ECO2_PLAN) $(ECO2_RESULTS)/6_final.def $(ECO2_REPORTS)/eco_cells.txt \
+	    $(addprefix --lef ,$(ECO2_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef) \
+	    --source "$(SPARE_REPORT_SOURCE)" --out doc/spare_report.rst

@@ -1,0 +1,95 @@
+Run 17: revision B1, ECO 2 on spare cells
+=========================================
+
+Run 17 made ECO 2 (per-chain clipping flags) on the routed tile of revision B0 (run 16) as a
+metal-only change, ``make eco2-layout``, and closed its timing in nine layouts of the stage. Each
+layout took about three minutes. The base is B0's routed tile at the final spare plan of run 16.
+
+Derivation and mapping
+----------------------
+
+The change's reference is the synthesis of ECO 2's patched RTL (11,788 cells, 3,956 registers, 16
+of them new). The derivation first copied the fan-in cones of the 24 changed register inputs, which gave 91 new
+gates: the eight read-data inputs for FLAGS bits 15:8 pulled in the whole read multiplexer of those
+bits, and the FLAGS write decode was rebuilt from the address registers, since random patterns
+never make a 16-bit decode true and so never match it.
+
+- Each changed read-data input is now the old input joined by one OR to a term of the reference,
+  found as the smallest AND of reference nets (or their complements) that, ORed with the old
+  function, gives the new one on every pattern. No base gate is removed. 63 gates.
+- A second set of 4,096 directed patterns makes each rare net of the changed cones true in turn,
+  choosing gate inputs back to registers and ports. The write decode then matches the layout's own
+  net (``u_control/u_registers/_0457_``). 53 gates.
+
+The 53 gates are mapped onto the spare types alone (62 cells: 13 AOI21, 2 AOI22, 20 INV, 5 NAND2,
+14 NOR2, 8 OAI21).
+
+Timing closure
+--------------
+
+The worst path through the new cells, from the flow's final report with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change to the stage
+     - SS setup (ps)
+     - Cause of the worst path
+   * - 1
+     - cones copied, area mapping, spares nearest to each cell's best place
+     - -456.9
+     - the rebuilt write decode, seven spare levels, hops of 130 to 200 ps between clusters 70 um
+       apart
+   * - 2
+     - directed patterns (53 gates)
+     - -495.7
+     - ``word_valid`` (``u_summer/marker_valid[28]``) now drives new loads 150 um away: 320 ps
+       from clock to output, 300 ps and 380 ps in the next two cells
+   * - 3
+     - a spare buffer beside the driver of each net whose new loads stand over 40 um away
+     - -174.8
+     - the write decode (arrives at 880 ps) through a repeater, then a flag's logic spread over
+       three clusters
+   * - 4
+     - spares weighted by the setup slack at the drivers of the nets they read
+     - -124.1
+     - the decode's weak driver (INVx1) with nine new loads, 159 ps
+   * - 5
+     - a repeater on a base net with more than three new loads
+     - -115.4
+     - a flag's AOI21 taken from a cluster 40 um west: the plan had too few AOI21 beside the flags
+   * - 6
+     - weight 20 below 400 ps of slack, first places by weighted wire (reverted)
+     - -221.8
+     - read-data join spread over five clusters
+   * - 7
+     - mapping with each input's arrival time (reverted)
+     - not routed
+     - the mapping took 16 AOI21 and 9 OAI21, and an OAI21 had no spare within 80 um
+   * - 8
+     - spare plan with four AOI21 and two OAI21 in each logic cluster (B0 built again, run 16),
+       reach 120 um
+     - -34.5
+     - a flag register 45 um west of the write decode, pulled by its own read-data load
+   * - 9
+     - the slack weight stops at registers
+     - +38.2
+     - met
+
+Layout 9 takes 97 spares (16 flops, 62 gates, 19 repeaters), routes 149 nets again and adds,
+removes, moves or resizes no cell. Hold needed no spare buffer: the new registers' inputs have 46 ps
+and more of hold slack at the fast corner before routing. The flow's final report gives +38.2 ps
+setup at SS, +14.3 ps hold at FF (B0: +77.5 and +14.3 ps).
+
+The reach was raised from 80 to 120 um in layout 8. The clipping bits shift from the summer's
+saturation, in the south strip and the channel between S2 and S3, to the register bank in the
+north strip, about 170 um, and a shift flop may stand anywhere on that way. One bit's best place
+is at the register bank, where no spare flop was left, and its spare stands 112 um away at the
+summer.
+
+Sign-off
+--------
+
+See the table of runs for the sign-off of ``dpd_tile_b1`` (``runs/signoff.csv``, rows of
+``dpd_tile_b1``).
