@@ -91,5 +91,34 @@ summer.
 Sign-off
 --------
 
-See the table of runs for the sign-off of ``dpd_tile_b1`` (``runs/signoff.csv``, rows of
-``dpd_tile_b1``).
+``signoff run signoff/dpd_tile_b1.toml --record``, on B1 alone, gave SIGNOFF PASS with 30 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dpd_tile_b0 (run 16)
+     - dpd_tile_b1
+   * - Setup slack, SS
+     - +78.8 ps
+     - +59.3 ps
+   * - Hold slack
+     - +12.4 ps
+     - +12.2 ps
+   * - Frozen: ports, pins, pin order, outline, clock tree, placement, base layers
+     - n/a
+     - kept; 0 cells added, removed, resized or moved
+   * - Nets rerouted
+     - n/a
+     - 266, goal at most 298
+   * - Equivalence with the synthesis of ECO 2's RTL
+     - n/a
+     - PASS
+   * - Power, TT workload; IR drop
+     - 157.3 mW; 1.28%
+     - 157.3 mW; 1.28%
+
+The goal on rerouted nets is derived from the stage: its edits touch 149 nets, and the router may
+take up one neighbouring wire for each, so at most 298. The mutants check kept the three survivors
+of the released levels (run 8: slice 3's first square-root step, slice 0's ``swap_pending``,
+slice 1's ``access_arrive``), which no legal input reaches; no survivor lies in ECO 2's change.

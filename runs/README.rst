@@ -275,3 +275,37 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - as runs 13 and 14
      - ``15_release_1_3.rst``
+   * - 16
+     - dpd_slice_b0
+     - GDS, five spare plans, whole sign-off with ``--record``: SIGNOFF PASS; the project's checks
+     - +19.1
+     - 0
+     - +12.7
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,445
+     - ``16_revision_b0.rst``
+   * - 16
+     - dpd_tile_b0
+     - GDS, five spare plans (the first at 53.03% starting utilization), ECO 2's mapping trial on
+       the placement, whole sign-off with ``--record``: SIGNOFF PASS; the project's checks, flat
+       +13.7 / +13.0 ps
+     - +78.8
+     - 0
+     - +12.4
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,792
+     - ``16_revision_b0.rst``
+   * - 17
+     - dpd_tile_b1
+     - metal-only ECO 2 on B0's routed tile, nine layouts from -456.9 ps to +38.2 ps (flow report),
+       whole sign-off with ``--record``: SIGNOFF PASS, no cell added, moved or resized, 266 nets
+       rerouted
+     - +59.3
+     - 0
+     - +12.2
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 2,792
+     - ``17_revision_b1.rst``

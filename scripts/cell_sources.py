@@ -145,8 +145,8 @@ def main():
                 width, height = sizes[master]
                 blocks.append((x, y, x + width, y + height))
 
-        count = {key: 0 for key in ORDER}
-        area = {key: 0.0 for key in ORDER}
+        count = {key: 0 for key in ORDER + ["spare cells"]}
+        area = {key: 0.0 for key in ORDER + ["spare cells"]}
         regions = REGIONS if blocks else ["core"]
         placed = {key: {region: 0 for region in regions} for key in REPEATERS}
         fill = [0, 0.0]
@@ -195,10 +195,12 @@ def main():
         return 1
 
     # Resizing and the scan swap change the area of cells already counted, so their rows hold no cells of their own.
-    cells = sum(count[key] for key in ORDER if key not in ("resizing of synthesized logic", "scan flop swap"))
+    # Spares have a row only in a level that holds them.
+    shown_keys = ORDER + (["spare cells"] if count["spare cells"] else [])
+    cells = sum(count[key] for key in shown_keys if key not in ("resizing of synthesized logic", "scan flop swap"))
     total = sum(area.values())
     rows = []
-    for key in ORDER:
+    for key in shown_keys:
         shown = count[key]
         if key in ("resizing of synthesized logic", "scan flop swap"):
             shown = f"({shown} changed)"
