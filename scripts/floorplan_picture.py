@@ -26,6 +26,9 @@ PIN_NAME = 3
 # Colours are RGB. Pin groups are drawn in lanes outside the die edge, in the order given, so that groups
 # which share an edge stay apart.
 CELL_COLOUR = 0xa3a3a3
+SPARE_COLOUR = 0x00b3b3
+TAKEN_COLOUR = 0xe6007e
+SPARE_PREFIX = "spare_"
 FILL_COLOUR = 0xe6e6e6
 OTHER_CELLS = "others"
 
@@ -110,6 +113,7 @@ LANE_PX = 5
 LANE_GAP_PX = 2
 PIN_MIN_PX = 1.0
 WIRE_MIN_PX = 0.6
+SPARE_MIN_PX = 4.0
 TEXT_PX = 12
 STROKE_PX = 0.15
 LABEL_PX = 16
@@ -365,7 +369,7 @@ def widened(shape, least):
     return box
 
 
-def draw(design, def_path, lefs, out, width_px, window=None):
+def draw(design, def_path, lefs, out, width_px, window=None, taken=frozenset()):
     if design not in STYLES:
         raise PictureError(f"no picture style for {design}")
     style = STYLES[design]
@@ -416,6 +420,11 @@ def draw(design, def_path, lefs, out, width_px, window=None):
     block_layer = picture.layer(0xdde7f3, 0x1f3a60, width=2)
     macro_layer = picture.layer(0xcdb88f, 0x5a4520, width=2)
     highlight_layers = [picture.layer(highlight["colour"]) for highlight in style["highlights"]]
+    # Spare cells, where a level holds them, over the wires, and those that a change took in a colour of their own.
+    spare_boxes = {"free": [], "taken": []}
+    has_spares = any(name.startswith(SPARE_PREFIX) for name, _, _ in instances)
+    if has_spares:
+        spare_layers = {"free": picture.layer(SPARE_COLOUR), "taken": picture.layer(TAKEN_COLOUR)}
     pin_layers = [picture.layer(colour) for _, colour, _ in pin_groups]
     label_back_layer = picture.layer(0xffffff, 0x1f3a60, width=1)
     text_layer = picture.layer(0x000000)
@@ -441,6 +450,9 @@ def draw(design, def_path, lefs, out, width_px, window=None):
             raise PictureError(f"macro {name} ({master}) has no label in the picture style")
         if PHYSICAL_ONLY.match(master):
             picture.add(fill_layer, box)
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spare_boxes["taken" if name in taken else "free"].append(box)
             continue
         unit = name.split("/")[0] if "/" in name else OTHER_CELLS
         picture.add(unit_layers.get(unit, unit_layers[OTHER_CELLS]), box)
@@ -472,6 +484,12 @@ def draw(design, def_path, lefs, out, width_px, window=None):
         for shape in drawn:
             picture.add(layer, widened(shape, WIRE_MIN_PX * scale))
         print(f"{design}: {highlight['label'].lower()}: {len(nets)} nets, {len(drawn)} wire shapes")
+
+    if has_spares:
+        for kind, boxes in spare_boxes.items():
+            for box in boxes:
+                picture.add(spare_layers[kind], widened(box, SPARE_MIN_PX * scale))
+        print(f"{design}: spares: {len(spare_boxes['free'])} free, {len(spare_boxes['taken'])} taken")
 
     # PINS
     for index, ((label, _, members), layer) in enumerate(zip(pin_groups, pin_layers)):
@@ -505,6 +523,10 @@ def draw(design, def_path, lefs, out, width_px, window=None):
     if macros:
         entries.append((macro_layer, "SRAM MACRO"))
     entries += [(layer, highlight["label"]) for highlight, layer in zip(style["highlights"], highlight_layers)]
+    if has_spares:
+        entries.append((spare_layers["free"], "SPARE CELLS"))
+        if spare_boxes["taken"]:
+            entries.append((spare_layers["taken"], "SPARES TAKEN BY THE ECO"))
     entries += [(layer, label) for (label, _, _), layer in zip(pin_groups, pin_layers)]
 
     band = band_px * scale
@@ -543,9 +565,14 @@ def main():
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="part of the die to draw, in um")
+    parser.add_argument("--spares-taken", help="a change's list of the spares that it took, one name first on a line")
     args = parser.parse_args()
+    taken = set()
+    if args.spares_taken:
+        with open(args.spares_taken) as handle:
+            taken = {line.split()[0] for line in handle if line.strip()}
     try:
-        draw(args.design, args.def_path, args.lef, args.out, args.width, args.window)
+        draw(args.design, args.def_path, args.lef, args.out, args.width, args.window, taken)
     except (PictureError, OSError, RuntimeError) as error:
         print(f"picture {args.design}: {error}", file=sys.stderr)
         return 1

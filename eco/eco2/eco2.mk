@@ -127,7 +127,8 @@ $(ECO2_WORK)/edits.tcl: $(ECO2_WORK)/mapped.v $(ECO2_BASE_RESULTS)/$(ECO2_STAGE)
 
 # The trial on B0's placement.
 .PHONY: eco2-trial
-eco2-trial: eco2-source
+eco2-trial: eco2-source layout-sizes
+	$(B0_MAKE) layout-tile-global-place
 	$(MAKE) --no-print-directory ECO2_STAGE=3_3_place_gp $(ECO2_HOME)/3_3_place_gp/edits.tcl
 
 # Revision B1: the change on B0's routed tile, routed, with its final report and GDS.
@@ -207,3 +208,57 @@ spare-report:
 	    --change dpd_tile_b1 $(ECO2_PLAN) $(ECO2_RESULTS)/6_final.def $(ECO2_REPORTS)/eco_cells.txt \
 	    $(addprefix --lef ,$(ECO2_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef) \
 	    --source "$(SPARE_REPORT_SOURCE)" --out doc/spare_report.rst
+
+# SIGN-OFF OF REVISIONS B0 AND B1
+# Both B0 levels to GDS, B1 on B0's routed tile, the sign-off command on all three and the project's checks on
+# them. Each step runs even when an earlier one fails. REVISION_SIGNOFF_ARGS=--record writes their figures.
+REVISION_SIGNOFF_ARGS ?=
+.PHONY: revision-signoff revision-release
+revision-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory b0-layout || status=1; \
+	$(MAKE) --no-print-directory eco2-layout || status=1; \
+	signoff run signoff/$(B0_SLICE).toml -j 8 $(REVISION_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(B0_TILE).toml -j 8 $(REVISION_SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(ECO2_NAME).toml -j 8 $(REVISION_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory b0-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory b0-pin-compare || status=1; \
+	exit $$status
+
+revision-release:
+	status=0; \
+	signoff run signoff/$(B0_SLICE).toml -j 8 --release || status=1; \
+	signoff run signoff/$(B0_TILE).toml -j 8 --release || status=1; \
+	signoff run signoff/$(ECO2_NAME).toml -j 8 --release || status=1; \
+	exit $$status
+
+# HAND-OFF OF REVISION B1
+# The release's hand-off rules on B1's routed tile and B0's slice, into a hand-off folder of their own whose level
+# folders carry the module names, as the hand-off checks read them. The views are also reached by the revisions'
+# level names under the release's hand-off folder. Sign-off's delay from a reset pin exceeded the routed session's
+# by 6.4 ps at B1's tile (rst_dsp_n to its synchronizer, func SS), against 3.4 ps at release 1.2, so B1's reset
+# arcs take a margin of 10 ps.
+B1_HANDOFF := build/handoff_b1
+B1_HANDOFF_VARIABLES = LAYOUT_SPARE_ECO_EDITS=$(ECO2_HOME)/6_final/edits.tcl HANDOFF_DIR=$(B1_HANDOFF) \
+    HANDOFF_WORK=$(ECO2_HOME)/handoff_work LAYOUT_TILE_ROUTED=layout-spare-eco LAYOUT_ECO_VARIANT=b1 \
+    HANDOFF_SIGNOFF=build/signoff/$(ECO2_NAME)/timing HANDOFF_RESET_MARGIN=10
+
+.PHONY: b1-handoff
+b1-handoff: eco2-source layout-sizes
+	$(B0_MAKE) $(B1_HANDOFF_VARIABLES) handoff-slice handoff-tile
+	@mkdir -p $(HANDOFF_DIR)
+	ln -sfn $(CURDIR)/$(B1_HANDOFF)/dpd_slice $(HANDOFF_DIR)/$(B0_SLICE)
+	ln -sfn $(CURDIR)/$(B1_HANDOFF)/dpd_tile $(HANDOFF_DIR)/$(ECO2_NAME)
+
+# PICTURE OF REVISION B1
+# B1's routed tile, with its spares and those that ECO 2 took.
+.PHONY: b1-picture
+b1-picture:
+	@mkdir -p $(ECO2_HOME)/pictures
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --design dpd_tile --def $(ECO2_RESULTS)/6_final.def \
+	    --lef $(PICTURE_CELL_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	    $(B0_SLICE_LEF) --spares-taken $(ECO2_REPORTS)/eco_cells.txt --width 800 \
+	    --out $(ECO2_HOME)/pictures/dpd_tile_b1.png 2> $(ECO2_HOME)/pictures/dpd_tile_b1.log \
+	    || { cat $(ECO2_HOME)/pictures/dpd_tile_b1.log; exit 1; }
+	cp $(ECO2_HOME)/pictures/dpd_tile_b1.png doc/dpd_tile_b1.png
