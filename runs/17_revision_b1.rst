@@ -8,11 +8,11 @@ layout took about three minutes. The base is B0's routed tile at the final spare
 Derivation and mapping
 ----------------------
 
-The change's reference is the synthesis of ECO 2's patched RTL (11,788 cells, 3,956 registers, 16
-of them new). The derivation first copied the fan-in cones of the 24 changed register inputs, which gave 91 new
-gates: the eight read-data inputs for FLAGS bits 15:8 pulled in the whole read multiplexer of those
-bits, and the FLAGS write decode was rebuilt from the address registers, since random patterns
-never make a 16-bit decode true and so never match it.
+The change's reference is the synthesis of ECO 2's patched RTL (11,788 cells, 3,956 registers, 16 of
+them new). The derivation first copied the fan-in cones of the 24 changed register inputs, which
+gave 91 new gates: the eight read-data inputs for FLAGS bits 15:8 pulled in the whole read
+multiplexer of those bits, and the FLAGS write decode was rebuilt from the address registers, since
+random patterns never make a 16-bit decode true and so never match it.
 
 - Each changed read-data input is now the old input joined by one OR to a term of the reference,
   found as the smallest AND of reference nets (or their complements) that, ORed with the old

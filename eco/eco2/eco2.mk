@@ -236,13 +236,11 @@ revision-release:
 # HAND-OFF OF REVISION B1
 # The release's hand-off rules on B1's routed tile and B0's slice, into a hand-off folder of their own whose level
 # folders carry the module names, as the hand-off checks read them. The views are also reached by the revisions'
-# level names under the release's hand-off folder. Sign-off's delay from a reset pin exceeded the routed session's
-# by 6.4 ps at B1's tile (rst_dsp_n to its synchronizer, func SS), against 3.4 ps at release 1.2, so B1's reset
-# arcs take a margin of 10 ps.
+# level names under the release's hand-off folder.
 B1_HANDOFF := build/handoff_b1
 B1_HANDOFF_VARIABLES = LAYOUT_SPARE_ECO_EDITS=$(ECO2_HOME)/6_final/edits.tcl HANDOFF_DIR=$(B1_HANDOFF) \
     HANDOFF_WORK=$(ECO2_HOME)/handoff_work LAYOUT_TILE_ROUTED=layout-spare-eco LAYOUT_ECO_VARIANT=b1 \
-    HANDOFF_SIGNOFF=build/signoff/$(ECO2_NAME)/timing HANDOFF_RESET_MARGIN=10
+    HANDOFF_SIGNOFF=build/signoff/$(ECO2_NAME)/timing
 
 .PHONY: b1-handoff
 b1-handoff: eco2-source layout-sizes
@@ -262,3 +260,20 @@ b1-picture:
 	    --out $(ECO2_HOME)/pictures/dpd_tile_b1.png 2> $(ECO2_HOME)/pictures/dpd_tile_b1.log \
 	    || { cat $(ECO2_HOME)/pictures/dpd_tile_b1.log; exit 1; }
 	cp $(ECO2_HOME)/pictures/dpd_tile_b1.png doc/dpd_tile_b1.png
+
+# RELEASE FIGURES OF REVISION B1
+# Workload power at each corner, on ECO 2's bench, and B1's hand-off Liberty against its routed levels and
+# sign-off runs, pin by pin, as for the release, with the release's written reasons.
+B1_RELEASE_FILES = --platform $(ASAP7_DIR) --slice-results $(B0_SLICE_RESULTS) --tile-results $(ECO2_RESULTS) \
+    --signoff-runs build/signoff --slice-run $(B0_SLICE) --tile-run $(ECO2_NAME) --timeout $(RELEASE_TIMEOUT)
+
+.PHONY: b1-power-corners b1-liberty-ports
+b1-power-corners: eco2-source
+	python3 scripts/power_corners.py --timer $(POWER_TIMER) --simulator '$(SIM_VERILATE)' --bench-root $(ECO2_SRC) \
+	    --tile-toml signoff/$(ECO2_NAME).toml $(B1_RELEASE_FILES) --threads $(RELEASE_THREADS) \
+	    --jobs $(RELEASE_JOBS) --build $(ECO2_HOME)/release
+
+b1-liberty-ports:
+	python3 scripts/liberty_ports.py --timer $(PORTS_TIMER) --handoff $(B1_HANDOFF) $(B1_RELEASE_FILES) \
+	    --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(PORTS_SCAN_EN_SDC)' \
+	    --shift-gates $(PORTS_SHIFT_GATES) --build $(ECO2_HOME)/release
