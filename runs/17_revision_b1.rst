@@ -122,3 +122,18 @@ The goal on rerouted nets is derived from the stage: its edits touch 149 nets, a
 take up one neighbouring wire for each, so at most 298. The mutants check kept the three survivors
 of the released levels (run 8: slice 3's first square-root step, slice 0's ``swap_pending``,
 slice 1's ``access_arrive``), which no legal input reaches; no survivor lies in ECO 2's change.
+
+Hand-off
+--------
+
+``make b1-handoff`` wrote B0's slice views and B1's tile views and read both back (PASS), and B1's
+hand-off LEF holds every one of release 1.2's 1,059 tile pins. The first attempt, with the
+release's reset margin of 5 ps, refused the tile's shift views: sign-off's delay from ``rst_dsp_n``
+to ``u_summer/con_sync_reg[3]`` in shift mode exceeds the routed session's by 13.0 ps at SS and
+17.9 ps at TT (3.4 ps at release 1.2, 13.8 ps at the grade). The paths are about 4.5 ns long, and
+that endpoint's sign-off slack is 40 ps lower in B1 than in B0. Why the two timers differ more on
+B1 was not found; B1's reset arcs take a margin of 20 ps, which covers the largest difference.
+
+``make b1-power-corners`` on ECO 2's workload run gave the tile 145.4 / 157.1 / 178.1 mW and B0's
+slice 23.8 / 26.1 / 30.4 mW at SS / TT / FF (PASS against sign-off's TT, estimates: the SRAMs have
+typical views only). Release 1.2: 144.9 / 156.4 / 177.1 mW.

@@ -236,11 +236,13 @@ revision-release:
 # HAND-OFF OF REVISION B1
 # The release's hand-off rules on B1's routed tile and B0's slice, into a hand-off folder of their own whose level
 # folders carry the module names, as the hand-off checks read them. The views are also reached by the revisions'
-# level names under the release's hand-off folder.
+# level names under the release's hand-off folder. Sign-off's delay from rst_dsp_n exceeded the routed session's by
+# up to 17.9 ps at single endpoints of B1's tile (shift mode at TT, to u_summer/con_sync_reg[3], whose sign-off slack
+# is 40 ps lower than in B0), against 3.4 ps at release 1.2, so B1's reset arcs take a margin of 20 ps.
 B1_HANDOFF := build/handoff_b1
 B1_HANDOFF_VARIABLES = LAYOUT_SPARE_ECO_EDITS=$(ECO2_HOME)/6_final/edits.tcl HANDOFF_DIR=$(B1_HANDOFF) \
     HANDOFF_WORK=$(ECO2_HOME)/handoff_work LAYOUT_TILE_ROUTED=layout-spare-eco LAYOUT_ECO_VARIANT=b1 \
-    HANDOFF_SIGNOFF=build/signoff/$(ECO2_NAME)/timing
+    HANDOFF_SIGNOFF=build/signoff/$(ECO2_NAME)/timing HANDOFF_RESET_MARGIN=20
 
 .PHONY: b1-handoff
 b1-handoff: eco2-source layout-sizes
@@ -263,7 +265,7 @@ b1-picture:
 
 # RELEASE FIGURES OF REVISION B1
 # Workload power at each corner, on ECO 2's bench, and B1's hand-off Liberty against its routed levels and
-# sign-off runs, pin by pin, as for the release, with the release's written reasons.
+# sign-off runs, pin by pin, as for the release, with B1's own written reasons.
 B1_RELEASE_FILES = --platform $(ASAP7_DIR) --slice-results $(B0_SLICE_RESULTS) --tile-results $(ECO2_RESULTS) \
     --signoff-runs build/signoff --slice-run $(B0_SLICE) --tile-run $(ECO2_NAME) --timeout $(RELEASE_TIMEOUT)
 
@@ -276,4 +278,4 @@ b1-power-corners: eco2-source
 b1-liberty-ports:
 	python3 scripts/liberty_ports.py --timer $(PORTS_TIMER) --handoff $(B1_HANDOFF) $(B1_RELEASE_FILES) \
 	    --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(PORTS_SCAN_EN_SDC)' \
-	    --shift-gates $(PORTS_SHIFT_GATES) --build $(ECO2_HOME)/release
+	    --shift-gates $(PORTS_SHIFT_GATES) --reasons scripts/release_reasons_b1.toml --build $(ECO2_HOME)/release
