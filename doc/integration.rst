@@ -182,8 +182,14 @@ Revisions B0 and B1
 Revision B0 (``dpd_tile_b0`` with ``dpd_slice_b0``) is a respin of the 1.125 GHz tile with spare
 cells at both levels, and revision B1 (``dpd_tile_b1``) is ECO 2 made on B0 in the metal layers
 alone (the Fennec-DPD specification, sections Revision B0 and Revision B1). Release 1.4 is to hand
-over B1's tile with B0's slice. Its release pass has not been run yet, and the hand-off views of
-B0 and B1 are not written: the tables of these notes hold for release 1.2.
+over B1's tile with B0's slice. ``make b1-handoff`` writes their views into ``build/handoff_b1/``
+and reads them back, and ``make b1-liberty-ports`` compares every pin with sign-off and the routed
+levels (16,176 pin checks, PASS, largest optimistic +17.2 ps at rx_in setup against the sign-off
+report; run 17). The release pass of 1.4 has not been run yet, so the other tables of these notes
+hold for release 1.2. B1's reset arcs take a margin of 20 ps over the routed session (5 ps at
+release 1.2), since sign-off's delay from ``rst_dsp_n`` exceeded the routed session's by up to
+17.9 ps in shift mode. B1's workload power is 145.4 / 157.1 / 178.1 mW at SS / TT / FF, an
+estimate.
 
 For the chip, B0 and B1 keep:
 

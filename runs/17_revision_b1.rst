@@ -137,3 +137,11 @@ B1 was not found; B1's reset arcs take a margin of 20 ps, which covers the large
 ``make b1-power-corners`` on ECO 2's workload run gave the tile 145.4 / 157.1 / 178.1 mW and B0's
 slice 23.8 / 26.1 / 30.4 mW at SS / TT / FF (PASS against sign-off's TT, estimates: the SRAMs have
 typical views only). Release 1.2: 144.9 / 156.4 / 177.1 mW.
+
+``make b1-liberty-ports`` compared every pin of B1's and B0's views with sign-off and the routed
+levels: 16,176 pin checks, PASS, largest optimistic +17.2 ps (rx_in[172] setup against the sign-off
+report), largest pessimistic -28.9 ps. With the release's written reasons it failed 44 checks, the
+Liberty optimistic at rx_in and scan_in hold by up to 16.5 ps against the routed level, beyond the
+release's bound of 12 ps for the clock latency: B1's top registers on clk_dsp are clocked 280.7 to
+329.5 ps after the pin at SS, against 299.3 to 334.1 ps at release 1.2. B1 has its own written
+reasons, with that bound at 17 ps.

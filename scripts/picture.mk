@@ -17,6 +17,7 @@ picture: picture-slice picture-tile
 	cp $(PICTURE_DIR)/dpd_slice.png doc/dpd_slice.png
 	cp $(PICTURE_DIR)/dpd_tile.png doc/dpd_tile.png
 	$(MAKE) --no-print-directory grade-picture
+	$(MAKE) --no-print-directory b1-picture
 
 picture-slice: layout-slice-final
 	$(call picture_recipe,dpd_slice,$(LAYOUT_SLICE_RESULTS)/6_final.def,\

@@ -1,10 +1,11 @@
-# TILE PINS OF THE 1.2 GHZ GRADE
-# The grade's tile must keep every pin of the release's tile: name, direction, use, layer and shapes, with the
+# TILE PINS OF THE 1.2 GHZ GRADE AND OF REVISION B1
+# The grade's tile and B1's must keep every pin of the release's tile: name, direction, use, layer and shapes, with the
 # same size and origin. The committed table holds the release's pins for the runs that have no routed tile.
 PIN_COMPARE = python3 scripts/pin_compare.py
 PINS_TABLE := tests/cases/pins/dpd_tile_1_2.pins
 PINS_RELEASE_LEF ?= $(HANDOFF_DIR)/dpd_tile/dpd_tile.lef
 PINS_GRADE_LEF ?= $(HANDOFF_DIR)/$(GRADE_TILE)/dpd_tile.lef
+PINS_B1_LEF ?= $(HANDOFF_DIR)/dpd_tile_b1/dpd_tile.lef
 PINS_WORK ?= build/pins
 
 # Both comparisons run, and the target fails if either does.
@@ -13,6 +14,8 @@ pin-compare:
 	status=0; \
 	$(PIN_COMPARE) compare $(PINS_RELEASE_LEF) $(PINS_GRADE_LEF) || status=1; \
 	$(PIN_COMPARE) compare $(PINS_TABLE) $(PINS_GRADE_LEF) || status=1; \
+	$(PIN_COMPARE) compare $(PINS_RELEASE_LEF) $(PINS_B1_LEF) || status=1; \
+	$(PIN_COMPARE) compare $(PINS_TABLE) $(PINS_B1_LEF) || status=1; \
 	exit $$status
 
 # The table must pass against itself and against a LEF written from it, and fail on that LEF with clk_dsp moved

@@ -36,21 +36,24 @@ PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES
     --shift-gates $(PORTS_SHIFT_GATES)
 
 .PHONY: power-corners liberty-ports release-cases liberty-ports-case
-# Both grades side by side, since each spends most of its time in its own workload simulation; the target fails if
-# either does.
+# Both grades and revision B1 side by side, since each spends most of its time in its own workload simulation; the
+# target fails if any does.
 power-corners:
 	@mkdir -p $(RELEASE_BUILD)
 	$(MAKE) --no-print-directory grade-power-corners > $(RELEASE_BUILD)/grade_power_corners.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory b1-power-corners > $(RELEASE_BUILD)/b1_power_corners.log 2>&1 & revision=$$!; \
 	status=0; \
 	python3 scripts/power_corners.py $(POWER_ARGS) --build $(RELEASE_BUILD) || status=1; \
 	wait $$grade || status=1; \
-	cat $(RELEASE_BUILD)/grade_power_corners.log; \
+	wait $$revision || status=1; \
+	cat $(RELEASE_BUILD)/grade_power_corners.log $(RELEASE_BUILD)/b1_power_corners.log; \
 	exit $$status
 
 liberty-ports:
 	status=0; \
 	python3 scripts/liberty_ports.py $(PORTS_ARGS) --build $(RELEASE_BUILD) || status=1; \
 	$(MAKE) --no-print-directory grade-liberty-ports || status=1; \
+	$(MAKE) --no-print-directory b1-liberty-ports || status=1; \
 	exit $$status
 
 # Each case must fail for its own reason. The first four fail before any session: a hand-off folder without the
