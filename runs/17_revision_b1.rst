@@ -82,6 +82,38 @@ removes, moves or resizes no cell. Hold needed no spare buffer: the new register
 and more of hold slack at the fast corner before routing. The flow's final report gives +38.2 ps
 setup at SS, +14.3 ps hold at FF (B0: +77.5 and +14.3 ps).
 
+The worst paths through the taken spares in layout 9, from the final database with its extracted
+parasitics (``eco_paths.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Layout 1
+     - Layout 9
+     - Path of layout 9
+   * - SS setup
+     - -456.9 ps
+     - +38.2 ps
+     - ``access_address[13]`` through the write decode to a FLAGS bit 8+c flop
+   * - SS hold
+     - not read
+     - +60.9 ps
+     - one clipping bit to the next, in one summer cluster
+   * - FF setup
+     - not read
+     - +450.5 ps
+     - as at SS
+   * - FF hold
+     - not read
+     - +20.6 ps
+     - one clipping bit to the next, in one summer cluster
+
+The spares taken by type and those left by region are in the spare report
+(``doc/spare_report.rst``). ECO 2's placed timing was judged on these routed layouts of B1, each
+three minutes long, rather than on B0's placement, and the spare plan changed there (run 16,
+plan 5).
+
 The reach was raised from 80 to 120 um in layout 8. The clipping bits shift from the summer's
 saturation, in the south strip and the channel between S2 and S3, to the register bank in the
 north strip, about 170 um, and a shift flop may stand anywhere on that way. One bit's best place
