@@ -612,13 +612,13 @@ def main():
             edits.append(("connect", instance, pin, realize(net)))
         elif instance:
             old = layout_net(instance, pin)
+            edits.append(("disconnect", instance, pin))
             terms = base_term(net, old) if args.keep_base else None
             if terms is not None:
                 target = realize_joined(old, terms)
                 realized[net] = target
             else:
                 target = realize(net)
-            edits.append(("disconnect", instance, pin))
             edits.append(("connect", instance, pin, target))
             rewired.append((instance, pin, old))
         else:
