@@ -59,8 +59,8 @@ LAYOUT_TILE_MAKE = $(call layout_make,dpd_tile,$(LAYOUT_TILE_HOME),$(LAYOUT_TILE
 # Removes the databases in $(2) when the content of the files in $(1) changes; $@ holds their hashes.
 define layout_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else rm -f $(2); mv $@.new $@; fi
+	@sha256sum $(1) > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else rm -f $(2); mv $@.new.$$$$ $@; fi
 endef
 
 define layout_copy

@@ -14,10 +14,12 @@ SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Writes the stamp $@ from the files in $(1) and the words in $(2), and touches it only if its content changed.
+# Side-by-side makes evaluate the same stamps, so each writes a scratch file named by its own shell's process id:
+# with one shared name, one make compared or moved the other's half-written file and rebuilt the copy behind it.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new.$$$$ && \
+	    if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: content-stamps-always
