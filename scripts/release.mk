@@ -37,9 +37,10 @@ PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES
 
 .PHONY: power-corners liberty-ports release-cases liberty-ports-case
 # Both grades and revision B1 side by side, since each spends most of its time in its own workload simulation; the
-# target fails if any does.
+# target fails if any does. The ECO copies that they share are made first, so that no two of them build one.
 power-corners:
 	@mkdir -p $(RELEASE_BUILD)
+	$(MAKE) --no-print-directory eco2-source
 	$(MAKE) --no-print-directory grade-power-corners > $(RELEASE_BUILD)/grade_power_corners.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory b1-power-corners > $(RELEASE_BUILD)/b1_power_corners.log 2>&1 & revision=$$!; \
 	status=0; \
