@@ -331,7 +331,8 @@ reviewed as the architecture was.
        with ECO 2's patches. ECO 1's include names its three patches.
      - CI: ``make eco2-released-sources`` compares the files that ECO 1's tile and the grade's
        levels synthesize with a committed list, and its case (ECO 2's copy in place of ECO 1's)
-       fails on the four patched files. The release pass's record check on ECO 1 and the grade.
+       fails on the four patched files. The release pass's record check on ECO 1 and the grade
+       (run 18: both PASS with their recorded figures).
    * - S2
      - The top's spares break the starting-utilization check. The top stands at 52.6% against 52%
        within one point, and 2% of its cell area in spares gives about 53.2%. The outline cannot

@@ -6,8 +6,11 @@ The radio carries two ``dpd_tile`` instances, one per polarization. A tile is a 
 chains, and it is built and signed off on its own. The chip reaches it only through its edge pins
 and the supply shapes on M9.
 
-These notes are for release 1.3, which adds the 1.2 GHz grade (section 1.2 GHz grade) and leaves
-the 1.125 GHz tile of release 1.2 as it is. That tile is the tile of release 1.1, the tile of
+These notes are for release 1.4, which adds revision B0, a respin of the 1.125 GHz tile with spare
+cells, and revision B1, a metal-only change on it (section Revisions B0 and B1). Run 18, the
+release run of 1.4, rebuilt all eight levels from a clean checkout and reproduced the recorded
+figures of every level. Release 1.3 added the 1.2 GHz grade (section 1.2 GHz grade) and left the
+1.125 GHz tile of release 1.2 as it is. That tile is the tile of release 1.1, the tile of
 release 1.0 with ECO 1 applied to its routed database (section Release 1.1 below), and release 1.2
 adds hand-off views, scripts and the two-tile trial without changing a layout. Run 15, the
 release run of 1.3, rebuilt all five levels from a clean checkout and reproduced the recorded
@@ -181,12 +184,15 @@ Revisions B0 and B1
 
 Revision B0 (``dpd_tile_b0`` with ``dpd_slice_b0``) is a respin of the 1.125 GHz tile with spare
 cells at both levels, and revision B1 (``dpd_tile_b1``) is ECO 2 made on B0 in the metal layers
-alone (the Fennec-DPD specification, sections Revision B0 and Revision B1). Release 1.4 is to hand
+alone (the Fennec-DPD specification, sections Revision B0 and Revision B1). Release 1.4 hands
 over B1's tile with B0's slice. ``make b1-handoff`` writes their views into ``build/handoff_b1/``
 and reads them back, and ``make b1-liberty-ports`` compares every pin with sign-off and the routed
 levels (16,176 pin checks, PASS, largest optimistic +17.2 ps at rx_in setup against the sign-off
-report; run 17). The release pass of 1.4 has not been run yet, so the other tables of these notes
-hold for release 1.2. B1's reset arcs take a margin of 20 ps over the routed session (5 ps at
+report; run 17, and again in run 18). The other tables of these notes hold for release 1.2, and
+B0's and B1's figures are those of runs 16 and 17. B1 keeps B0's hold buffers, 9.88% of the top's
+cell area against the limit of 10% (8.15% at release 1.2). The rise comes from B0's clock tree,
+which clocks the pass-through's output flops a median 11.2 ps before clk_dsp's mean arrival at FF
+(3.0 ps at release 1.2), so more ``rx_out`` bits need hold delay for the neighbour's 30 ps (run 18). B1's reset arcs take a margin of 20 ps over the routed session (5 ps at
 release 1.2), since sign-off's delay from ``rst_dsp_n`` exceeded the routed session's by up to
 17.9 ps in shift mode. B1's workload power is 145.4 / 157.1 / 178.1 mW at SS / TT / FF, an
 estimate.

@@ -309,3 +309,15 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 2,792
      - ``17_revision_b1.rst``
+   * - 18
+     - all eight levels
+     - release run of 1.4 at ``0b3aa8b``: ``make signoff`` without ``--record`` (SIGNOFF PASS on
+       the five released levels, B0's two levels and B1, record passing), hand-off of the release,
+       the grade and B1, power, port comparison, pair, cases, pictures and release bars
+     - +22.1, +90.1, +82.4; grade +19.0, +86.0; B0 +19.1, +78.8; B1 +59.3
+     - 0
+     - +12.4, +10.9, +10.9; grade +14.2, +14.2; B0 +12.7, +12.4; B1 +12.2
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - as runs 13, 14, 16 and 17
+     - ``18_release_1_4.rst``
