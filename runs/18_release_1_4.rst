@@ -4,8 +4,8 @@ Run 18: release 1.4
 Run 18 is the release run of release 1.4, in a clean checkout with an empty build folder, in one
 pass at commit ``0b3aa8b``. It built all eight levels from their sources: the slice, the tile of
 1.0 and ECO 1 on it, the 1.2 GHz grade's slice and tile, then revision B0's slice and tile with
-their spare cells and ECO 2 on B0's routed tile as revision B1. Every step ran at that commit, in
-this order:
+their spare cells and ECO 2 on B0's routed tile as revision B1. The steps ran in this order, each
+at that commit but the second power step:
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,6 @@ this order:
    * - ``make power-corners``
      - 05:06 to 05:36
      - FAIL: the release's and the grade's power PASS, B1's stopped at its start (see below)
-   * - ``make power-corners``, again at ``7152b5b``
-     - 06:55 to 07:21
-     - PASS on the release, the grade and B1, each within 0.6% of its sign-off at TT
    * - ``make liberty-ports``
      - 05:06 to 05:18
      - PASS on the release, the grade and B1, 16,176 pin checks each
@@ -44,9 +41,12 @@ this order:
      - 05:30 to 06:55
      - SIGNOFF PASS under the release bars on the slice, the ECO, both grade levels, both B0 levels
        and B1
+   * - ``make power-corners``, again at ``7152b5b``
+     - 06:55 to 07:21
+     - PASS on the release, the grade and B1, each within 0.6% of its sign-off at TT
 
-``make power-corners`` ran beside the steps after it, as in run 15, since it reads the sign-off
-reports only at its start. Every step ran at ``0b3aa8b`` but the second power step. ``make signoff`` ran without ``--record``, so sign-off compared every
+The first ``make power-corners`` ran beside the steps after it, as in run 15, since it reads the sign-off
+reports only at its start. ``make signoff`` ran without ``--record``, so sign-off compared every
 level with ``runs/signoff.csv``: the 1.125 GHz levels with the rows of run 12, the grade with those
 of run 14, B0 with those of run 16 and B1 with those of run 17.
 
@@ -165,7 +165,8 @@ The second power step gave::
 
 for the release, the grade and B1 (B0's slice), all estimates, as in runs 15 and 17. The release's
 and the grade's figures equal those of the failed step, whose workload activity the second step
-read again, since its inputs were unchanged.
+read again, since its inputs were unchanged. It rebuilt neither ECO copy, and the hashes of the GDS,
+views and layout stamps after it equal those after ``make picture``.
 
 Hold buffers of B0's tile
 -------------------------
