@@ -1,0 +1,134 @@
+Make targets
+============
+
+Every level of Fennec-DPD is built, signed off and handed off by make from the top folder, with its
+databases in ``build/``. A level is built from its sources to GDS by the target that signs it off,
+so a clean checkout needs no step of its own before ``make signoff``.
+
+Building and signing off
+------------------------
+
+A release is built in one pass from a clean checkout with an empty build folder, in this order:
+
+- ``make signoff`` builds every level, runs the sign-off command on each and the project's own
+  checks on the tiles. Without ``--record`` it compares each level with its recorded figures in
+  ``runs/signoff.csv``, and ``make signoff SIGNOFF_ARGS=--record`` writes them.
+- ``make handoff`` writes and reads back the hand-off views.
+- ``make power-corners`` gives the workload power at SS, TT and FF, and beside it
+  ``make liberty-ports`` compares every hand-off pin with sign-off.
+- ``make pair``, ``make cases`` and ``make picture`` lay out the two tiles, show the layout checks
+  failing on their bad inputs and draw the floorplans.
+- ``make release`` runs the sign-off command's release bars (table below).
+
+Only SIGNOFF PASS from the sign-off command counts as signed off.
+
+Targets
+-------
+
+============================  ===================================================================
+Target                        What it does
+============================  ===================================================================
+``make ci``                   the test command, which CI runs (below)
+``make bench``                the testbench's 12 runs on the RTL of 1.0
+``make eco-bench``            the same on the copy that the ECO's patches are applied to
+``make signoff``              both levels from their sources to GDS, ECO 1 on the routed tile,
+                              the sign-off command on the slice, the 1.0 tile and the ECO, and
+                              the project's own checks on both tiles, then the same on the
+                              grade's two levels and on B0 and B1 (``SIGNOFF_ARGS=--record``
+                              writes ``runs/signoff.csv``)
+``make layout-eco``           ECO 1 alone, on the routed tile of 1.0
+``make handoff``              the hand-off views of the slice and of the ECO's tile in both modes,
+                              read back, then those of the grade and of B1 with B0's slice, and
+                              their pin comparisons
+``make handoff-cases``        the read-back failing on its bad inputs
+``make power-corners``        workload power at SS, TT and FF on the routed databases, both grades
+                              and B1 with B0's slice
+``make liberty-ports``        every pin of each hand-off Liberty timed against sign-off's report
+                              and the routed level, in both modes and with ``scan_en`` free
+``make pair``                 the two tiles laid out and routed as the radio places them, from the
+                              tile's hand-off views, in R0/R0 and with the south tile MX
+``make cases``                the bad inputs of the checks that read routed layouts
+``make release``              the sign-off command's release bars on the slice, the ECO, the
+                              grade's two levels, B0's two levels and B1
+``make picture``              the floorplan pictures in ``doc/``
+``make cell-sources``         each level's cells and area by the step that made them
+``make grade-bench``          the 1.2 GHz grade's 12 runs on the patched copy at 833.3 ps
+``make grade-layout``         both grade levels from their sources to GDS (``make signoff`` runs
+                              it, then the grade's sign-off and checks, ``grade-signoff``)
+``make grade-TARGET``         any target above on the grade's files and build folders
+``make pin-compare``          the grade's tile LEF against release 1.2's, pin by pin
+``make b0-layout``            both B0 levels, with spare cells, from their sources to GDS
+``make eco2-layout``          ECO 2 on B0's routed tile as a metal-only stage (revision B1)
+``make revision-signoff``     B0 and B1 to GDS, the sign-off command on all three and the
+                              project's checks on them (``make signoff`` runs it)
+``make eco2-bench``           the 12 runs on ECO 2's copy
+``make spare-report``         the spare report from B0's and B1's layouts
+``make b1-handoff``           the hand-off views of B1's tile and B0's slice
+``make b1-liberty-ports``     the same port comparison on B1's tile and B0's slice
+                              (``make liberty-ports`` runs it)
+============================  ===================================================================
+
+Test command
+------------
+
+``make ci`` is the command that CI runs. It runs lint, the model tests, a check that the committed
+vectors equal the model's, the bench and its self-test, the reset check, the front-end sign-off
+with mutants at both levels, the slice flow through global placement with its own checks, the
+equivalence proof of that netlist, the scan check and the early sign-off checks, with the bad
+inputs of each.
+
+- For ECO 1 it runs the same lint, model test, vector check and bench on the patched copy, and the
+  sign-off command's lock, design and bench checks on the ECO's configuration.
+- For the 1.2 GHz grade it runs the lint of the patched copy, a check that the grade's committed
+  runs equal their generator's, the grade's twelve bench runs at 833.3 ps and the bench's
+  self-test on them. It runs the sign-off command's lock, design and bench checks and its early
+  checks on both grade configurations, and the tile pin comparison on the committed pins of
+  release 1.2 with a moved pin as its bad input.
+- The port comparison's rules run on a small committed table and the two-tile trial's track rule
+  on a small committed tile, each with its bad inputs.
+- For revisions B0 and B1 it runs ECO 2's lint, model test, vector check and bench on ECO 2's copy,
+  the sign-off command's lock, design and bench checks on the three new configurations and its
+  early checks on B0's synthesized netlists. It checks that no ECO 2 file reaches the sources of
+  ECO 1 and the grade (with ECO 2's copy as its bad input), runs the spare check on B0's slice
+  floorplan with a missing cluster and a floating input, and runs ECO 2's mapping trial on B0's
+  placed tile with its two bad inputs (no NOR2 spares, and no logic clusters at the register
+  bank's east end).
+
+Tools
+-----
+
+The project needs the machine's ``signoff`` command, which is its sign-off. It also needs
+Verilator, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout's Python module for the
+pictures and the GDS read-back, and Python 3 with pytest. The synthesis, layout, simulation and
+equivalence tools and how they are called are described in ``tools/``.
+
+Folders
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``doc/``
+     - specification, interface, constraints notes, integration notes, design review, releases,
+       spare report, these notes
+   * - ``rtl/``
+     - SystemVerilog, one module per file
+   * - ``model/``
+     - bit-exact reference model and its tests
+   * - ``tb/``, ``tests/cases/``
+     - testbench, macro models for the project's own runs, generated vectors and bad inputs
+   * - ``constraints/``
+     - one SDC per level and mode
+   * - ``flow/``, ``scripts/``
+     - floorplan generator, layout settings and hooks, own checks
+   * - ``signoff/``, ``designs/``
+     - sign-off configurations, locked limits, design files, open items
+   * - ``eco/``
+     - ECO 1 of release 1.1: its patches of the RTL, the model and the testbench, its design file
+       and make include, and ECO 2's in ``eco/eco2/``
+   * - ``tools/``
+     - everything that names the synthesis, layout, simulation and equivalence tools
+   * - ``runs/``
+     - run table and records
