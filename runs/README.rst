@@ -321,3 +321,14 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - as runs 13, 14, 16 and 17
      - ``18_release_1_4.rst``
+   * - 19
+     - dpd_slice_b0, dpd_tile_b1
+     - power breakdown of run 18's sign-off at TT (macro pins, cell classes, units, register groups) and
+       C0's measures, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``19_power_breakdown.rst``
