@@ -45,6 +45,53 @@ reset-check-cases:
 	@if python3 tests/reset/read_result.py --log $(RESET_DIR)/case_slice_shadow.log \
 	    --name "case slice_shadow"; then echo "the reset check passed a known fault"; exit 1; fi
 
+# RESET OF THE CLOCK GATES
+# Revision C0's RTL on the same benches, with a monitor bound into every clock gate and memory wrapper: after
+# reset no gate enable, gated clock or macro clock pin may be unknown on a clock edge. The sources default to
+# C0's copy, listed in B0's order; the slice also needs the gate wrapper and the gate cell's model.
+# Note that an unknown gated clock still has rising edges in simulation, which run a synchronous reset, so a
+# gate left closed through its group's reset is caught only where an unknown value outlasts the reset.
+RESET_GATES_SOURCE_DIR ?= build/c0/src
+RESET_GATES_TILE_SOURCES ?= $(addprefix $(RESET_GATES_SOURCE_DIR)/rtl/,\
+    $(notdir $(call design_files,designs/dpd_tile_b0.json))) $(wildcard tb/macros/*.v)
+RESET_GATES_SLICE_SOURCES ?= $(addprefix $(RESET_GATES_SOURCE_DIR)/rtl/,\
+    $(notdir $(call design_files,designs/dpd_slice_b0.json)) dpd_clock_gate.sv) \
+    $(wildcard tb/macros/fakeram_*.v) tb/macros/ICGx1_ASAP7_75t_R.v
+
+# $(1) level, $(2) sources, $(3) log name
+define reset_gates_recipe
+	@mkdir -p $(RESET_DIR)
+	@rm -f $(RESET_DIR)/$(3).log $(RESET_DIR)/$(3).status
+	@$(call sim_run,tb_reset_$(1),$(2) tests/reset/gate_monitor.sv tests/reset/tb_reset_$(1).sv,\
+	    $(if $(filter tile,$(1)),GATE_MONITOR_TILE,GATE_MONITOR_SLICE),,$(RESET_DIR)/$(3).log)
+endef
+
+.PHONY: reset-check-gates reset-check-gates-tile reset-check-gates-slice reset-check-gates-cases
+reset-check-gates: reset-check-gates-slice reset-check-gates-tile
+
+reset-check-gates-tile:
+	$(call reset_gates_recipe,tile,$(RESET_GATES_TILE_SOURCES),gates_dpd_tile)
+	@python3 tests/reset/read_result.py --gates --log $(RESET_DIR)/gates_dpd_tile.log --name "reset gates dpd_tile"
+
+reset-check-gates-slice:
+	$(call reset_gates_recipe,slice,$(RESET_GATES_SLICE_SOURCES),gates_dpd_slice)
+	@python3 tests/reset/read_result.py --gates --log $(RESET_DIR)/gates_dpd_slice.log --name "reset gates dpd_slice"
+
+# The case holds one macro gate open through a request flop without reset. The output check alone passes on
+# it, so the monitor must fail it and name the gate.
+RESET_GATES_CASES := $(RESET_DIR)/gates_cases
+
+reset-check-gates-cases:
+	@rm -rf $(RESET_GATES_CASES) && mkdir -p $(RESET_GATES_CASES)
+	@python3 tests/cases/reset_bad/make_bad_gate.py slice_config_ram --source-dir $(RESET_GATES_SOURCE_DIR) \
+	    --out $(RESET_GATES_CASES)/slice_config_ram > /dev/null
+	$(call reset_gates_recipe,slice,$(filter-out %/dpd_slice_store.sv,$(RESET_GATES_SLICE_SOURCES)) \
+	    $(RESET_GATES_CASES)/slice_config_ram/dpd_slice_store.sv,gates_case_slice_config_ram)
+	@if python3 tests/reset/read_result.py --gates --log $(RESET_DIR)/gates_case_slice_config_ram.log \
+	    --name "gates case slice_config_ram"; then echo "the gate check passed a known fault"; exit 1; fi
+	@grep -q "gate .*\.u_store\.u_gate_config_ram enable is unknown" $(RESET_DIR)/gates_case_slice_config_ram.log \
+	    || { echo "the gate check did not name u_store.u_gate_config_ram"; exit 1; }
+
 # SCAN SHIFT
 # The stitched netlists of global placement. Every chain is traced in the netlist, shifted at 100 MHz with
 # scan_en and scan_mode high, and must give back its pattern after exactly its traced length. The slice's
