@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include eco/eco.mk
 include eco/eco2/eco2.mk
+include eco/c0/c0.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
@@ -99,4 +100,5 @@ ci: tools-present lint model-test vectors-check bench-self-test bench reset-chec
     eco-lint eco-model-test eco-vectors-check eco-bench signoff-eco-front eco-cones-case pair-track-case \
     liberty-ports-case $(GRADE_BENCH_CI) grade-bench-self-test grade-signoff-early \
     eco2-lint eco2-model-test eco2-vectors-check eco2-bench signoff-eco2-front eco2-released-sources \
-    eco2-released-sources-case signoff-b0-front b0-signoff-early b0-spare-cases eco2-mapping-cases
+    eco2-released-sources-case signoff-b0-front b0-signoff-early b0-spare-cases eco2-mapping-cases \
+    signoff-c0-front c0-released-sources c0-released-sources-case c0-signoff-early c0-bench

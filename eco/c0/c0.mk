@@ -1,0 +1,114 @@
+# REVISION C0
+# dpd_slice_c0 and dpd_tile_c0 are revision B1's function with gated clocks, at 1.125 GHz on B0's outlines, pins
+# and spare plan. C0's patches are applied, in the order of their names, to a copy of ECO 2's copy under
+# build/c0/src, and its levels are built by the 1.125 GHz rules in a make call of their own, as B0's are.
+# Included by the top Makefile after ECO 2's include.
+
+C0_SLICE := dpd_slice_c0
+C0_TILE := dpd_tile_c0
+C0_HOME := build/c0
+C0_SRC := $(C0_HOME)/src
+C0_PATCHES := $(sort $(wildcard eco/c0/*.patch))
+C0_CHECKERS := eco/c0/dpd_slice_gate_checker.sv eco/c0/dpd_tile_gate_checker.sv
+C0_STAMP := $(C0_SRC)/patched
+C0_SOURCES = $(call design_files,designs/$(C0_TILE).json)
+
+# The checkers are not copied, but the stamp covers them, so that a changed checker renews the copy and the bench
+# built inside it.
+$(C0_HOME)/source.sha: content-stamps-always $(ECO2_STAMP)
+	$(call content_stamp,$(C0_PATCHES) $(wildcard $(C0_CHECKERS)) $(ECO2_HOME)/source.sha,c0)
+
+# With no patch the copy would be B1's sources under C0's name, so it is refused.
+$(C0_STAMP): $(C0_HOME)/source.sha
+	@test -n "$(C0_PATCHES)" || { echo "c0: no patch under eco/c0"; exit 1; }
+	rm -rf $(C0_SRC)
+	mkdir -p $(C0_SRC)
+	tar -cf - -C $(ECO2_SRC) --exclude=__pycache__ --exclude=./patched --exclude=./build . | tar -xf - -C $(C0_SRC)
+	for patch in $(C0_PATCHES); do \
+	    patch -d $(C0_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: c0-source
+c0-source: $(C0_STAMP)
+
+# PATCHED RTL AND BENCH
+# ECO 2's bench, unchanged, on the copy's RTL with the gate checkers bound in. The sign-off bench may not reach
+# inside the design, so the checkers stay out of the design files and run here. Both are prerequisites, so the
+# bench fails when one is missing.
+.PHONY: c0-lint c0-bench
+c0-lint: $(C0_STAMP)
+	verilator --lint-only -Wall --top-module dpd_tile $(sort $(C0_SOURCES)) tb/macros/*.v
+
+c0-bench: $(C0_STAMP) $(C0_CHECKERS)
+	cd $(C0_SRC) && tb/run_bench.sh $$(for file in $$(ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$$') \
+	    $(abspath $(C0_CHECKERS)); do printf -- '--rtl %s ' $$file; done)
+
+# LEVELS
+# C0 keeps B0's spare plans, clusters and floorplan sizes.
+C0_SLICE_HOME := build/$(C0_SLICE)
+C0_TILE_HOME := build/$(C0_TILE)
+
+C0_VARIABLES = SLICE_DESIGN=designs/$(C0_SLICE).json SLICE_SYNTH_DIR=$(C0_SLICE_HOME)/synth \
+    SYNTH_slice=$(C0_SLICE_HOME)/synth/netlist.v \
+    TILE_DESIGN=designs/$(C0_TILE).json TILE_SYNTH_DIR=$(C0_TILE_HOME)/synth SYNTH_tile=$(C0_TILE_HOME)/synth/netlist.v \
+    SYN_DIR=$(C0_HOME)/syn LAYOUT_SLICE_HOME=$(C0_SLICE_HOME)/layout LAYOUT_TILE_HOME=$(C0_TILE_HOME)/layout \
+    LAYOUT_CONFIG_dpd_slice=flow/$(C0_SLICE)/config.mk LAYOUT_CONFIG_dpd_tile=flow/$(C0_TILE)/config.mk \
+    LAYOUT_SLICE_GRID_FILES='$(B0_SPARE_FILES) $(B0_SLICE_PLAN)' LAYOUT_SLICE_CTS_FILES='flow/scripts/spares_cts.tcl' \
+    LAYOUT_TILE_GRID_FILES='$(B0_SPARE_FILES) $(B0_TILE_PLAN)' LAYOUT_TILE_CTS_FILES='flow/scripts/spares_cts.tcl' \
+    LAYOUT_SLICE_AREA=$(LAYOUT_SLICE_AREA) LAYOUT_TILE_AREA=$(LAYOUT_TILE_AREA)
+C0_MAKE = $(MAKE) --no-print-directory $(C0_VARIABLES)
+
+# c0-TARGET runs TARGET of the 1.125 GHz rules on C0's levels, for example c0-layout-slice-place.
+c0-%: layout-sizes c0-source
+	$(C0_MAKE) $*
+
+# CONTINUOUS INTEGRATION OF C0
+.PHONY: signoff-c0-front c0-signoff-early
+signoff-c0-front: c0-source
+	signoff run signoff/$(C0_SLICE).toml --only lock,design,bench --out $(C0_HOME)/front/$(C0_SLICE)
+	signoff run signoff/$(C0_TILE).toml --only lock,design,bench --out $(C0_HOME)/front/$(C0_TILE)
+
+c0-signoff-early: layout-sizes c0-source
+	$(C0_MAKE) synth-slice synth-tile
+	signoff run signoff/$(C0_SLICE).toml --early $(C0_SLICE_HOME)/synth/netlist.v --out $(C0_HOME)/early/$(C0_SLICE)
+	signoff run signoff/$(C0_TILE).toml --early $(C0_TILE_HOME)/synth/netlist.v --out $(C0_HOME)/early/$(C0_TILE)
+
+# SOURCES OF THE RELEASED LEVELS
+# Every file that release 1.0, ECO 1, the 1.2 GHz grade, B0 and B1 synthesize from, ECO 1's and ECO 2's patches
+# and every RTL file of ECO 2's copy, which B1's bench builds, by content against the committed list that
+# `make c0-released-sources-update` writes: no file of C0 may reach them.
+C0_RELEASED_DESIGNS := designs/dpd_slice.json designs/dpd_tile.json eco/dpd_tile_eco1.json \
+    designs/dpd_slice_1g2.json designs/dpd_tile_1g2.json designs/dpd_slice_b0.json designs/dpd_tile_b0.json \
+    eco/eco2/dpd_tile_b1.json
+C0_RELEASED_LIST := eco/c0/released_sources.sha256
+C0_RELEASED_FILES = $(sort $(C0_RELEASED_DESIGNS) $(ECO_PATCHES) $(ECO2_PATCHES) \
+    $(foreach design,$(C0_RELEASED_DESIGNS),$(call design_files,$(design))))
+c0_released_files = printf '%s\n' $(C0_RELEASED_FILES) $(ECO2_SRC)/rtl/*.sv | LC_ALL=C sort -u
+
+.PHONY: c0-released-sources c0-released-sources-update
+c0-released-sources: $(ECO_STAMP) $(ECO2_STAMP)
+	@mkdir -p $(C0_HOME)
+	sha256sum $$($(c0_released_files)) > $(C0_HOME)/released_sources.sha256
+	diff $(C0_RELEASED_LIST) $(C0_HOME)/released_sources.sha256 && \
+	    echo "released sources: $$(wc -l < $(C0_RELEASED_LIST)) files unchanged"
+
+c0-released-sources-update: $(ECO_STAMP) $(ECO2_STAMP)
+	sha256sum $$($(c0_released_files)) > $(C0_RELEASED_LIST)
+
+# The case reads the list from C0's copy in place of ECO 2's, as if C0's patches had reached ECO 2's copy. The
+# comparison must fail on exactly the listed files that C0's patches name, and on at least one.
+.PHONY: c0-released-sources-case
+c0-released-sources-case: $(ECO_STAMP) $(ECO2_STAMP) $(C0_STAMP)
+	@mkdir -p $(C0_HOME)
+	@sha256sum $$($(c0_released_files) | sed 's|^$(ECO2_SRC)/|$(C0_SRC)/|') \
+	    | sed 's| $(C0_SRC)/| $(ECO2_SRC)/|' > $(C0_HOME)/leaked_sources.sha256
+	@if diff -q $(C0_RELEASED_LIST) $(C0_HOME)/leaked_sources.sha256 > /dev/null; then \
+	    echo "case leaked sources: the comparison passed C0's copy"; exit 1; fi
+	@diff $(C0_RELEASED_LIST) $(C0_HOME)/leaked_sources.sha256 | awk '/^>/ { print $$3 }' | LC_ALL=C sort \
+	    > $(C0_HOME)/leaked_files.txt; \
+	sed -n 's|^+++ b/\([^[:space:]]*\).*|$(ECO2_SRC)/\1|p' $(C0_PATCHES) | LC_ALL=C sort -u \
+	    | LC_ALL=C comm -12 - <(awk '{ print $$2 }' $(C0_RELEASED_LIST) | LC_ALL=C sort) > $(C0_HOME)/patched_files.txt; \
+	changed=$$(wc -l < $(C0_HOME)/leaked_files.txt); patched=$$(wc -l < $(C0_HOME)/patched_files.txt); \
+	echo "case leaked sources: $$changed files differ, $$patched listed files patched by C0"; \
+	[ $$patched -gt 0 ] && cmp -s $(C0_HOME)/leaked_files.txt $(C0_HOME)/patched_files.txt
