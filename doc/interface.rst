@@ -5,6 +5,12 @@ This document gives what is seen at the ports of ``dpd_tile`` and ``dpd_slice`` 
 register map, fully enough to verify from. The behaviour behind it is in the Fennec-DPD
 specification.
 
+Revision C0 (``dpd_tile_c0``, ``dpd_slice_c0``) gates the clocks of its memories and of the
+registers that load rarely (Fennec-DPD specification, section Revision C0: clock gating for
+power). Nothing in this document changes with it: the ports, their timing, the register map, the
+cycle of every access and every response, and the order of requests that meet are those of
+revision B1.
+
 Tile ports
 ----------
 

@@ -619,6 +619,95 @@ than three new loads, gets a spare buffer as repeater. A new register whose inpu
 the fast corner takes spare buffers ahead of it. A change that the spares cannot carry fails with
 the missing type or the distance.
 
+Revision C0: clock gating for power
+-----------------------------------
+
+Revision C0 is the all-layer revision after B1. It has B1's function (ECO 1 and ECO 2, TAPS 2,
+latency 34), the 1.125 GHz clocks, B0's outlines, pins and spare plan, and draws less power,
+because the memories' clock pins and the registers that load rarely are clocked through gates.
+Its levels are ``dpd_slice_c0`` and ``dpd_tile_c0``. No cycle count and no port behaviour
+changes: the twelve bench runs give the same outputs on the same cycles as on B1.
+
+Every gate is an instance of the clock-gate wrapper (an ICG cell), named with the prefix
+``u_gate_``. A gate passes the edge that ends a cycle when its enable is high during that cycle.
+Three rules hold for every gate:
+
+- It is open in every cycle that accesses its memory or loads its register group.
+- It is open while its group's synchronous reset is asserted (the slice's registered reset, or the
+  domain's synchronized reset), so that the reset acts on a clock edge as before. A group with no
+  reset gets no reset term, so that a FIFO word never loads during a reset.
+- It is open through its test enable in shift mode: ``scan_en`` inside the slice, which has no
+  ``scan_mode`` port, and ``scan_mode`` at the top, as for the slice clock gates.
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable, from registers only
+   * - ``u_store.u_gate_config_ram`` (each slice)
+     - slice clock
+     - a shadow load pending, or a held configuration access
+   * - ``u_store.u_gate_coef_ram`` (each slice)
+     - slice clock
+     - a shadow load pending, or a held coefficient access
+   * - ``u_tx_capture.u_gate_ram_0``, ``_1``
+     - clk_dsp
+     - a pending AHB read or a pending capture write of that macro
+   * - ``u_obs_capture.u_gate_ram_write_0`` to ``_3``
+     - clk_obs
+     - the macro's write enable (capturing, a valid sample, its quarter of the capture)
+   * - ``u_obs_capture.u_gate_ram_read_0`` to ``_3``
+     - clk_dsp
+     - the macro's read enable (a pending AHB read of that macro)
+
+A memory's enable comes from the registered request, which is set at least one cycle before the
+access, so no access moves. The gate may stay open while a request waits (a load held by a swap
+on its way), never less than the accesses: in the workload the configuration memory of a slice
+passes 11 edges for 10 accesses.
+
+.. list-table:: Register-group gates
+   :header-rows: 1
+
+   * - Level
+     - Groups (flops)
+     - Enable
+   * - slice
+     - shadow configuration words (5 x 64) and coefficient words (4 x 128)
+     - the word's return from the memories, outside a swap on its way
+   * - slice
+     - active copies of the beamformer (160), coupling unit (96), corrector (192) and precoder (160)
+     - that stage's swap, or reset
+   * - slice
+     - configuration lane (32), coefficient lanes (3 x 32), held access (44), load request (14)
+     - the lane write, the access arrival, ``seq_load``
+   * - top
+     - converter FIFO storage words (8 x 192)
+     - the write of that word
+   * - top
+     - register bank: held AHB access (47), response data (32), capture control (19), next set
+       indices (4 x 12), swap count (16), input and output stamps (2 x 32)
+     - that register's load condition, or reset where it has one
+   * - top
+     - transmit capture sample, index and write pair (24, 11, 58); observation capture delay (16)
+       and state (28)
+     - that group's load condition, or reset where it has one
+
+A gate replaces the group's enable multiplexer, so the registers behind it load on every edge that
+passes. A group of fewer than about eight flops stays ungated, because its gate would cost more than
+it saves. In all there are 21 gates in each slice, 1,626 flops and two memories behind them, and 33
+at the top, 1,899 flops and ten memory clock pins.
+
+The gates are placed by the clock tree with their groups, and the tree is balanced through them to
+the slice and top skew targets. A memory gate is a branch point of the tree, balanced against the
+registers that launch into its memory, so the memory's input hold at the fast corner loses nothing,
+and its delay stays inside the insertion budgets. In shift mode each new gate is timed with a clock
+defined at its output, since a gate whose test enable is held at 1 passes no edge in the timer.
+
+The saving on the memories rests on their typical-only views, whose clock pin draws the same energy
+(1.345 pJ an edge) whether or not the memory is enabled. A compiled SRAM that gates its own clock
+internally would save less, so every SRAM power figure of C0 is an estimate.
+
 Resets
 ------
 
