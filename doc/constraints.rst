@@ -355,6 +355,38 @@ synthesized netlist: no query that matches nothing, a reason on every exception,
 budgets, drivers and loads. On the first synthesis both levels passed in both modes (lock, sdc, constrained and
 exceptions, with the slice a black box at the tile). Slack is judged only on the placed and routed design.
 
+Clock gates of revision C0
+--------------------------
+
+Revision C0 gates the clocks of its macros and of its wider register groups. Every such gate is an instance
+whose name begins with ``u_gate_`` and holds one ICG named ``u_icg``. Its test enable is ``scan_en`` in the
+slice and ``scan_mode`` at the top, so shift mode holds it at 1.
+
+With the test enable held at 1, OpenSTA keeps only the cell's conditional arcs whose condition is then true, and
+the one left from CLK to GCLK passes the falling edge alone. The registers and macros behind the gate would go
+untimed in shift mode. The C0 shift SDCs (``dpd_slice_c0.shift.sdc`` and ``dpd_tile_c0.shift.sdc``) therefore
+define a generated clock with ``-divide_by 1 -combinational`` on the output of every gate that a query finds,
+named after the gate's path (``u_store/u_gate_config_ram``, for example). Its master is the clock that reaches
+the gate's clock pin: ``clk`` in the slice, and ``clk_dsp``, ``clk_obs`` or a slice clock at the tile. The gate
+clocks take the shift uncertainties of every other clock. The SDC stops with an error if the query finds no gate,
+or a gate whose clock pin sees other than one clock.
+
+The query names leaf cells only, so it works on the flat layout netlist and on a hierarchical one alike. At the
+tile it also finds the slices' gates when their netlists are read with the tile, as in flat timing, and only the
+top's gates when the slice is a timing model.
+
+Functional mode needs nothing for the gates, because the test enable is 0 and the enable is logic there. No arc
+is disabled, and the gate passes both edges of its master. C0 keeps the functional SDCs of the 1.125 GHz tile
+and slice. On B0's tile, with one slice clock taken out of the functional SDC, every register of that slice was
+still clocked by ``clk_dsp`` through its gate.
+
+The router's timer keeps the gate's rising arc when the test enable is held, so its sessions do not show a
+missing gate clock. The clock plan check therefore lists every register and macro clock pin of the flat tile in
+OpenSTA, in both modes at the slow corner, and fails on any pin that lacks a clock on an edge its arcs start
+from. A clock at the pin alone is not enough, since the falling edge still arrives behind a held gate. B0 has
+19,529 such pins in each mode (19,511 register and 18 macro), all clocked. With slice 0's clock taken out of
+the shift SDC, the check fails on 3,877 pins, all behind ``u_slice_clock_gate_0``.
+
 1.2 GHz grade
 -------------
 
