@@ -12,6 +12,7 @@ import flat
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_plan.tcl")
 MODE = "func"
 MACRO_COUNT = 14
+PIN_MODES = ("func", "shift")
 
 # Path classes across the slice boundary: name, label, launch registers, capture registers.
 CLASSES = (
@@ -132,6 +133,48 @@ def read_plan(path, classes):
     return plan, faults
 
 
+def read_pins(path):
+    """Reads one clock pin session's results: the counts of register and macro clock pins, and each pin without a
+    clock with the gate, port or cell that drives it."""
+    if not os.path.isfile(path):
+        return None, [f"no results: {path}"]
+    pins = {"unclocked": []}
+    faults = []
+    done = False
+    for line_number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        where = f"{os.path.basename(path)} line {line_number}"
+        try:
+            if fields[0] == "clock_pins" and len(fields) == 3:
+                pins["registers"], pins["macros"] = (int(number(value, where)) for value in fields[1:])
+            elif fields[0] == "unclocked" and len(fields) == 3:
+                pins["unclocked"].append((fields[1], fields[2]))
+            elif fields[0] == "done" and len(fields) == 1:
+                done = True
+            else:
+                faults.append(f"{where}: unreadable: {line.strip()[:80]}")
+        except Fault as fault:
+            faults.append(str(fault))
+    if not done:
+        faults.append("results end before the done line")
+    if "registers" not in pins:
+        faults.append("missing section: clock pins")
+    elif not pins["registers"]:
+        faults.append("no register clock pins found")
+    if pins["unclocked"]:
+        pin, source = pins["unclocked"][0]
+        counts = {}
+        for _pin, driver in pins["unclocked"]:
+            counts[driver] = counts.get(driver, 0) + 1
+        ranked = sorted(counts.items(), key=lambda item: (-item[1], item[0]))
+        sources = ", ".join(f"{driver} ({count})" for driver, count in ranked[:6])
+        if len(ranked) > 6:
+            sources += f" and {len(ranked) - 6} more"
+        faults.append(f"{len(pins['unclocked'])} clock pins without a clock, first: {pin} (from {source}); "
+                      f"all from {sources}")
+    return pins, faults
+
+
 # TABLES
 def list_table(title, header, rows, widths=None):
     lines = [f".. list-table:: {title}", "   :header-rows: 1"]
@@ -209,6 +252,8 @@ def tables(plans, corners, classes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", help="OpenSTA or a tool that takes its commands")
+    parser.add_argument("--pin-timer", default="sta",
+                        help="timer of the clock pin sessions, one that drops a clock gate's arcs as sign-off does")
     parser.add_argument("--platform")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--slice-results")
@@ -239,9 +284,10 @@ def main():
     try:
         classes = read_classes(args.classes) if args.classes else CLASSES
         if not args.read:
-            sdc = os.path.join(args.constraints, f"dpd_tile.{MODE}.sdc")
-            if not os.path.isfile(sdc):
-                raise Fault(f"missing constraints {sdc}")
+            for mode in PIN_MODES:
+                sdc = os.path.join(args.constraints, f"dpd_tile.{mode}.sdc")
+                if not os.path.isfile(sdc):
+                    raise Fault(f"missing constraints {sdc}")
             results = {"dpd_tile": args.tile_results, "dpd_slice": args.slice_results}
             sources = {name: os.path.join(results[level], file) for level, file, name in flat.INPUTS}
             if args.slice_spef:
@@ -253,6 +299,7 @@ def main():
         return 1
 
     os.environ["CLOCK_PLAN_CLASSES"] = tcl_classes(classes)
+    os.environ["CLOCK_PLAN_SESSION"] = "plan"
     plans, failed = {}, []
     for corner in args.corners:
         folder = os.path.join(args.build, corner)
@@ -275,6 +322,37 @@ def main():
         verdict = "done" if not faults else "FAIL: " + "; ".join(faults[:4])
         print(f"clock plan {MODE} {corner}: ({seconds:.0f} s) {verdict}", flush=True)
 
+    # CLOCK PINS
+    # Every register and macro clock pin of the flat tile must have a clock, in each mode, at the first corner. These
+    # sessions read no parasitics, which do not decide whether a clock reaches a pin.
+    os.environ["CLOCK_PLAN_SESSION"] = "pins"
+    pin_args = argparse.Namespace(**vars(args))
+    pin_args.timer = args.pin_timer
+    corner = args.corners[0]
+    checked = {}
+    for mode in PIN_MODES:
+        folder = os.path.join(args.build, "pins", mode)
+        faults, seconds = [], 0.0
+        if not args.read:
+            started = time.time()
+            try:
+                _values, faults, _seconds = flat.session(pin_args, mode, corner, copies, folder)
+                with open(os.path.join(folder, "session.log"), errors="replace") as log:
+                    faults += [line.strip() for line in log if line.startswith("clock plan failed")]
+            except flat.Fault as fault:
+                faults = [str(fault)]
+            seconds = time.time() - started
+        pins, found = read_pins(os.path.join(folder, "results.tsv"))
+        faults += [fault for fault in found if not (faults and fault.startswith("no results"))]
+        if faults:
+            failed.append(f"{mode} clock pins")
+            verdict = "FAIL: " + "; ".join(faults[:4])
+        else:
+            checked[mode] = pins["registers"] + pins["macros"]
+            verdict = (f"{checked[mode]} clock pins checked ({pins['registers']} register, {pins['macros']} macro), "
+                       f"each with a clock")
+        print(f"clock plan {mode} {corner}: ({seconds:.0f} s) {verdict}", flush=True)
+
     if failed:
         print(f"clock plan: FAIL ({', '.join(failed)})")
         return 1
@@ -282,7 +360,8 @@ def main():
     with open(tables_path, "w") as handle:
         handle.write(text)
     print(text, end="")
-    print(f"clock plan: done ({len(plans)} corners, tables in {tables_path})")
+    counts = ", ".join(f"{mode} {count}" for mode, count in checked.items())
+    print(f"clock plan: done ({len(plans)} corners, clock pins checked at {corner}: {counts}, tables in {tables_path})")
     return 0
 
 

@@ -16,6 +16,8 @@ if {![info exists ::env(CLOCK_PLAN_CLASSES)] || ![llength $::env(CLOCK_PLAN_CLAS
 }
 set out $::env(FLAT_OUT)
 file mkdir $out
+set session [expr {[info exists ::env(CLOCK_PLAN_SESSION)] ? $::env(CLOCK_PLAN_SESSION) : "plan"}]
+if {$session ni {plan pins}} { error "unknown session $session" }
 
 # LIBRARIES AND NETLISTS
 foreach lib $::env(FLAT_LIBS) {
@@ -29,33 +31,37 @@ set slice_names [lsort [lmap slice [get_cells * -filter "ref_name == dpd_slice"]
 if {![llength $slice_names]} { error "the tile netlist holds no dpd_slice" }
 
 # PARASITICS
-read_spef $::env(FLAT_TILE_SPEF)
-foreach slice $slice_names {
-    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
+# The clock pin rule reads none, since whether a clock reaches a pin depends on the netlist and the constraints
+# alone.
+if {$session eq "plan"} {
+    read_spef $::env(FLAT_TILE_SPEF)
+    foreach slice $slice_names {
+        read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+    }
 
-# A loaded net without parasitics would shorten the tree it sits in, so none is allowed. Drivers with no load
-# (unread macro outputs, unused carries) are left out of the SPEF and are not counted.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set found {}
-set section ""
-set loaded 0
-foreach line [split $annotation \n] {
-    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count part]} {
-        set section [expr {$part eq "" ? "whole" : "partial"}]
-        dict set found $section $count
-        continue
+    # A loaded net without parasitics would shorten the tree it sits in, so none is allowed. Drivers with no load
+    # (unread macro outputs, unused carries) are left out of the SPEF and are not counted.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set found {}
+    set section ""
+    set loaded 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count part]} {
+            set section [expr {$part eq "" ? "whole" : "partial"}]
+            dict set found $section $count
+            continue
+        }
+        if {$section ne "whole" || ![string match " *" $line]} continue
+        set pin [get_pins -quiet [string trim $line]]
+        if {![llength $pin]
+            || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction != output"]]} {
+            incr loaded
+        }
     }
-    if {$section ne "whole" || ![string match " *" $line]} continue
-    set pin [get_pins -quiet [string trim $line]]
-    if {![llength $pin]
-        || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction != output"]]} {
-        incr loaded
+    if {[dict size $found] != 2} { error "unreadable annotation report: [string range $annotation 0 300]" }
+    if {$loaded || [dict get $found partial]} {
+        error "$loaded loaded nets without parasitics, [dict get $found partial] partly without"
     }
-}
-if {[dict size $found] != 2} { error "unreadable annotation report: [string range $annotation 0 300]" }
-if {$loaded || [dict get $found partial]} {
-    error "$loaded loaded nets without parasitics, [dict get $found partial] partly without"
 }
 
 # CONSTRAINTS
@@ -75,6 +81,80 @@ foreach macro $macro_refs {
 set results [open $out/results.tsv w]
 proc record {args} {
     puts $::results [join $args \t]
+}
+
+# CLOCK PINS
+# Every register and macro clock pin must see a clock on each edge that its arcs start from (a rising flop needs
+# the rising edge). The clocks property alone is not enough: behind a clock gate whose test enable is held at 1 the
+# timer passes only the falling edge, and the pin still lists the clock.
+proc active_edges {pin} {
+    set cell [get_cells -of_objects $pin]
+    set key "[get_property $cell ref_name]/[get_property $pin lib_pin_name]"
+    if {![dict exists $::active_edges $key]} {
+        set found {}
+        foreach other [get_pins -of_objects $cell] {
+            if {$other eq $pin} continue
+            with_output_to_variable text [list report_edges -from $pin -to $other]
+            foreach {- edge} [regexp -all -inline -line {^\s+([\^v]) -> } $text] { dict set found $edge 1 }
+        }
+        dict set ::active_edges $key [lsort [dict keys $found]]
+    }
+    return [dict get $::active_edges $key]
+}
+
+# The clock gate, port or cell that drives a clock pin through buffers and inverters, for the report.
+proc clock_source {pin} {
+    for {set step 0} {$step < 200} {incr step} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} { return "unconnected" }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+        if {![llength $driver]} {
+            set boundary [get_pins -quiet [get_full_name $net]]
+            if {[llength $boundary] == 1 && [get_property $boundary is_hierarchical]} {
+                set pin $boundary
+                continue
+            }
+            set port [get_ports -quiet -of_objects $net]
+            return [get_full_name [expr {[llength $port] ? $port : $net}]]
+        }
+        set cell [get_cells -of_objects [lindex $driver 0]]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[string match ICG* [get_property $cell ref_name]] || [llength $inputs] != 1} {
+            return [get_full_name $cell]
+        }
+        set pin $inputs
+    }
+    return [get_full_name $pin]
+}
+
+# A clock pin session ends after this section, and the plan's sessions skip it.
+if {$session eq "pins"} {
+    set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
+    set macro_names [lmap macro $macros { get_full_name $macro }]
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} { dict set pins [get_full_name $pin] $pin }
+    }
+    set registers [dict size $pins]
+    foreach macro $macros {
+        foreach pin [get_pins -of_objects $macro -filter "is_clock"] { dict set pins [get_full_name $pin] $pin }
+    }
+    record clock_pins $registers [expr {[dict size $pins] - $registers}]
+
+    set active_edges {}
+    dict for {name pin} $pins {
+        set edges [active_edges $pin]
+        set clocked [expr {[llength [get_property $pin clocks]] && [llength $edges]}]
+        foreach edge $edges {
+            set value [get_property $pin [expr {$edge eq "^" ? "arrival_max_rise" : "arrival_max_fall"}]]
+            if {![string is double -strict $value] || abs($value) > 1e9} { set clocked 0 }
+        }
+        if {!$clocked} { record unclocked $name [clock_source $pin] }
+    }
+    record done
+    close $results
+    puts "clock plan done"
+    exit 0
 }
 
 # ARRIVALS

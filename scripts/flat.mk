@@ -39,16 +39,21 @@ flat-timing-cases:
 # CLOCK PLAN
 # Clock arrivals and the skew of each class of path across the slice boundary, on the same routed results, in
 # functional mode, one session for each corner. The tables are written in reStructuredText to CLOCK_PLAN_BUILD.
+# Every register and macro clock pin must also have a clock in both modes at the first corner. Those two sessions
+# run in OpenSTA, the sign-off's timer: the router's timer keeps a clock gate's rising arc with its test enable
+# held at 1, where OpenSTA drops it and leaves the registers behind the gate without a clock.
 CLOCK_PLAN_BUILD := build/clock_plan
+CLOCK_PLAN_PIN_TIMER ?= sta
 CLOCK_PLAN_ARGS = --timer $(FLAT_TIMER) --threads $(FLAT_THREADS) --timeout $(FLAT_TIMEOUT) --platform $(ASAP7_DIR) \
-    --slice-results $(LAYOUT_SLICE_RESULTS) --tile-results $(LAYOUT_TILE_RESULTS) --constraints $(CONSTRAINTS_DIR)
+    --slice-results $(LAYOUT_SLICE_RESULTS) --tile-results $(LAYOUT_TILE_RESULTS) --constraints $(CONSTRAINTS_DIR) \
+    --pin-timer $(CLOCK_PLAN_PIN_TIMER)
 
 .PHONY: clock-plan clock-plan-cases
 clock-plan:
 	python3 scripts/clock_plan.py $(CLOCK_PLAN_ARGS) --build $(CLOCK_PLAN_BUILD)
 
-# Each case must fail: a missing slice SPEF, classes with no register or no path, and a session's results without
-# their SRAM lines.
+# Each case must fail: a missing slice SPEF, classes with no register or no path, a session's results without
+# their SRAM lines or without their clock pins, and a shift SDC that leaves out the clock of slice 0's gate.
 CLOCK_PLAN_CASES := $(CLOCK_PLAN_BUILD)/cases
 clock-plan-cases:
 	@rm -rf $(CLOCK_PLAN_CASES) && mkdir -p $(CLOCK_PLAN_CASES)
@@ -62,8 +67,58 @@ clock-plan-cases:
 	@grep -E '^clock plan func SS: .*class contribution_ports matches no register' $(CLOCK_PLAN_CASES)/stale.log
 	@grep -qE '^clock plan func SS: .*class broadcast_to_summer matches no path' $(CLOCK_PLAN_CASES)/stale.log
 	@mkdir -p $(CLOCK_PLAN_CASES)/cut/SS
+	@cp -r $(CLOCK_PLAN_CASES)/stale/pins $(CLOCK_PLAN_CASES)/cut/pins
 	@grep -v '^sram' $(CLOCK_PLAN_CASES)/stale/SS/results.tsv > $(CLOCK_PLAN_CASES)/cut/SS/results.tsv
 	@if python3 scripts/clock_plan.py --read --build $(CLOCK_PLAN_CASES)/cut --corners SS \
 	    > $(CLOCK_PLAN_CASES)/cut.log 2>&1; then \
 	    echo "case cut results: the clock plan passed results without SRAM clock pins"; exit 1; fi
 	@grep -E '^clock plan func SS: .*missing section: SRAM clock pins' $(CLOCK_PLAN_CASES)/cut.log
+	@mkdir -p $(CLOCK_PLAN_CASES)/cut_pins/SS
+	@cp -r $(CLOCK_PLAN_CASES)/stale/pins $(CLOCK_PLAN_CASES)/cut_pins/pins
+	@cp $(CLOCK_PLAN_CASES)/stale/SS/results.tsv $(CLOCK_PLAN_CASES)/cut_pins/SS/results.tsv
+	@grep -v '^clock_pins' $(CLOCK_PLAN_CASES)/stale/pins/shift/results.tsv \
+	    > $(CLOCK_PLAN_CASES)/cut_pins/pins/shift/results.tsv
+	@if python3 scripts/clock_plan.py --read --build $(CLOCK_PLAN_CASES)/cut_pins --corners SS \
+	    > $(CLOCK_PLAN_CASES)/cut_pins.log 2>&1; then \
+	    echo "case cut clock pins: the clock plan passed results without their clock pins"; exit 1; fi
+	@grep -E '^clock plan shift SS: .*missing section: clock pins' $(CLOCK_PLAN_CASES)/cut_pins.log
+	@mkdir -p $(CLOCK_PLAN_CASES)/ungated_constraints
+	@ln -sfn $(abspath $(CONSTRAINTS_DIR)/dpd_tile.func.sdc) $(CLOCK_PLAN_CASES)/ungated_constraints/dpd_tile.func.sdc
+	@sed 's/^foreach slice {0 1 2 3} {$$/foreach slice {1 2 3} {/' $(CONSTRAINTS_DIR)/dpd_tile.shift.sdc \
+	    > $(CLOCK_PLAN_CASES)/ungated_constraints/dpd_tile.shift.sdc
+	@if cmp -s $(CONSTRAINTS_DIR)/dpd_tile.shift.sdc $(CLOCK_PLAN_CASES)/ungated_constraints/dpd_tile.shift.sdc; then \
+	    echo "case ungated: the shift SDC has no slice clock loop to cut"; exit 1; fi
+	@if python3 scripts/clock_plan.py $(CLOCK_PLAN_ARGS) --build $(CLOCK_PLAN_CASES)/ungated --corners SS \
+	    --constraints $(CLOCK_PLAN_CASES)/ungated_constraints > $(CLOCK_PLAN_CASES)/ungated.log 2>&1; then \
+	    echo "case ungated: the clock plan passed a shift SDC without slice 0's clock"; exit 1; fi
+	@grep -qE '^clock plan func SS: \([0-9]+ s\) [0-9]+ clock pins checked' $(CLOCK_PLAN_CASES)/ungated.log
+	@grep -E '^clock plan shift SS: .*FAIL: [0-9]+ clock pins without a clock, first: u_slice_0/\S+ \(from u_slice_clock_gate_0/u_icg\); all from u_slice_clock_gate_0/u_icg \([0-9]+\)' \
+	    $(CLOCK_PLAN_CASES)/ungated.log
+
+# C0's case, once its layouts exist: the tile's C0 shift SDC with one gate's clock left out, so that its test enable
+# held at 1 stops the rising edge. Every clock pin found without a clock must lie behind that gate.
+CLOCK_PLAN_C0_SLICE_RESULTS ?= build/dpd_slice_c0/layout/results/asap7/dpd_slice/base
+CLOCK_PLAN_C0_TILE_RESULTS ?= build/dpd_tile_c0/layout/results/asap7/dpd_tile/base
+CLOCK_PLAN_C0_SHIFT_SDC ?= constraints/dpd_tile_c0.shift.sdc
+CLOCK_PLAN_C0_FUNC_SDC ?= constraints/dpd_tile.func.sdc
+CLOCK_PLAN_C0_GATE ?= u_gate_config_ram
+CLOCK_PLAN_C0_CASE := $(CLOCK_PLAN_BUILD)/cases_c0
+
+.PHONY: clock-plan-c0-case
+clock-plan-c0-case:
+	@rm -rf $(CLOCK_PLAN_C0_CASE) && mkdir -p $(CLOCK_PLAN_C0_CASE)/constraints
+	@grep -qF '$(CLOCK_PLAN_C0_GATE)/u_icg' $(CLOCK_PLAN_C0_SLICE_RESULTS)/6_final.v $(CLOCK_PLAN_C0_TILE_RESULTS)/6_final.v || \
+	    { echo "case C0 gate: no gate $(CLOCK_PLAN_C0_GATE)/u_icg in C0's routed netlists"; exit 1; }
+	@ln -sfn $(abspath $(CLOCK_PLAN_C0_FUNC_SDC)) $(CLOCK_PLAN_C0_CASE)/constraints/dpd_tile.func.sdc
+	@sed '/^    foreach cell $$gate_cells {$$/a\        if {[string match *$(CLOCK_PLAN_C0_GATE)/u_icg [get_full_name $$cell]]} continue' \
+	    $(CLOCK_PLAN_C0_SHIFT_SDC) > $(CLOCK_PLAN_C0_CASE)/constraints/dpd_tile.shift.sdc
+	@test "$$(diff $(CLOCK_PLAN_C0_SHIFT_SDC) $(CLOCK_PLAN_C0_CASE)/constraints/dpd_tile.shift.sdc | grep -c '^>')" = 1 || \
+	    { echo "case C0 gate: the sed did not add exactly one line to $(CLOCK_PLAN_C0_SHIFT_SDC)"; exit 1; }
+	@if python3 scripts/clock_plan.py $(CLOCK_PLAN_ARGS) --build $(CLOCK_PLAN_C0_CASE)/run --corners SS \
+	    --slice-results $(CLOCK_PLAN_C0_SLICE_RESULTS) --tile-results $(CLOCK_PLAN_C0_TILE_RESULTS) \
+	    --constraints $(CLOCK_PLAN_C0_CASE)/constraints > $(CLOCK_PLAN_C0_CASE)/run.log 2>&1; then \
+	    echo "case C0 gate: the clock plan passed without $(CLOCK_PLAN_C0_GATE)'s clock"; exit 1; fi
+	@grep -E '^clock plan shift SS: .*FAIL: [0-9]+ clock pins without a clock, first: \S+ \(from \S*$(CLOCK_PLAN_C0_GATE)/u_icg\)' \
+	    $(CLOCK_PLAN_C0_CASE)/run.log
+	@! grep '^unclocked' $(CLOCK_PLAN_C0_CASE)/run/pins/shift/results.tsv | cut -f3 | grep -v '$(CLOCK_PLAN_C0_GATE)/u_icg$$' || \
+	    { echo "case C0 gate: clock pins without a clock behind other sources"; exit 1; }
