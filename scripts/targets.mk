@@ -15,16 +15,19 @@ TARGETS_TILE_FLOORPLAN = $(LAYOUT_TILE_RESULTS)/2_floorplan.def
 TARGETS_TILE = --design dpd_tile --results $(LAYOUT_TILE_RESULTS) $(addprefix --logs ,$(TARGETS_TILE_LOGS)) \
     --floorplan-def $(TARGETS_TILE_FLOORPLAN) \
     --config $(LAYOUT_CONFIG_dpd_tile) --limits $(TARGETS_TILE_LIMITS) $(TARGETS_COMMON)
+# A revision's own targets, such as a tighter hold-buffer share or a cell power bound, for each level.
+TARGETS_SLICE_OPTIONS ?=
+TARGETS_TILE_OPTIONS ?=
 
-.PHONY: targets-slice targets-tile targets-case targets-hold-case
+.PHONY: targets-slice targets-tile targets-case targets-hold-case targets-power-case
 targets-slice:
 	@mkdir -p $(TARGETS_BUILD)
-	set -o pipefail; python3 scripts/targets.py $(TARGETS_SLICE) --build $(TARGETS_BUILD) \
+	set -o pipefail; python3 scripts/targets.py $(TARGETS_SLICE) $(TARGETS_SLICE_OPTIONS) --build $(TARGETS_BUILD) \
 	    | tee $(TARGETS_BUILD)/dpd_slice.txt
 
 targets-tile:
 	@mkdir -p $(TARGETS_BUILD)
-	set -o pipefail; python3 scripts/targets.py $(TARGETS_TILE) --build $(TARGETS_BUILD) \
+	set -o pipefail; python3 scripts/targets.py $(TARGETS_TILE) $(TARGETS_TILE_OPTIONS) --build $(TARGETS_BUILD) \
 	    | tee $(TARGETS_BUILD)/dpd_tile.txt
 
 # The case moves slice 3 east to leave a 20 um channel, and the check must fail on it.
@@ -47,3 +50,18 @@ targets-hold-case:
 	@grep -E '^dpd_slice hold buffers +cannot compute .*FAIL$$' $(TARGETS_BUILD)/hold_case.txt && \
 	    grep -E 'carries 2 clocks' $(TARGETS_BUILD)/hold_case.txt || \
 	    { echo "case two_clocks.sdc: the two clocks were not the failure"; cat $(TARGETS_BUILD)/hold_case.txt; exit 1; }
+
+# The case holds the slice's signed-off cell power to a baseline table whose entry is 5 mW, a third of any routed
+# slice's, and the check must fail on the power it read.
+TARGETS_POWER_CASE_TABLE := tests/cases/targets/small_power_baseline.toml
+TARGETS_POWER_CASE_REPORT ?= build/signoff/dpd_slice_c0/report.json
+TARGETS_POWER_CASE_LEVEL ?= dpd_slice_c0
+targets-power-case:
+	@mkdir -p $(TARGETS_BUILD)/power_case
+	@if python3 scripts/targets.py $(TARGETS_SLICE) --build $(TARGETS_BUILD)/power_case \
+	    --power-report $(TARGETS_POWER_CASE_REPORT) --power-baseline $(TARGETS_POWER_CASE_TABLE) \
+	    --power-level $(TARGETS_POWER_CASE_LEVEL) > $(TARGETS_BUILD)/power_case.txt; then \
+	    echo "case small_power_baseline.toml: the targets passed a cell power over 0.9 x 5 mW"; exit 1; fi
+	@grep -E '^dpd_slice cell power +[0-9.]+ mW .*limit 0\.9 x 5\.000 mW +FAIL$$' $(TARGETS_BUILD)/power_case.txt || \
+	    { echo "case small_power_baseline.toml: the cell power was not the failure"; \
+	    cat $(TARGETS_BUILD)/power_case.txt; exit 1; }

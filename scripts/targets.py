@@ -35,6 +35,7 @@ LEVELS = {
     },
 }
 SLVT_SHARE = 0.32
+POWER_FACTOR = 0.9             # cell power against the baseline's, where a baseline is given
 THREADS = 4
 TIMEOUT = 1800                 # s, for each timing session
 
@@ -389,6 +390,42 @@ def logged_hold_buffers(logs, stage_name):
     return total if seen else None
 
 
+# CELL POWER
+def report_cell_power(path):
+    """Cell power of a sign-off report, and the figures it came from."""
+    if not os.path.exists(path):
+        raise Fault(f"no sign-off report {path}")
+    with open(path) as handle:
+        report = json.load(handle)
+    figures = report.get("figures", {})
+    goals = report.get("checks", {}).get("goals", {}).get("figures", {})
+    if "cell_power_mw" in figures:
+        return float(figures["cell_power_mw"]), "cell_power_mw", report
+    if "cell_power_mw" in goals:
+        return float(goals["cell_power_mw"]["value"]), "cell_power_mw", report
+    missing = [name for name in ("power_mw", "macro_power_mw") if name not in figures]
+    if missing:
+        raise Fault(f"{path} has no cell_power_mw and no {' or '.join(missing)}")
+    return float(figures["power_mw"]) - float(figures["macro_power_mw"]), "power_mw - macro_power_mw", report
+
+
+def baseline_cell_power(path, entry):
+    with open(path, "rb") as handle:
+        table = tomllib.load(handle)
+    if entry not in table:
+        raise Fault(f"{path} has no entry [{entry}]")
+    row = table[entry]
+    if "cell_power_mw" in row:
+        power = float(row["cell_power_mw"])
+    elif "power_mw" in row and "macro_power_mw" in row:
+        power = float(row["power_mw"]) - float(row["macro_power_mw"])
+    else:
+        raise Fault(f"[{entry}] of {path} has no cell power")
+    if "run" not in row or "baseline" not in row:
+        raise Fault(f"[{entry}] of {path} does not name its baseline level and run")
+    return power, row
+
+
 # REPORT
 class Report:
     def __init__(self, level, stage):
@@ -438,10 +475,21 @@ def main():
                         help="folder of the sign-off SDCs, LEVEL.MODE.sdc")
     parser.add_argument("--hold-sdc", action="append", default=[], metavar="MODE=FILE",
                         help="time the hold buffers of one mode with this SDC instead")
+    parser.add_argument("--hold-share-limit", type=float, metavar="FRACTION",
+                        help="hold buffers at most this share of the cell area, tighter than the level's own")
+    parser.add_argument("--power-report", help="the level's sign-off report.json, for its cell power")
+    parser.add_argument("--power-baseline", help="table of baseline power by level")
+    parser.add_argument("--power-level", help="the entry of --power-baseline that the cell power is held to")
     parser.add_argument("--build", required=True, help="build folder")
     args = parser.parse_args()
     level = args.design
     target = LEVELS[level]
+    if args.hold_share_limit is not None and not 0 < args.hold_share_limit <= target["hold_share"]:
+        parser.error(f"--hold-share-limit {args.hold_share_limit} is not within the {target['hold_share']:.0%} "
+                     f"of {level}: it may only tighten the level's limit")
+    power_options = (args.power_report, args.power_baseline, args.power_level)
+    if any(power_options) and not all(power_options):
+        parser.error("--power-report, --power-baseline and --power-level go together")
     out = os.path.join(args.build, level)
     os.makedirs(out, exist_ok=True)
 
@@ -559,6 +607,8 @@ def main():
 
     # HOLD BUFFERS
     share_limit = f"under {target['hold_share']:.0%}"
+    if args.hold_share_limit is not None:
+        share_limit = f"at most {args.hold_share_limit:.1%}"
     try:
         if areas is None:
             raise Fault("the layout could not be read")
@@ -575,8 +625,11 @@ def main():
         total = sum(entry["area"] for entry in split.values())
         share = total / areas["cells"]
         # The names are trusted only while their count is the one that the repair logged.
+        within = share < target["hold_share"]
+        if args.hold_share_limit is not None:
+            within = within and share <= args.hold_share_limit
         report.line("hold buffers", f"{share:.2%} ({total:.1f} of {areas['cells']:.1f} um2)", share_limit,
-                    share < target["hold_share"] and logged == len(buffers))
+                    within and logged == len(buffers))
         print(f"    {len(buffers)} buffers named {HOLD_CELLS}, "
               f"{'no count' if logged is None else logged} inserted for hold by the flow's logs")
         print(f"    classed by {len(paths)} hold paths at the fast corner: "
@@ -608,6 +661,21 @@ def main():
         print(f"    table in {table}")
     except (Fault, OSError, ValueError, KeyError, subprocess.SubprocessError) as error:
         report.cannot("hold buffers", share_limit, str(error))
+
+    # CELL POWER
+    if args.power_report:
+        power_limit = f"{POWER_FACTOR} x baseline"
+        try:
+            baseline, row = baseline_cell_power(args.power_baseline, args.power_level)
+            power_limit = f"{POWER_FACTOR} x {baseline:.3f} mW"
+            cell_power, source, signed = report_cell_power(args.power_report)
+            report.line("cell power", f"{cell_power:.3f} mW ({cell_power / baseline:.1%} of baseline)", power_limit,
+                        cell_power <= POWER_FACTOR * baseline)
+            print(f"    {source} of {signed.get('name', '?')} in {args.power_report}, "
+                  f"verdict {signed.get('verdict', '?')}")
+            print(f"    baseline {row['baseline']}, {row['run']}, from [{args.power_level}] of {args.power_baseline}")
+        except (Fault, OSError, ValueError, KeyError, TypeError) as error:
+            report.cannot("cell power", power_limit, str(error))
 
     print(f"targets {level}: {'FAIL' if report.failed else 'PASS'}, {report.failed} failing, stage {stage['name']}")
     return 1 if report.failed else 0
