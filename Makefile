@@ -61,8 +61,9 @@ signoff-early: layout-slice-global-place $(SYNTH_tile)
 # Every level from its sources to GDS, then ECO 1 on the routed tile, the sign-off command on the slice, the
 # release's tile and the ECO, and the project's own checks on the release and on the ECO, with the clock plan and
 # cell breakdown that the documents quote. The 1.2 GHz grade's two levels follow, built, signed off and checked,
-# then revision B0's two levels and B1 on B0's tile. Each step runs even when an earlier one fails, and the target
-# fails if any did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# then revision B0's two levels and B1 on B0's tile, then revision C0's two levels. Each step runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff release
 signoff: layout-slice-views layout-tile-final
@@ -76,21 +77,23 @@ signoff: layout-slice-views layout-tile-final
 	done; \
 	$(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	$(MAKE) --no-print-directory revision-signoff REVISION_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory c0-signoff C0_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	exit $$status
 
 # The bad inputs of the project's checks that read routed layouts: each must make its check fail.
 .PHONY: cases
 cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff-cases release-cases pair-cases \
-    b0-spare-cases eco2-mapping-cases eco2-released-sources-case
+    b0-spare-cases eco2-mapping-cases eco2-released-sources-case c0-cases
 
-# The release bars on the slice, on the ECO's tile, on the grade's two levels and on revisions B0 and B1, on what
-# make signoff and make handoff left.
+# The release bars on the slice, on the ECO's tile, on the grade's two levels and on revisions B0, B1 and C0, on
+# what make signoff and make handoff left.
 release:
 	status=0; \
 	signoff run signoff/dpd_slice.toml -j 8 --release || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j 8 --release || status=1; \
 	$(MAKE) --no-print-directory grade-release || status=1; \
 	$(MAKE) --no-print-directory revision-release || status=1; \
+	$(MAKE) --no-print-directory c0-release || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -112,3 +112,132 @@ c0-released-sources-case: $(ECO_STAMP) $(ECO2_STAMP) $(C0_STAMP)
 	changed=$$(wc -l < $(C0_HOME)/leaked_files.txt); patched=$$(wc -l < $(C0_HOME)/patched_files.txt); \
 	echo "case leaked sources: $$changed files differ, $$patched listed files patched by C0"; \
 	[ $$patched -gt 0 ] && cmp -s $(C0_HOME)/leaked_files.txt $(C0_HOME)/patched_files.txt
+
+# LAYOUT
+# Both levels of C0 to GDS, with the slice's views.
+.PHONY: c0-layout
+c0-layout: layout-sizes c0-source
+	$(C0_MAKE) layout-tile-final
+
+# CONSTRAINTS UNDER THE MODULE NAMES
+# The project's checks find a level's constraints as MODULE.MODE.sdc in one folder. C0's folder links the
+# 1.125 GHz func SDCs and C0's shift SDCs, which also time the gates with their test enable held high.
+C0_CONSTRAINTS := $(C0_HOME)/constraints
+
+.PHONY: c0-constraints
+c0-constraints:
+	@mkdir -p $(C0_CONSTRAINTS)
+	for level in dpd_slice dpd_tile; do \
+	    test -f constraints/$$level.func.sdc && test -f constraints/$${level}_c0.shift.sdc || exit 1; \
+	    ln -sfn $(CURDIR)/constraints/$$level.func.sdc $(C0_CONSTRAINTS)/$$level.func.sdc; \
+	    ln -sfn $(CURDIR)/constraints/$${level}_c0.shift.sdc $(C0_CONSTRAINTS)/$$level.shift.sdc; \
+	done
+
+# PROJECT CHECKS ON C0
+# The release's checks on C0's routed levels and sources, each into a folder of its own. The targets hold the
+# tile's hold buffers to 7.0% of its cell area and each level's cell power (sign-off's workload power less its
+# macros) to 0.9 of its baseline in the power table, with the hold buffers classed by C0's shift constraints.
+# The scan check shifts the routed netlists, where every gate is the kit's cell, which opens while its test
+# enable (scan_en in the slice, scan_mode at the top) is high.
+C0_SLICE_RESULTS = $(C0_SLICE_HOME)/layout/results/asap7/dpd_slice/base
+C0_TILE_RESULTS = $(C0_TILE_HOME)/layout/results/asap7/dpd_tile/base
+C0_SLICE_LEF = $(C0_SLICE_HOME)/layout/views/dpd_slice.lef
+C0_SIGNOFF_RUNS ?= build/signoff
+C0_POWER_BASELINE := scripts/power_baseline.toml
+C0_TILE_HOLD_SHARE := 0.07
+c0_power_options = --power-report $(C0_SIGNOFF_RUNS)/$(1)/report.json --power-baseline $(C0_POWER_BASELINE) \
+    --power-level $(1)
+C0_TARGETS_SLICE_OPTIONS = --hold-sdc shift=constraints/$(C0_SLICE).shift.sdc $(call c0_power_options,$(C0_SLICE))
+C0_TARGETS_TILE_OPTIONS = --hold-sdc shift=constraints/$(C0_TILE).shift.sdc --hold-share-limit $(C0_TILE_HOLD_SHARE) \
+    $(call c0_power_options,$(C0_TILE))
+
+C0_CHECK_VARIABLES = CONSTRAINTS_DIR=$(C0_CONSTRAINTS) TARGETS_BUILD=$(C0_HOME)/targets \
+    TARGETS_SLICE_LIMITS=signoff/$(C0_SLICE).limits.toml TARGETS_TILE_LIMITS=signoff/$(C0_TILE).limits.toml \
+    TARGETS_SLICE_OPTIONS='$(C0_TARGETS_SLICE_OPTIONS)' TARGETS_TILE_OPTIONS='$(C0_TARGETS_TILE_OPTIONS)' \
+    FLAT_BUILD=$(C0_HOME)/flat CLOCK_PLAN_BUILD=$(C0_HOME)/clock_plan CHECKS_DIR=$(C0_HOME)/checks \
+    SCAN_SLICE_LAYOUT= SCAN_SLICE_NETLIST=$(C0_SLICE_RESULTS)/6_final.v \
+    SCAN_TILE_LAYOUT= SCAN_TILE_NETLIST=$(C0_TILE_RESULTS)/6_final.v
+C0_CHECKS := targets-slice targets-tile flat-timing scan-check reset-check-gates clock-plan
+
+# The released reset check on C0's sources. The slice's clock gates need the gate cell's model.
+C0_SLICE_SOURCES = $(call design_files,designs/$(C0_SLICE).json)
+
+.PHONY: c0-checks c0-reset-check c0-spare-check
+c0-checks: layout-sizes c0-source c0-constraints
+	status=0; for check in $(C0_CHECKS); do \
+	    $(C0_MAKE) $(C0_CHECK_VARIABLES) $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory c0-reset-check || status=1; \
+	$(MAKE) --no-print-directory c0-spare-check || status=1; \
+	exit $$status
+
+c0-reset-check: c0-source
+	$(MAKE) --no-print-directory reset-check CHECKS_DIR=$(C0_HOME)/checks TILE_SOURCES='$(C0_SOURCES)' \
+	    SLICE_SOURCES='$(C0_SLICE_SOURCES) tb/macros/ICGx1_ASAP7_75t_R.v'
+
+# B0's spare check on C0's routed levels: B0's plans, C0's flow settings and limits.
+# $(1) level, $(2) DEF, $(3) floorplan DEF, $(4) further arguments
+c0_floorplan_check = python3 scripts/check_floorplan.py --design $(1) --platform $(ASAP7_DIR) \
+    --plan $(LAYOUT_SIZES)/plan.json --def $(2) --floorplan-def $(3) --config flow/$(1)_c0/config.mk \
+    --limits signoff/$(1)_c0.limits.toml --spares flow/$(1)_b0/spares.txt $(4)
+
+c0-spare-check:
+	@mkdir -p $(C0_HOME)/checks
+	status=0; \
+	$(call c0_floorplan_check,dpd_slice,$(C0_SLICE_RESULTS)/6_final.def,$(C0_SLICE_RESULTS)/2_floorplan.def) \
+	    > $(C0_HOME)/checks/spares_dpd_slice.txt || status=1; \
+	$(call c0_floorplan_check,dpd_tile,$(C0_TILE_RESULTS)/6_final.def,$(C0_TILE_RESULTS)/2_floorplan.def,\
+	    --lef $(C0_SLICE_LEF)) > $(C0_HOME)/checks/spares_dpd_tile.txt || status=1; \
+	cat $(C0_HOME)/checks/spares_dpd_slice.txt $(C0_HOME)/checks/spares_dpd_tile.txt; exit $$status
+
+# PINS OF C0
+# C0's tile keeps every pin of release 1.2's tile (the committed table) and C0's slice every pin of release 1.0's
+# slice. The tile's LEF is written from C0's routed tile as the hand-off writes it.
+C0_HANDOFF_WORK := $(C0_HOME)/handoff_work
+
+.PHONY: c0-pin-compare
+c0-pin-compare: layout-sizes c0-source
+	$(C0_MAKE) HANDOFF_WORK=$(C0_HANDOFF_WORK) LAYOUT_TILE_ROUTED=layout-tile-final LAYOUT_ECO_VARIANT=base \
+	    layout-tile-views
+	status=0; \
+	$(PIN_COMPARE) compare $(PINS_TABLE) $(C0_HANDOFF_WORK)/dpd_tile/views/dpd_tile.lef || status=1; \
+	$(PIN_COMPARE) compare $(LAYOUT_SLICE_LEF) $(C0_SLICE_LEF) || status=1; \
+	exit $$status
+
+# SIGN-OFF OF C0
+# Both levels to GDS, the sign-off command on the slice and then on the tile, which reads the slice's report, and
+# the project's checks and pin comparisons on them. Each step runs even when an earlier one fails, and a failed
+# step leaves a mark that fails the target at its end. The sign-off runs stand on lines of their own, because make
+# -n runs every line that calls make. C0_SIGNOFF_ARGS=--record writes their figures.
+C0_SIGNOFF_ARGS ?=
+C0_SIGNOFF_FAILED := $(C0_HOME)/signoff.failed
+
+.PHONY: c0-signoff c0-release
+c0-signoff:
+	@mkdir -p $(C0_HOME) && rm -f $(C0_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory c0-layout || touch $(C0_SIGNOFF_FAILED)
+	signoff run signoff/$(C0_SLICE).toml -j 8 $(C0_SIGNOFF_ARGS) || touch $(C0_SIGNOFF_FAILED)
+	signoff run signoff/$(C0_TILE).toml -j 8 $(C0_SIGNOFF_ARGS) || touch $(C0_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory c0-checks || touch $(C0_SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory c0-pin-compare || touch $(C0_SIGNOFF_FAILED)
+	@if [ -e $(C0_SIGNOFF_FAILED) ]; then echo "c0-signoff: a step failed"; exit 1; fi
+
+c0-release:
+	status=0; \
+	signoff run signoff/$(C0_SLICE).toml -j 8 --release || status=1; \
+	signoff run signoff/$(C0_TILE).toml -j 8 --release || status=1; \
+	exit $$status
+
+# CASES OF C0
+# The targets' cell power on C0's routed slice against a baseline far below it, and the gate monitor on a macro
+# gate held open by a request flop without reset. Both must fail on their fault.
+.PHONY: c0-cases c0-targets-power-case
+c0-cases: c0-source
+	status=0; \
+	$(MAKE) --no-print-directory c0-targets-power-case || status=1; \
+	$(MAKE) --no-print-directory reset-check-gates-cases CHECKS_DIR=$(C0_HOME)/checks || status=1; \
+	exit $$status
+
+c0-targets-power-case: layout-sizes c0-source
+	$(C0_MAKE) $(C0_CHECK_VARIABLES) targets-power-case \
+	    TARGETS_POWER_CASE_REPORT=$(C0_SIGNOFF_RUNS)/$(C0_SLICE)/report.json TARGETS_POWER_CASE_LEVEL=$(C0_SLICE)
