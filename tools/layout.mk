@@ -305,8 +305,13 @@ layout-check-cases: layout-slice-floorplan
 HANDOFF_WORK ?= build/handoff_work
 LAYOUT_TILE_ROUTED ?= layout-eco
 LAYOUT_TILE_VIEWS ?= $(HANDOFF_WORK)/dpd_tile/views
+# Parasitics of the views, the hand-off SDC and the mode views in place of the routed results' own SPEF.
+LAYOUT_SLICE_VIEW_SPEF ?=
+LAYOUT_TILE_VIEW_SPEF ?=
+LAYOUT_SLICE_SPEF_SETTING = $(if $(LAYOUT_SLICE_VIEW_SPEF), VIEW_SPEF=$(CURDIR)/$(LAYOUT_SLICE_VIEW_SPEF))
+LAYOUT_TILE_SPEF_SETTING = $(if $(LAYOUT_TILE_VIEW_SPEF), VIEW_SPEF=$(CURDIR)/$(LAYOUT_TILE_VIEW_SPEF))
 LAYOUT_TILE_VIEWS_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LAYOUT_TILE_SDC),\
-    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_ECO_RESULTS) VIEW_STRAP_PINS=M8)
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_ECO_RESULTS) VIEW_STRAP_PINS=M8$(LAYOUT_TILE_SPEF_SETTING))
 
 .PHONY: layout-tile-views
 layout-tile-views: $(LAYOUT_TILE_ROUTED)
@@ -321,9 +326,9 @@ layout-tile-views: $(LAYOUT_TILE_ROUTED)
 # session a mode, with every corner loaded.
 LAYOUT_HANDOFF_SDC ?= $(HANDOFF_WORK)/sdc
 LAYOUT_SLICE_SDC_MAKE = $(call layout_make,dpd_slice,$(HANDOFF_WORK)/dpd_slice,$(LAYOUT_SLICE_SDC),\
-    RESULTS_DIR=$(CURDIR)/$(LAYOUT_SLICE_RESULTS))
+    RESULTS_DIR=$(CURDIR)/$(LAYOUT_SLICE_RESULTS)$(LAYOUT_SLICE_SPEF_SETTING))
 LAYOUT_TILE_SDC_MAKE = $(call layout_make,dpd_tile,$(HANDOFF_WORK)/dpd_tile,$(LAYOUT_TILE_SDC),\
-    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_ECO_RESULTS))
+    SLICE_VIEWS=$(CURDIR)/$(LAYOUT_SLICE_VIEWS) RESULTS_DIR=$(CURDIR)/$(LAYOUT_ECO_RESULTS)$(LAYOUT_TILE_SPEF_SETTING))
 
 .PHONY: layout-slice-sdc layout-tile-sdc
 layout-slice-sdc: layout-slice-final
@@ -339,6 +344,19 @@ layout-tile-sdc: $(LAYOUT_TILE_ROUTED)
 	        VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/dpd_tile.$$mode.sdc \
 	        VIEW_DIR=$(CURDIR)/$(LAYOUT_HANDOFF_SDC) RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
+
+# The slice's functional views for the hand-off alone, beside those that the tile is built with, one corner a
+# session.
+LAYOUT_SLICE_HANDOFF_VIEWS ?= $(HANDOFF_WORK)/dpd_slice/views
+
+.PHONY: layout-slice-handoff-views
+layout-slice-handoff-views: layout-slice-final
+	@mkdir -p $(LAYOUT_SLICE_HANDOFF_VIEWS)
+	for corner in slow typ fast; do \
+	    $(LAYOUT_SLICE_SDC_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
+	        VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(LAYOUT_SLICE_HANDOFF_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(LAYOUT_SLICE_RESULTS)/6_final.gds $(LAYOUT_SLICE_HANDOFF_VIEWS)/dpd_slice.gds
 
 # MODE VIEWS
 # The shift views of both levels, the scan_en sessions whose scan_en arcs go into them, and the reset pins' delays
