@@ -48,9 +48,9 @@ def wrapper(level, netlist, out):
 def model_sdc(source, corner, out):
     """The hand-off SDC with each budget counted from the clock pin. The timer counts a budget from its reference
     register's arrival, derated late for a maximum and early for a minimum, so the SDC's mean arrival is added with
-    the same derate."""
+    the same derate, or the reference register's own early or late arrival where the SDC gives it."""
     view = VIEWS[corner]
-    means, references, lines, derates = {}, {}, [], {}
+    means, references, lines, derates, arrivals = {}, {}, [], {}, {}
     for number, line in joined(source):
         where = f"{source} line {number}"
         derate = re.match(r"^set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([\d.]+)\s*$", line)
@@ -61,6 +61,17 @@ def model_sdc(source, corner, out):
             # A clock defined inside the block becomes a virtual clock, so that the lines naming it still apply.
             indent, name, master = generated.groups()
             lines.append(f"{indent}create_clock -name {name} -period [get_property [get_clocks {master}] period]")
+            continue
+        # Where the SDC gives the early and late arrival at the register that sign-off counts from, those are
+        # taken as they are, in place of the derated mean.
+        arrival = re.match(r"^#\s*(\w+) reference arrival \(ps\):\s*(.*)$", line)
+        if arrival:
+            values = {name: (float(early), float(late)) for name, early, late in
+                      re.findall(r"(\w+)\s+(-?[\d.]+)\s+(-?[\d.]+)", arrival.group(2))}
+            if view not in values:
+                raise Fault(f"{where}: no {view} reference arrival for {arrival.group(1)}")
+            arrivals[arrival.group(1)] = values[view]
+            lines.append(line)
             continue
         mean = re.match(r"^#\s*(\w+) mean arrival \(ps\):\s*(.*)$", line)
         if mean:
@@ -76,7 +87,7 @@ def model_sdc(source, corner, out):
             name, clock = reference.groups()
             if clock not in means:
                 raise Fault(f"{where}: reference for {clock} without its mean arrival")
-            references[name] = means[clock]
+            references[name] = clock
             lines.append(f"set {name} [list -clock {clock}]")
             continue
         delay = re.match(r"^(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[\d.]+)\s+(.+)$", line)
@@ -85,9 +96,13 @@ def model_sdc(source, corner, out):
             if name not in references:
                 raise Fault(f"{where}: ${name} names no reference register")
             timing = "late" if bound == "-max" else "early"
-            if derates.get((timing, "cell")) != derates.get((timing, "net")) or (timing, "cell") not in derates:
-                raise Fault(f"{where}: no single {timing} derate of the clock tree before this budget")
-            latency = references[name] * derates[timing, "cell"]
+            clock = references[name]
+            if clock in arrivals:
+                latency = arrivals[clock][1 if timing == "late" else 0]
+            else:
+                if derates.get((timing, "cell")) != derates.get((timing, "net")) or (timing, "cell") not in derates:
+                    raise Fault(f"{where}: no single {timing} derate of the clock tree before this budget")
+                latency = means[clock] * derates[timing, "cell"]
             shifted = float(value) + (latency if side == "input" else -latency)
             lines.append(f"{command} {{*}}${name} {bound} {shifted:.1f} {objects}")
             continue
@@ -321,6 +336,10 @@ def main():
     parser.add_argument("--shift-gates", default="constraints/dpd_tile.shift_gates.sdc")
     parser.add_argument("--reasons", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                           "release_reasons.toml"))
+    parser.add_argument("--slice-spef", help="the slice's parasitics, default those of its routed results")
+    parser.add_argument("--tile-spef", help="the tile's parasitics, default those of its routed results")
+    parser.add_argument("--pessimistic-only", action="store_true",
+                        help="refuse reasons for optimistic differences, so that every one over the limit fails")
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--kinds", nargs="+", default=list(KINDS))
@@ -358,15 +377,21 @@ def main():
         for kind in args.kinds:
             if kind not in KINDS:
                 raise Fault(f"unknown kind {kind}")
-        read_signed_reasons(need(args.reasons, "reasons"), "liberty", REASON_KEYS)
+        reasons = read_signed_reasons(need(args.reasons, "reasons"), "liberty", REASON_KEYS)
+        if args.pessimistic_only:
+            optimistic = [entry["name"] for entry in reasons if entry["sign"] != "pessimistic"]
+            if optimistic:
+                raise Fault(f"{args.reasons}: reason {optimistic[0]!r} covers optimistic differences, which may "
+                            f"not exceed {args.limit_ps:g} ps")
         results = {"dpd_slice": args.slice_results, "dpd_tile": args.tile_results}
+        spefs = {"dpd_slice": args.slice_spef, "dpd_tile": args.tile_spef}
         runs = {"dpd_slice": args.slice_run, "dpd_tile": args.tile_run}
         for level in args.levels:
             handoff = os.path.join(args.handoff, level)
             top = wrapper(level, need(os.path.join(handoff, f"{level}.v"), f"{level} hand-off netlist"),
                           os.path.join(folder, f"{level}_ports.v"))
             netlist = need(os.path.join(results[level], "6_final.v"), f"{level} netlist")
-            spef = need(os.path.join(results[level], "6_final.spef"), f"{level} parasitics")
+            spef = need(spefs[level] or os.path.join(results[level], "6_final.spef"), f"{level} parasitics")
             sdc = {mode: need(os.path.join(handoff, f"{level}.{mode}.sdc"), f"{level} {mode} SDC") for mode in MODES}
             if "scan_en" in args.kinds:
                 sdc["scan_en"] = need(args.scan_en_sdc.format(level=level), f"{level} scan_en SDC")

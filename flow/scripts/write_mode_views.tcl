@@ -36,7 +36,11 @@ foreach sdc $view_sdcs {
   read_sdc $sdc
 }
 source $::env(SET_RC_TCL)
-read_spef $::env(RESULTS_DIR)/$stage.spef
+set view_spef $::env(RESULTS_DIR)/$stage.spef
+if { [env_var_exists_and_non_empty VIEW_SPEF] } {
+  set view_spef $::env(VIEW_SPEF)
+}
+read_spef $view_spef
 foreach sdc $view_sdcs {
   read_sdc $sdc
 }

@@ -11,8 +11,12 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(SET_RC_TCL)
+set view_spef $::env(RESULTS_DIR)/$stage.spef
+if { [env_var_exists_and_non_empty VIEW_SPEF] } {
+  set view_spef $::env(VIEW_SPEF)
+}
 foreach scene $::env(CORNERS) {
-  read_spef -corner $scene $::env(RESULTS_DIR)/$stage.spef
+  read_spef -corner $scene $view_spef
 }
 read_sdc $mode_sdc
 

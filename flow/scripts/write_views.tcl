@@ -29,7 +29,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $view_sdc
 source $::env(SET_RC_TCL)
-read_spef $::env(RESULTS_DIR)/$stage.spef
+set view_spef $::env(RESULTS_DIR)/$stage.spef
+if { [env_var_exists_and_non_empty VIEW_SPEF] } {
+  set view_spef $::env(VIEW_SPEF)
+}
+read_spef $view_spef
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
