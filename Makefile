@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include eco/eco.mk
 include eco/eco2/eco2.mk
 include eco/c0/c0.mk
+include eco/c0/c0_handoff.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk

@@ -6,6 +6,11 @@ HANDOFF_DIR ?= build/handoff
 PYTHON_EXE ?= /opt/eda/bin/python3
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --platform $(ASAP7_DIR) --threads 4
 
+# The slice's functional views are those of its layout unless HANDOFF_SLICE_VIEWS_RULE writes others, and a level's
+# SPEF is that of its routed results unless HANDOFF_SPEF_<level> names another.
+HANDOFF_SLICE_VIEWS_RULE ?= layout-slice-views
+HANDOFF_SLICE_VIEWS ?= $(LAYOUT_SLICE_VIEWS)
+
 # $(1) level, $(2) routed results, $(3) folder with its GDS and LEF, $(4) with its functional Liberty views,
 # $(5) with its shift views
 define handoff_collect
@@ -13,7 +18,7 @@ define handoff_collect
 	cp $(3)/$(1).gds $(3)/$(1).lef $(HANDOFF_DIR)/$(1)/
 	cp $(foreach corner,slow typ fast,$(4)/$(1)_$(corner).lib $(5)/$(1)_shift_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	for corner in slow typ fast; do cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
+	for corner in slow typ fast; do cp $(or $(HANDOFF_SPEF_$(1)),$(2)/6_final.spef) $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
 	cp $(LAYOUT_HANDOFF_SDC)/$(1).func.sdc $(LAYOUT_HANDOFF_SDC)/$(1).shift.sdc $(CONSTRAINTS_DIR)/$(1).scan_en.sdc \
 	    $(HANDOFF_DIR)/$(1)/
 endef
@@ -61,15 +66,16 @@ handoff-tile-liberty: layout-tile-views layout-tile-mode-views
 	    --record $(HANDOFF_TILE_LIBS)/dpd_tile_shift_$(corner).txt &&) true
 
 .PHONY: handoff handoff-slice handoff-tile handoff-cases
-# The 1.2 GHz grade's views follow, then those of revision B1 with B0's slice, and both tiles must keep every pin
-# of the release's tile.
+# The 1.2 GHz grade's views follow, then those of revision B1 with B0's slice and those of revision C0, and both
+# tiles must keep every pin of the release's tile.
 handoff: handoff-slice handoff-tile
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory b1-handoff
+	$(MAKE) --no-print-directory c0-handoff
 	$(MAKE) --no-print-directory pin-compare
 
-handoff-slice: layout-slice-views layout-slice-sdc handoff-slice-liberty
-	$(call handoff_collect,dpd_slice,$(LAYOUT_SLICE_RESULTS),$(LAYOUT_SLICE_VIEWS),$(LAYOUT_SLICE_VIEWS),\
+handoff-slice: $(HANDOFF_SLICE_VIEWS_RULE) layout-slice-sdc handoff-slice-liberty
+	$(call handoff_collect,dpd_slice,$(LAYOUT_SLICE_RESULTS),$(HANDOFF_SLICE_VIEWS),$(HANDOFF_SLICE_VIEWS),\
 	    $(HANDOFF_SLICE_LIBS))
 	$(HANDOFF_CHECK) --level dpd_slice --dir $(HANDOFF_DIR)/dpd_slice --work $(HANDOFF_WORK)/readback/dpd_slice \
 	    --supply-layers M5

@@ -36,8 +36,9 @@ PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES
     --shift-gates $(PORTS_SHIFT_GATES)
 
 .PHONY: power-corners liberty-ports release-cases liberty-ports-case
-# Both grades and revision B1 side by side, since each spends most of its time in its own workload simulation; the
-# target fails if any does. The ECO copies that they share are made first, so that no two of them build one.
+# Both grades and revision B1 side by side, since each spends most of its time in its own workload simulation, then
+# revision C0 alone; the target fails if any does. The ECO copies that they share are made first, so that no two of
+# them build one.
 power-corners:
 	@mkdir -p $(RELEASE_BUILD)
 	$(MAKE) --no-print-directory eco2-source
@@ -48,6 +49,7 @@ power-corners:
 	wait $$grade || status=1; \
 	wait $$revision || status=1; \
 	cat $(RELEASE_BUILD)/grade_power_corners.log $(RELEASE_BUILD)/b1_power_corners.log; \
+	$(MAKE) --no-print-directory c0-power-corners || status=1; \
 	exit $$status
 
 liberty-ports:
@@ -55,6 +57,7 @@ liberty-ports:
 	python3 scripts/liberty_ports.py $(PORTS_ARGS) --build $(RELEASE_BUILD) || status=1; \
 	$(MAKE) --no-print-directory grade-liberty-ports || status=1; \
 	$(MAKE) --no-print-directory b1-liberty-ports || status=1; \
+	$(MAKE) --no-print-directory c0-liberty-ports || status=1; \
 	exit $$status
 
 # Each case must fail for its own reason. The first four fail before any session: a hand-off folder without the
