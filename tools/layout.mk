@@ -49,7 +49,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 layout_make = timeout -k 30 $(LAYOUT_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG_$(1)) WORK_HOME=$(CURDIR)/$(2) FLOW_SDC=$(CURDIR)/$(3) \
     FLOORPLAN_SIZES=$(CURDIR)/$(LAYOUT_SIZES) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
-    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1 $(4) \
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' SKIP_REPORT_METRICS=1 REPAIR_HOOK=$(CURDIR)/tools/layout_repair.tcl $(4) \
     -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.v -o $(CURDIR)/$(2)/results/asap7/$(1)/base/1_2_yosys.sdc \
     -o check-klayout
 LAYOUT_SLICE_MAKE = $(call layout_make,dpd_slice,$(LAYOUT_SLICE_HOME),$(LAYOUT_SLICE_SDC))
