@@ -91,3 +91,9 @@ output_ns = [-0.030, 3.200]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches where a slice chain passes between the branches of the slice clock behind different clock gates; transparent only in shift"
