@@ -105,4 +105,5 @@ ci: tools-present lint model-test vectors-check bench-self-test bench reset-chec
     liberty-ports-case $(GRADE_BENCH_CI) grade-bench-self-test grade-signoff-early \
     eco2-lint eco2-model-test eco2-vectors-check eco2-bench signoff-eco2-front eco2-released-sources \
     eco2-released-sources-case signoff-b0-front b0-signoff-early b0-spare-cases eco2-mapping-cases \
-    signoff-c0-front c0-released-sources c0-released-sources-case c0-signoff-early c0-bench
+    signoff-c0-front c0-released-sources c0-released-sources-case c0-signoff-early c0-bench \
+    clock-plan-synth clock-plan-synth-case reset-check-gates reset-check-gates-cases

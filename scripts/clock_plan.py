@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 import time
 
@@ -55,6 +56,15 @@ def read_classes(path):
     if not classes:
         raise Fault(f"{path}: no classes")
     return classes
+
+
+def check_netlists(copies):
+    """Each netlist must define its level, since a slice left unlinked would drop every clock pin inside it."""
+    for level, name in (("dpd_tile", "FLAT_TILE_NETLIST"), ("dpd_slice", "FLAT_SLICE_NETLIST")):
+        with open(copies[name][0], errors="replace") as handle:
+            modules = re.findall(r"^\s*module\s+(\S+?)\s*\(", handle.read(), re.M)
+        if level not in modules:
+            raise Fault(f"{copies[name][1]} defines no module {level}")
 
 
 def tcl_classes(classes):
@@ -259,6 +269,12 @@ def main():
     parser.add_argument("--slice-results")
     parser.add_argument("--tile-results")
     parser.add_argument("--slice-spef", help="in place of the slice's own, for the cases")
+    parser.add_argument("--slice-netlist", help="in place of the slice results' netlist, such as the synthesized one")
+    parser.add_argument("--tile-netlist", help="in place of the tile results' netlist")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="the clock pin sessions alone, which read no parasitics and need no results folders")
+    parser.add_argument("--no-clock-tree", action="store_true",
+                        help="netlists without a clock tree, on which the SDC's arrival helper takes the clock alone")
     parser.add_argument("--classes", help="class file in place of the built-in classes, for the cases")
     parser.add_argument("--corners", nargs="+", default=list(flat.CORNERS))
     parser.add_argument("--build", default="build/clock_plan")
@@ -270,7 +286,12 @@ def main():
     for corner in args.corners:
         if corner not in flat.CORNERS:
             parser.error(f"unknown corner {corner}")
-    if not args.read and not all((args.timer, args.platform, args.slice_results, args.tile_results)):
+    slice_netlist = args.slice_netlist or args.slice_results
+    tile_netlist = args.tile_netlist or args.tile_results
+    if args.pins_only and not args.read and not all((args.platform, slice_netlist, tile_netlist)):
+        parser.error("a run of the clock pins needs --platform and each level's netlist or results")
+    if not args.pins_only and not args.read and not all((args.timer, args.platform, args.slice_results,
+                                                         args.tile_results)):
         parser.error("a run needs --timer, --platform, --slice-results and --tile-results")
     args.build = os.path.abspath(args.build)
     args.constraints = os.path.abspath(args.constraints)
@@ -289,19 +310,28 @@ def main():
                 if not os.path.isfile(sdc):
                     raise Fault(f"missing constraints {sdc}")
             results = {"dpd_tile": args.tile_results, "dpd_slice": args.slice_results}
-            sources = {name: os.path.join(results[level], file) for level, file, name in flat.INPUTS}
+            sources = {name: os.path.join(results[level] or "", file) for level, file, name in flat.INPUTS
+                       if not (args.pins_only and name.endswith("_SPEF"))}
             if args.slice_spef:
                 sources["FLAT_SLICE_SPEF"] = args.slice_spef
+            if args.slice_netlist:
+                sources["FLAT_SLICE_NETLIST"] = args.slice_netlist
+            if args.tile_netlist:
+                sources["FLAT_TILE_NETLIST"] = args.tile_netlist
             copies = flat.snapshot(sources, os.path.join(args.build, "inputs"))
-            flat.check_headers(copies)
+            if args.pins_only:
+                check_netlists(copies)
+            else:
+                flat.check_headers(copies)
     except (Fault, flat.Fault) as fault:
         print(f"clock plan: FAIL: {fault}")
         return 1
 
     os.environ["CLOCK_PLAN_CLASSES"] = tcl_classes(classes)
     os.environ["CLOCK_PLAN_SESSION"] = "plan"
+    os.environ["CLOCK_PLAN_CLOCK_TREE"] = "0" if args.no_clock_tree else "1"
     plans, failed = {}, []
-    for corner in args.corners:
+    for corner in [] if args.pins_only else args.corners:
         folder = os.path.join(args.build, corner)
         faults, seconds = [], 0.0
         if not args.read:
@@ -356,11 +386,14 @@ def main():
     if failed:
         print(f"clock plan: FAIL ({', '.join(failed)})")
         return 1
+    counts = ", ".join(f"{mode} {count}" for mode, count in checked.items())
+    if args.pins_only:
+        print(f"clock plan: done (clock pins checked at {corner}: {counts})")
+        return 0
     text = tables(plans, args.corners, classes)
     with open(tables_path, "w") as handle:
         handle.write(text)
     print(text, end="")
-    counts = ", ".join(f"{mode} {count}" for mode, count in checked.items())
     print(f"clock plan: done ({len(plans)} corners, clock pins checked at {corner}: {counts}, tables in {tables_path})")
     return 0
 

@@ -1,7 +1,10 @@
 if {[catch {
 
 # INPUTS
-set inputs {FLAT_TILE_NETLIST FLAT_SLICE_NETLIST FLAT_TILE_SPEF FLAT_SLICE_SPEF FLAT_SDC}
+set session [expr {[info exists ::env(CLOCK_PLAN_SESSION)] ? $::env(CLOCK_PLAN_SESSION) : "plan"}]
+if {$session ni {plan pins}} { error "unknown session $session" }
+set inputs {FLAT_TILE_NETLIST FLAT_SLICE_NETLIST FLAT_SDC}
+if {$session eq "plan"} { lappend inputs FLAT_TILE_SPEF FLAT_SLICE_SPEF }
 foreach name $inputs {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         error "missing input $name: [expr {[info exists ::env($name)] ? $::env($name) : {not set}}]"
@@ -16,8 +19,6 @@ if {![info exists ::env(CLOCK_PLAN_CLASSES)] || ![llength $::env(CLOCK_PLAN_CLAS
 }
 set out $::env(FLAT_OUT)
 file mkdir $out
-set session [expr {[info exists ::env(CLOCK_PLAN_SESSION)] ? $::env(CLOCK_PLAN_SESSION) : "plan"}]
-if {$session ni {plan pins}} { error "unknown session $session" }
 
 # LIBRARIES AND NETLISTS
 foreach lib $::env(FLAT_LIBS) {
@@ -65,7 +66,8 @@ if {$session eq "plan"} {
 }
 
 # CONSTRAINTS
-set ::clock_tree_built 1
+# Before the clock tree the SDC's arrival helper must not measure one, and it then takes the clock alone.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_PLAN_CLOCK_TREE)] ? $::env(CLOCK_PLAN_CLOCK_TREE) : 1}]
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

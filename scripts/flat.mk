@@ -104,21 +104,64 @@ CLOCK_PLAN_C0_FUNC_SDC ?= constraints/dpd_tile.func.sdc
 CLOCK_PLAN_C0_GATE ?= u_gate_config_ram
 CLOCK_PLAN_C0_CASE := $(CLOCK_PLAN_BUILD)/cases_c0
 
+# $(1) case folder, $(2) the slice and tile netlists that must hold the gate
+define clock_plan_c0_cut
+	@rm -rf $(1) && mkdir -p $(1)/constraints
+	@grep -qF '$(CLOCK_PLAN_C0_GATE)/u_icg' $(2) || \
+	    { echo "case C0 gate: no gate $(CLOCK_PLAN_C0_GATE)/u_icg in $(2)"; exit 1; }
+	@ln -sfn $(abspath $(CLOCK_PLAN_C0_FUNC_SDC)) $(1)/constraints/dpd_tile.func.sdc
+	@sed '/^    foreach cell $$gate_cells {$$/a\        if {[string match *$(CLOCK_PLAN_C0_GATE)/u_icg [get_full_name $$cell]]} continue' \
+	    $(CLOCK_PLAN_C0_SHIFT_SDC) > $(1)/constraints/dpd_tile.shift.sdc
+	@test "$$(diff $(CLOCK_PLAN_C0_SHIFT_SDC) $(1)/constraints/dpd_tile.shift.sdc | grep -c '^>')" = 1 || \
+	    { echo "case C0 gate: the sed did not add exactly one line to $(CLOCK_PLAN_C0_SHIFT_SDC)"; exit 1; }
+endef
+
+# $(1) case folder
+define clock_plan_c0_judge
+	@grep -qE '^clock plan func SS: \([0-9]+ s\) [0-9]+ clock pins checked' $(1)/run.log || \
+	    { echo "case C0 gate: functional mode did not pass"; cat $(1)/run.log; exit 1; }
+	@grep -E '^clock plan shift SS: .*FAIL: [0-9]+ clock pins without a clock, first: \S+ \(from \S*$(CLOCK_PLAN_C0_GATE)/u_icg\)' \
+	    $(1)/run.log
+	@! grep '^unclocked' $(1)/run/pins/shift/results.tsv | cut -f3 | grep -v '$(CLOCK_PLAN_C0_GATE)/u_icg$$' || \
+	    { echo "case C0 gate: clock pins without a clock behind other sources"; exit 1; }
+endef
+
 .PHONY: clock-plan-c0-case
 clock-plan-c0-case:
-	@rm -rf $(CLOCK_PLAN_C0_CASE) && mkdir -p $(CLOCK_PLAN_C0_CASE)/constraints
-	@grep -qF '$(CLOCK_PLAN_C0_GATE)/u_icg' $(CLOCK_PLAN_C0_SLICE_RESULTS)/6_final.v $(CLOCK_PLAN_C0_TILE_RESULTS)/6_final.v || \
-	    { echo "case C0 gate: no gate $(CLOCK_PLAN_C0_GATE)/u_icg in C0's routed netlists"; exit 1; }
-	@ln -sfn $(abspath $(CLOCK_PLAN_C0_FUNC_SDC)) $(CLOCK_PLAN_C0_CASE)/constraints/dpd_tile.func.sdc
-	@sed '/^    foreach cell $$gate_cells {$$/a\        if {[string match *$(CLOCK_PLAN_C0_GATE)/u_icg [get_full_name $$cell]]} continue' \
-	    $(CLOCK_PLAN_C0_SHIFT_SDC) > $(CLOCK_PLAN_C0_CASE)/constraints/dpd_tile.shift.sdc
-	@test "$$(diff $(CLOCK_PLAN_C0_SHIFT_SDC) $(CLOCK_PLAN_C0_CASE)/constraints/dpd_tile.shift.sdc | grep -c '^>')" = 1 || \
-	    { echo "case C0 gate: the sed did not add exactly one line to $(CLOCK_PLAN_C0_SHIFT_SDC)"; exit 1; }
+	$(call clock_plan_c0_cut,$(CLOCK_PLAN_C0_CASE),\
+	    $(CLOCK_PLAN_C0_SLICE_RESULTS)/6_final.v $(CLOCK_PLAN_C0_TILE_RESULTS)/6_final.v)
 	@if python3 scripts/clock_plan.py $(CLOCK_PLAN_ARGS) --build $(CLOCK_PLAN_C0_CASE)/run --corners SS \
 	    --slice-results $(CLOCK_PLAN_C0_SLICE_RESULTS) --tile-results $(CLOCK_PLAN_C0_TILE_RESULTS) \
 	    --constraints $(CLOCK_PLAN_C0_CASE)/constraints > $(CLOCK_PLAN_C0_CASE)/run.log 2>&1; then \
 	    echo "case C0 gate: the clock plan passed without $(CLOCK_PLAN_C0_GATE)'s clock"; exit 1; fi
-	@grep -E '^clock plan shift SS: .*FAIL: [0-9]+ clock pins without a clock, first: \S+ \(from \S*$(CLOCK_PLAN_C0_GATE)/u_icg\)' \
-	    $(CLOCK_PLAN_C0_CASE)/run.log
-	@! grep '^unclocked' $(CLOCK_PLAN_C0_CASE)/run/pins/shift/results.tsv | cut -f3 | grep -v '$(CLOCK_PLAN_C0_GATE)/u_icg$$' || \
-	    { echo "case C0 gate: clock pins without a clock behind other sources"; exit 1; }
+	$(call clock_plan_c0_judge,$(CLOCK_PLAN_C0_CASE))
+
+# C0 BEFORE LAYOUT
+# The clock pin rule alone on C0's synthesized netlists, the tile's with the slice's under each u_slice_N, in both
+# modes with C0's SDCs, for CI. The netlists have no scan flops and no clock tree yet, so the SDCs' arrival helper
+# takes each clock alone, but every register and macro clock pin is already in place.
+CLOCK_PLAN_SYNTH_BUILD := $(C0_HOME)/clock_plan_synth
+CLOCK_PLAN_SYNTH_CASE := $(C0_HOME)/clock_plan_synth_case
+CLOCK_PLAN_SYNTH_NETLISTS := $(C0_SLICE_HOME)/synth/netlist.v $(C0_TILE_HOME)/synth/netlist.v
+CLOCK_PLAN_SYNTH_ARGS = --pins-only --no-clock-tree --pin-timer $(CLOCK_PLAN_PIN_TIMER) --threads $(FLAT_THREADS) \
+    --timeout $(FLAT_TIMEOUT) --platform $(ASAP7_DIR) --corners SS \
+    --slice-netlist $(word 1,$(CLOCK_PLAN_SYNTH_NETLISTS)) --tile-netlist $(word 2,$(CLOCK_PLAN_SYNTH_NETLISTS))
+
+.PHONY: clock-plan-synth clock-plan-synth-case
+clock-plan-synth: layout-sizes c0-source
+	$(C0_MAKE) synth-slice synth-tile
+	@rm -rf $(CLOCK_PLAN_SYNTH_BUILD) && mkdir -p $(CLOCK_PLAN_SYNTH_BUILD)/constraints
+	@ln -sfn $(abspath $(CLOCK_PLAN_C0_FUNC_SDC)) $(CLOCK_PLAN_SYNTH_BUILD)/constraints/dpd_tile.func.sdc
+	@ln -sfn $(abspath $(CLOCK_PLAN_C0_SHIFT_SDC)) $(CLOCK_PLAN_SYNTH_BUILD)/constraints/dpd_tile.shift.sdc
+	python3 scripts/clock_plan.py $(CLOCK_PLAN_SYNTH_ARGS) --build $(CLOCK_PLAN_SYNTH_BUILD)/run \
+	    --constraints $(CLOCK_PLAN_SYNTH_BUILD)/constraints
+
+# The same gate's clock left out as in C0's case after layout.
+clock-plan-synth-case: layout-sizes c0-source
+	$(C0_MAKE) synth-slice synth-tile
+	$(call clock_plan_c0_cut,$(CLOCK_PLAN_SYNTH_CASE),$(CLOCK_PLAN_SYNTH_NETLISTS))
+	@if python3 scripts/clock_plan.py $(CLOCK_PLAN_SYNTH_ARGS) --build $(CLOCK_PLAN_SYNTH_CASE)/run \
+	    --constraints $(CLOCK_PLAN_SYNTH_CASE)/constraints > $(CLOCK_PLAN_SYNTH_CASE)/run.log 2>&1; then \
+	    echo "case C0 gate: the clock plan passed C0's synthesized netlists without $(CLOCK_PLAN_C0_GATE)'s clock"; \
+	    exit 1; fi
+	$(call clock_plan_c0_judge,$(CLOCK_PLAN_SYNTH_CASE))

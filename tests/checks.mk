@@ -48,10 +48,12 @@ reset-check-cases:
 # RESET OF THE CLOCK GATES
 # Revision C0's RTL on the same benches, with a monitor bound into every clock gate and memory wrapper: after
 # reset no gate enable, gated clock or macro clock pin may be unknown on a clock edge. The sources default to
-# C0's copy, listed in B0's order; the slice also needs the gate wrapper and the gate cell's model.
+# C0's copy, which c0-source makes, listed in B0's order; the slice also needs the gate wrapper and the gate cell's
+# model. Another source folder takes RESET_GATES_SOURCE_TARGET, the target that makes it, or none.
 # Note that an unknown gated clock still has rising edges in simulation, which run a synchronous reset, so a
 # gate left closed through its group's reset is caught only where an unknown value outlasts the reset.
 RESET_GATES_SOURCE_DIR ?= build/c0/src
+RESET_GATES_SOURCE_TARGET ?= c0-source
 RESET_GATES_TILE_SOURCES ?= $(addprefix $(RESET_GATES_SOURCE_DIR)/rtl/,\
     $(notdir $(call design_files,designs/dpd_tile_b0.json))) $(wildcard tb/macros/*.v)
 RESET_GATES_SLICE_SOURCES ?= $(addprefix $(RESET_GATES_SOURCE_DIR)/rtl/,\
@@ -69,11 +71,11 @@ endef
 .PHONY: reset-check-gates reset-check-gates-tile reset-check-gates-slice reset-check-gates-cases
 reset-check-gates: reset-check-gates-slice reset-check-gates-tile
 
-reset-check-gates-tile:
+reset-check-gates-tile: $(RESET_GATES_SOURCE_TARGET)
 	$(call reset_gates_recipe,tile,$(RESET_GATES_TILE_SOURCES),gates_dpd_tile)
 	@python3 tests/reset/read_result.py --gates --log $(RESET_DIR)/gates_dpd_tile.log --name "reset gates dpd_tile"
 
-reset-check-gates-slice:
+reset-check-gates-slice: $(RESET_GATES_SOURCE_TARGET)
 	$(call reset_gates_recipe,slice,$(RESET_GATES_SLICE_SOURCES),gates_dpd_slice)
 	@python3 tests/reset/read_result.py --gates --log $(RESET_DIR)/gates_dpd_slice.log --name "reset gates dpd_slice"
 
@@ -81,7 +83,7 @@ reset-check-gates-slice:
 # it, so the monitor must fail it and name the gate.
 RESET_GATES_CASES := $(RESET_DIR)/gates_cases
 
-reset-check-gates-cases:
+reset-check-gates-cases: $(RESET_GATES_SOURCE_TARGET)
 	@rm -rf $(RESET_GATES_CASES) && mkdir -p $(RESET_GATES_CASES)
 	@python3 tests/cases/reset_bad/make_bad_gate.py slice_config_ram --source-dir $(RESET_GATES_SOURCE_DIR) \
 	    --out $(RESET_GATES_CASES)/slice_config_ram > /dev/null
