@@ -44,6 +44,22 @@ dpd_slice_b0,setup_slack_ns,0.019104
 dpd_slice_b0,synth_cells,27800
 dpd_slice_b0,timed_endpoints,16084
 dpd_slice_b0,wire_length_um,157374
+dpd_slice_c0,bench_cycles,19452
+dpd_slice_c0,bench_latency_cycles,34
+dpd_slice_c0,bench_samples_per_cycle,2
+dpd_slice_c0,cell_area_um2,4253.03
+dpd_slice_c0,cell_power_mw,12.3857
+dpd_slice_c0,core_area_um2,11203
+dpd_slice_c0,die_area_um2,11742.4
+dpd_slice_c0,excepted_endpoints,0
+dpd_slice_c0,exceptions,2
+dpd_slice_c0,hold_slack_ns,0.012937
+dpd_slice_c0,period_ns,0.8889
+dpd_slice_c0,power_mw,19.1467
+dpd_slice_c0,setup_slack_ns,0.022737
+dpd_slice_c0,synth_cells,25354
+dpd_slice_c0,timed_endpoints,16314
+dpd_slice_c0,wire_length_um,154418
 dpd_tile,bench_cycles,19452
 dpd_tile,bench_latency_cycles,34
 dpd_tile,bench_samples_per_cycle,2

@@ -153,10 +153,9 @@ load_ff = 4
 
 # SLICE CURRENT
 # Each slice draws its own workload power (run case=workload, TT, its two macros included) at its supply pins,
-# so the tile's drop analysis carries the whole load of the mesh. The figure is B0's slice sign-off power
-# for now, and is replaced by C0's slice sign-off power once that slice is signed off.
+# so the tile's drop analysis carries the whole load of the mesh. The figure is C0's slice sign-off power.
 [power]
-macro_mw.dpd_slice = 26.18
+macro_mw.dpd_slice = 19.15
 
 # STRUCTURE
 [[allow]]
