@@ -68,7 +68,7 @@ reason = "a synchronized reset tells the other side of a handshake or capture th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_converter_fifo.memory"]
+from = ["u_converter_fifo.g_word[*].stored"]
 reason = "a FIFO word is read only once the synchronized write pointer has passed it, and it is not written again until the read pointer has"
 
 [[crossing]]

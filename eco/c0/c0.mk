@@ -55,7 +55,7 @@ C0_VARIABLES = SLICE_DESIGN=designs/$(C0_SLICE).json SLICE_SYNTH_DIR=$(C0_SLICE_
     SYN_DIR=$(C0_HOME)/syn LAYOUT_SLICE_HOME=$(C0_SLICE_HOME)/layout LAYOUT_TILE_HOME=$(C0_TILE_HOME)/layout \
     LAYOUT_CONFIG_dpd_slice=flow/$(C0_SLICE)/config.mk LAYOUT_CONFIG_dpd_tile=flow/$(C0_TILE)/config.mk \
     LAYOUT_SLICE_GRID_FILES='$(B0_SPARE_FILES) $(B0_SLICE_PLAN)' LAYOUT_SLICE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl' \
-    LAYOUT_TILE_GRID_FILES='$(B0_SPARE_FILES) $(B0_TILE_PLAN)' LAYOUT_TILE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl flow/dpd_tile_c0/cts_prepare.tcl flow/dpd_tile_c0/route_prepare.tcl tools/layout_repair.tcl' \
+    LAYOUT_TILE_GRID_FILES='$(B0_SPARE_FILES) $(B0_TILE_PLAN)' LAYOUT_TILE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl flow/dpd_tile_c0/cts_prepare.tcl flow/dpd_tile_c0/route_prepare.tcl flow/dpd_tile_c0/cts_fabric.tcl tools/layout_repair.tcl' \
     LAYOUT_SLICE_AREA=$(LAYOUT_SLICE_AREA) LAYOUT_TILE_AREA=$(LAYOUT_TILE_AREA)
 C0_MAKE = $(MAKE) --no-print-directory $(C0_VARIABLES)
 

@@ -31,3 +31,4 @@ if { [llength $slice_pins] != 4 } {
   error "clock offset: [llength $slice_pins] slice clock pins, 4 expected"
 }
 set_clock_latency 12 $slice_pins
+
