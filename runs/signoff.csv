@@ -124,6 +124,23 @@ dpd_tile_b1,setup_slack_ns,0.059311
 dpd_tile_b1,synth_cells,11788
 dpd_tile_b1,timed_endpoints,19528
 dpd_tile_b1,wire_length_um,302529
+dpd_tile_c0,bench_cycles,19452
+dpd_tile_c0,bench_latency_cycles,34
+dpd_tile_c0,bench_samples_per_cycle,2
+dpd_tile_c0,cell_area_um2,2412.67
+dpd_tile_c0,cell_power_mw,10.0832
+dpd_tile_c0,core_area_um2,63269
+dpd_tile_c0,die_area_um2,65522.3
+dpd_tile_c0,excepted_endpoints,2784
+dpd_tile_c0,exceptions,20
+dpd_tile_c0,hold_slack_ns,0.007308
+dpd_tile_c0,max_delays_ns,5.8889
+dpd_tile_c0,period_ns,0.8889
+dpd_tile_c0,power_mw,102.457
+dpd_tile_c0,setup_slack_ns,0.108939
+dpd_tile_c0,synth_cells,8725
+dpd_tile_c0,timed_endpoints,19878
+dpd_tile_c0,wire_length_um,320895
 dpd_tile_eco1,bench_cycles,19452
 dpd_tile_eco1,bench_latency_cycles,34
 dpd_tile_eco1,bench_samples_per_cycle,2
