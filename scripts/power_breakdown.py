@@ -5,6 +5,7 @@ import fnmatch
 import json
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -13,6 +14,7 @@ from release_tables import list_table
 from targets import HOLD_CELLS
 
 SLICE = "dpd_slice_b0"
+TILE = "dpd_tile_b1"
 SRAMS = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")
 REGISTER_CELLS = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 GATE_CELLS = re.compile(r"^ICG")
@@ -29,6 +31,58 @@ TOP_KINDS = (
 )
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 COUNT_LINE = re.compile(r"^POWER_COUNT (\S+) (\S+) (\d+) (\d+) (\d+)$")
+GATE_PREFIX = "u_gate_"
+
+# CLOCK SPLIT
+# Sign-off's TT workload power session on its own files, then the registers again with only CLK toggling
+CLOCK_SPLIT = r"""namespace eval ::so {}
+set source $::env(POWER_SOURCE)
+set here [pwd]
+foreach vt {RVT LVT SLVT} {
+  foreach kind {AO INVBUF OA SEQ SIMPLE} {
+    foreach lib [lsort [glob /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_${kind}_${vt}_TT_nldm_*.lib*]] {
+      read_liberty $lib
+    }
+  }
+}
+foreach lib [lsort [glob $source/power/macro*.lib]] { read_liberty $lib }
+read_db $source/layout/final.odb
+set spef $source/parasitics/TT.spef
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+set_cmd_units -time ns -capacitance pF -resistance kOhm
+cd $source/power
+source ports.sdc
+source $source/activity/activity.tcl
+cd $here
+
+set registers {}
+set table [open full.tsv w]
+foreach inst [sta::network_leaf_instances] {
+  set cell [get_property $inst ref_name]
+  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+  if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $cell]} { lappend registers $inst }
+}
+close $table
+
+# Every duty is read before any is changed, because a change propagates the activity again
+set quiet {}
+foreach inst $registers {
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+    if {[get_property $pin lib_pin_name] eq "CLK"} continue
+    lappend quiet $pin [lindex [get_property $pin activity] 1]
+  }
+}
+foreach {pin duty} $quiet { sta::set_power_pin_activity $pin 0 $duty }
+set table [open clock_only.tsv w]
+foreach inst $registers {
+  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+}
+close $table
+puts "REGISTERS [llength $registers]"
+"""
 
 # REGISTER GROUPS
 # name, counter, flop pattern and the range of the flattened bit index (None for every bit)
@@ -225,6 +279,10 @@ def clock_pins(path):
 
 def unit_of(name):
     parts = name.split("/")
+    gates = [index for index, part in enumerate(parts) if part.startswith(GATE_PREFIX)]
+    if gates:
+        parts = parts[:gates[0]]
+        return "/".join(parts[:2]) if parts else "(top) clock gates"
     if len(parts) == 1:
         for kind, pattern in TOP_KINDS:
             if pattern.match(name):
@@ -272,9 +330,9 @@ def pct(value):
 
 
 class Level:
-    def __init__(self, name, args):
+    def __init__(self, name, signoff, split):
         self.name = name
-        folder = os.path.join(args.signoff, name)
+        folder = os.path.join(signoff, name)
         report = os.path.join(folder, "report.json")
         if not os.path.isfile(report):
             raise Fault(f"{report}: missing")
@@ -286,7 +344,9 @@ class Level:
                 raise Fault(f"{report}: no figure {key}")
         self.figures = figures
         self.table = read_table(os.path.join(folder, "power", "instances.tsv"))
-        self.clock_only = read_table(os.path.join(args.split, name, "clock_only.tsv"))
+        if not split_is_current(name, signoff, split):
+            raise Fault(f"{split}/{name}: no clock split of this sign-off run (--rerun makes one)")
+        self.clock_only = read_table(os.path.join(split, name, "clock_only.tsv"))
         registers = {name for name, row in self.table.items() if REGISTER_CELLS.match(row["cell"])}
         if set(self.clock_only) != registers:
             difference = sorted(set(self.clock_only) ^ registers)
@@ -342,6 +402,52 @@ class Level:
         self.added = added
 
 
+def split_is_current(level, signoff, split):
+    """The re-run's full table must equal sign-off's instance table, or the split is of another run."""
+    full = os.path.join(split, level, "full.tsv")
+    if not os.path.isfile(full) or not os.path.isfile(os.path.join(split, level, "clock_only.tsv")):
+        return False
+    with open(os.path.join(signoff, level, "power", "instances.tsv")) as handle:
+        lines = handle.read().splitlines()
+    if lines and lines[0].startswith("instance\t"):
+        lines = lines[1:]
+    with open(full) as handle:
+        return handle.read().splitlines() == lines
+
+
+def run_splits(levels, signoff, split):
+    """Sign-off's power session again for each stale level, one thread each, side by side."""
+    sessions = []
+    for level in levels:
+        if split_is_current(level, signoff, split):
+            continue
+        source = os.path.abspath(os.path.join(signoff, level))
+        for name in ("report.json", "power/instances.tsv", "layout/final.odb", "parasitics/TT.spef",
+                     "power/ports.sdc", "activity/activity.tcl"):
+            if not os.path.isfile(os.path.join(source, name)):
+                raise Fault(f"{source}/{name}: missing, so the level is not signed off")
+        here = os.path.join(split, level)
+        os.makedirs(here, exist_ok=True)
+        for name in ("full.tsv", "clock_only.tsv"):
+            if os.path.exists(os.path.join(here, name)):
+                os.remove(os.path.join(here, name))
+        script = os.path.join(here, "clock_split.tcl")
+        with open(script, "w") as handle:
+            handle.write(CLOCK_SPLIT)
+        log = open(os.path.join(here, "clock_split.log"), "w")
+        command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", "clock_split.tcl"]
+        print(f"power breakdown: {level}: power session again in {here}", flush=True)
+        sessions.append((level, here, log, subprocess.Popen(command, cwd=here, stdout=log, stderr=subprocess.STDOUT,
+                                                            env={**os.environ, "POWER_SOURCE": source})))
+    codes = [process.wait() for *_, process in sessions]
+    for (level, here, log, _), code in zip(sessions, codes):
+        log.close()
+        if code != 0:
+            raise Fault(f"{level}: the power session failed ({code}), see {here}/clock_split.log")
+        if not split_is_current(level, signoff, split):
+            raise Fault(f"{level}: the re-run's table differs from sign-off's power/instances.tsv")
+
+
 def macro_rows(level, counts, scope, repeat=""):
     rows = []
     cycles_dsp = count(counts, "", "u_count_clk_dsp")["cycles"]
@@ -367,6 +473,11 @@ def macro_rows(level, counts, scope, repeat=""):
                      f"{pins[pin]:.3f}", f"{density / 2e6:,.1f}", mw(power), mw(leakage, 4),
                      mw(level.macro_mw.get(row["cell"], 0.0), 1),
                      f"{access['loads']} ({pct(access['loads'] / cycles_dsp)})", f"{request['loads']}", mw(saving)])
+    check_macros(level)
+    return rows, savings
+
+
+def check_macros(level):
     for instance, row in level.table.items():
         if row["cell"] in level.libs:
             pins, leakage = level.libs[row["cell"]]
@@ -376,10 +487,10 @@ def macro_rows(level, counts, scope, repeat=""):
                 raise Fault(f"{level.name}: {instance} clock pins give {clock} mW, the table {row['internal']} mW")
             if abs(leakage - row["leakage"]) > 1e-6:
                 raise Fault(f"{level.name}: {instance} leaks {row['leakage']} mW, its Liberty {leakage} mW")
-    return rows, savings
 
 
-def classes(level):
+def class_split(level):
+    empty = {"count": 0, "dynamic": 0.0, "leakage": 0.0, "clock": 0.0}
     sums = {}
     for name, row in level.table.items():
         if row["cell"] in level.libs or row["cell"] in level.macro_mw:
@@ -391,26 +502,32 @@ def classes(level):
         entry["leakage"] += row["leakage"]
         if kind == "registers":
             entry["clock"] += level.clock_only[name]["internal"]
-    registers = sums["registers"]
+    tree, gates, registers, logic, hold = (sums.get(kind, empty) for kind in (
+        "clock tree", "clock gates", "registers", "combinational logic", "hold buffers"))
     order = [
-        ("clock-tree buffers and inverters", sums["clock tree"]["count"], sums["clock tree"]["dynamic"]),
-        ("clock gates", sums.get("clock gates", {}).get("count", 0), sums.get("clock gates", {}).get("dynamic", 0.0)),
+        ("clock-tree buffers and inverters", tree["count"], tree["dynamic"]),
+        ("clock gates", gates["count"], gates["dynamic"]),
         ("register clock pins (CLK internal)", registers["count"], registers["clock"]),
         ("register data (rest of the registers)", registers["count"], registers["dynamic"] - registers["clock"]),
-        ("combinational logic", sums["combinational logic"]["count"], sums["combinational logic"]["dynamic"]),
-        ("hold buffers", sums["hold buffers"]["count"], sums["hold buffers"]["dynamic"]),
+        ("combinational logic", logic["count"], logic["dynamic"]),
+        ("hold buffers", hold["count"], hold["dynamic"]),
         ("leakage, every cell", sum(entry["count"] for entry in sums.values()),
          sum(entry["leakage"] for entry in sums.values())),
     ]
     total = sum(power for _, _, power in order)
     if abs(total - level.cell_power) > 1e-6:
         raise Fault(f"{level.name}: classes give {total} mW, power_mw - macro_power_mw {level.cell_power} mW")
+    return order, total
+
+
+def classes(level):
+    order, total = class_split(level)
     rows = [[kind, f"{number:,}", mw(power), f"{100 * power / total:.1f}%"] for kind, number, power in order]
     rows.append(["cell power", "", mw(total), "100%"])
     return rows, {kind: power for kind, _, power in order}
 
 
-def units(level):
+def unit_sums(level):
     sums = {}
     for name, row in level.table.items():
         if row["cell"] in level.libs or row["cell"] in level.macro_mw:
@@ -423,6 +540,11 @@ def units(level):
         if REGISTER_CELLS.match(row["cell"]):
             entry["registers"] += 1
             entry["clock"] += level.clock_only[name]["internal"]
+    return sums
+
+
+def units(level):
+    sums = unit_sums(level)
     rows = []
     small = {"units": 0, "cells": 0, "registers": 0, "clock": 0.0, "total": 0.0}
     for unit, entry in sorted(sums.items(), key=lambda item: -(item[1]["dynamic"] + item[1]["leakage"])):
@@ -446,6 +568,99 @@ def units(level):
     return rows
 
 
+# BEFORE AND AFTER
+def pin_power(level, pins):
+    """Toggle rate in MHz and power in mW of each macro clock pin of the list."""
+    found = []
+    for instance, pin, *_ in pins:
+        row = level.table.get(instance)
+        if row is None:
+            raise Fault(f"{level.name}: no macro {instance}")
+        energies, _ = level.libs[row["cell"]]
+        key = instance.replace("/", ".") + "." + pin
+        if pin not in energies or key not in level.activity:
+            raise Fault(f"{level.name}: no clock pin or activity for {key}")
+        density = level.activity[key][0]
+        found.append((instance, row["cell"], pin, density / 2e6, density * energies[pin] * 1e-9))
+    return found
+
+
+def macro_split(level):
+    """Macro power as the clock pins, the rest of the macros' table rows and the added figures."""
+    pins = sum(level.activity[instance.replace("/", ".") + "." + pin][0] * energy * 1e-9
+               for instance, row in level.table.items() if row["cell"] in level.libs
+               for pin, energy in level.libs[row["cell"]][0].items())
+    slices = level.blocks * level.macro_mw.get("dpd_slice", 0.0)
+    return {"slices at their sign-off figure": slices,
+            "macro clock pins": pins,
+            "macros, rest of the table (leakage, switching, other internal)": level.table_macros - pins,
+            "macros, added figures": level.added - slices}
+
+
+def change(before, after):
+    share = f"{100 * (after - before) / before:+.1f}%" if before else ""
+    return [mw(before), mw(after), f"{after - before:+,.3f}", share]
+
+
+def level_table(before, after):
+    rows = [[name, "", ""] + change(before.figures[name], after.figures[name])
+            for name in ("power_mw", "macro_power_mw")]
+    rows.append(["cell power (power_mw - macro_power_mw)", "", ""] + change(before.cell_power, after.cell_power))
+    split_before, split_after = macro_split(before), macro_split(after)
+    for name in split_before:
+        if split_before[name] or split_after[name]:
+            rows.append([f"of macro power: {name}", "", ""] + change(split_before[name], split_after[name]))
+    for (kind, cells_before, power_before), (_, cells_after, power_after) in zip(class_split(before)[0],
+                                                                                class_split(after)[0]):
+        rows.append([f"of cell power: {kind}", f"{cells_before:,}", f"{cells_after:,}"]
+                    + change(power_before, power_after))
+    return list_table(f"``{before.name}`` against ``{after.name}``, workload at TT",
+                      ["Figure", "Cells before", "Cells after", "Before (mW)", "After (mW)", "Change (mW)", "Change"],
+                      rows)
+
+
+def pin_table(pairs):
+    rows = []
+    totals = [0.0, 0.0]
+    for before, after, copies, label in pairs:
+        pins = MACRO_PINS[SLICE if before.name == SLICE else TILE]
+        for old, new in zip(pin_power(before, pins), pin_power(after, pins)):
+            rows.append([f"``{new[0].removesuffix('/u_macro')}``{label}", new[1], new[2], CLOCK_OF_PIN[new[2]],
+                         f"{old[3]:,.1f}", f"{new[3]:,.1f}", mw(old[4]), mw(new[4])])
+            totals[0] += copies * old[4]
+            totals[1] += copies * new[4]
+    rows.append(["18 pins of the tile, each slice's counted four times", "", "", "", "", "",
+                 mw(totals[0]), mw(totals[1])])
+    return list_table("Macro clock pins, workload at TT (estimates: typical-only macro views)",
+                      ["Macro", "Cell", "Pin", "Clock", "Toggle before (MHz)", "Toggle after (MHz)",
+                       "Pin before (mW)", "Pin after (mW)"], rows)
+
+
+def unit_table(before, after):
+    sums = [unit_sums(before), unit_sums(after)]
+    empty = {"cells": 0, "registers": 0, "clock": 0.0, "dynamic": 0.0, "leakage": 0.0}
+    names = sorted((set(sums[0]) | set(sums[1])) - {"(top) fill and taps"},
+                   key=lambda unit: -max(entry.get(unit, empty)["dynamic"] + entry.get(unit, empty)["leakage"]
+                                         for entry in sums))
+    rows = []
+    small = [0, 0.0, 0.0]
+    for unit in names:
+        old, new = (entry.get(unit, empty) for entry in sums)
+        old_total, new_total = old["dynamic"] + old["leakage"], new["dynamic"] + new["leakage"]
+        if max(old_total, new_total) < SMALL_UNIT_MW:
+            small = [small[0] + 1, small[1] + old_total, small[2] + new_total]
+            continue
+        rows.append([f"``{unit}``" if not unit.startswith("(") else unit, f"{old['cells']:,}", f"{new['cells']:,}",
+                     mw(old["clock"]), mw(new["clock"])] + change(old_total, new_total)[:3])
+    if small[0]:
+        rows.append([f"{small[0]} units under {SMALL_UNIT_MW} mW each", "", "", "", ""]
+                    + change(small[1], small[2])[:3])
+    rows.append(["cell power", "", "", "", ""] + change(before.cell_power, after.cell_power)[:3])
+    return list_table(f"Cell power by unit, ``{before.name}`` against ``{after.name}``",
+                      ["Unit", "Cells before", "Cells after", "CLK pins before (mW)", "CLK pins after (mW)",
+                       "Before (mW)", "After (mW)", "Change (mW)"], rows)
+
+
 def groups(level, counts, definitions, scopes, gate_cost):
     cycles_dsp = count(counts, "", "u_count_clk_dsp")["cycles"]
     rows = []
@@ -467,12 +682,38 @@ def groups(level, counts, definitions, scopes, gate_cost):
     return rows, found
 
 
+def compare(args):
+    if args.baseline:
+        raise Fault("--baseline is written for the default levels only")
+    before = [Level(SLICE, args.before_signoff, args.before_split), Level(TILE, args.before_signoff, args.before_split)]
+    after = [Level(args.slice, args.signoff, args.split), Level(args.tile, args.signoff, args.split)]
+    for level in before + after:
+        check_macros(level)
+    text = [level_table(old, new) for old, new in zip(before, after)]
+    text.append(pin_table([(before[0], after[0], after[1].blocks, " (each slice)"), (before[1], after[1], 1, "")]))
+    text += [unit_table(old, new) for old, new in zip(before, after)]
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(text))
+    print(f"power breakdown: {args.out}: " + ", ".join(
+        f"{new.name} {mw(new.figures['power_mw'], 2)} mW (cell power {mw(new.cell_power, 2)}, "
+        f"{old.name} {mw(old.cell_power, 2)})" for old, new in zip(before, after)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of B0's slice and B1's tile by macro pin, cell class, "
-                                                 "unit and register group, from the sign-off runs")
-    parser.add_argument("--signoff", default="build/signoff")
+                                                 "unit and register group, from the sign-off runs, or of two "
+                                                 "other levels against them")
+    parser.add_argument("--slice", default=SLICE, help="slice level (another than the default compares with it)")
+    parser.add_argument("--tile", default=TILE, help="tile level (another than the default compares with it)")
+    parser.add_argument("--signoff", default="build/signoff", help="folder with the levels' sign-off folders")
     parser.add_argument("--split", default="/var/cache/fennec/h-power",
                         help="folder with LEVEL/clock_only.tsv, the registers' power with only CLK toggling")
+    parser.add_argument("--rerun", action="store_true",
+                        help="run the power session again into --split for each level whose split is stale")
+    parser.add_argument("--before-signoff", default="build/signoff", help="sign-off folders of the default levels")
+    parser.add_argument("--before-split", default="/var/cache/fennec/h-power", help="their clock split")
     parser.add_argument("--counts", default="/var/cache/fennec/h-power/b1_bench/workload.log",
                         help="log of the workload run with the load counters")
     parser.add_argument("--out", required=True, help="reStructuredText tables")
@@ -480,8 +721,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        slice_level = Level(SLICE, args)
-        tile = Level("dpd_tile_b1", args)
+        if args.rerun:
+            run_splits([args.slice, args.tile], args.signoff, args.split)
+        if (args.slice, args.tile) != (SLICE, TILE):
+            return compare(args)
+        slice_level = Level(SLICE, args.signoff, args.split)
+        tile = Level(TILE, args.signoff, args.split)
         counts = read_counts(args.counts)
         gates = [row for name, row in tile.table.items() if GATE_CELLS.match(row["cell"])]
         if not gates:
