@@ -369,3 +369,71 @@ reviewed as the architecture was.
        ties do-not-touch; the flops are set do-not-touch once the tree is built.
      - the floorplan check with the spare plan at the floorplan and in the final database of both
        B0 levels, and its cases (a missing cluster, a floating input).
+
+Revision C0 review
+------------------
+
+The plan of release 1.5 (revision C0, clock gating for power) was reviewed as the architecture was,
+with the power breakdown recomputed from the SRAM views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Gated groups lose their synchronous reset. A gate whose enable is the old load condition
+       never opens during a reset: FLAGS reads 0x0880 after a clip, ``rst_dsp_n`` is held for its
+       minimum length with no event and no clearing write, and FLAGS still reads 0x0880 after it.
+       In the four-state check the gated slice-enable bits, and so the slice clocks, stay unknown.
+     - high
+     - Every gate enable of a group with a synchronous reset holds the gate open while that reset
+       is asserted: the slice's registered reset, or the domain's synchronized reset. Groups
+       without a reset (FIFO words, shadow words) get no reset term.
+     - The locked bench's ``resets`` and ``reset_random`` runs on C0 (``make c0-bench`` and
+       sign-off's bench and gate-level runs, both C0 levels). The four-state gate check (``make
+       reset-check-gates``): no unknown enable or gated clock of 121 gates, nor any of the 18 macro
+       clock pins, after reset; its case, an enable from a flop without reset, fails.
+   * - C2
+     - The new gates pass no clock in shift-mode timing. The shift SDC holds the test enable at 1,
+       and the sign-off timer then passes no rising edge through an ICG, so the gated groups and
+       macros would go untimed in shift and a chain ending there would lose its scan_out arc.
+     - medium
+     - C0's shift SDCs define a clock at the output of every ``u_gate_`` gate, found by query and
+       mastered by the clock at its clock pin. The clock-plan check fails on any register or macro
+       clock pin without a clock in either mode.
+     - C0's shift sign-off at SS, TT and FF; the clock-plan check on C0's routed tile and, in CI,
+       on its synthesized netlists (19,290 pins a mode), and its case (one gate's clock left out)
+       that fails on that gate's pins.
+   * - C3
+     - A memory gate after the tree's leaf delays the memory clock against its launching registers
+       by the gate's delay, and every memory input loses that much hold slack at FF (848 inputs in
+       the slices, 148 on the transmit-capture macros).
+     - medium
+     - The memory clock pins stay behind their gates through clock-tree synthesis, and the tree
+       builder balances each gated branch against the registers; only a memory pin without a gate
+       would still be taken off and hung on the register tree.
+     - The slice's memory clock pins reach 214 and 216 ps at SS against 226 to 236 ps at the
+       registers that launch into them (run 20); the hold-buffer report's macro class (run 20).
+   * - C4
+     - A mutant that forces a memory gate's enable to 1 changes only idle clock edges, so the
+       locked bench cannot catch it and no test can be added.
+     - medium
+     - Answered in part. Sign-off's mutants check sets aside a survivor that only clocks an idle
+       RAM. C0 adds two checkers with no stimulus, bound into the gated modules, which compare
+       every gated edge with the accesses and loads. Sign-off's bench may not reach inside the
+       design, so the checkers run in the project's bench target, not in sign-off's mutants.
+     - ``make c0-bench`` in CI: twelve runs pass with both checkers; a gate enable forced to 1
+       fails there. Sign-off's mutants check on both C0 levels.
+   * - C5
+     - The breakdown does not add up, and the tile goal is loose. Eighteen macro clock pins draw up
+       to 48.4 mW, so macro power is up to 91.2 mW, and 0.8 x 157.33 mW is 125.86 mW, while a goal
+       of 125.9 mW passes a tile only 19.98% lower.
+     - low
+     - The breakdown is measured before any change, and the tile goal is locked at 125.86 mW.
+     - Run 19 (macro clock pins 5.08 mW a slice and 24.21 mW at the top, measured); C0's sign-off
+       goals (run 20).

@@ -332,3 +332,13 @@ a macro is an estimate.
      - n/a
      - n/a
      - ``19_power_breakdown.rst``
+   * - 20
+     - dpd_slice_c0, dpd_tile_c0
+     - signed off (recorded); the tile laid out seven times for its hold buffers
+     - slice +22.7, tile +108.9
+     - 0
+     - slice +12.9, tile +7.3
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - slice 4,253; top 2,413
+     - ``20_revision_c0.rst``
