@@ -216,6 +216,52 @@ flops beside the observation capture, and 123 gates and buffers, 50 of them besi
 bank. Each slice keeps its 23 clusters. A further change to the register bank that needs new flops
 has to take them from the clusters at the summer or in the east column, 150 um and more away.
 
+Revision C0
+-----------
+
+Revision C0 (``dpd_tile_c0`` with ``dpd_slice_c0``) is the next all-layer revision after B1. It
+has B1's function and gates the clocks of its 18 memory clock pins and of the register groups that
+load rarely (Fennec-DPD specification, section Revision C0: clock gating for power). Both levels
+are signed off (run 20); release 1.5, which hands C0 over, has not been run yet.
+
+For the chip, C0 keeps:
+
+- the outline, the origin and every pin of release 1.2's tile (1,059 pins, ``make
+  c0-pin-compare``), and every pin of the release 1.0 slice (297 pins);
+- B1's function, register map and cycle counts, with latency 34 and every port's behaviour
+  unchanged (Fennec-DPD interface);
+- the clocks, modes, port budgets, scan chains (24 at the top, 16 in each slice) and B0's spare
+  plan.
+
+In shift mode every gate is held open through its test enable (``scan_mode`` at the top,
+``scan_en`` in the slices), and the hand-off SDCs define a clock at each gate's output, so that a
+timer that passes no edge through a gate with its test enable held still times the registers
+behind it. The port budgets still count from clk_dsp's mean register arrival. The top's clk_fab
+tree now starts with a delay of 14 buffers, so its registers are clocked about as late as
+clk_dsp's; the AHB budgets count from clk_fab's own mean and move with it.
+
+.. list-table:: Workload power at TT (estimates)
+   :header-rows: 1
+
+   * - Level
+     - B0 / B1
+     - C0
+   * - Slice
+     - 26.18 mW
+     - 19.15 mW
+   * - Tile, slices included
+     - 157.33 mW
+     - 102.46 mW
+   * - Tile cells alone
+     - 12.63 mW
+     - 10.08 mW
+
+The saving rests on the typical-only views of the kit's fake memories, whose clock pin draws the
+same 1.345 pJ an edge whether or not the memory is enabled. The workload accesses a memory in a few
+dozen of its 19,452 cycles, so its gated clock pins draw almost nothing. A compiled SRAM that gates
+its own clock internally would save less, so the chip's power budget should take C0's memory figures
+as an upper bound on the saving, not as a measurement.
+
 Outline
 -------
 

@@ -66,6 +66,14 @@ Target                        What it does
 ``make b1-handoff``           the hand-off views of B1's tile and B0's slice
 ``make b1-liberty-ports``     the same port comparison on B1's tile and B0's slice
                               (``make liberty-ports`` runs it)
+``make c0-bench``             the 12 runs on C0's copy with the gate checkers bound in
+``make c0-layout``            both C0 levels from their sources to GDS
+``make c0-signoff``           C0 to GDS, the sign-off command on both levels, the project's
+                              checks (``c0-checks``) and the pin compare (``make signoff`` runs it)
+``make c0-handoff``           the hand-off views of C0's tile and slice (``make handoff`` runs it)
+``make c0-liberty-ports``     the port comparison on C0's views (``make liberty-ports`` runs it)
+``make c0-power-corners``     C0's workload power at SS, TT and FF (``make power-corners`` runs it)
+``make reset-check-gates``    the four-state check of every clock gate and memory clock in C0
 ============================  ===================================================================
 
 Test command
