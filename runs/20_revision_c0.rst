@@ -89,9 +89,19 @@ Sign-off
 
 The tile counts each slice at the C0 slice's own sign-off power (19.15 mW). Every SRAM figure
 rests on the typical-only views of the kit's fake memories and is an estimate. The mutants check
-passed on both levels. Its survivors in C0's own gating logic are the slice's ``swap_travel`` stuck
-at 0 in one shadow word's enable, and at the tile a gate's clock pin inverted and
-``write_valid`` stuck at 1 in the FIFO's word write.
+passed on both levels (27 of 30 at the slice). Three of its survivors lie in C0's own gating logic,
+and each was applied by hand to a copy of C0's sources and run with the gate checkers:
+
+- A gate's clock pin inverted (tile, ``u_slice_0.u_store.u_gate_access``): the slice checker fails
+  in 9 of 12 runs ("u_gate_access stayed closed on an edge that needed it").
+- ``write_valid`` stuck at 1 in word 5's write enable (tile, converter FIFO): the tile checker fails
+  in 12 of 12 runs ("gate open with no pending request, load condition or reset").
+- ``swap_travel`` stuck at 0 in the enable of shadow configuration word 3 (slice): every run passes
+  with both checkers. The term keeps a shadow word from loading while a swap travels, and the store
+  never returns a word then, since a travelling swap holds the loads back: a probe in all four
+  slices over the twelve runs counted no cycle with both. No check without stimulus can tell this
+  mutant apart. It cannot stand as a pending row either, since sign-off refuses a row under which
+  nothing fails, and its mutants check passes.
 
 Power by class
 --------------
