@@ -347,6 +347,27 @@ of cells: crossing 1,933 (6.28%), macro 277 (0.83%), scan 300 (0.89%) and remain
 one buffer that the ECO added stands on the scan path between two of its new flops, and the others
 are those of release 1.0.
 
+Revision C0's tile holds 1,138 hold buffers, 3.98% of 2,412.7 um2 of cells (run 20): crossing 919
+(3.25%), macro 115 (0.38%), scan 83 (0.28%) and remainder 21 (0.07%), against B0's 9.88%. Three
+changes of its layout settings cut them at their causes:
+
+- Hold repair pads only the ends that miss the margin (8 ps). The layout tool otherwise keeps slack
+  in hand at ends that already meet it, and the ports' and slices' paths kept 40 to 70 ps of hold
+  slack at FF behind their buffers.
+- A chain of 14 buffers at the root of clk_fab's tree clocks its registers about as late as
+  clk_dsp's. In shift mode both come from the tester clock, and the sign-off timer checks a scan
+  flop's data pin for hold there too (its hold check carries no condition), so every bit of the
+  AHB request needed delay for clk_fab's 290 ps shorter tree (clk_fab to clk_dsp: 578 buffers in
+  B0, 240 in C0). The AHB budgets count from clk_fab's mean, which moves with it.
+- The tree clocks ``rx_out``'s launch flops 22 ps and the slice clock pins 12 ps late, and the
+  configuration read-back's capture flops 15 ps early, within sign-off's 44 ps allowed to a port
+  register (C0: 27.5 ps). ``rx_out``'s launch flops had sat 11.2 ps before the mean in B0 (573 to
+  231 buffers).
+
+The flow's SDC for C0's tile also pads the scan inputs 20 ps beyond the functional hold budget,
+since in shift mode the gated registers run on the gates' own clocks and clk_dsp's mean, from which
+the scan inputs are timed, is then taken over the ungated registers alone.
+
 Checks
 ------
 
