@@ -359,9 +359,9 @@ changes of its layout settings cut them at their causes:
   flop's data pin for hold there too (its hold check carries no condition), so every bit of the
   AHB request needed delay for clk_fab's 290 ps shorter tree (clk_fab to clk_dsp: 578 buffers in
   B0, 240 in C0). The AHB budgets count from clk_fab's mean, which moves with it.
-- The tree clocks ``rx_out``'s launch flops 22 ps and the slice clock pins 12 ps late, and the
-  configuration read-back's capture flops 15 ps early, within sign-off's 44 ps allowed to a port
-  register (C0: 27.5 ps). ``rx_out``'s launch flops had sat 11.2 ps before the mean in B0 (573 to
+- The tree is asked to clock ``rx_out``'s launch flops 22 ps and the slice clock pins 12 ps late,
+  and the configuration read-back's capture flops 15 ps early, within sign-off's 44 ps allowed to a
+  port register (C0's port skew: 27.5 ps). ``rx_out``'s launch flops had sat 11.2 ps before the mean in B0 (573 to
   231 buffers).
 
 The flow's SDC for C0's tile also pads the scan inputs 20 ps beyond the functional hold budget,
