@@ -51,8 +51,19 @@ def model_sdc(source, corner, out):
     the same derate, or the reference register's own early or late arrival where the SDC gives it."""
     view = VIEWS[corner]
     means, references, lines, derates, arrivals = {}, {}, [], {}, {}
+    in_gates = False
     for number, line in joined(source):
         where = f"{source} line {number}"
+        # The clock gates inside the block are found by query and get clocks on their outputs. A model of the block
+        # has no gate inside, so the section is left out up to the uncertainty that follows it.
+        if re.match(r"^# CLOCK GATES\s*$", line):
+            in_gates = True
+            continue
+        if in_gates:
+            if re.match(r"^set_clock_uncertainty\s", line):
+                in_gates = False
+            else:
+                continue
         derate = re.match(r"^set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([\d.]+)\s*$", line)
         if derate:
             derates[derate.group(1), derate.group(2)] = float(derate.group(3))
