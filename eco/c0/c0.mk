@@ -236,6 +236,7 @@ c0-cases: c0-source
 	status=0; \
 	$(MAKE) --no-print-directory c0-targets-power-case || status=1; \
 	$(MAKE) --no-print-directory reset-check-gates-cases CHECKS_DIR=$(C0_HOME)/checks || status=1; \
+	$(MAKE) --no-print-directory clock-plan-c0-case || status=1; \
 	exit $$status
 
 c0-targets-power-case: layout-sizes c0-source
