@@ -229,8 +229,9 @@ c0-release:
 	exit $$status
 
 # CASES OF C0
-# The targets' cell power on C0's routed slice against a baseline far below it, and the gate monitor on a macro
-# gate held open by a request flop without reset. Both must fail on their fault.
+# The targets' cell power on C0's routed slice against a baseline far below it, the gate monitor on a macro gate
+# held open by a request flop without reset, and the clock plan with one gate's shift clock left out. Each must
+# fail on its fault.
 .PHONY: c0-cases c0-targets-power-case
 c0-cases: c0-source
 	status=0; \
