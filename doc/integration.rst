@@ -256,6 +256,9 @@ clk_dsp's; the AHB budgets count from clk_fab's own mean and move with it.
      - 12.63 mW
      - 10.08 mW
 
+At SS, TT and FF the C0 tile draws 93.4, 102.1 and 120.1 mW in the workload, and a slice 17.3,
+19.0 and 22.8 mW (``make c0-power-corners``, run 20; B1: 145.4, 157.1 and 178.1 mW).
+
 The saving rests on the typical-only views of the kit's fake memories, whose clock pin draws the
 same 1.345 pJ an edge whether or not the memory is enabled. The workload accesses a memory in a few
 dozen of its 19,452 cycles, so its gated clock pins draw almost nothing. A compiled SRAM that gates

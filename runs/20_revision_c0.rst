@@ -158,6 +158,10 @@ the register clock pins taken apart in a second power session.
      - 0.01
      - 0.01
 
+``make c0-power-corners`` gives the workload power at each corner from the routed levels: the
+slice 17.3 / 19.0 / 22.8 mW and the tile 93.4 / 102.1 / 120.1 mW at SS / TT / FF, estimates (B1's
+tile: 145.4 / 157.1 / 178.1 mW, run 18).
+
 The memory clock pins fall from 945 MHz to about 0.5 MHz in the slices and to none at the top,
 since the workload runs no capture. The register clock pins drop most in the store (0.93 to
 0.06 mW) and the converter FIFO (2.13 to 0.58 mW of the unit). The FIFO's words lost their enable
