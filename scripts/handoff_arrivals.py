@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 from flat import CORNERS, Fault, libraries
-from liberty_ports import VIEWS, routed_sdc, signoff_report
+from liberty_ports import VIEWS, gate_clocks, routed_sdc, signoff_report
 
 MODES = ("func", "shift")
 MEAN = re.compile(r"^#\s*(\w+) mean arrival \(ps\):")
@@ -20,7 +20,7 @@ def arrivals(args, mode, corner, work):
     report = os.path.join(args.signoff, mode, corner, "sta.tsv")
     _, references = signoff_report(report)
     source = os.path.join(args.sdc_dir, f"{args.level}.{mode}.sdc")
-    sdc = routed_sdc(source, references, os.path.join(work, "routed.sdc"))
+    sdc = routed_sdc(source, references, gate_clocks(report), os.path.join(work, "routed.sdc"))
     if mode == "shift" and args.shift_gates:
         with open(sdc, "a") as handle:
             handle.write(open(args.shift_gates).read())

@@ -2,6 +2,7 @@
 
 import argparse
 import concurrent.futures
+import fnmatch
 import os
 import re
 import subprocess
@@ -303,10 +304,51 @@ def bounded_ports(source):
     return ports
 
 
-def routed_sdc(source, references, out):
-    """The hand-off SDC with the reference register that sign-off chose for each clock at this corner."""
-    lines, changed = [], 0
+def gate_clocks(path):
+    """The generated clocks that sign-off defined on the outputs of C0's clock gates (u_gate_*), as SDC lines in
+    sign-off's order, so that a clock mastered by another gate's clock follows it."""
+    lines = []
+    for number, line in enumerate(open(need(path, "sign-off timing report")), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[:2] != ["sdc", "create_generated_clock"]:
+            continue
+        words = fields[2:]
+        pins = [word.split(":", 1)[1] for index, word in enumerate(words)
+                if word.startswith("pins:") and words[index - 1] != "-source"]
+        if not pins or not all(fnmatch.fnmatchcase(pin, "*u_gate_*/u_icg/*") for pin in pins):
+            continue
+        try:
+            name = words[words.index("-name") + 1]
+            source = words[words.index("-source") + 1].split(":", 1)[1]
+            master = words[words.index("-master_clock") + 1].split(":", 1)[1]
+        except (ValueError, IndexError):
+            raise Fault(f"{path} line {number}: unreadable gate clock: {line.strip()[:80]}") from None
+        if "-combinational" not in words or words[words.index("-divide_by") + 1] != "1":
+            raise Fault(f"{path} line {number}: gate clock {name} is not a combinational copy of its master")
+        lines.append(f"create_generated_clock -name {{{name}}} -source [get_pins {{{source}}}] "
+                     f"-master_clock [get_clocks {{{master}}}] -divide_by 1 -combinational "
+                     f"[get_pins {{{' '.join(pins)}}}]")
+    return lines
+
+
+def routed_sdc(source, references, gates, out):
+    """The hand-off SDC with the reference register that sign-off chose for each clock at this corner. The section
+    that finds C0's gates by query gives way to sign-off's own gate clocks: the query reads the clocks at each gate,
+    which updates the timing with the parasitics already read, and the set_load that follows then leaves every
+    output port's net without its wire (12 fF and no wire delay, up to 30 ps short of sign-off on the slice)."""
+    lines, changed, in_gates = [], 0, False
     for number, line in joined(source):
+        if re.match(r"^# CLOCK GATES\s*$", line):
+            if not gates:
+                raise Fault(f"{source} line {number}: sign-off defined no clock on a u_gate_* clock gate")
+            in_gates = True
+            lines.append(line)
+            lines += gates
+            continue
+        if in_gates:
+            if not re.match(r"^set_clock_uncertainty\s", line):
+                continue
+            in_gates = False
         reference = re.match(r"^(set\s+\w+\s+\[list\s+-clock\s+(\w+)\s+-reference_pin\s+\[get_pins\s+\{)[^}]+(\}\]\]\s*)$",
                              line)
         if reference:
@@ -345,6 +387,8 @@ def main():
     parser.add_argument("--tile-run", default="dpd_tile", help="the tile's sign-off run in that folder")
     parser.add_argument("--scan-en-sdc", default="constraints/{level}.scan_en.sdc")
     parser.add_argument("--shift-gates", default="constraints/dpd_tile.shift_gates.sdc")
+    parser.add_argument("--slice-shift-gates", help="read after the shift constraints in the routed slice's shift "
+                                                    "and scan_en sessions")
     parser.add_argument("--reasons", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                           "release_reasons.toml"))
     parser.add_argument("--slice-spef", help="the slice's parasitics, default those of its routed results")
@@ -406,7 +450,10 @@ def main():
             sdc = {mode: need(os.path.join(handoff, f"{level}.{mode}.sdc"), f"{level} {mode} SDC") for mode in MODES}
             if "scan_en" in args.kinds:
                 sdc["scan_en"] = need(args.scan_en_sdc.format(level=level), f"{level} scan_en SDC")
-            gates = [need(args.shift_gates, "tile shift clock-gate SDC")] if level == "dpd_tile" else []
+            if level == "dpd_tile":
+                gates = [need(args.shift_gates, "tile shift clock-gate SDC")]
+            else:
+                gates = [need(args.slice_shift_gates, "slice shift clock-gate SDC")] if args.slice_shift_gates else []
             needed = sorted({"func" if kind == "func" else "shift" for kind in args.kinds})
             for corner in args.corners:
                 cells = libraries(args.platform, corner)
@@ -445,10 +492,13 @@ def main():
                     # The tile's slices are timed with the functional view in both modes, as sign-off times them.
                     # With scan_en free, only the shift view has the slices' scan_en arcs.
                     inside = [slice_views["shift" if kind == "scan_en" else "func"]] if slice_views else []
-                    routed = [routed_sdc(source, references, os.path.join(work, "routed.sdc"))]
+                    # The slice's gates take scan_en as their test enable, which the scan_en sessions leave free,
+                    # so there the clock passes the gates as it is and scan_en keeps its checks at their enables.
+                    held = gates if kind == "shift" or (kind == "scan_en" and level == "dpd_tile") else []
+                    routed = [routed_sdc(source, references, gate_clocks(path), os.path.join(work, "routed.sdc"))]
                     jobs[key + ("routed",)] = {
                         "PORTS_NETLISTS": netlist, "PORTS_TOP": level, "PORTS_SPEF": spef,
-                        "PORTS_SDC": " ".join(routed + (gates if kind != "func" else [])),
+                        "PORTS_SDC": " ".join(routed + held),
                         "PORTS_LIBS": " ".join(cells + inside)}
     except (Fault, ValueError, OSError) as error:
         return fail(error)

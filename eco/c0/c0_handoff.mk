@@ -9,10 +9,11 @@ C0_HANDOFF_WORK := $(C0_HOME)/handoff_work
 
 # CONSTRAINTS
 # Every file that the hand-off reads under the release's names, C0's own where it has one: the shift constraints
-# of both levels, beside the scan_en constraints and the tile's slice clock-gate setting.
+# of both levels, beside the scan_en constraints and the clock-gate settings of their shift sessions.
 C0_HANDOFF_CONSTRAINTS := $(C0_HANDOFF_WORK)/constraints
 C0_HANDOFF_SDC_LINKS := $(foreach level,dpd_slice dpd_tile,$(foreach mode,func shift scan_en,\
-    $(C0_HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc)) $(C0_HANDOFF_CONSTRAINTS)/dpd_tile.shift_gates.sdc
+    $(C0_HANDOFF_CONSTRAINTS)/$(level).$(mode).sdc)) $(foreach level,dpd_slice dpd_tile,\
+    $(C0_HANDOFF_CONSTRAINTS)/$(level).shift_gates.sdc)
 
 $(C0_HANDOFF_CONSTRAINTS)/%.sdc: layout-always
 	@mkdir -p $(@D)
@@ -122,7 +123,7 @@ c0-power-corners: c0-source
 c0-liberty-ports: c0-handoff-constraints
 	python3 scripts/liberty_ports.py $(C0_RELEASE_FILES) \
 	    $(call c0_ports_arguments,$(C0_HANDOFF),$(C0_HANDOFF_CONSTRAINTS),$(C0_SLICE_SPEF),$(C0_TILE_SPEF)) \
-	    --build $(C0_HOME)/release
+	    --slice-shift-gates $(C0_HANDOFF_CONSTRAINTS)/dpd_slice.shift_gates.sdc --build $(C0_HOME)/release
 
 c0-liberty-ports-trial:
 	python3 scripts/liberty_ports.py $(B1_RELEASE_FILES) \
