@@ -245,6 +245,41 @@ def scan_en_group(view, source_path):
     return [(target.start, line_end(view.text, target.end), block)], templates
 
 
+# HOLD MARGIN
+VALUES = re.compile(r'values\s*\((.*?)\)\s*;', re.S)
+NUMBER = re.compile(r'-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?')
+
+
+def hold_margin(view, entries, record):
+    """Raises every hold and removal table of the matching input pins by its margin (ps)."""
+    edits = []
+    for entry in entries:
+        pattern, _, value = entry.rpartition("=")
+        margin = float(value)
+        matcher = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+        names = sorted(name for name, group in view.pins.items() if matcher.match(name)
+                       and group.attributes(view.text).get("direction") == "input")
+        if not names:
+            raise Fault(f"no input pin matches {pattern}")
+        tables = 0
+        for name in names:
+            for arc in view.pin(name).children:
+                if arc.kind != "timing" or arc.attributes(view.text).get("timing_type") not in HOLDS:
+                    continue
+                for table in arc.children:
+                    body = view.text[table.body:table.end]
+                    found = VALUES.search(body)
+                    if not found:
+                        raise Fault(f"{name}: {table.kind} of a hold arc has no values")
+                    raised = NUMBER.sub(lambda number: f"{float(number.group()) + margin:.2f}".rstrip("0")
+                                        .rstrip("."), found.group(1))
+                    start = table.body + found.start(1)
+                    edits.append((start, start + len(found.group(1)), raised))
+                    tables += 1
+        record.append(f"hold margin: {margin:g} ps on {tables} tables of {len(names)} pins matching {pattern}")
+    return edits
+
+
 # ARC CHECK
 def check_arcs(view, patterns, clocks, resets):
     faults = []
@@ -291,6 +326,8 @@ def main():
     parser.add_argument("--arcs", action="append", default=[], metavar="PATTERN=COUNT",
                         help="pins that must have arcs (* matches any text), and how many match")
     parser.add_argument("--clocks", default="", help="pins that must be clock pins")
+    parser.add_argument("--hold-margin", action="append", default=[], metavar="PATTERN=PS",
+                        help="added to the hold arcs of the input pins that match (* matches any text)")
     args = parser.parse_args()
     record = [f"{os.path.basename(args.out)} from {args.raw}"]
     try:
@@ -317,6 +354,22 @@ def main():
         with open(partial, "w") as handle:
             handle.write(text)
         written = View(partial)
+
+        # The margins go on last, so that they also raise the arcs taken from the scan_en view. Those of
+        # HANDOFF_HOLD_MARGINS (LEVEL:PIN=PS) apply to the views of their level.
+        margins = list(args.hold_margin)
+        for entry in os.environ.get("HANDOFF_HOLD_MARGINS", "").split():
+            level, _, margin = entry.partition(":")
+            if not margin:
+                raise Fault(f"HANDOFF_HOLD_MARGINS: {entry!r} is not LEVEL:PIN=PS")
+            if level == written.cell.name:
+                margins.append(margin)
+        if margins:
+            for start, end, replacement in sorted(hold_margin(written, margins, record), reverse=True):
+                text = text[:start] + replacement + text[end:]
+            with open(partial, "w") as handle:
+                handle.write(text)
+            written = View(partial)
         faults = check_arcs(written, args.arcs, args.clocks.split(),
                             {entry.split("=", 1)[0] for entry in args.related})
         if faults:
