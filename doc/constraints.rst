@@ -408,6 +408,13 @@ from. A clock at the pin alone is not enough, since the falling edge still arriv
 19,529 such pins in each mode (19,511 register and 18 macro), all clocked. With slice 0's clock taken out of
 the shift SDC, the check fails on 3,877 pins, all behind ``u_slice_clock_gate_0``.
 
+The port comparison of C0's hand-off views times the routed levels in OpenSTA with the gates' test
+enables held at 0 instead (``dpd_slice_c0.shift_gates.sdc`` and ``dpd_tile_c0.shift_gates.sdc``),
+and takes the gate clocks that sign-off defined. Held at 1, each gate clock would start at the gate
+without the tree ahead of it, some 150 ps early at SS, because the kit's library gives the gate's
+falling arc a condition that the held enable makes false. The slice's ``scan_en`` sessions leave
+the slice's file out, since ``scan_en`` is free there and its checks at the gates count.
+
 1.2 GHz grade
 -------------
 

@@ -259,6 +259,18 @@ clk_dsp's; the AHB budgets count from clk_fab's own mean and move with it.
 At SS, TT and FF the C0 tile draws 93.4, 102.1 and 120.1 mW in the workload, and a slice 17.3,
 19.0 and 22.8 mW (``make c0-power-corners``, run 20; B1: 145.4, 157.1 and 178.1 mW).
 
+``make c0-handoff`` writes C0's views into ``build/handoff_c0/`` and reads them back. Their
+parasitics come from an extraction with sign-off's rules and via resistances, the same SPEF that is
+handed over, and each hand-off SDC carries the early and late arrival at sign-off's reference
+register of every clock, from which the port budgets count. ``make c0-liberty-ports`` compares
+every pin with sign-off and the routed levels (16,176 pin checks, PASS, largest optimistic +4.5 ps
+at ``scan_out[79]`` hold in shift mode). The hold arcs of ``ch_*``, ``rx_in*`` and ``scan_in*``
+carry 3 ps of margin and the tile's ``scan_en`` 5 ps, the slice's ``scan_en`` 9 ps, since the view
+sessions, with no driver on the clock pin, left them up to 8.5 ps optimistic. The reset arcs are
+pessimistic by up to 32.3 ps (``rst_obs_n`` in shift mode at SS), 15.2 ps of it the layout tool's
+delay of one OA33x2 cell in the observation capture against the sign-off timer's. B1's reset gap of
+17.9 ps came from the flow's own extraction, which C0's views no longer use.
+
 The saving rests on the typical-only views of the kit's fake memories, whose clock pin draws the
 same 1.345 pJ an edge whether or not the memory is enabled. The workload accesses a memory in a few
 dozen of its 19,452 cycles, so its gated clock pins draw almost nothing. A compiled SRAM that gates
