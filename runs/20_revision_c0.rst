@@ -296,7 +296,8 @@ and ``scan_en``, and pessimistic reasons for the reset arcs (up to 32.3 ps, ``rs
 few AHB and ``scan_en`` arcs, then gave PASS: 16,176 pin checks, largest optimistic +4.5 ps
 (``scan_out[79]`` hold, shift, SS), largest pessimistic -32.3 ps.
 
-The release bars (``--release``, each into a folder of its own) passed on both C0 levels: SIGNOFF PASS.
+The release bars (``--release``, each into a folder of its own) passed on both C0 levels:
+SIGNOFF PASS.
 
 Open
 ----
