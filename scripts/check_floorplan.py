@@ -618,6 +618,29 @@ def check_spares(design, stage, plan_path, macros, taken=()):
     return faults, figures
 
 
+def pending_rows(path):
+    """The open items of a pending list: each row's key, the first word of a line, with the rest as its reason."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
+
+
+def open_items(options, pending):
+    """KIND=KEY options: a miss of KIND is open, not failed, while the pending list holds the row KEY."""
+    items = {}
+    rows = pending_rows(pending) if options else {}
+    for option in options:
+        kind, _, key = option.partition("=")
+        if not kind or not key:
+            raise Fault(f"--open {option}: KIND=KEY expected")
+        items[kind] = key if key in rows else None
+    return items
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, choices=sorted(TARGETS))
@@ -630,6 +653,9 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files, such as block abstracts")
     parser.add_argument("--spares", help="the level's spare plan: every spare is checked at the floorplan and in --def")
     parser.add_argument("--spares-taken", help="a change's list of the spares that it took, one name first on a line")
+    parser.add_argument("--open", action="append", default=[], metavar="KIND=KEY",
+                        help="a fault that begins with KIND is open while --pending holds the row KEY")
+    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args()
 
     try:
@@ -661,11 +687,24 @@ def main():
         print(f"check_floorplan {args.design}: FAIL, cannot check: {error}")
         return 1
 
+    try:
+        items = open_items(args.open, args.pending)
+    except (Fault, OSError) as error:
+        print(f"check_floorplan {args.design}: FAIL, cannot read the open items: {error}")
+        return 1
     for key, value in figures.items():
         print(f"{key} {value}")
+    opened = []
     for fault in faults:
-        print(f"fault: {fault}")
-    print(f"check_floorplan {args.design}: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+        kind = next((kind for kind, key in items.items() if key and fault.startswith(kind)), None)
+        if kind:
+            opened.append(fault)
+            print(f"open: {fault} (pending row {items[kind]})")
+        else:
+            print(f"fault: {fault}")
+    faults = [fault for fault in faults if fault not in opened]
+    verdict = "FAIL" if faults else "OPEN" if opened else "PASS"
+    print(f"check_floorplan {args.design}: {verdict}, {len(faults)} faults" + (f", {len(opened)} open" if opened else ""))
     return 1 if faults else 0
 
 

@@ -428,16 +428,23 @@ def baseline_cell_power(path, entry):
 
 # REPORT
 class Report:
-    def __init__(self, level, stage):
-        self.level, self.stage, self.failed = level, stage, 0
+    def __init__(self, level, stage, open_items=None):
+        self.level, self.stage, self.failed, self.opened = level, stage, 0, 0
+        self.open_items = open_items or {}
 
     def line(self, target, figure, limit, passed):
-        verdict = "PASS" if passed else "FAIL"
-        self.failed += not passed
+        key = self.open_items.get(target)
+        verdict = "PASS" if passed else "OPEN" if key else "FAIL"
+        self.failed += verdict == "FAIL"
+        self.opened += verdict == "OPEN"
         print(f"{self.level} {target:<22} {figure:<44} limit {limit:<22} {verdict}")
+        if verdict == "OPEN":
+            print(f"    open while the pending list holds the row {key}")
 
     def cannot(self, target, limit, reason):
-        self.line(target, "cannot compute", limit, False)
+        # A figure that cannot be computed fails, open item or not.
+        self.failed += 1
+        print(f"{self.level} {target:<22} {'cannot compute':<44} limit {limit:<22} FAIL")
         print(f"    {reason}")
 
 
@@ -480,6 +487,9 @@ def main():
     parser.add_argument("--power-report", help="the level's sign-off report.json, for its cell power")
     parser.add_argument("--power-baseline", help="table of baseline power by level")
     parser.add_argument("--power-level", help="the entry of --power-baseline that the cell power is held to")
+    parser.add_argument("--open", action="append", default=[], metavar="TARGET=KEY",
+                        help="a miss of TARGET is open, not failed, while --pending holds the row KEY")
+    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     parser.add_argument("--build", required=True, help="build folder")
     args = parser.parse_args()
     level = args.design
@@ -502,7 +512,12 @@ def main():
         return 1
     parasitics = stage["spef"] or "placement estimates"
     print(f"targets {level}: stage {stage['name']}, {stage['def']}, parasitics from {parasitics}")
-    report = Report(level, stage["name"])
+    try:
+        open_items = floorplan.open_items(args.open, args.pending)
+    except (Fault, floorplan.Fault, OSError) as error:
+        print(f"targets {level}: FAIL, cannot read the open items: {error}")
+        return 1
+    report = Report(level, stage["name"], open_items)
 
     # FLOORPLAN AND SCAN
     lefs = [os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -677,7 +692,9 @@ def main():
         except (Fault, OSError, ValueError, KeyError, TypeError) as error:
             report.cannot("cell power", power_limit, str(error))
 
-    print(f"targets {level}: {'FAIL' if report.failed else 'PASS'}, {report.failed} failing, stage {stage['name']}")
+    verdict = "FAIL" if report.failed else "OPEN" if report.opened else "PASS"
+    opened = f", {report.opened} open" if report.opened else ""
+    print(f"targets {level}: {verdict}, {report.failed} failing{opened}, stage {stage['name']}")
     return 1 if report.failed else 0
 
 

@@ -147,9 +147,13 @@ C0_POWER_BASELINE := scripts/power_baseline.toml
 C0_TILE_HOLD_SHARE := 0.07
 c0_power_options = --power-report $(C0_SIGNOFF_RUNS)/$(1)/report.json --power-baseline $(C0_POWER_BASELINE) \
     --power-level $(1)
-C0_TARGETS_SLICE_OPTIONS = --hold-sdc shift=constraints/$(C0_SLICE).shift.sdc $(call c0_power_options,$(C0_SLICE))
+# The starting utilization of both C0 levels is an open item of the pending list (B0's outlines hold the gated
+# netlists): while its row stands, a miss there is reported as open and does not fail the checks.
+C0_UTILIZATION_ROW := c0_utilization
+C0_TARGETS_SLICE_OPTIONS = --hold-sdc shift=constraints/$(C0_SLICE).shift.sdc $(call c0_power_options,$(C0_SLICE)) \
+    --open utilization=$(C0_UTILIZATION_ROW)
 C0_TARGETS_TILE_OPTIONS = --hold-sdc shift=constraints/$(C0_TILE).shift.sdc --hold-share-limit $(C0_TILE_HOLD_SHARE) \
-    $(call c0_power_options,$(C0_TILE))
+    $(call c0_power_options,$(C0_TILE)) --open utilization=$(C0_UTILIZATION_ROW)
 
 C0_CHECK_VARIABLES = CONSTRAINTS_DIR=$(C0_CONSTRAINTS) TARGETS_BUILD=$(C0_HOME)/targets \
     TARGETS_SLICE_LIMITS=signoff/$(C0_SLICE).limits.toml TARGETS_TILE_LIMITS=signoff/$(C0_TILE).limits.toml \
@@ -179,7 +183,8 @@ c0-reset-check: c0-source
 # $(1) level, $(2) DEF, $(3) floorplan DEF, $(4) further arguments
 c0_floorplan_check = python3 scripts/check_floorplan.py --design $(1) --platform $(ASAP7_DIR) \
     --plan $(LAYOUT_SIZES)/plan.json --def $(2) --floorplan-def $(3) --config flow/$(1)_c0/config.mk \
-    --limits signoff/$(1)_c0.limits.toml --spares flow/$(1)_b0/spares.txt $(4)
+    --limits signoff/$(1)_c0.limits.toml --spares flow/$(1)_b0/spares.txt \
+    --open 'starting utilization=$(C0_UTILIZATION_ROW)' $(4)
 
 c0-spare-check:
 	@mkdir -p $(C0_HOME)/checks
@@ -230,15 +235,25 @@ c0-release:
 
 # CASES OF C0
 # The targets' cell power on C0's routed slice against a baseline far below it, the gate monitor on a macro gate
-# held open by a request flop without reset, and the clock plan with one gate's shift clock left out. Each must
-# fail on its fault.
+# held open by a request flop without reset, the clock plan with one gate's shift clock left out, and the spare
+# check with an open item that the pending list does not hold. Each must fail on its fault.
 .PHONY: c0-cases c0-targets-power-case
 c0-cases: c0-source
 	status=0; \
 	$(MAKE) --no-print-directory c0-targets-power-case || status=1; \
 	$(MAKE) --no-print-directory reset-check-gates-cases CHECKS_DIR=$(C0_HOME)/checks || status=1; \
 	$(MAKE) --no-print-directory clock-plan-c0-case || status=1; \
+	$(MAKE) --no-print-directory c0-open-case || status=1; \
 	exit $$status
+
+# The spare check with a row that the pending list does not hold: the utilization must fail again.
+.PHONY: c0-open-case
+c0-open-case:
+	@mkdir -p $(C0_HOME)/cases
+	@if $(call c0_floorplan_check,dpd_slice,$(C0_SLICE_RESULTS)/6_final.def,$(C0_SLICE_RESULTS)/2_floorplan.def,\
+	    --open 'starting utilization=no_such_row') > $(C0_HOME)/cases/open.txt; then \
+	    echo "case no_such_row: the check passed a utilization miss with no pending row"; exit 1; fi
+	@grep -E '^fault: starting utilization' $(C0_HOME)/cases/open.txt
 
 c0-targets-power-case: layout-sizes c0-source
 	$(C0_MAKE) $(C0_CHECK_VARIABLES) targets-power-case \
