@@ -87,7 +87,9 @@ Sign-off
      - 9.88
      - 3.98
 
-The tile counts each slice at the C0 slice's own sign-off power (19.15 mW). Every SRAM figure
+The tile counts each slice at the C0 slice's own sign-off power (19.15 mW). Sign-off's equivalence
+check proves each level's synthesized and final netlists equal to C0's RTL, and its bench, gate-level
+runs, coverage and crossings pass on both. Every SRAM figure
 rests on the typical-only views of the kit's fake memories and is an estimate. The mutants check
 passed on both levels (27 of 30 at the slice). Three of its survivors lie in C0's own gating logic,
 and each was applied by hand to a copy of C0's sources and run with the gate checkers:
