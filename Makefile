@@ -65,9 +65,30 @@ signoff-early: layout-slice-global-place $(SYNTH_tile)
 # then revision B0's two levels and B1 on B0's tile, then revision C0's two levels. Each step runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to
 # runs/signoff.csv.
+# The levels run in two lanes side by side: lane A holds release 1.0, ECO 1 and the grade, lane B revisions B0, B1
+# and C0. Their only shared inputs are the floorplan sizes and the patched copies, which are built once before the
+# lanes start, and release 1.0's slice LEF, which lane A writes first and lane B's pin compares read at their end.
+# Each lane runs its steps one after another (-j1), as the serial target did, with the layout's and sign-off's
+# thread counts unchanged, so two lanes keep 16 threads busy.
 SIGNOFF_ARGS ?=
-.PHONY: signoff release
-signoff: layout-slice-views layout-tile-final
+SIGNOFF_LANES ?= 2
+.PHONY: signoff release signoff-lane-a signoff-lane-b signoff-release-levels release-lane-a release-lane-b
+signoff: layout-sizes eco-source eco2-source c0-source
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-lane-a signoff-lane-b
+
+signoff-lane-a:
+	status=0; \
+	$(MAKE) --no-print-directory -j1 signoff-release-levels || status=1; \
+	$(MAKE) --no-print-directory -j1 grade-signoff GRADE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	echo "signoff lane A (release 1.0, ECO 1, grade): exit $$status"; exit $$status
+
+signoff-lane-b:
+	status=0; \
+	$(MAKE) --no-print-directory -j1 revision-signoff REVISION_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory -j1 c0-signoff C0_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	echo "signoff lane B (B0, B1, C0): exit $$status"; exit $$status
+
+signoff-release-levels: layout-slice-views layout-tile-final
 	status=0; \
 	$(MAKE) --no-print-directory layout-eco || status=1; \
 	signoff run signoff/dpd_slice.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
@@ -76,9 +97,6 @@ signoff: layout-slice-views layout-tile-final
 	for check in targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources eco-checks; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
-	$(MAKE) --no-print-directory revision-signoff REVISION_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
-	$(MAKE) --no-print-directory c0-signoff C0_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	exit $$status
 
 # The bad inputs of the project's checks that read routed layouts: each must make its check fail.
@@ -87,15 +105,22 @@ cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff
     b0-spare-cases eco2-mapping-cases eco2-released-sources-case c0-cases
 
 # The release bars on the slice, on the ECO's tile, on the grade's two levels and on revisions B0, B1 and C0, on
-# what make signoff and make handoff left.
+# what make signoff and make handoff left, in the same two lanes as make signoff (the bars only read).
 release:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) release-lane-a release-lane-b
+
+release-lane-a:
 	status=0; \
 	signoff run signoff/dpd_slice.toml -j 8 --release || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j 8 --release || status=1; \
-	$(MAKE) --no-print-directory grade-release || status=1; \
-	$(MAKE) --no-print-directory revision-release || status=1; \
-	$(MAKE) --no-print-directory c0-release || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -j1 grade-release || status=1; \
+	echo "release lane A (release 1.0, ECO 1, grade): exit $$status"; exit $$status
+
+release-lane-b:
+	status=0; \
+	$(MAKE) --no-print-directory -j1 revision-release || status=1; \
+	$(MAKE) --no-print-directory -j1 c0-release || status=1; \
+	echo "release lane B (B0, B1, C0): exit $$status"; exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
