@@ -11,7 +11,8 @@ Building and signing off
 A release is built in one pass from a clean checkout with an empty build folder, in this order:
 
 - ``make signoff`` builds every level, runs the sign-off command on each and the project's own
-  checks on the tiles. Without ``--record`` it compares each level with its recorded figures in
+  checks on the tiles. The levels run in two lanes side by side (``SIGNOFF_LANES``, 2 by
+  default): release 1.0, ECO 1 and the grade in one, B0, B1 and C0 in the other. Without ``--record`` it compares each level with its recorded figures in
   ``runs/signoff.csv``, and ``make signoff SIGNOFF_ARGS=--record`` writes them.
 - ``make handoff`` writes and reads back the hand-off views.
 - ``make power-corners`` gives the workload power at SS, TT and FF, and beside it
@@ -33,8 +34,8 @@ Target                        What it does
 ``make eco-bench``            the same on the copy that the ECO's patches are applied to
 ``make signoff``              both levels from their sources to GDS, ECO 1 on the routed tile,
                               the sign-off command on the slice, the 1.0 tile and the ECO, and
-                              the project's own checks on both tiles, then the same on the
-                              grade's two levels and on B0 and B1 (``SIGNOFF_ARGS=--record``
+                              the project's own checks on both tiles, with the same on the
+                              grade's two levels beside B0, B1 and C0 (``SIGNOFF_ARGS=--record``
                               writes ``runs/signoff.csv``)
 ``make layout-eco``           ECO 1 alone, on the routed tile of 1.0
 ``make handoff``              the hand-off views of the slice and of the ECO's tile in both modes,
@@ -49,7 +50,8 @@ Target                        What it does
                               tile's hand-off views, in R0/R0 and with the south tile MX
 ``make cases``                the bad inputs of the checks that read routed layouts
 ``make release``              the sign-off command's release bars on the slice, the ECO, the
-                              grade's two levels, B0's two levels and B1
+                              grade's two levels, B0's two levels, B1 and C0's two levels, in
+                              the same two lanes as ``make signoff``
 ``make picture``              the floorplan pictures in ``doc/``
 ``make cell-sources``         each level's cells and area by the step that made them
 ``make grade-bench``          the 1.2 GHz grade's 12 runs on the patched copy at 833.3 ps
