@@ -101,7 +101,7 @@ signoff-release-levels: layout-slice-views layout-tile-final
 
 # The bad inputs of the project's checks that read routed layouts: each must make its check fail.
 .PHONY: cases
-cases: targets-case targets-hold-case flat-timing-cases clock-plan-cases handoff-cases release-cases pair-cases \
+cases: targets-case targets-hold-case targets-domain-case flat-timing-cases clock-plan-cases handoff-cases release-cases pair-cases \
     b0-spare-cases eco2-mapping-cases eco2-released-sources-case c0-cases
 
 # The release bars on the slice, on the ECO's tile, on the grade's two levels and on revisions B0, B1 and C0, on

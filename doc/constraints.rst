@@ -162,10 +162,14 @@ while their count equals the count in the flow's logs. Every such buffer is clas
 in both modes, ``func`` and ``shift``, each timed with the mode's own SDC above at the fast corner on the routed
 database, in one timer session for each mode. A path through the buffer is
 
-* crossing, if its launch and capture clocks differ, or if it starts or ends at a port or, at the tile, at a pin
-  of a slice (this takes in the paths between ``clk_dsp`` and the slice clocks);
+* crossing, if its launch and capture clocks belong to different domains, or if it starts or ends at a port or,
+  at the tile, at a pin of a slice (this takes in the paths between ``clk_dsp`` and the slice clocks);
 * macro, if it starts or ends at an SRAM macro pin;
 * scan, if it ends at a scan input (``SI``) or starts or ends at a lockup latch.
+
+A clock generated at a clock gate's output belongs to the domain of the clock at the gate's input. Revision C0's
+shift SDCs define such a clock at every ``u_gate_*`` gate, so a path from a ``clk_dsp`` register into a gated
+memory or register group in shift mode is a macro or internal path, as in functional mode, and not a crossing.
 
 A buffer belongs to the first of these classes, in the order crossing, macro, scan, that any of its paths meets
 in either mode. A buffer that neither mode times lies on a crossing that the sign-off SDCs release from hold and

@@ -19,7 +19,7 @@ TARGETS_TILE = --design dpd_tile --results $(LAYOUT_TILE_RESULTS) $(addprefix --
 TARGETS_SLICE_OPTIONS ?=
 TARGETS_TILE_OPTIONS ?=
 
-.PHONY: targets-slice targets-tile targets-case targets-hold-case targets-power-case
+.PHONY: targets-slice targets-tile targets-case targets-hold-case targets-power-case targets-domain-case
 targets-slice:
 	@mkdir -p $(TARGETS_BUILD)
 	set -o pipefail; python3 scripts/targets.py $(TARGETS_SLICE) $(TARGETS_SLICE_OPTIONS) --build $(TARGETS_BUILD) \
@@ -50,6 +50,20 @@ targets-hold-case:
 	@grep -E '^dpd_slice hold buffers +cannot compute .*FAIL$$' $(TARGETS_BUILD)/hold_case.txt && \
 	    grep -E 'carries 2 clocks' $(TARGETS_BUILD)/hold_case.txt || \
 	    { echo "case two_clocks.sdc: the two clocks were not the failure"; cat $(TARGETS_BUILD)/hold_case.txt; exit 1; }
+
+# The case adds a second clock on the slice pin of C0, after its shift SDC has defined a clock at each clock
+# gate's output: the hold classes must stop, since the gate clocks' domains are no longer one.
+TARGETS_DOMAIN_CASE_SDC := tests/cases/targets/gate_two_masters.sdc
+targets-domain-case: c0-constraints
+	@mkdir -p $(C0_HOME)/cases
+	@if $(C0_MAKE) $(C0_CHECK_VARIABLES) TARGETS_BUILD=$(C0_HOME)/cases/domain \
+	    TARGETS_SLICE_OPTIONS='$(C0_TARGETS_SLICE_OPTIONS) --hold-sdc shift=$(TARGETS_DOMAIN_CASE_SDC)' \
+	    targets-slice > $(C0_HOME)/cases/domain.txt 2>&1; then \
+	    echo "case gate_two_masters.sdc: the hold classes took a gate clock with two masters"; exit 1; fi
+	@grep -E '^dpd_slice hold buffers +cannot compute .*FAIL$$' $(C0_HOME)/cases/domain.txt && \
+	    grep -E 'has the masters \{clk clk_twin\}' $(C0_HOME)/cases/domain.txt || \
+	    { echo "case gate_two_masters.sdc: the two masters were not the failure"; tail -20 $(C0_HOME)/cases/domain.txt; \
+	    exit 1; }
 
 # The case holds the slice's signed-off cell power to a baseline table whose entry is 5 mW, a third of any routed
 # slice's, and the check must fail on the power it read.

@@ -261,17 +261,29 @@ def hold_paths(level, stage, args, out):
     buffers, paths, untimed = {}, [], []
     for mode, lines in outputs.items():
         named = {}
+        domains = {fields[1]: fields[2] for fields in lines if fields[0] == "domain"}
+
+        def domain(clocks):
+            names = set()
+            for clock in clocks.split(","):
+                if clock not in domains and clock not in ("none", "port"):
+                    raise Fault(f"the {mode} session gave no domain for clock {clock}")
+                names.add(domains.get(clock, clock))
+            return ",".join(sorted(names))
+
         for fields in lines:
             if fields[0] == "hold":
                 named[fields[1]] = fields[2]
             elif fields[0] == "path":
                 name, start_kind, end_kind, launch, capture, start, end = fields[1:8]
                 paths.append({"buffer": name, "mode": mode, "start": start, "end": end, "launch": launch,
-                              "capture": capture, "start_kind": start_kind, "end_kind": end_kind})
+                              "capture": capture, "launch_domain": domain(launch),
+                              "capture_domain": domain(capture), "start_kind": start_kind, "end_kind": end_kind})
             elif fields[0] == "untimed":
                 name, start_clocks, end_clocks, start, end = fields[1:6]
                 untimed.append({"buffer": name, "mode": mode, "start": start, "end": end, "launch": start_clocks,
-                                "capture": end_clocks})
+                                "capture": end_clocks, "launch_domain": domain(start_clocks),
+                                "capture_domain": domain(end_clocks)})
         if buffers and named != buffers:
             raise Fault(f"the {mode} session found {len(named)} hold buffers, the {MODES[0]} session {len(buffers)}")
         buffers = named
@@ -281,7 +293,7 @@ def hold_paths(level, stage, args, out):
 def path_class(path):
     """Crossing, macro or scan, in that order, or None."""
     kinds = (path["start_kind"], path["end_kind"])
-    if path["launch"] != path["capture"] or "port" in kinds or "block" in kinds:
+    if path["launch_domain"] != path["capture_domain"] or "port" in kinds or "block" in kinds:
         return "crossing"
     if "macro" in kinds:
         return "macro"
@@ -303,7 +315,8 @@ def class_buffers(buffers, paths, untimed):
     # SDC keeps the check. If the registers at its ends have different clocks, it is a crossing that the flow pads.
     timed = {path["buffer"] for path in paths}
     padded = {entry["buffer"] for entry in untimed if entry["buffer"] not in timed
-              and "none" not in (entry["launch"], entry["capture"]) and entry["launch"] != entry["capture"]}
+              and "none" not in (entry["launch"], entry["capture"])
+              and entry["launch_domain"] != entry["capture_domain"]}
     classes = {}
     for name in buffers:
         kind = min((best[mode][name] for mode in MODES), key=rank.get)

@@ -29,6 +29,36 @@ proc clock_name { clock } {
   return [get_name $clock]
 }
 
+# A clock generated at a clock gate's output belongs to the domain of the clock at the gate's input, so a path
+# from clk_dsp into a gated group is not a crossing although its capture clock has another name.
+proc clock_domain { clock } {
+  for { set depth 0 } { [get_property $clock is_generated] } { incr depth } {
+    if { $depth > 8 } {
+      error "clock [get_name $clock] is generated from more than eight levels"
+    }
+    set masters {}
+    foreach source [get_property $clock sources] {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == input"] {
+        foreach other [get_property $pin clocks] {
+          if { [get_name $other] ne [get_name $clock] } {
+            lappend masters [get_name $other]
+          }
+        }
+      }
+    }
+    set masters [lsort -unique $masters]
+    if { [llength $masters] != 1 } {
+      error "clock [get_name $clock] has the masters {$masters} at its source cell, one was expected"
+    }
+    set clock [get_clocks [lindex $masters 0]]
+  }
+  return [get_name $clock]
+}
+
+foreach clock [all_clocks] {
+  puts "TARGET domain [get_name $clock] [clock_domain $clock]"
+}
+
 # Clocks of the register that a pin belongs to, for buffers that no path of the mode reaches
 proc register_clocks { pin } {
   if { [sta::Pin_is_top_level_port $pin] } {
