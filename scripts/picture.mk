@@ -18,6 +18,7 @@ picture: picture-slice picture-tile
 	cp $(PICTURE_DIR)/dpd_tile.png doc/dpd_tile.png
 	$(MAKE) --no-print-directory grade-picture
 	$(MAKE) --no-print-directory b1-picture
+	$(MAKE) --no-print-directory c0-picture
 
 picture-slice: layout-slice-final
 	$(call picture_recipe,dpd_slice,$(LAYOUT_SLICE_RESULTS)/6_final.def,\

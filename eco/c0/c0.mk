@@ -233,6 +233,17 @@ c0-release:
 	signoff run signoff/$(C0_TILE).toml -j 8 --release || status=1; \
 	exit $$status
 
+# PICTURE
+# C0's routed tile with its slices' abstracts, spares marked, for the README.
+.PHONY: c0-picture
+c0-picture:
+	@mkdir -p $(C0_HOME)/pictures
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --design dpd_tile --def $(C0_TILE_RESULTS)/6_final.def \
+	    --lef $(PICTURE_CELL_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	    $(C0_SLICE_LEF) --width 800 --out $(C0_HOME)/pictures/dpd_tile_c0.png 2> $(C0_HOME)/pictures/dpd_tile_c0.log \
+	    || { cat $(C0_HOME)/pictures/dpd_tile_c0.log; exit 1; }
+	cp $(C0_HOME)/pictures/dpd_tile_c0.png doc/dpd_tile_c0.png
+
 # CASES OF C0
 # The targets' cell power on C0's routed slice against a baseline far below it, the gate monitor on a macro gate
 # held open by a request flop without reset, the clock plan with one gate's shift clock left out, and the spare
