@@ -342,3 +342,15 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - slice 4,253; top 2,413
      - ``20_revision_c0.rst``
+   * - 21
+     - all ten levels
+     - release run of 1.5 at ``7bad00e``: ``make signoff`` without ``--record`` in two lanes (SIGNOFF
+       PASS on all ten levels, record passing), hand-off of the release, the grade, B1 and C0,
+       power, port comparison, pair, cases, pictures and release bars
+     - as runs 12 to 20; C0 +22.7, +108.9
+     - 0
+     - as runs 12 to 20; C0 +12.9, +7.3
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - as runs 13, 14, 16, 17 and 20
+     - ``21_release_1_5.rst``
