@@ -222,7 +222,7 @@ Revision C0
 Revision C0 (``dpd_tile_c0`` with ``dpd_slice_c0``) is the next all-layer revision after B1. It
 has B1's function and gates the clocks of its 18 memory clock pins and of the register groups that
 load rarely (Fennec-DPD specification, section Revision C0: clock gating for power). Both levels
-are signed off (run 20); release 1.5, which hands C0 over, has not been run yet.
+were signed off in run 20 and again in run 21, the release run of 1.5, which hands C0 over.
 
 For the chip, C0 keeps:
 
@@ -257,7 +257,7 @@ clk_dsp's; the AHB budgets count from clk_fab's own mean and move with it.
      - 10.08 mW
 
 At SS, TT and FF the C0 tile draws 93.4, 102.1 and 120.1 mW in the workload, and a slice 17.3,
-19.0 and 22.8 mW (``make c0-power-corners``, run 20; B1: 145.4, 157.1 and 178.1 mW).
+19.0 and 22.8 mW (``make c0-power-corners``, runs 20 and 21; B1: 145.4, 157.1 and 178.1 mW).
 
 ``make c0-handoff`` writes C0's views into ``build/handoff_c0/`` and reads them back. Their
 parasitics come from an extraction with sign-off's rules and via resistances, the same SPEF that is
@@ -1199,4 +1199,7 @@ Open items
   so there is nothing to check electromigration against.
 - The two-tile trial was routed but not timed, and its layout was not run through DRC or LVS. A
   tile in MX was routed in the trial and has not been signed off.
-- Every SRAM figure rests on typical-only views.
+- Every SRAM figure rests on typical-only views, and C0's power saving at the memories is an upper
+  bound (section Revision C0).
+- C0's starting utilization is below the specification's (56.24% in the slice, 50.25% at the top),
+  since C0 keeps B0's outlines and pins while its gates replaced the enable multiplexers.

@@ -27,6 +27,9 @@ release run signs all of them off again.
    * - 1.4
      - ``dpd_slice_b0``, ``dpd_tile_b0`` (revision B0), ``dpd_tile_b1`` (revision B1)
      - run 18
+   * - 1.5
+     - ``dpd_slice_c0``, ``dpd_tile_c0`` (revision C0)
+     - run 21
 
 Release 1.0
 -----------
@@ -172,6 +175,72 @@ hands over B1's tile with B0's slice.
      - 26.18 mW
      - 157.3 mW
      - 157.1 mW (145.4, 178.1), an estimate
+
+Release 1.5
+-----------
+
+Release 1.5 is revision C0, an all-layer revision with B1's function, outline and pins, in which
+the 18 memory clock pins and the register groups that load rarely are clocked through gates
+(Fennec-DPD specification, section Revision C0: clock gating for power). C0's patches are kept in
+``eco/c0/`` and applied to a copy of ECO 2's copy, so the released levels build as before. Release
+1.5 hands over C0's tile with C0's slice.
+
+- Run 19 measured where B0's slice and B1's tile spend their workload power and fixed the baseline
+  of C0's cell-power goal (14.334 and 12.631 mW).
+- Run 20 built C0, laid the tile out seven times to cut the top's hold buffers at their cause, and
+  signed off both levels (SIGNOFF PASS, recorded with ``--record`` on the two levels alone).
+- Run 21, the release run of 1.5, rebuilt all ten levels from a clean checkout in one pass,
+  reproduced the figures of runs 12 to 20 and passed the release bars on all nine levels that carry
+  them.
+
+.. list-table:: Revision C0 (run 20, reproduced by run 21)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - dpd_slice_c0
+     - dpd_tile_c0
+   * - Setup slack, SS
+     - at least 0
+     - +22.7 ps
+     - +108.9 ps; flat +18.2 ps
+   * - Hold slack, every corner and mode
+     - at least 0
+     - +12.9 ps
+     - +7.3 ps; flat +4.0 ps (FF)
+   * - Insertion delay; skew
+     - 350 and 595 ps; 80 and 100 ps
+     - 240.5 ps; 26.6 ps
+     - 393.3 ps; 55.7 ps
+   * - Hold buffers, share of cell area
+     - under 8% slice, at most 7.0% top (C0's goal)
+     - 1.11%: crossing 0.36, macro 0.54, scan 0.20, remainder 0.02
+     - 3.98%: crossing 3.25, macro 0.38, scan 0.28, remainder 0.07
+   * - Starting utilization
+     - 58% slice, 52% top, within one point
+     - 56.24%, open
+     - 50.25%, open
+   * - Static IR drop
+     - 1% slice, 2% top
+     - 0.10%
+     - 0.94%
+   * - Workload power, TT (C0's goal)
+     - 20.94 and 125.86 mW
+     - 19.15 mW
+     - 102.46 mW
+   * - Cell power, TT (C0's goal)
+     - 0.9 of 14.334 and 12.631 mW
+     - 12.39 mW (86.4%)
+     - 10.08 mW (79.8%)
+   * - Cell area (C0's goal)
+     - 4,444.6 and 2,792.4 um2
+     - 4,253.0 um2
+     - 2,412.7 um2
+
+Every power figure is an estimate, since the memories have typical-only views whose clock pin
+draws the same energy whether or not the memory is enabled (integration notes, section Revision
+C0). The starting utilization stands open in the pending list: C0 keeps B0's outlines and pins,
+and its gates replaced the enable multiplexers that those outlines were sized for.
 
 Run 18
 ------
