@@ -72,12 +72,22 @@ endef
 layout-always:
 
 # FLOORPLAN SIZES
-$(LAYOUT_SIZES)/plan.json: $(LAYOUT_SLICE_AREA) $(LAYOUT_TILE_AREA) flow/floorplan.py
+# A level with outlines of its own, such as revision D0, gives the script's further options and the files that they
+# read; the released levels give none.
+LAYOUT_SIZES_OPTIONS :=
+LAYOUT_SIZES_FILES :=
+LAYOUT_SIZES_STAMP = $(if $(LAYOUT_SIZES_OPTIONS),$(LAYOUT_SIZES)/options.sha)
+
+$(LAYOUT_SIZES)/options.sha: content-stamps-always
+	$(call content_stamp,$(LAYOUT_SIZES_FILES),$(LAYOUT_SIZES_OPTIONS))
+
+$(LAYOUT_SIZES)/plan.json: $(LAYOUT_SLICE_AREA) $(LAYOUT_TILE_AREA) flow/floorplan.py $(LAYOUT_SIZES_STAMP)
 	@mkdir -p $(@D)
 	python3 flow/floorplan.py --slice-report $(LAYOUT_SLICE_AREA) \
 	    $(if $(LAYOUT_TILE_AREA),--tile-report $(LAYOUT_TILE_AREA)) --lef-dir $(ASAP7_DIR)/lef \
 	    --liberty $(foreach vt,RVT LVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-	    --out $(LAYOUT_SIZES) > $(LAYOUT_SIZES)/derivation.txt || { cat $(LAYOUT_SIZES)/derivation.txt; exit 1; }
+	    $(LAYOUT_SIZES_OPTIONS) --out $(LAYOUT_SIZES) > $(LAYOUT_SIZES)/derivation.txt \
+	    || { cat $(LAYOUT_SIZES)/derivation.txt; exit 1; }
 	@cat $(LAYOUT_SIZES)/derivation.txt
 
 .PHONY: layout-sizes

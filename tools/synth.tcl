@@ -68,8 +68,14 @@ read_rtl -top $top {*}$box_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
+# A level may ask for more effort or an area goal through SYNTH_STRATEGY, such as revision D0's area recovery. The
+# released levels leave it empty.
+set strategy {}
+if {[info exists env(SYNTH_STRATEGY)]} {
+    set strategy $env(SYNTH_STRATEGY)
+}
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$strategy
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cell_usage.txt

@@ -10,6 +10,8 @@ SYNTH_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SI
     $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 SYNTH_MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(ASAP7_LIB_DIR)/$(macro).lib)
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+# Words for the synthesis command of a level's own netlists, empty for the released levels.
+SYNTH_STRATEGY :=
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -47,23 +49,25 @@ EQCHECK_VERSION := $(shell eqcheck --version 2>/dev/null)
 # SYNTHESIS
 $(SYN_DIR)/dpd_slice.synth.sha: content-stamps-always
 	$(call content_stamp,$(SYNTH_TCL) $(SLICE_DESIGN) $(SLICE_SOURCES) $(SLICE_SDC) $(SIGNOFF_SDC_HELPER) \
-	    $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(GATESYN_VERSION)' dpd_slice)
+	    $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(GATESYN_VERSION)' dpd_slice $(SYNTH_STRATEGY))
 
 $(SYN_DIR)/dpd_tile.synth.sha: content-stamps-always
 	$(call content_stamp,$(SYNTH_TCL) $(TILE_DESIGN) $(TILE_SOURCES) $(TILE_SDC) $(SIGNOFF_SDC_HELPER) \
-	    $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(GATESYN_VERSION)' dpd_tile blackbox dpd_slice)
+	    $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(GATESYN_VERSION)' dpd_tile blackbox dpd_slice $(SYNTH_STRATEGY))
 
 $(SYNTH_slice): $(SYN_DIR)/dpd_slice.synth.sha
 	@mkdir -p $(SYN_DIR) $(@D)
 	printf '%s\n' $(SLICE_SOURCES) > $(SYN_DIR)/dpd_slice.files
-	gatesyn $(SYNTH_TCL) dpd_slice $(@D) $(SLICE_SDC) $(SYN_DIR)/dpd_slice.files > $(@D)/synth.log 2>&1 \
+	SYNTH_STRATEGY='$(SYNTH_STRATEGY)' gatesyn $(SYNTH_TCL) dpd_slice $(@D) $(SLICE_SDC) $(SYN_DIR)/dpd_slice.files \
+	    > $(@D)/synth.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
 $(SYNTH_tile): $(SYN_DIR)/dpd_tile.synth.sha
 	@mkdir -p $(SYN_DIR) $(@D)
 	printf '%s\n' $(TILE_SOURCES) > $(SYN_DIR)/dpd_tile.files
-	gatesyn $(SYNTH_TCL) dpd_tile $(@D) $(TILE_SDC) $(SYN_DIR)/dpd_tile.files dpd_slice > $(@D)/synth.log 2>&1 \
+	SYNTH_STRATEGY='$(SYNTH_STRATEGY)' gatesyn $(SYNTH_TCL) dpd_tile $(@D) $(TILE_SDC) $(SYN_DIR)/dpd_tile.files \
+	    dpd_slice > $(@D)/synth.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
