@@ -8,6 +8,7 @@ include eco/eco.mk
 include eco/eco2/eco2.mk
 include eco/c0/c0.mk
 include eco/c0/c0_handoff.mk
+include eco/d0/d0.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
@@ -21,6 +22,7 @@ include scripts/grade.mk
 include scripts/grade_bench.mk
 include scripts/b0.mk
 include scripts/pins.mk
+include scripts/floorplan.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage

@@ -204,6 +204,78 @@ def compare(reference, candidate):
     return differences
 
 
+# SIDE, LAYER AND ORDER
+# A pin's side is the die edge that its shapes reach; a pin whose shapes reach no edge, such as a supply strap, has
+# none, and one whose shapes reach two edges has both. Pins of one side are ordered along it, west to east or south
+# to north, by the lowest point where their shapes meet the edge.
+SIDES = ("north", "south", "east", "west")
+
+
+def placement(pin, size, origin):
+    x_low, y_low = -origin[0], -origin[1]
+    x_high, y_high = size[0] - origin[0], size[1] - origin[1]
+    reached = {}
+    for layer, (x0, y0, x1, y1) in pin["shapes"]:
+        for side, touches, position in (("north", y1 >= y_high, x0), ("south", y0 <= y_low, x0),
+                                        ("east", x1 >= x_high, y0), ("west", x0 <= x_low, y0)):
+            if touches:
+                reached[side] = min(position, reached.get(side, position))
+    side = "+".join(name for name in SIDES if name in reached) or "none"
+    layers = " ".join(sorted({layer for layer, _ in pin["shapes"]}))
+    return side, layers, reached.get(side)
+
+
+def out_of_order(reference, candidate):
+    """The pins of the reference sequence that the longest sequence common to both leaves out."""
+    lengths = [[0] * (len(candidate) + 1) for _ in range(len(reference) + 1)]
+    for i in range(len(reference) - 1, -1, -1):
+        for j in range(len(candidate) - 1, -1, -1):
+            lengths[i][j] = (lengths[i + 1][j + 1] + 1 if reference[i] == candidate[j]
+                             else max(lengths[i + 1][j], lengths[i][j + 1]))
+    kept, i, j = set(), 0, 0
+    while i < len(reference) and j < len(candidate):
+        if reference[i] == candidate[j]:
+            kept.add(reference[i])
+            i, j = i + 1, j + 1
+        elif lengths[i + 1][j] >= lengths[i][j + 1]:
+            i += 1
+        else:
+            j += 1
+    return [name for name in reference if name not in kept]
+
+
+def compare_order(reference, candidate):
+    _, _, ref_size, ref_origin, ref_pins = reference
+    _, _, size, origin, pins = candidate
+    ref_places = {name: placement(pin, ref_size, ref_origin) for name, pin in ref_pins.items()}
+    places = {name: placement(pin, size, origin) for name, pin in pins.items()}
+    differences = []
+    for name, (side, layers, _) in ref_places.items():
+        if name not in places:
+            differences.append(f"pin {name}: missing from the candidate")
+            continue
+        if places[name][0] != side:
+            differences.append(f"pin {name}: side {places[name][0]}, reference {side}")
+        if places[name][1] != layers:
+            differences.append(f"pin {name}: layer {places[name][1]}, reference {layers}")
+    for name in places:
+        if name not in ref_places:
+            differences.append(f"pin {name}: not in the reference")
+
+    # Only pins that keep their side in both views take part in its sequence.
+    for side in SIDES:
+        common = [name for name, place in ref_places.items()
+                  if place[0] == side and name in places and places[name][0] == side]
+        ref_sequence = sorted(common, key=lambda name: (ref_places[name][2], name))
+        sequence = sorted(common, key=lambda name: (places[name][2], name))
+        for name in out_of_order(ref_sequence, sequence):
+            index = sequence.index(name)
+            before = sequence[index - 1] if index else "the corner"
+            after = sequence[index + 1] if index + 1 < len(sequence) else "the corner"
+            differences.append(f"pin {name}: out of order on the {side} side, now between {before} and {after}")
+    return differences
+
+
 # WRITERS
 def write_table(view, out, comment):
     macro, units, size, origin, pins = view
@@ -235,9 +307,14 @@ def write_lef(view, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Compares the pins, size and origin of a macro in two LEF files "
-                                                 "or pin tables (*.pins), and writes a pin table or a LEF of one.")
+                                                 "or pin tables (*.pins), or the side, layer and order of its pins, "
+                                                 "and writes a pin table or a LEF of one.")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("compare", help="every pin of the reference must be in the candidate, the same")
+    command.add_argument("reference")
+    command.add_argument("candidate")
+    command = commands.add_parser("order", help="every pin of the reference must be in the candidate on the same "
+                                                "side and layer, in the same order along its side")
     command.add_argument("reference")
     command.add_argument("candidate")
     command = commands.add_parser("table", help="write the pin table of a LEF")
@@ -252,7 +329,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        if args.command == "compare":
+        if args.command in ("compare", "order"):
             reference = read_view(args.reference, args.macro)
             candidate = read_view(args.candidate, args.macro)
         elif args.command == "table":
@@ -262,7 +339,8 @@ def main():
     except Unreadable as unreadable:
         faults = unreadable.args[0]
         print("\n".join(faults))
-        print(f"pin compare: FAIL, {len(faults)} {'difference' if len(faults) == 1 else 'differences'}")
+        label = "pin order" if args.command == "order" else "pin compare"
+        print(f"{label}: FAIL, {len(faults)} {'difference' if len(faults) == 1 else 'differences'}")
         return 1
 
     if args.command == "table":
@@ -275,14 +353,15 @@ def main():
         print(f"{args.out}: {len(view[4])} pins of macro {view[0]}")
         return 0
 
-    differences = compare(reference, candidate)
+    differences = (compare if args.command == "compare" else compare_order)(reference, candidate)
+    label = "pin compare" if args.command == "compare" else "pin order"
     for line in differences:
         print(line)
     if differences:
         count = len(differences)
-        print(f"pin compare: FAIL, {count} {'difference' if count == 1 else 'differences'}")
+        print(f"{label}: FAIL, {count} {'difference' if count == 1 else 'differences'}")
         return 1
-    print(f"pin compare: PASS, {len(reference[4])} pins")
+    print(f"{label}: PASS, {len(reference[4])} pins")
     return 0
 
 

@@ -34,3 +34,29 @@ pin-compare-case:
 	@grep -E '^pin clk_dsp: shapes differ' $(PINS_CASES)/moved_pin.txt && \
 	    grep -qx 'pin compare: FAIL, 1 difference' $(PINS_CASES)/moved_pin.txt || \
 	    { echo "case moved_pin.lef: the failure was not the moved pin alone"; cat $(PINS_CASES)/moved_pin.txt; exit 1; }
+
+# PIN ORDER
+# An outline of another size keeps the release's pins on their sides and layers and in their order along each side,
+# not at their places. The table must pass against itself and fail, naming the changed pin alone, on a copy with
+# clk_dsp moved to the north side and on one with two neighbouring north pins exchanged. It needs nothing built.
+PINS_ORDER_CASES := $(PINS_WORK)/order_cases
+ci cases: pin-order-case
+
+.PHONY: pin-order-case
+pin-order-case:
+	@rm -rf $(PINS_ORDER_CASES) && mkdir -p $(PINS_ORDER_CASES)
+	$(PIN_COMPARE) order $(PINS_TABLE) $(PINS_TABLE)
+	python3 tests/cases/pins/move_side.py --pin clk_dsp --side north $(PINS_TABLE) $(PINS_ORDER_CASES)/side.pins
+	@if $(PIN_COMPARE) order $(PINS_TABLE) $(PINS_ORDER_CASES)/side.pins > $(PINS_ORDER_CASES)/side.txt; then \
+	    echo "case side.pins: the order comparison passed clk_dsp on the north side"; exit 1; fi
+	@grep -x 'pin clk_dsp: side north, reference south' $(PINS_ORDER_CASES)/side.txt && \
+	    grep -qx 'pin order: FAIL, 1 difference' $(PINS_ORDER_CASES)/side.txt || \
+	    { echo "case side.pins: the failure was not the moved pin alone"; cat $(PINS_ORDER_CASES)/side.txt; exit 1; }
+	python3 tests/cases/pins/move_side.py --swap 'ahb_haddr[2]' 'ahb_haddr[3]' $(PINS_TABLE) \
+	    $(PINS_ORDER_CASES)/swap.pins
+	@if $(PIN_COMPARE) order $(PINS_TABLE) $(PINS_ORDER_CASES)/swap.pins > $(PINS_ORDER_CASES)/swap.txt; then \
+	    echo "case swap.pins: the order comparison passed two exchanged pins"; exit 1; fi
+	@grep -E '^pin ahb_haddr\[[23]\]: out of order on the north side' $(PINS_ORDER_CASES)/swap.txt && \
+	    grep -qx 'pin order: FAIL, 1 difference' $(PINS_ORDER_CASES)/swap.txt || \
+	    { echo "case swap.pins: the failure was not one of the exchanged pins alone"; \
+	    cat $(PINS_ORDER_CASES)/swap.txt; exit 1; }
