@@ -23,6 +23,7 @@ include scripts/grade_bench.mk
 include scripts/b0.mk
 include scripts/pins.mk
 include scripts/floorplan.mk
+include scripts/area.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage

@@ -705,7 +705,7 @@ def print_search(entry):
           + f"; {counts['qualifying']} qualify")
     print(f"  rule: {entry['rule']}")
     print(f"  pick: tile die {entry['die_area']['dpd_tile']:.1f} um2, slice die {entry['die_area']['dpd_slice']:.1f} "
-          f"um2, {entry['reason']}")
+          f"um2, the outline above: {entry['reason']}")
     print(f"  utilization with spares: slice {usage['dpd_slice']['with_spares']:.2%}, "
           f"top {usage['dpd_tile']['with_spares']:.2%}; without: slice {usage['dpd_slice']['without_spares']:.2%}, "
           f"top {usage['dpd_tile']['without_spares']:.2%}")

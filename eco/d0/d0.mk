@@ -75,19 +75,26 @@ d0-%: d0-source
 
 # SPARE PLANS
 # B0's types, clocks and counts, with each level's clusters placed from a global placement of D0's own netlist
-# without spares in D0's outline. The plans are committed; this target writes them again.
-D0_PLAIN_VARIABLES = $(D0_VARIABLES) LAYOUT_CONFIG_dpd_slice=flow/dpd_slice/config.mk \
-    LAYOUT_CONFIG_dpd_tile=flow/dpd_tile/config.mk LAYOUT_SLICE_GRID_FILES= LAYOUT_SLICE_CTS_FILES= \
-    LAYOUT_TILE_GRID_FILES= LAYOUT_TILE_CTS_FILES= \
-    LAYOUT_SLICE_HOME=$(D0_HOME)/plain/dpd_slice LAYOUT_TILE_HOME=$(D0_HOME)/plain/dpd_tile
+# without spares in D0's outline. The tile's placement takes D0's slice views, so the slice's plan comes first and
+# D0's slice is built with it before the tile's plan. The plans are committed; these targets write them again.
+D0_PLAIN_SLICE_VARIABLES = $(D0_VARIABLES) LAYOUT_CONFIG_dpd_slice=flow/dpd_slice/config.mk \
+    LAYOUT_SLICE_GRID_FILES= LAYOUT_SLICE_CTS_FILES= LAYOUT_SLICE_HOME=$(D0_HOME)/plain/dpd_slice
+D0_PLAIN_TILE_VARIABLES = $(D0_VARIABLES) LAYOUT_CONFIG_dpd_tile=flow/dpd_tile/config.mk \
+    LAYOUT_TILE_GRID_FILES= LAYOUT_TILE_CTS_FILES= LAYOUT_TILE_HOME=$(D0_HOME)/plain/dpd_tile
 D0_PLAIN_SLICE_DEF := $(D0_HOME)/plain/dpd_slice/results/asap7/dpd_slice/base/3_3_place_gp.def
 D0_PLAIN_TILE_DEF := $(D0_HOME)/plain/dpd_tile/results/asap7/dpd_tile/base/3_3_place_gp.def
 
-.PHONY: d0-spare-plans
-d0-spare-plans: d0-source
-	$(MAKE) --no-print-directory $(D0_PLAIN_VARIABLES) layout-slice-global-place layout-tile-global-place
+.PHONY: d0-spare-plans d0-spare-plan-slice d0-spare-plan-tile
+d0-spare-plans: d0-spare-plan-slice
+	$(MAKE) --no-print-directory d0-spare-plan-tile
+
+d0-spare-plan-slice: d0-source
+	$(MAKE) --no-print-directory $(D0_PLAIN_SLICE_VARIABLES) layout-slice-global-place
 	python3 scripts/spare_plan.py --design dpd_slice --def $(D0_PLAIN_SLICE_DEF) $(SPARE_LEFS) --area $(D0_SLICE_SPARES) \
 	    --clock clk --bin 24 --source "the global placement of revision D0's slice without spares" --out $(D0_SLICE_PLAN)
+
+d0-spare-plan-tile: d0-source
+	$(MAKE) --no-print-directory $(D0_PLAIN_TILE_VARIABLES) layout-tile-global-place
 	python3 scripts/spare_plan.py --design dpd_tile --def $(D0_PLAIN_TILE_DEF) $(SPARE_LEFS) --area $(D0_TILE_SPARES) \
 	    --clock clk_dsp --bin 40 --source "the global placement of revision D0's tile without spares" --out $(D0_TILE_PLAN)
 
