@@ -708,6 +708,88 @@ The saving on the memories rests on their typical-only views, whose clock pin dr
 (1.345 pJ an edge) whether or not the memory is enabled. A compiled SRAM that gates its own clock
 internally would save less, so every SRAM power figure of C0 is an estimate.
 
+Revision D0: area recovery
+--------------------------
+
+Revision D0 is the all-layer revision after C0. It has C0's function and gates (TAPS 2, latency
+34, 2.000 samples a cycle), the 1.125 GHz clocks and constraints, and outlines derived again from
+its own netlists, at least 5% smaller than C0's at both levels. Its levels are ``dpd_slice_d0`` and
+``dpd_tile_d0``. Nothing visible at the ports changes: every port, register and cycle count is as
+in C0, and the twelve bench runs give the same outputs on the same cycles.
+
+Three changes inside the slice make its synthesized area smaller. Each gives the same bits at the
+unit's outputs on the same cycles.
+
+- The coupling unit forms each part of c[r]·y as one product tree with the rounding half added in,
+  and holds only the bits above the rounding point (19 bits a part, in place of four 32-bit
+  products). The sum is exact in 33 bits, so rounding and saturation give the same term. The
+  corrector takes the terms in the cycle after the second is held, while the sum register still
+  holds the third, so the third term has no result register. The unit reads y from the delay
+  line's first tap, which holds it through all three terms.
+- The beamformer forms both chains of a pair in one product tree for each part, with a 24-bit
+  product register. A pair's sum is at most 2^22 in magnitude, so the accumulator sees the same
+  totals.
+- With TAPS 2, the newest tap's b3 is the cube register itself, which holds it until after the
+  corrector's read. The older tap copies it when the cube register next loads. TAPS 3 and 4 keep
+  the shifting delay line.
+
+The slice has 3,599 flops (3,829 in C0). Synthesis spends more effort and aims at area on both
+levels.
+
+Outline
+~~~~~~~
+
+The floorplan script searches slice heights (2.16-um steps) and widths (0.432-um steps) together
+with the tile's strips and east column. It picks the smallest tile whose slice and top utilizations,
+spares included, both lie within one point of 58% and 52% at 1.6:1 (within 0.4%), whose strips hold
+what they carry, and whose die areas meet D0's goals. It fails when no outline qualifies.
+Utilization is counted as at RTL freeze: synthesized cells, scan twins, taps and end caps, spares and
+macros, over the core less keep-outs and, at the top, less the slices and channels. The south strip
+must be at least 4.32 um (the second pass-through stage, the clk_dsp root and trunk and the four
+slice clock gates), and the north strip at least 5.94 um (ten rows for the control logic and the
+first pass-through stage, about 420 um2 of cells at 52%).
+
+The channels are 9.936 um (23 steps of 0.432 um), which leaves 5.6 um of rows between the macro
+halos of the slices. The M6 bus repeaters take 30 to 50 um2 in each of C0's channels, about 0.5 um of
+row width at 52%. The rest of what C0 placed in its channels is summer and pass-through logic that
+the placer drew there, and which has room in the strips and columns.
+
+.. list-table:: D0's sizes
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Die area (um2)
+     - Starting utilization
+   * - ``dpd_slice_d0``
+     - 59.184 x 185.76
+     - 57.024 x 183.6
+     - 10,994.0 (C0: 11,742.4)
+     - 58.8%, spares included
+   * - ``dpd_tile_d0``
+     - 312.768 x 196.02
+     - 308.448 x 191.70
+     - 61,308.8 (C0: 65,522.3)
+     - 52.7% outside the slices and channels, spares included
+
+The tile has a west column of 6.912 um, an east column of 39.312 um, a north strip of 5.94 um and a
+south strip of 4.32 um. The slices stand at x = 6.912, 76.032, 145.152 and 214.272 um, y = 4.32 um.
+The capture macro column is at x = 284.742 um before its shift onto the register files' pin grid.
+
+Every pin keeps its side, its layer and its order along that side, against release 1.2's tile and
+release 1.0's slice. Positions follow from the new edges by the same rules as before: a bus is
+spread evenly over its span and each pin placed on the nearest free track. The pass-through bus
+spreads over the core width on M7 (1.200 um a bit, 1.241 um in C0), the ``ch_*`` pins over the slice
+row's height on M6, the AHB pins over the first 80 um of the north edge, and each slice's chain
+ports over that slice's foot. Inside the slice the north pins spread east of the macro column and
+the ``con_*`` pins over the core's width.
+
+What stays as in C0: the function, the ports and their budgets, the constraints of both modes, the
+clock gates and the clock tree's structure and limits, the spare plan's types, clocks and counts
+(clusters placed again from D0's own placement), the power grid's rules and the SRAM models. Every
+SRAM timing and power figure of D0 is an estimate, as in C0.
+
 Resets
 ------
 

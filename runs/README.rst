@@ -354,3 +354,15 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - as runs 13, 14, 16, 17 and 20
      - ``21_release_1_5.rst``
+   * - 22
+     - both (C0, D0 trials)
+     - area breakdown of C0's routed levels (run 21's build) and trial syntheses of D0's measures
+       through the outline search
+     - C0 slice +22.7 by unit: corrector 22.7, basis 23.7, precoder 27.7, coupling 30.2,
+       beamformer 31.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - synthesized slice 3,642.6 (C0) to 3,504.7 (D0); outlines 10,994.0 and 61,308.8 um2
+     - ``22_area_breakdown.rst``
