@@ -437,3 +437,54 @@ with the power breakdown recomputed from the SRAM views.
      - The breakdown is measured before any change, and the tile goal is locked at 125.86 mW.
      - Run 19 (macro clock pins 5.08 mW a slice and 24.21 mW at the top, measured); C0's sign-off
        goals (run 20).
+
+Revision D0 review
+------------------
+
+The plan of release 1.6 (revision D0, area recovery in a compact outline) was reviewed as the
+architecture was, with the outline derivation's arithmetic rerun on C0's areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The die-area goals need a synthesis cut that the plan never sized, and layout measures cannot
+       help. With C0's areas the outlines come to 11,395 and 63,872 um2 at 58% and 52% (3.0% and 2.5%
+       below C0), and even at the band's top with spares 11,235 and 62,840 um2. The outline is sized
+       from synthesized areas, so repair, sizing and hold buffers move no die area.
+     - high
+     - The goals are sized: about 3.5% of synthesized slice area with 9.936-um channels. Every
+       measure is synthesized and run through the outline search before any layout, and area
+       measures go only into units with setup slack, not the corrector and envelope.
+     - Run 22: C0's netlists find no outline under the goals; D0's (3,504.7 um2, 3.8% below C0)
+       give 10,994.0 and 61,393.5 um2. D0's sign-off goals (die_area_um2).
+   * - D2
+     - Shrinking the top leaves no south strip. The solver makes the slices taller as the top
+       shrinks, and with a 7.5% top cut the south strip falls to 2.16 um, with no rows for the second
+       pass-through stage, the clk_dsp root and the slice clock gates; a thinner north strip puts the
+       last of clk_fab's 14 delay buffers, placed at fixed offsets below the pin, inside slice S1.
+     - medium
+     - The top region is no lever. The floorplan script holds each strip to a minimum (south
+       4.32 um, north 5.94 um, from what each holds) and fails below it, and D0 places clk_fab's
+       delay chain by query in one row of the north strip.
+     - ``make floorplan-strip-case`` (a south minimum above the release's 4.32-um strip fails);
+       D0's floorplan and spare checks; D0's tile log places the chain in the row at 191.97 um,
+       inside the 5.94-um north strip.
+   * - D3
+     - The same rules can put the top outside 52% within one point. The slice's exact width rounds
+       up a step and the 1.6:1 ratio makes the tile taller, and the solver picks the smallest miss
+       among its candidates without checking the band or the goals.
+     - medium
+     - The script searches slice heights and widths with the tile and picks the smallest tile whose
+       utilizations, spares included, lie in both bands and whose die areas meet the goals, and
+       fails when none qualifies. D0's settings are options, and the released derivations stay byte
+       for byte.
+     - ``make floorplan-search-case`` (C0's netlists under D0's goals: no outline); CI's
+       ``floorplan-released-sizes`` against a committed list; D0's floorplan check (58.8% and
+       52.7%).

@@ -768,19 +768,21 @@ the placer drew there, and which has room in the strips and columns.
      - 10,994.0 (C0: 11,742.4)
      - 58.8%, spares included
    * - ``dpd_tile_d0``
-     - 312.768 x 196.02
-     - 308.448 x 191.70
-     - 61,308.8 (C0: 65,522.3)
-     - 52.7% outside the slices and channels, spares included
+     - 313.2 x 196.02
+     - 308.88 x 191.70
+     - 61,393.5 (C0: 65,522.3)
+     - 52.6% outside the slices and channels, spares included
 
-The tile has a west column of 6.912 um, an east column of 39.312 um, a north strip of 5.94 um and a
+The tile has a west column of 6.912 um, an east column of 39.744 um, a north strip of 5.94 um and a
 south strip of 4.32 um. The slices stand at x = 6.912, 76.032, 145.152 and 214.272 um, y = 4.32 um.
-The capture macro column is at x = 284.742 um before its shift onto the register files' pin grid.
+The search counts the capture column's keep-out as the floorplan builds it, with a halo between
+stacked macros and the register files of a pair 0.1 um apart (775.1 um2, against 698.6 um2 for the
+plain stack that the released derivation counts).
 
 Every pin keeps its side, its layer and its order along that side, against release 1.2's tile and
 release 1.0's slice. Positions follow from the new edges by the same rules as before: a bus is
 spread evenly over its span and each pin placed on the nearest free track. The pass-through bus
-spreads over the core width on M7 (1.200 um a bit, 1.241 um in C0), the ``ch_*`` pins over the slice
+spreads over the core width on M7 (1.202 um a bit, 1.241 um in C0), the ``ch_*`` pins over the slice
 row's height on M6, the AHB pins over the first 80 um of the north edge, and each slice's chain
 ports over that slice's foot. Inside the slice the north pins spread east of the macro column and
 the ``con_*`` pins over the core's width.

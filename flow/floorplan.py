@@ -214,6 +214,25 @@ def tile_macro_boxes(sizes, column_x, row_bottom, row_height):
     return boxes
 
 
+def built_macro_boxes(sizes, column_x, row_bottom, row_height):
+    """The capture column as the tile's floorplan script places it: a halo between stacked macros and the register
+    files of a pair 0.1 um apart, rounded up to whole sites."""
+    ram_w, ram_h = sizes["fakeram_256x64"]
+    file_w, file_h = sizes["fakeregfile_128x64"]
+    pair_step = math.ceil(round((file_w + 0.1) / SITE, 6)) * SITE
+    stack = 2 * ram_h + 2 * file_h + 3 * MACRO_HALO_Y
+    y = row_bottom + (row_height - stack) / 2
+    boxes = []
+    for _ in range(2):
+        boxes.append((column_x, y, column_x + ram_w, y + ram_h))
+        y += ram_h + MACRO_HALO_Y
+    for _ in range(2):
+        boxes.append((column_x, y, column_x + file_w, y + file_h))
+        boxes.append((column_x + pair_step, y, column_x + pair_step + file_w, y + file_h))
+        y += file_h + MACRO_HALO_Y
+    return boxes
+
+
 class NoOutline(Exception):
     pass
 
@@ -283,13 +302,15 @@ def slice_figures(sizes, slice_w, slice_h):
     return block, core_a - ko
 
 
-def tile_figures(sizes, channel, slice_w, slice_h, tile_w, tile_h, north, south, east):
-    """The tile's entry of the plan without its utilization, and the top's area left for cells."""
+def tile_figures(sizes, channel, slice_w, slice_h, tile_w, tile_h, north, south, east, built=False):
+    """The tile's entry of the plan without its utilization, and the top's area left for cells. The search counts
+    the capture column's keep-out as built; the released derivation keeps its plain stack."""
     core = (TILE_MARGIN, TILE_MARGIN, tile_w - TILE_MARGIN, tile_h - TILE_MARGIN)
     origins = [(round(WEST_COLUMN + i * (slice_w + channel), 4), south) for i in range(4)]
     east_x0 = WEST_COLUMN + 4 * slice_w + 3 * channel
     column_x = snap_down(east_x0 + (east - 2 * sizes["fakeregfile_128x64"][0]) / 2, SITE)
-    ko = keepout(tile_macro_boxes(sizes, column_x, south, slice_h), core)
+    boxes = (built_macro_boxes if built else tile_macro_boxes)(sizes, column_x, south, slice_h)
+    ko = keepout(boxes, core)
     core_a = (core[2] - core[0]) * (core[3] - core[1])
     blocked = 4 * slice_w * slice_h + 3 * channel * slice_h
     block = {
@@ -511,7 +532,8 @@ def search(slice_total, tile_total, sizes, channel, strip_min, goals):
                         continue
                     counts["tiles"] += 1
                     east = round(tile_w - fixed - 4 * slice_w, 4)
-                    block, free = tile_figures(sizes, channel, slice_w, slice_h, tile_w, tile_h, north, south, east)
+                    block, free = tile_figures(sizes, channel, slice_w, slice_h, tile_w, tile_h, north, south, east,
+                                               built=True)
                     taps = tile_tap_area(block, sizes)
                     util = (cell_area(tile_total, taps) + tile_macro_area) / free
                     candidate = dict(piece, tile_w=tile_w, tile_h=tile_h, south=south, north=north, east=east,

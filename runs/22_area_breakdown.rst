@@ -182,7 +182,11 @@ Measures and trial syntheses
 ----------------------------
 
 Each trial is the project's synthesis of the slice, through the outline search with C0's top
-(D0's settings, channels 9.936 um). The slack is synthesis's own estimate with ideal clocks, which
+(D0's settings, channels 9.936 um). The search counts the capture column's keep-out as the tile's
+floorplan script builds it, with a halo between stacked macros and the register files of a pair
+apart (775.1 um2 on D0's tile, 698.6 um2 in the plain stack of the released derivation). A first
+D0 layout sized with the plain stack measured 53.15% at the top in the targets script, 0.48
+points above the derivation's 52.67% and outside the band. The slack is synthesis's own estimate with ideal clocks, which
 is far below the routed figure on every run.
 
 .. list-table:: Trial syntheses of the slice
@@ -210,14 +214,14 @@ is far below the routed figure on every run.
      - 3,597.5
      - -70.4
      - 60.048 x 185.76 (11,154.5 um2)
-     - 315.36 x 196.56 (61,987.2 um2)
-     - 58.93%, 52.55%
+     - 315.36 x 196.83 (62,072.3 um2)
+     - 58.93%, 52.51%
    * - more effort, four tries
      - 3,593.1
      - -77.6
      - 60.048 x 185.76
-     - 315.36 x 196.56
-     - 58.89%, 52.55%
+     - 315.36 x 196.83
+     - 58.89%, 52.51%
    * - free register policy
      - 3,637.6
      - -83.7
@@ -229,37 +233,37 @@ is far below the routed figure on every run.
      - -91.9
      - 60.048 x 183.6
      - 313.632 x 195.75
-     - 58.91%, 52.54%
+     - 58.91%, 52.99%
    * - + coupling's third term from the sum register
      - 3,571.8
      - -76.3
      - 60.48 x 183.6
-     - 314.496 x 196.02
-     - 58.85%, 52.95%
+     - 314.496 x 196.29
+     - 58.85%, 52.91%
    * - + beamformer pair in one tree
      - 3,545.1
      - -54.3
      - 59.616 x 185.76
-     - 314.496 x 196.02
-     - 58.75%, 52.61%
+     - 314.496 x 196.29
+     - 58.75%, 52.58%
    * - + coupling's y from the delay line
      - 3,532.4
      - -87.6
      - 60.048 x 183.6
      - 313.632 x 195.75
-     - 58.86%, 52.54%
+     - 58.86%, 52.99%
    * - + basis b3 from the cube register (D0)
      - 3,504.7
      - -75.0
      - 59.184 x 185.76 (10,994.0 um2)
-     - 312.768 x 196.02 (61,308.8 um2)
-     - 58.77%, 52.67%
+     - 313.2 x 196.02 (61,393.5 um2)
+     - 58.77%, 52.64%
    * - D0's RTL, released setting
      - 3,571.2
      - -69.8
      - 59.616 x 185.76
-     - 314.496 x 196.02
-     - 58.96%, 52.61%
+     - 314.496 x 196.29
+     - 58.96%, 52.58%
 
 The RTL steps are cumulative and all with the area setting. Between steps the units that a step
 did not change move by up to 20 um2, because the synthesis draws their cells anew, so the single
@@ -282,8 +286,8 @@ RTL is 93 um2 below C0's at the area setting, and the seeded runs land between 3
   cube register itself, which holds it through the corrector's read. 32 fewer flops.
 * **Channels** narrowed from 10.8 to 9.936 um. C0's channels hold 94 to 231 um2 of cells each, of
   which the M6 bus repeaters are 30 to 50 um2; the rest is summer and pass-through logic that the
-  placer pulled in. With the trial at more effort and area goal the tile comes to 62,413 um2 at
-  10.8 um (167 um2 over its goal) and 61,987 um2 at 9.936 um.
+  placer pulled in. With the trial at more effort and area goal no tile qualifies at 10.8 um, and
+  the tile comes to 62,072.3 um2 at 9.936 um and 61,308.8 um2 at 8.64 um.
 * **Outline search** picks the smallest tile in both bands, so the slice lands near the band's top
   (58.77% with spares) rather than at 58%.
 
@@ -301,8 +305,8 @@ Expected outcome
 ----------------
 
 D0's netlists (``make d0-sizes``) give a slice of 59.184 x 185.76 um (10,994.0 um2, 6.4% below C0
-and 1.4% under the goal) and a tile of 312.768 x 196.02 um (61,308.8 um2, 6.4% below C0 and 1.5%
-under the goal), with starting utilizations of 58.77% and 52.67% (spares included) and strips of
+and 1.4% under the goal) and a tile of 313.2 x 196.02 um (61,393.5 um2, 6.3% below C0 and 1.4%
+under the goal), with starting utilizations of 58.77% and 52.64% (spares included) and strips of
 5.94 um (north) and 4.32 um (south). One grid step of slice width is about 80 um2 of slice and
 about 680 um2 of tile, so these margins are one to two steps.
 

@@ -364,5 +364,5 @@ a macro is an estimate.
      - n/a
      - n/a
      - n/a
-     - synthesized slice 3,642.6 (C0) to 3,504.7 (D0); outlines 10,994.0 and 61,308.8 um2
+     - synthesized slice 3,642.6 (C0) to 3,504.7 (D0); outlines 10,994.0 and 61,393.5 um2
      - ``22_area_breakdown.rst``
