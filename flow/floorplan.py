@@ -37,6 +37,10 @@ SLICE_MARGIN = 1.08          # die edge to core, pins only
 TILE_MARGIN = 2.16
 MACRO_HALO_X = 2.16          # pin side of a macro
 MACRO_HALO_Y = 1.08
+# The register files' west pins route clean where the column stands as in the released tile against the top's
+# 2.16-um M5 supply straps (x = 296.46 um); 1.5 um further from a strap they were hemmed in (D0's first tiles).
+STRAP_PITCH = 2.16
+COLUMN_PHASE = 0.54
 
 SLICE_MACROS = {"fakeram_256x64": 1, "fakeram_256x128": 1}
 TILE_MACROS = {"fakeram_256x64": 2, "fakeregfile_128x64": 4}
@@ -309,6 +313,8 @@ def tile_figures(sizes, channel, slice_w, slice_h, tile_w, tile_h, north, south,
     origins = [(round(WEST_COLUMN + i * (slice_w + channel), 4), south) for i in range(4)]
     east_x0 = WEST_COLUMN + 4 * slice_w + 3 * channel
     column_x = snap_down(east_x0 + (east - 2 * sizes["fakeregfile_128x64"][0]) / 2, SITE)
+    if built:
+        column_x = round(column_x - (column_x - COLUMN_PHASE) % STRAP_PITCH, 4)
     boxes = (built_macro_boxes if built else tile_macro_boxes)(sizes, column_x, south, slice_h)
     ko = keepout(boxes, core)
     core_a = (core[2] - core[0]) * (core[3] - core[1])
