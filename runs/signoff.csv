@@ -60,6 +60,22 @@ dpd_slice_c0,setup_slack_ns,0.022737
 dpd_slice_c0,synth_cells,25354
 dpd_slice_c0,timed_endpoints,16314
 dpd_slice_c0,wire_length_um,154418
+dpd_slice_d0,bench_cycles,19452
+dpd_slice_d0,bench_latency_cycles,34
+dpd_slice_d0,bench_samples_per_cycle,2
+dpd_slice_d0,cell_area_um2,4101.03
+dpd_slice_d0,cell_power_mw,11.9855
+dpd_slice_d0,core_area_um2,10469.6
+dpd_slice_d0,die_area_um2,10994
+dpd_slice_d0,excepted_endpoints,0
+dpd_slice_d0,exceptions,2
+dpd_slice_d0,hold_slack_ns,0.011428
+dpd_slice_d0,period_ns,0.8889
+dpd_slice_d0,power_mw,18.7465
+dpd_slice_d0,setup_slack_ns,0.020962
+dpd_slice_d0,synth_cells,23822
+dpd_slice_d0,timed_endpoints,15392
+dpd_slice_d0,wire_length_um,153766
 dpd_tile,bench_cycles,19452
 dpd_tile,bench_latency_cycles,34
 dpd_tile,bench_samples_per_cycle,2
