@@ -157,6 +157,23 @@ dpd_tile_c0,setup_slack_ns,0.108939
 dpd_tile_c0,synth_cells,8725
 dpd_tile_c0,timed_endpoints,19878
 dpd_tile_c0,wire_length_um,320895
+dpd_tile_d0,bench_cycles,19452
+dpd_tile_d0,bench_latency_cycles,34
+dpd_tile_d0,bench_samples_per_cycle,2
+dpd_tile_d0,cell_area_um2,2403.64
+dpd_tile_d0,cell_power_mw,9.67216
+dpd_tile_d0,core_area_um2,59212.3
+dpd_tile_d0,die_area_um2,61393.5
+dpd_tile_d0,excepted_endpoints,2792
+dpd_tile_d0,exceptions,20
+dpd_tile_d0,hold_slack_ns,0.003538
+dpd_tile_d0,max_delays_ns,5.8889
+dpd_tile_d0,period_ns,0.8889
+dpd_tile_d0,power_mw,100.446
+dpd_tile_d0,setup_slack_ns,0.094568
+dpd_tile_d0,synth_cells,8725
+dpd_tile_d0,timed_endpoints,19896
+dpd_tile_d0,wire_length_um,312704
 dpd_tile_eco1,bench_cycles,19452
 dpd_tile_eco1,bench_latency_cycles,34
 dpd_tile_eco1,bench_samples_per_cycle,2

@@ -1,15 +1,22 @@
-# AREA BREAKDOWN OF C0
-# C0's routed slice and tile by synthesized unit and cell class, with what the flow adds, setup slack by unit at SS
-# and the outline's inputs against the plan. AREA_BUILD is only read.
+# AREA BREAKDOWN
+# A revision's routed slice and tile (C0's by default, AREA_REVISION=d0 for D0's) by synthesized unit and cell
+# class, with what the flow adds, setup slack by unit at SS and the outline's inputs against its plan. AREA_BUILD is
+# only read.
 # The slack is read with sign-off's own extraction at SS, so that each level's worst matches its sign-off report.
 AREA_BUILD ?= build
-AREA_OUT ?= build/c0/area
+AREA_REVISION ?= c0
+AREA_OUT ?= build/$(AREA_REVISION)/area
+AREA_SLICE := dpd_slice_$(AREA_REVISION)
+AREA_TILE := dpd_tile_$(AREA_REVISION)
+# C0 was sized by the released plan, D0 by its own.
+AREA_PLAN_c0 := pnr/floorplan
+AREA_PLAN_d0 := d0/floorplan
 AREA_THREADS := 4
 # The hold classes of the targets script on the same routed levels, made after its clock-gate domain fix.
-AREA_HOLD_CLASSES ?= $(AREA_BUILD)/c0/targets
+AREA_HOLD_CLASSES ?= $(AREA_BUILD)/$(AREA_REVISION)/targets
 AREA_LEF_DIR = $(ASAP7_DIR)/lef
 AREA_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
-AREA_SLICE_VIEWS = $(AREA_BUILD)/dpd_slice_c0/layout/views
+AREA_SLICE_VIEWS = $(AREA_BUILD)/$(AREA_SLICE)/layout/views
 AREA_SLICE_MACROS := fakeram_256x64 fakeram_256x128
 AREA_TILE_MACROS := fakeram_256x64 fakeregfile_128x64
 AREA_CELL_LEFS = $(AREA_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -26,14 +33,14 @@ area_breakdown = python3 scripts/area_breakdown.py --level $(1) --top $(2) \
     --spef $(AREA_BUILD)/signoff/$(1)/parasitics/SS.spef --sdc constraints/$(2).func.sdc \
     $(addprefix --lef ,$(AREA_CELL_LEFS) $(3)) $(addprefix --liberty ,$(AREA_CELL_LIBS) $(4)) \
     --hold-classes $(AREA_HOLD_CLASSES)/$(2)_hold.rst --signoff-report $(AREA_BUILD)/signoff/$(1)/report.json \
-    --plan $(AREA_BUILD)/pnr/floorplan/plan.json --threads $(AREA_THREADS) --out $(AREA_OUT)/$(1)
+    --plan $(AREA_BUILD)/$(AREA_PLAN_$(AREA_REVISION))/plan.json --threads $(AREA_THREADS) --out $(AREA_OUT)/$(1)
 
 .PHONY: area-breakdown
 area-breakdown:
 	@mkdir -p $(AREA_OUT)
-	set -o pipefail; $(call area_breakdown,dpd_slice_c0,dpd_slice,$(AREA_SLICE_MACROS:%=$(AREA_LEF_DIR)/%.lef),\
-	    $(AREA_SLICE_MACROS:%=$(AREA_LIB_DIR)/%.lib)) | tee $(AREA_OUT)/dpd_slice_c0.rst
-	set -o pipefail; $(call area_breakdown,dpd_tile_c0,dpd_tile,\
+	set -o pipefail; $(call area_breakdown,$(AREA_SLICE),dpd_slice,$(AREA_SLICE_MACROS:%=$(AREA_LEF_DIR)/%.lef),\
+	    $(AREA_SLICE_MACROS:%=$(AREA_LIB_DIR)/%.lib)) | tee $(AREA_OUT)/$(AREA_SLICE).rst
+	set -o pipefail; $(call area_breakdown,$(AREA_TILE),dpd_tile,\
 	    $(AREA_TILE_MACROS:%=$(AREA_LEF_DIR)/%.lef) $(AREA_SLICE_VIEWS)/dpd_slice.lef,\
 	    $(AREA_TILE_MACROS:%=$(AREA_LIB_DIR)/%.lib) $(AREA_SLICE_VIEWS)/dpd_slice_slow.lib) \
-	    | tee $(AREA_OUT)/dpd_tile_c0.rst
+	    | tee $(AREA_OUT)/$(AREA_TILE).rst
