@@ -24,6 +24,8 @@ include scripts/b0.mk
 include scripts/pins.mk
 include scripts/floorplan.mk
 include scripts/area.mk
+include scripts/power_counts.mk
+include scripts/release_pass.mk
 
 RTL_FILES := $(call design_files,designs/dpd_tile.json) $(call design_files,designs/dpd_slice.json)
 SIGNOFF_FRONT := lock,design,bench,mutants,coverage
