@@ -21,7 +21,8 @@ A release is built in one pass from a clean checkout with an empty build folder,
   failing on their bad inputs and draw the floorplans.
 - ``make release`` runs the sign-off command's release bars (table below).
 
-Only SIGNOFF PASS from the sign-off command counts as signed off.
+``make release-pass`` runs these eight steps in one call, side by side where their inputs allow
+(section Release pass). Only SIGNOFF PASS from the sign-off command counts as signed off.
 
 Targets
 -------
@@ -53,6 +54,10 @@ Target                        What it does
                               grade's two levels, B0's two levels, B1 and C0's two levels, in
                               the same two lanes as ``make signoff``
 ``make picture``              the floorplan pictures in ``doc/``
+``make release-pass``         the eight steps above in one call, with a log of each in
+                              ``build/release_pass/``
+``make power-counts``         the load-rate counters of run 19 bound into ECO 2's bench, the
+                              workload's counts in ``build/power_counts/counts.txt``
 ``make cell-sources``         each level's cells and area by the step that made them
 ``make grade-bench``          the 1.2 GHz grade's 12 runs on the patched copy at 833.3 ps
 ``make grade-layout``         both grade levels from their sources to GDS (``make signoff`` runs
@@ -77,6 +82,56 @@ Target                        What it does
 ``make c0-power-corners``     C0's workload power at SS, TT and FF (``make power-corners`` runs it)
 ``make reset-check-gates``    the four-state check of every clock gate and memory clock in C0
 ============================  ===================================================================
+
+Release pass
+------------
+
+``make release-pass`` runs each step as a make call of its own. A step starts once every step
+that it reads has ended, whatever their result, so every step runs, and the target fails at its
+end if any step failed. The steps run in this order:
+
+.. code-block:: text
+
+   signoff --+-- power-corners ------------------------------------------+-- release
+             |                                                           |
+             +-- handoff --+-- liberty-ports --+-- cases -- picture -----+
+                           |                   |
+                           +-- pair -----------+
+
+The order follows what each step reads and writes:
+
+- Every step after ``signoff`` reads the sign-off runs in ``build/signoff``. ``release`` runs
+  sign-off again into the same folders, and each run empties its folder first, so the release
+  bars come last although they read only what ``signoff`` built.
+- ``power-corners`` reads the routed levels and the sign-off runs, not the views, so it starts
+  beside ``handoff``.
+- ``liberty-ports`` and ``pair`` read the hand-off views. ``cases`` writes the slice's hand-off
+  folder again (its hand-off case), which the port comparison reads, and routes the pair's bad
+  inputs in ``build/pair``, so it waits for both.
+- ``handoff``, ``cases`` and ``picture`` each write the slice's views again, so no two of them
+  overlap.
+
+``build/release_pass/steps.txt`` holds a start and an end line for each step, in UTC, the end
+line with the step's exit status (``=== cases end 2026-12-26 16:41:20 rc=0``). The output of
+each step goes to ``build/release_pass/STEP.log``.
+
+``signoff`` and ``release`` each run two lanes of 8 threads and run alone. ``power-corners``
+spends most of its time in workload simulations of one thread each, three side by side, with
+power sessions of 4 threads at the ends. Beside it run the hand-off, whose view sessions take 8
+threads, then the port comparison (two sessions of 2 threads), the pair (4 threads), the cases
+and the pictures.
+
+From run 21's step times (sign-off 1 h 42 min, hand-off 17 min, power 59 min, port comparison 14
+min, cases 16 min, release 1 h 08 min), the pass takes about 3 h 50 min, against 4 h 06 min in
+run 21. The power step then sets the release's start, 59 minutes after sign-off.
+
+``RELEASE_PASS_COMMAND_STEP`` replaces a step's command, and ``RELEASE_PASS_MAKE`` the make call
+of every other step, for a trial of the order, logs and verdict without a build::
+
+    make release-pass RELEASE_PASS_MAKE=false RELEASE_PASS_COMMAND_signoff='sleep 1' ...
+
+The steps call make by name, not through ``$(MAKE)``, so that ``make -n release-pass`` runs
+none of them.
 
 Test command
 ------------
@@ -103,6 +158,28 @@ inputs of each.
   floorplan with a missing cluster and a floating input, and runs ECO 2's mapping trial on B0's
   placed tile with its two bad inputs (no NOR2 spares, and no logic clusters at the register
   bank's east end).
+- For revision C0 it runs the sign-off command's lock, design and bench checks and its early
+  checks on both configurations, checks that no C0 file reaches the released sources (with C0's
+  copy as its bad input), runs the bench on C0's copy with the gate checkers bound in, the clock
+  pin rule on C0's synthesized netlists with one gate's clock left out as its bad input, and the
+  four-state reset check of every clock gate with a gate held open as its bad input.
+
+CI routes no tile. The tiles stop at global placement, and the only routed levels are the slices
+of release 1.0 and B0, whose views the tiles' floorplans read. CI leaves the rest to ``make
+signoff`` and the steps after it:
+
+- the tiles' layout past global placement, ECO 1 and B1 on the routed tiles, and C0's layouts
+- the whole sign-off of every level, with its record check
+- the project's checks on the routed levels (targets, flat timing, clock plan, scan and reset
+  checks of the routed netlists, spares, pin comparisons) and their bad inputs (``make cases``)
+- the hand-off views, their read-back and the port comparison, and the two-tile trial
+- the workload power at three corners
+- the release bars
+
+In a fresh clone ``make ci`` took 20 min 16 s. The sign-off command's front checks took 6 min 35 s
+of it (4 min 52 s for the front-end sign-off with mutants at both levels), its early checks of
+eight netlists 5 min 41 s, and ECO 2's mapping trial, with B0's slice routed for the tile's
+floorplan, 2 min.
 
 Tools
 -----
