@@ -19,6 +19,7 @@ picture: picture-slice picture-tile
 	$(MAKE) --no-print-directory grade-picture
 	$(MAKE) --no-print-directory b1-picture
 	$(MAKE) --no-print-directory c0-picture
+	$(MAKE) --no-print-directory d0-picture
 
 picture-slice: layout-slice-final
 	$(call picture_recipe,dpd_slice,$(LAYOUT_SLICE_RESULTS)/6_final.def,\
