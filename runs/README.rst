@@ -366,3 +366,13 @@ a macro is an estimate.
      - n/a
      - synthesized slice 3,642.6 (C0) to 3,504.7 (D0); outlines 10,994.0 and 61,393.5 um2
      - ``22_area_breakdown.rst``
+   * - 23
+     - dpd_slice_d0, dpd_tile_d0
+     - routed, SIGNOFF PASS on both (recorded), project checks passing; four tile layouts
+     - slice +21.0, tile +94.6
+     - 0
+     - slice +11.4, tile +3.5
+     - tile 143 congested gcells at global route, cleared
+     - 0 (router); deck clean but for stock rules
+     - slice 4,101.0, top 2,403.6; dies 10,994.0 and 61,393.5 um2
+     - ``23_revision_d0.rst``
