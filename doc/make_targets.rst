@@ -12,8 +12,9 @@ A release is built in one pass from a clean checkout with an empty build folder,
 
 - ``make signoff`` builds every level, runs the sign-off command on each and the project's own
   checks on the tiles. The levels run in two lanes side by side (``SIGNOFF_LANES``, 2 by
-  default): release 1.0, ECO 1 and the grade in one, B0, B1 and C0 in the other. Without ``--record`` it compares each level with its recorded figures in
-  ``runs/signoff.csv``, and ``make signoff SIGNOFF_ARGS=--record`` writes them.
+  default): release 1.0, ECO 1, the grade and D0 in one, B0, B1 and C0 in the other. Without
+  ``--record`` it compares each level with its recorded figures in ``runs/signoff.csv``, and
+  ``make signoff SIGNOFF_ARGS=--record`` writes them.
 - ``make handoff`` writes and reads back the hand-off views.
 - ``make power-corners`` gives the workload power at SS, TT and FF, and beside it
   ``make liberty-ports`` compares every hand-off pin with sign-off.
@@ -81,6 +82,16 @@ Target                        What it does
 ``make c0-liberty-ports``     the port comparison on C0's views (``make liberty-ports`` runs it)
 ``make c0-power-corners``     C0's workload power at SS, TT and FF (``make power-corners`` runs it)
 ``make reset-check-gates``    the four-state check of every clock gate and memory clock in C0
+``make d0-bench``             the 12 runs on D0's copy with C0's gate checkers bound in
+``make d0-sizes``             D0's floorplan sizes by the outline search on D0's netlists
+``make d0-spare-plans``       D0's spare plans from global placements of D0's netlists without
+                              spares (the slice's first, then the tile's on D0's slice views)
+``make d0-layout``            both D0 levels from their sources to GDS
+``make d0-signoff``           D0 to GDS, the sign-off command on both levels, the project's
+                              checks (``d0-checks``) and the pin order comparison (``make signoff``
+                              runs it)
+``make area-breakdown``       area by unit and cell class, what the flow adds and slack by unit,
+                              of C0 (``AREA_REVISION=d0`` for D0)
 ============================  ===================================================================
 
 Release pass
@@ -163,12 +174,24 @@ inputs of each.
   copy as its bad input), runs the bench on C0's copy with the gate checkers bound in, the clock
   pin rule on C0's synthesized netlists with one gate's clock left out as its bad input, and the
   four-state reset check of every clock gate with a gate held open as its bad input.
+- For revision D0 it runs lint and the bench on D0's copy with C0's gate checkers bound in, the
+  sign-off command's lock, design and bench checks and its early checks on both configurations,
+  and checks that no D0 file reaches the sources of the released levels, C0 included (with D0's
+  copy as its bad input). It holds the released levels' floorplan sizes to their committed hashes,
+  and runs the outline search's two bad inputs: C0's netlists under D0's goals, which give no
+  outline, and a south strip below its minimum.
+
+The sign-off command's front checks of every configuration and its early checks of every
+revision's synthesized netlists run last, four at a time (``CI_SIGNOFF_JOBS``), once the patched
+copies and netlists have been built one after another. Each writes a folder of its own. The
+release's early checks share their folders with its front checks and run before them, in order.
 
 CI routes no tile. The tiles stop at global placement, and the only routed levels are the slices
 of release 1.0 and B0, whose views the tiles' floorplans read. CI leaves the rest to ``make
 signoff`` and the steps after it:
 
-- the tiles' layout past global placement, ECO 1 and B1 on the routed tiles, and C0's layouts
+- the tiles' layout past global placement, ECO 1 and B1 on the routed tiles, and the layouts of
+  C0 and D0, with D0's spare plans
 - the whole sign-off of every level, with its record check
 - the project's checks on the routed levels (targets, flat timing, clock plan, scan and reset
   checks of the routed netlists, spares, pin comparisons) and their bad inputs (``make cases``)
@@ -176,10 +199,11 @@ signoff`` and the steps after it:
 - the workload power at three corners
 - the release bars
 
-In a fresh clone ``make ci`` took 20 min 16 s. The sign-off command's front checks took 6 min 35 s
-of it (4 min 52 s for the front-end sign-off with mutants at both levels), its early checks of
-eight netlists 5 min 41 s, and ECO 2's mapping trial, with B0's slice routed for the tile's
-floorplan, 2 min.
+In a fresh clone with an empty home folder, ``make ci`` took 14 min 32 s at ``f408a7c``, D0's checks
+included. Before the sign-off checks ran side by side it took 22 min 57 s at ``98af2d9`` without
+D0, of which the sign-off command's front checks took 6 min 35 s (4 min 52 s for the front-end
+sign-off with mutants at both levels) and its early checks of eight netlists 5 min 41 s. ECO 2's
+mapping trial, with B0's slice routed for the tile's floorplan, takes about 2 min.
 
 Tools
 -----
