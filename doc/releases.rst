@@ -30,6 +30,9 @@ release run signs all of them off again.
    * - 1.5
      - ``dpd_slice_c0``, ``dpd_tile_c0`` (revision C0)
      - run 21
+   * - 1.6
+     - ``dpd_slice_d0``, ``dpd_tile_d0`` (revision D0)
+     - not yet run
 
 Release 1.0
 -----------
@@ -241,6 +244,71 @@ Every power figure is an estimate, since the memories have typical-only views wh
 draws the same energy whether or not the memory is enabled (integration notes, section Revision
 C0). The starting utilization stands open in the pending list: C0 keeps B0's outlines and pins,
 and its gates replaced the enable multiplexers that those outlines were sized for.
+
+Revision D0, release 1.6
+------------------------
+
+Revision D0 is C0's function and gates in outlines derived again from its own netlists (Fennec-DPD
+specification, section Revision D0: area recovery). Its patches are kept in ``eco/d0/`` and applied
+to a copy of C0's copy, so the released levels build as before, and the floorplan sizes of the
+released levels stay byte for byte (``make floorplan-released-sizes``). D0 is signed off level by
+level; its release run, which makes it release 1.6, has not been run.
+
+- Run 22 measured where C0's routed levels spend their area and synthesized each measure through
+  the outline search before any layout.
+- Run 23 built D0, laid the tile out four times to correct the search's keep-out count and the
+  capture column's place, and signed off both levels (SIGNOFF PASS, recorded with ``--record`` on
+  the two levels alone).
+
+.. list-table:: Revision D0 (run 23)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - dpd_slice_d0
+     - dpd_tile_d0
+   * - Die area (D0's goal)
+     - 11,155 and 62,246 um2
+     - 10,994.0 um2 (59.184 x 185.76 um)
+     - 61,393.5 um2 (313.2 x 196.02 um)
+   * - Setup slack, SS
+     - at least 0
+     - +21.0 ps
+     - +94.6 ps; flat +14.8 ps
+   * - Hold slack, every corner and mode
+     - at least 0
+     - +11.4 ps
+     - +3.5 ps (FF); flat +4.1 ps (FF, shift)
+   * - Insertion delay; skew
+     - 350 and 595 ps; 80 and 100 ps
+     - 247.0 ps; 27.3 ps
+     - 387.5 ps; 53.0 ps
+   * - Hold buffers, share of cell area
+     - under 8% slice, at most 7.0% top
+     - 1.62%: crossing 0.38, macro 0.76, scan 0.18, remainder 0.30
+     - 4.28%: crossing 3.40, macro 0.30, scan 0.41, remainder 0.17
+   * - Starting utilization
+     - 58% slice, 52% top, within one point
+     - 58.76%
+     - 52.66%
+   * - Static IR drop
+     - 1% slice, 2% top
+     - 0.09%
+     - 1.24%
+   * - Workload power, TT (D0's goal)
+     - 20.94 and 125.86 mW
+     - 18.75 mW
+     - 100.45 mW
+   * - Cell power, TT (recorded)
+     - none
+     - 11.99 mW
+     - 9.67 mW
+   * - Cell area (D0's goal)
+     - 4,253.0 and 2,412.7 um2
+     - 4,101.0 um2
+     - 2,403.6 um2
+
+Every power figure is an estimate, as for C0, since the memories have typical-only views.
 
 Run 18
 ------
