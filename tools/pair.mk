@@ -75,7 +75,7 @@ define pair_checks
 endef
 
 .PHONY: pair pair-views pair-r0 pair-mx
-pair: pair-views pair-r0 pair-mx pair-picture
+pair: pair-views pair-r0 pair-mx pair-picture d0-pair
 
 pair-views:
 	@for view in $(PAIR_VIEWS); do [ -f $$view ] || { echo "pair: missing hand-off view $$view"; exit 1; }; done
