@@ -9,6 +9,7 @@ include eco/eco2/eco2.mk
 include eco/c0/c0.mk
 include eco/c0/c0_handoff.mk
 include eco/d0/d0.mk
+include eco/d0/d0_handoff.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk

@@ -277,6 +277,199 @@ dozen of its 19,452 cycles, so its gated clock pins draw almost nothing. A compi
 its own clock internally would save less, so the chip's power budget should take C0's memory figures
 as an upper bound on the saving, not as a measurement.
 
+Revision D0
+-----------
+
+Revision D0 (``dpd_tile_d0`` with ``dpd_slice_d0``) has C0's function, clock gates and constraints in
+smaller outlines, derived from D0's own netlists (Fennec-DPD specification, section Revision D0: area
+recovery). Both levels were signed off in run 23. Run 24 wrote and read back their views, compared
+them with sign-off, ran the workload at three corners and laid out two D0 tiles as the radio places
+them.
+
+For the chip, D0 keeps:
+
+- C0's function, register map, ports, port budgets and cycle counts, with latency 34 (Fennec-DPD
+  interface);
+- the clocks, both modes and their constraints, the clock gates, and the scan chains (24 at the top,
+  16 in each slice);
+- every pin's side, layer, shape and order along its edge, against release 1.2's tile and release
+  1.0's slice (``make d0-pin-compare``);
+- the supply mesh and its rules. The supply pins are 28 VDD and 29 VSS straps on M9 (29 and 30 in
+  C0), with 18 M8 straps of each net under them as pin shapes.
+
+.. list-table:: Outlines (um)
+   :header-rows: 1
+
+   * - Item
+     - D0
+     - C0
+   * - Tile die
+     - 313.2 x 196.02 (61,393.5 um2)
+     - 323.136 x 202.77 (65,522.3 um2)
+   * - Slice die
+     - 59.184 x 185.76 (10,994.0 um2)
+     - 61.776 x 190.08 (11,742.4 um2)
+   * - Slices, in R0 at y = 4.32
+     - x = 6.912, 76.032, 145.152, 214.272
+     - x = 6.912, 79.488, 152.064, 224.64
+   * - Channels between the slices
+     - 9.936
+     - 10.8
+   * - West column, east column
+     - 6.912, 39.744
+     - 6.912, 36.72
+   * - South strip, north strip
+     - 4.32, 5.94
+     - 4.32, 8.37
+
+The core stays 2.16 um inside every die edge. A chip floorplan made for C0's tile must be redrawn for
+D0, since the outline and most pin positions change.
+
+Pins
+~~~~
+
+The pin positions follow from D0's edges by the rules of the specification (section Revision D0: area
+recovery): a bus is spread evenly over its span and each pin placed on the nearest free track. D0's
+hand-off LEF is the pin table, and the spans below are read from it. Pins on the east and west edges
+are on M6, those on the north and south edges on M7.
+
+.. list-table:: Signal pins of D0's tile (hand-off LEF, run 24)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge (um)
+     - Step (um)
+   * - ``ch_data``, ``ch_sync``
+     - west
+     - M6
+     - 49
+     - y 6.224 to 188.176
+     - 3.78 to 3.84
+   * - ``obs_data``, ``obs_valid``, ``clk_obs``, ``rst_obs_n``
+     - east
+     - M6
+     - 27
+     - y 5.072 to 43.600
+     - 1.47 to 1.54
+   * - ``dac_data``, ``dac_valid``, ``clk_dac``, ``rst_dac_n``
+     - east
+     - M6
+     - 195
+     - y 44.688 to 193.488
+     - 0.70 to 0.77
+   * - ``rx_in``
+     - north
+     - M7
+     - 257
+     - x 2.768 to 310.416
+     - 1.15 to 1.22
+   * - ``ahb_*``, ``clk_fab``, ``rst_fab_n``
+     - north
+     - M7
+     - 92
+     - x 2.576 to 81.744
+     - 0.77 to 0.96
+   * - ``rx_out``
+     - south
+     - M7
+     - 257
+     - x 2.768 to 310.416
+     - 1.09 to 1.28
+   * - ``clk_dsp``, ``rst_dsp_n``, ``scan_en``, ``scan_mode``
+     - south
+     - M7
+     - 4
+     - x 156.624, 158.608, 160.592, 162.576
+     - 1.98
+   * - ``scan_in``, ``scan_out`` 0 to 23 (top chains)
+     - south
+     - M7
+     - 48
+     - x 5.392 to 307.792
+     - 6.34 to 6.53
+   * - ``scan_in``, ``scan_out`` 24+16s to 39+16s (slice s)
+     - south
+     - M7
+     - 32 a slice
+     - under slice s (x 7.824 to 65.168 for slice 0)
+     - 1.73 to 1.92
+
+The observation pins keep C0's positions, and the AHB pins the same span. As in C0, ``rx_out[128]``
+lies one M7 track (0.064 um) east of ``rx_in[128]``, because ``clk_dsp`` holds that track, and every
+other ``rx_out`` bit leaves at the x where its ``rx_in`` bit enters.
+
+Views and port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+``make d0-handoff`` writes D0's views into ``build/handoff_d0/``, also reached as
+``build/handoff/dpd_tile_d0/`` and ``build/handoff/dpd_slice_d0/``, and reads them back (PASS at both
+levels, run 24). They are written as C0's are, with sign-off's extraction in the views and the SPEF,
+and with the reference arrivals of D0's own sign-off runs in the SDCs. ``make d0-liberty-ports``
+compares every pin with sign-off and the routed levels: 16,176 pin checks, PASS, largest optimistic
++4.6 ps (``scan_out[42]`` hold at SS, an output, which takes no margin), largest pessimistic -17.1 ps
+(``rx_in[201]`` setup at SS).
+
+Six tile inputs have long nets from the pin to their first cell, which the views carry as 21.8 to
+31.5 fF of pin capacitance (about 9 fF at the other ``rx_in`` pins): ``rx_in[11]``, ``rx_in[201]``,
+``rx_in[203]``, ``rx_in[205]``, ``rx_in[254]`` and ``obs_valid``. The views make their path up to
+13.6 ps slower than the routed tile in the hold check and 17.1 ps in the setup check. Their hold arcs
+carry margins of 5 to 11 ps, sixteen other ``rx_in`` pins and the tile's ``scan_en`` 3 ps, and the
+slice's ``scan_en`` 7 ps. No hold arc is then more than 2.8 ps optimistic. The setup arcs of the six
+pins stay pessimistic by up to 17.1 ps, so the chip gives up that much setup margin there when it
+times them with the views. C0's margins at ``ch_*`` and ``scan_in`` are not needed in D0. The reset
+arcs are pessimistic by up to 13.5 ps (``rst_obs_n`` in shift mode at SS).
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+D0's sign-off (run 23) gives setup slack of +21.0 ps in the slice and +94.6 ps at the top at SS, hold
+slack of +11.4 ps and +3.5 ps (the top's at FF, into a transmit capture memory), and a static IR drop
+of 0.09% in the slice and 1.24% at the top, 1.33% of the 3%. Both levels meet D0's goals, which hold
+C0's power goals.
+
+.. list-table:: Workload power at TT (sign-off, estimates)
+   :header-rows: 1
+
+   * - Level
+     - C0
+     - D0
+   * - Slice
+     - 19.15 mW
+     - 18.75 mW
+   * - Tile, slices included
+     - 102.46 mW
+     - 100.45 mW
+   * - Tile cells alone
+     - 10.08 mW
+     - 9.67 mW
+
+At SS, TT and FF the D0 tile draws 93.4, 100.4 and 117.7 mW in the workload, and a slice 17.4, 18.7
+and 22.3 mW (``make d0-power-corners``, run 24; C0: 93.4, 102.1 and 120.1 mW). At TT the run is within
+0.3% of sign-off for the slice and the tile. Two D0 tiles draw about 201 mW at TT.
+
+Two tiles
+~~~~~~~~~
+
+Run 24 laid out two D0 tiles as in section Two tiles, from D0's hand-off LEF, with a channel of at
+least 40 um. The pitch snaps to 236.032 um with both tiles in R0 (channel 40.012 um) and to
+236.052 um with the south tile in MX (channel 40.032 um). Both placements routed without global-route
+overflow or detailed-route violations, with all 1,057 signal pins of each tile joined and on their
+tracks. The busiest cross-section of the channel used 186 of 834 M4 tracks and 105 of 625 M6 tracks
+(R0/R0). The pitch is no multiple of the 5.4-um M6 strap pitch, so a chip grid takes each tile's own
+M6 phase beside it, as for release 1.2. The pair was not timed, and its layout was not run through
+DRC or LVS.
+
+SRAM figures
+~~~~~~~~~~~~
+
+D0 has C0's memories and gates, so every SRAM figure of D0 is an estimate, as in C0 (section What
+rests on typical-only SRAM views). That holds for the memories' timing at every corner, for the macro
+power, 42.8 mW of the tile's 100.4 mW at TT in the workload, and for the IR drop that carries it.
+C0's memory saving stays an upper bound for D0 as well.
+
 Outline
 -------
 

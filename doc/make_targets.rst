@@ -90,6 +90,11 @@ Target                        What it does
 ``make d0-signoff``           D0 to GDS, the sign-off command on both levels, the project's
                               checks (``d0-checks``) and the pin order comparison (``make signoff``
                               runs it)
+``make d0-handoff``           the hand-off views of D0's tile and slice (``make handoff`` runs it)
+``make d0-liberty-ports``     the port comparison on D0's views (``make liberty-ports`` runs it)
+``make d0-power-corners``     D0's workload power at SS, TT and FF (``make power-corners`` runs it)
+``make d0-pair``              the two-tile trial on D0's tiles at their own pitch (``make pair`` runs
+                              it)
 ``make area-breakdown``       area by unit and cell class, what the flow adds and slack by unit,
                               of C0 (``AREA_REVISION=d0`` for D0)
 ============================  ===================================================================

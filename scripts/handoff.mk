@@ -66,12 +66,13 @@ handoff-tile-liberty: layout-tile-views layout-tile-mode-views
 	    --record $(HANDOFF_TILE_LIBS)/dpd_tile_shift_$(corner).txt &&) true
 
 .PHONY: handoff handoff-slice handoff-tile handoff-cases
-# The 1.2 GHz grade's views follow, then those of revision B1 with B0's slice and those of revision C0, and both
-# tiles must keep every pin of the release's tile.
+# The 1.2 GHz grade's views follow, then those of revision B1 with B0's slice and those of revisions C0 and D0. The
+# grade's and B1's tiles must keep every pin of the release's tile.
 handoff: handoff-slice handoff-tile
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory b1-handoff
 	$(MAKE) --no-print-directory c0-handoff
+	$(MAKE) --no-print-directory d0-handoff
 	$(MAKE) --no-print-directory pin-compare
 
 handoff-slice: $(HANDOFF_SLICE_VIEWS_RULE) layout-slice-sdc handoff-slice-liberty

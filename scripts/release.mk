@@ -37,8 +37,8 @@ PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES
 
 .PHONY: power-corners liberty-ports release-cases liberty-ports-case
 # Both grades and revision B1 side by side, since each spends most of its time in its own workload simulation, then
-# revision C0 alone; the target fails if any does. The ECO copies that they share are made first, so that no two of
-# them build one.
+# revisions C0 and D0 one after the other; the target fails if any does. The ECO copies that they share are made
+# first, so that no two of them build one.
 power-corners:
 	@mkdir -p $(RELEASE_BUILD)
 	$(MAKE) --no-print-directory eco2-source
@@ -50,6 +50,7 @@ power-corners:
 	wait $$revision || status=1; \
 	cat $(RELEASE_BUILD)/grade_power_corners.log $(RELEASE_BUILD)/b1_power_corners.log; \
 	$(MAKE) --no-print-directory c0-power-corners || status=1; \
+	$(MAKE) --no-print-directory d0-power-corners || status=1; \
 	exit $$status
 
 liberty-ports:
@@ -58,6 +59,7 @@ liberty-ports:
 	$(MAKE) --no-print-directory grade-liberty-ports || status=1; \
 	$(MAKE) --no-print-directory b1-liberty-ports || status=1; \
 	$(MAKE) --no-print-directory c0-liberty-ports || status=1; \
+	$(MAKE) --no-print-directory d0-liberty-ports || status=1; \
 	exit $$status
 
 # Each case must fail for its own reason. The first four fail before any session: a hand-off folder without the

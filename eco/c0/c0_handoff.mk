@@ -55,9 +55,10 @@ $(C0_TILE_SPEF): $(C0_TILE_RESULTS)/6_final.def $(C0_SLICE_LEF) scripts/handoff_
 
 # REFERENCE ARRIVALS
 # $(1) level, $(2) routed results, $(3) SPEF, $(4) sign-off run, $(5) hand-off folder, $(6) work folder, $(7) further
-# arguments
+# arguments, $(8) folder of the sign-off runs (C0's if empty)
 handoff_arrivals = python3 scripts/handoff_arrivals.py --level $(1) --platform $(ASAP7_DIR) --netlist $(2)/6_final.v \
-    --spef $(3) --signoff $(C0_SIGNOFF_RUNS)/$(4)/timing --sdc-dir $(6)/sdc --out $(5)/$(1) --work $(6)/arrivals $(7)
+    --spef $(3) --signoff $(or $(8),$(C0_SIGNOFF_RUNS))/$(4)/timing --sdc-dir $(6)/sdc --out $(5)/$(1) \
+    --work $(6)/arrivals $(7)
 
 # VIEWS
 # The release's rules with the slice's views written aside from those that the tile was built with, which the tile's
@@ -123,10 +124,10 @@ c0-handoff-trial:
 # by more than 5 ps in any mode or corner fails.
 C0_RELEASE_FILES = --platform $(ASAP7_DIR) --slice-results $(C0_SLICE_RESULTS) --tile-results $(C0_TILE_RESULTS) \
     --signoff-runs $(C0_SIGNOFF_RUNS) --slice-run $(C0_SLICE) --tile-run $(C0_TILE) --timeout $(RELEASE_TIMEOUT)
-# $(1) hand-off folder, $(2) constraints folder, $(3) slice SPEF, $(4) tile SPEF
+# $(1) hand-off folder, $(2) constraints folder, $(3) slice SPEF, $(4) tile SPEF, $(5) reasons (C0's if empty)
 c0_ports_arguments = --timer $(PORTS_TIMER) --handoff $(1) --slice-spef $(3) --tile-spef $(4) \
     --threads $(PORTS_THREADS) --jobs $(PORTS_JOBS) --scan-en-sdc '$(2)/{level}.scan_en.sdc' \
-    --shift-gates $(2)/dpd_tile.shift_gates.sdc --reasons scripts/release_reasons_c0.toml --pessimistic-only
+    --shift-gates $(2)/dpd_tile.shift_gates.sdc --reasons $(or $(5),scripts/release_reasons_c0.toml) --pessimistic-only
 
 .PHONY: c0-power-corners c0-liberty-ports c0-liberty-ports-trial c0-ports-reasons-case
 c0-power-corners: c0-source
