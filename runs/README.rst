@@ -376,3 +376,14 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - slice 4,101.0, top 2,403.6; dies 10,994.0 and 61,393.5 um2
      - ``23_revision_d0.rst``
+   * - 24
+     - dpd_slice_d0, dpd_tile_d0
+     - hand-off views written and read back, port comparison (16,176 pin checks, +4.6 ps at most),
+       power at SS, TT and FF, two-tile trial at 236.032 um
+     - as run 23
+     - n/a
+     - as run 23
+     - pair: 0
+     - pair: 0
+     - as run 23
+     - ``24_d0_handoff.rst``
