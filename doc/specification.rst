@@ -777,7 +777,9 @@ The tile has a west column of 6.912 um, an east column of 39.744 um, a north str
 south strip of 4.32 um. The slices stand at x = 6.912, 76.032, 145.152 and 214.272 um, y = 4.32 um.
 The search counts the capture column's keep-out as the floorplan builds it, with a halo between
 stacked macros and the register files of a pair 0.1 um apart (775.1 um2, against 698.6 um2 for the
-plain stack that the released derivation counts).
+plain stack that the released derivation counts). The column stands where the released tile's
+does against the top's 2.16-um M5 supply straps (0.54 um on that pitch, x = 283.5 um), since 1.5 um
+nearer a strap the register files' west pins could not be routed clean.
 
 Every pin keeps its side, its layer and its order along that side, against release 1.2's tile and
 release 1.0's slice. Positions follow from the new edges by the same rules as before: a bus is
