@@ -372,6 +372,11 @@ The flow's SDC for C0's tile also pads the scan inputs 20 ps beyond the function
 since in shift mode the gated registers run on the gates' own clocks and clk_dsp's mean, from which
 the scan inputs are timed, is then taken over the ungated registers alone.
 
+Revision D0 has C0's gates and takes C0's constraints and flow settings unchanged. Its tile holds
+1,199 hold buffers, 4.28% of 2,403.6 um2 of cells (run 23): crossing 942 (3.40%), macro 87
+(0.30%), scan 122 (0.41%) and remainder 48 (0.17%). The slice holds 775, 1.62% of its cells, of
+which 169 stand between the shadow words and the active copies behind their gates.
+
 Checks
 ------
 
