@@ -22,7 +22,10 @@ LAYOUT_TILE_NETLIST ?= $(SYNTH_tile)
 LAYOUT_TILE_SDC ?= constraints/dpd_tile.func.sdc
 LAYOUT_TILE_AREA ?= $(dir $(SYNTH_tile))cell_usage.txt
 LAYOUT_TILE_HOME ?= build/dpd_tile/layout
-# Further hook scripts and plans of a level's grid and clock-tree stages, such as the spare cells of revision B0.
+# Further hook scripts and plans of a level's floorplan, grid and clock-tree stages, such as the spare cells of
+# revision B0.
+LAYOUT_SLICE_FLOORPLAN_FILES ?=
+LAYOUT_TILE_FLOORPLAN_FILES ?=
 LAYOUT_SLICE_GRID_FILES ?=
 LAYOUT_SLICE_CTS_FILES ?=
 LAYOUT_TILE_GRID_FILES ?=
@@ -108,7 +111,7 @@ $(LAYOUT_SLICE_STAMPS)/netlist.sha: layout-always $(LAYOUT_SLICE_RESULTS)/1_2_yo
 
 $(LAYOUT_SLICE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
 	$(call layout_stamp,$(sort flow/dpd_slice/config.mk $(LAYOUT_CONFIG_dpd_slice)) $(LAYOUT_SIZES)/dpd_slice.mk flow/scripts/slice_floorplan.tcl \
-	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl,$(LAYOUT_SLICE_RESULTS)/2_1_floorplan.odb)
+	    flow/scripts/pins.tcl flow/scripts/scan_swap.tcl $(LAYOUT_SLICE_FLOORPLAN_FILES),$(LAYOUT_SLICE_RESULTS)/2_1_floorplan.odb)
 
 $(LAYOUT_SLICE_STAMPS)/grid.sha: layout-always
 	$(call layout_stamp,flow/scripts/slice_pdn.tcl flow/scripts/checks.tcl flow/scripts/floorplan_checks.tcl \
@@ -222,7 +225,7 @@ $(LAYOUT_TILE_STAMPS)/netlist.sha: layout-always $(LAYOUT_TILE_RESULTS)/1_2_yosy
 $(LAYOUT_TILE_STAMPS)/floorplan.sha: layout-always $(LAYOUT_SIZES)/plan.json
 	$(call layout_stamp,$(sort flow/dpd_tile/config.mk $(LAYOUT_CONFIG_dpd_tile)) $(LAYOUT_SIZES)/dpd_tile.mk flow/scripts/tile_floorplan.tcl \
 	    flow/dpd_tile/wire_rc.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl $(LAYOUT_SLICE_LEF) \
-	    $(LAYOUT_SLICE_LIB),\
+	    $(LAYOUT_SLICE_LIB) $(LAYOUT_TILE_FLOORPLAN_FILES),\
 	    $(LAYOUT_TILE_RESULTS)/1_synth.odb)
 
 $(LAYOUT_TILE_STAMPS)/grid.sha: layout-always
