@@ -782,12 +782,12 @@ does against the top's 2.16-um M5 supply straps (0.54 um on that pitch, x = 283.
 nearer a strap the register files' west pins could not be routed clean.
 
 Every pin keeps its side, its layer and its order along that side, against release 1.2's tile and
-release 1.0's slice. Positions follow from the new edges by the same rules as before: a bus is
-spread evenly over its span and each pin placed on the nearest free track. The pass-through bus
-spreads over the core width on M7 (1.202 um a bit, 1.241 um in C0), the ``ch_*`` pins over the slice
-row's height on M6, the AHB pins over the first 80 um of the north edge, and each slice's chain
-ports over that slice's foot. Inside the slice the north pins spread east of the macro column and
-the ``con_*`` pins over the core's width.
+release 1.0's slice, so the pin map changes only by position. Each signal pin stands at its
+reference position along its side scaled by the ratio of the edge lengths (0.9692 along the tile's
+north and south edges and 0.9667 along its east and west edges; 0.9580 and 0.9773 in the slice),
+on the nearest free track of its layer. Spreading each bus over its own span, as the released
+levels do, would interleave the pass-through bus, the scan ports and the slices' chain ports in
+another order on the south edge, and ``con_data`` and the scan ports on the slice's.
 
 What stays as in C0: the function, the ports and their budgets, the constraints of both modes, the
 clock gates and the clock tree's structure and limits, the spare plan's types, clocks and counts

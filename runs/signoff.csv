@@ -63,19 +63,19 @@ dpd_slice_c0,wire_length_um,154418
 dpd_slice_d0,bench_cycles,19452
 dpd_slice_d0,bench_latency_cycles,34
 dpd_slice_d0,bench_samples_per_cycle,2
-dpd_slice_d0,cell_area_um2,4101.03
-dpd_slice_d0,cell_power_mw,11.9855
+dpd_slice_d0,cell_area_um2,4074.88
+dpd_slice_d0,cell_power_mw,11.8772
 dpd_slice_d0,core_area_um2,10469.6
 dpd_slice_d0,die_area_um2,10994
 dpd_slice_d0,excepted_endpoints,0
 dpd_slice_d0,exceptions,2
-dpd_slice_d0,hold_slack_ns,0.011428
+dpd_slice_d0,hold_slack_ns,0.01363
 dpd_slice_d0,period_ns,0.8889
-dpd_slice_d0,power_mw,18.7465
-dpd_slice_d0,setup_slack_ns,0.020962
+dpd_slice_d0,power_mw,18.6381
+dpd_slice_d0,setup_slack_ns,0.01812
 dpd_slice_d0,synth_cells,23822
-dpd_slice_d0,timed_endpoints,15392
-dpd_slice_d0,wire_length_um,153766
+dpd_slice_d0,timed_endpoints,15394
+dpd_slice_d0,wire_length_um,153900
 dpd_tile,bench_cycles,19452
 dpd_tile,bench_latency_cycles,34
 dpd_tile,bench_samples_per_cycle,2
@@ -160,20 +160,20 @@ dpd_tile_c0,wire_length_um,320895
 dpd_tile_d0,bench_cycles,19452
 dpd_tile_d0,bench_latency_cycles,34
 dpd_tile_d0,bench_samples_per_cycle,2
-dpd_tile_d0,cell_area_um2,2403.64
-dpd_tile_d0,cell_power_mw,9.67216
+dpd_tile_d0,cell_area_um2,2391.13
+dpd_tile_d0,cell_power_mw,9.68472
 dpd_tile_d0,core_area_um2,59212.3
 dpd_tile_d0,die_area_um2,61393.5
-dpd_tile_d0,excepted_endpoints,2792
+dpd_tile_d0,excepted_endpoints,2788
 dpd_tile_d0,exceptions,20
-dpd_tile_d0,hold_slack_ns,0.003538
+dpd_tile_d0,hold_slack_ns,0.00273
 dpd_tile_d0,max_delays_ns,5.8889
 dpd_tile_d0,period_ns,0.8889
-dpd_tile_d0,power_mw,100.446
-dpd_tile_d0,setup_slack_ns,0.094568
+dpd_tile_d0,power_mw,100.018
+dpd_tile_d0,setup_slack_ns,0.098363
 dpd_tile_d0,synth_cells,8725
 dpd_tile_d0,timed_endpoints,19896
-dpd_tile_d0,wire_length_um,312704
+dpd_tile_d0,wire_length_um,313796
 dpd_tile_eco1,bench_cycles,19452
 dpd_tile_eco1,bench_latency_cycles,34
 dpd_tile_eco1,bench_samples_per_cycle,2

@@ -156,7 +156,7 @@ load_ff = 4
 # Each slice draws its own workload power (run case=workload, TT, its two macros included) at its supply pins,
 # so the tile's drop analysis carries the whole load of the mesh. The figure is D0's slice sign-off power.
 [power]
-macro_mw.dpd_slice = 18.75
+macro_mw.dpd_slice = 18.64
 
 # STRUCTURE
 [[allow]]

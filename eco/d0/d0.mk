@@ -55,6 +55,9 @@ D0_SIZES_FILES := signoff/$(D0_SLICE).limits.toml signoff/$(D0_TILE).limits.toml
 D0_SIZES_OPTIONS := --search --channel $(D0_CHANNEL) --slice-spares $(D0_SLICE_SPARES) \
     --tile-spares $(D0_TILE_SPARES) --slice-limits signoff/$(D0_SLICE).limits.toml \
     --tile-limits signoff/$(D0_TILE).limits.toml
+# Each level's pins keep the pin map of release 1.0's slice and release 1.2's tile, scaled to D0's edges.
+D0_SLICE_PIN_FILES := flow/$(D0_SLICE)/floorplan.tcl flow/scripts/scaled_pins.tcl tests/cases/pins/dpd_slice_1_0.pins
+D0_TILE_PIN_FILES := flow/$(D0_TILE)/floorplan.tcl flow/scripts/scaled_pins.tcl tests/cases/pins/dpd_tile_1_2.pins
 D0_SLICE_PLAN := flow/$(D0_SLICE)/spares.txt
 D0_TILE_PLAN := flow/$(D0_TILE)/spares.txt
 
@@ -65,6 +68,7 @@ D0_VARIABLES = SLICE_DESIGN=designs/$(D0_SLICE).json SLICE_SYNTH_DIR=$(D0_SLICE_
     LAYOUT_SIZES=$(D0_SIZES) LAYOUT_SIZES_OPTIONS='$(D0_SIZES_OPTIONS)' LAYOUT_SIZES_FILES='$(D0_SIZES_FILES)' \
     LAYOUT_SLICE_HOME=$(D0_SLICE_HOME)/layout LAYOUT_TILE_HOME=$(D0_TILE_HOME)/layout \
     LAYOUT_CONFIG_dpd_slice=flow/$(D0_SLICE)/config.mk LAYOUT_CONFIG_dpd_tile=flow/$(D0_TILE)/config.mk \
+    LAYOUT_SLICE_FLOORPLAN_FILES='$(D0_SLICE_PIN_FILES)' LAYOUT_TILE_FLOORPLAN_FILES='$(D0_TILE_PIN_FILES)' \
     LAYOUT_SLICE_GRID_FILES='$(B0_SPARE_FILES) $(D0_SLICE_PLAN)' LAYOUT_SLICE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl' \
     LAYOUT_TILE_GRID_FILES='$(B0_SPARE_FILES) $(D0_TILE_PLAN)' LAYOUT_TILE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl flow/dpd_tile_c0/cts_prepare.tcl flow/dpd_tile_c0/route_prepare.tcl flow/dpd_tile_d0/cts_fabric.tcl tools/layout_repair.tcl'
 D0_MAKE = $(MAKE) --no-print-directory $(D0_VARIABLES)
@@ -230,7 +234,7 @@ d0-pin-compare: d0-source
 	    layout-tile-views
 	status=0; \
 	$(PIN_COMPARE) order $(PINS_TABLE) $(D0_HANDOFF_WORK)/dpd_tile/views/dpd_tile.lef || status=1; \
-	$(PIN_COMPARE) order $(LAYOUT_SLICE_LEF) $(D0_SLICE_LEF) || status=1; \
+	$(PIN_COMPARE) order tests/cases/pins/dpd_slice_1_0.pins $(D0_SLICE_LEF) || status=1; \
 	exit $$status
 
 # SIGN-OFF OF D0

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] .. scripts tile_floorplan.tcl]
+source [file join [file dirname [info script]] .. scripts scaled_pins.tcl]
