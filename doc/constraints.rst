@@ -373,9 +373,8 @@ since in shift mode the gated registers run on the gates' own clocks and clk_dsp
 the scan inputs are timed, is then taken over the ungated registers alone.
 
 Revision D0 has C0's gates and takes C0's constraints and flow settings unchanged. Its tile holds
-1,199 hold buffers, 4.28% of 2,403.6 um2 of cells (run 23): crossing 942 (3.40%), macro 87
-(0.30%), scan 122 (0.41%) and remainder 48 (0.17%). The slice holds 775, 1.62% of its cells, of
-which 169 stand between the shadow words and the active copies behind their gates.
+844 hold buffers, 2.96% of 2,391.1 um2 of cells (run 23): crossing 587, macro 159, scan 77 and
+remainder 21. The slice holds 557, 1.11% of its cells.
 
 Checks
 ------

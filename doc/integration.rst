@@ -328,9 +328,11 @@ D0, since the outline and most pin positions change.
 Pins
 ~~~~
 
-The pin positions follow from D0's edges by the rules of the specification (section Revision D0: area
-recovery): a bus is spread evenly over its span and each pin placed on the nearest free track. D0's
-hand-off LEF is the pin table, and the spans below are read from it. Pins on the east and west edges
+The pin positions follow from D0's edges by the rule of the specification (section Revision D0: area
+recovery): each signal pin stands at its release 1.2 position along its edge scaled by the ratio of
+the edge lengths (0.9692 north and south, 0.9667 east and west), on the nearest free track, so the
+pins keep their order along every edge. D0's hand-off LEF is the pin table, and the spans below are
+read from it. Pins on the east and west edges
 are on M6, those on the north and south edges on M7.
 
 .. list-table:: Signal pins of D0's tile (hand-off LEF, run 24)
@@ -346,60 +348,60 @@ are on M6, those on the north and south edges on M7.
      - west
      - M6
      - 49
-     - y 6.224 to 188.176
-     - 3.78 to 3.84
+     - y 6.096 to 186.064
+     - 3.71 to 3.78
    * - ``obs_data``, ``obs_valid``, ``clk_obs``, ``rst_obs_n``
      - east
      - M6
      - 27
-     - y 5.072 to 43.600
-     - 1.47 to 1.54
+     - y 4.880 to 42.128
+     - 1.41 to 1.54
    * - ``dac_data``, ``dac_valid``, ``clk_dac``, ``rst_dac_n``
      - east
      - M6
      - 195
-     - y 44.688 to 193.488
-     - 0.70 to 0.77
+     - y 43.280 to 193.552
+     - 0.70 to 0.83
    * - ``rx_in``
      - north
      - M7
      - 257
-     - x 2.768 to 310.416
-     - 1.15 to 1.22
+     - x 2.704 to 310.480
+     - 1.15 to 1.28
    * - ``ahb_*``, ``clk_fab``, ``rst_fab_n``
      - north
      - M7
      - 92
-     - x 2.576 to 81.744
-     - 0.77 to 0.96
+     - x 2.512 to 79.248
+     - 0.70 to 1.02
    * - ``rx_out``
      - south
      - M7
      - 257
-     - x 2.768 to 310.416
+     - x 2.704 to 310.480
      - 1.09 to 1.28
    * - ``clk_dsp``, ``rst_dsp_n``, ``scan_en``, ``scan_mode``
      - south
      - M7
      - 4
-     - x 156.624, 158.608, 160.592, 162.576
-     - 1.98
+     - x 156.560, 158.544, 160.464, 162.448
+     - 1.92 to 1.98
    * - ``scan_in``, ``scan_out`` 0 to 23 (top chains)
      - south
      - M7
      - 48
-     - x 5.392 to 307.792
-     - 6.34 to 6.53
+     - x 5.264 to 307.856
+     - 6.34 to 6.59
    * - ``scan_in``, ``scan_out`` 24+16s to 39+16s (slice s)
      - south
      - M7
      - 32 a slice
-     - under slice s (x 7.824 to 65.168 for slice 0)
-     - 1.73 to 1.92
+     - under slice s (x 7.632 to 65.616 for slice 0)
+     - 1.73 to 1.98
 
-The observation pins keep C0's positions, and the AHB pins the same span. As in C0, ``rx_out[128]``
-lies one M7 track (0.064 um) east of ``rx_in[128]``, because ``clk_dsp`` holds that track, and every
-other ``rx_out`` bit leaves at the x where its ``rx_in`` bit enters.
+Eight ``rx_out`` bits leave one M7 track (0.064 um) from the x where their ``rx_in`` bits enter, bit
+2 to the west and bits 15, 91, 128, 133, 189, 206 and 211 to the east, because another pin of the
+south edge holds that track. Every other bit leaves at the x where it enters.
 
 Views and port timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -409,25 +411,24 @@ Views and port timing
 levels, run 24). They are written as C0's are, with sign-off's extraction in the views and the SPEF,
 and with the reference arrivals of D0's own sign-off runs in the SDCs. ``make d0-liberty-ports``
 compares every pin with sign-off and the routed levels: 16,176 pin checks, PASS, largest optimistic
-+4.6 ps (``scan_out[42]`` hold at SS, an output, which takes no margin), largest pessimistic -17.1 ps
-(``rx_in[201]`` setup at SS).
++4.7 ps (``rx_in[151]`` hold at TT), largest pessimistic -31.7 ps (``rst_obs_n`` setup in shift mode
+at SS, the reset arcs' margin).
 
-Six tile inputs have long nets from the pin to their first cell, which the views carry as 21.8 to
-31.5 fF of pin capacitance (about 9 fF at the other ``rx_in`` pins): ``rx_in[11]``, ``rx_in[201]``,
-``rx_in[203]``, ``rx_in[205]``, ``rx_in[254]`` and ``obs_valid``. The views make their path up to
-13.6 ps slower than the routed tile in the hold check and 17.1 ps in the setup check. Their hold arcs
-carry margins of 5 to 11 ps, sixteen other ``rx_in`` pins and the tile's ``scan_en`` 3 ps, and the
-slice's ``scan_en`` 7 ps. No hold arc is then more than 2.8 ps optimistic. The setup arcs of the six
-pins stay pessimistic by up to 17.1 ps, so the chip gives up that much setup margin there when it
-times them with the views. C0's margins at ``ch_*`` and ``scan_in`` are not needed in D0. The reset
-arcs are pessimistic by up to 13.5 ps (``rst_obs_n`` in shift mode at SS).
+Seven tile inputs have long nets from the pin to their first cell, which the views carry as pin
+capacitance: ``rx_in[11]``, ``rx_in[201]``, ``rx_in[203]``, ``rx_in[205]``, ``rx_in[254]``,
+``rx_in[255]`` and ``obs_valid``. The views make their hold paths faster than the routed tile's, by
+up to 11 ps, and their setup paths slower. Their hold arcs carry margins of 5 to 8 ps, sixteen other
+``rx_in`` pins and the tile's ``scan_en`` 3 ps, and the slice's ``scan_en`` 7 ps, so that no hold
+arc is more than 5 ps optimistic. The setup arcs of those inputs stay pessimistic by up to 19 ps, so
+the chip gives up that much setup margin there when it times them with the views. C0's margins at
+``ch_*`` and ``scan_in`` are not needed in D0.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-D0's sign-off (run 23) gives setup slack of +21.0 ps in the slice and +94.6 ps at the top at SS, hold
-slack of +11.4 ps and +3.5 ps (the top's at FF, into a transmit capture memory), and a static IR drop
-of 0.09% in the slice and 1.24% at the top, 1.33% of the 3%. Both levels meet D0's goals, which hold
+D0's sign-off (run 23) gives setup slack of +18.1 ps in the slice and +98.4 ps at the top at SS, hold
+slack of +13.6 ps and +2.7 ps (the top's at FF, between two gated groups of the capture control), and
+a static IR drop of 0.09% in the slice and 1.23% at the top, 1.32% of the 3%. Both levels meet D0's goals, which hold
 C0's power goals.
 
 .. list-table:: Workload power at TT (sign-off, estimates)
@@ -438,13 +439,13 @@ C0's power goals.
      - D0
    * - Slice
      - 19.15 mW
-     - 18.75 mW
+     - 18.64 mW
    * - Tile, slices included
      - 102.46 mW
-     - 100.45 mW
+     - 100.02 mW
    * - Tile cells alone
      - 10.08 mW
-     - 9.67 mW
+     - 9.68 mW
 
 At SS, TT and FF the D0 tile draws 93.4, 100.4 and 117.7 mW in the workload, and a slice 17.4, 18.7
 and 22.3 mW (``make d0-power-corners``, run 24; C0: 93.4, 102.1 and 120.1 mW). At TT the run is within
@@ -457,7 +458,7 @@ Run 24 laid out two D0 tiles as in section Two tiles, from D0's hand-off LEF, wi
 least 40 um. The pitch snaps to 236.032 um with both tiles in R0 (channel 40.012 um) and to
 236.052 um with the south tile in MX (channel 40.032 um). Both placements routed without global-route
 overflow or detailed-route violations, with all 1,057 signal pins of each tile joined and on their
-tracks. The busiest cross-section of the channel used 186 of 834 M4 tracks and 105 of 625 M6 tracks
+tracks. The busiest cross-section of the channel used 188 of 834 M4 tracks and 109 of 625 M6 tracks
 (R0/R0). The pitch is no multiple of the 5.4-um M6 strap pitch, so a chip grid takes each tile's own
 M6 phase beside it, as for release 1.2. The pair was not timed, and its layout was not run through
 DRC or LVS.

@@ -259,8 +259,12 @@ level; its release run, which makes it release 1.6, has not been run.
 - Run 23 built D0, laid the tile out four times to correct the search's keep-out count and the
   capture column's place, and signed off both levels (SIGNOFF PASS, recorded with ``--record`` on
   the two levels alone).
+- Run 25 ran ``make signoff`` on all twelve levels from a clean checkout (every level SIGNOFF PASS
+  with its record check) and found D0's pin order broken on the south edges. D0's pins now keep the
+  reference pin maps scaled to its edges, and both levels were laid out, signed off and recorded
+  again (run 23, fifth layout).
 
-.. list-table:: Revision D0 (run 23)
+.. list-table:: Revision D0 (run 23, fifth layout)
    :header-rows: 1
 
    * - Target
@@ -273,20 +277,20 @@ level; its release run, which makes it release 1.6, has not been run.
      - 61,393.5 um2 (313.2 x 196.02 um)
    * - Setup slack, SS
      - at least 0
-     - +21.0 ps
-     - +94.6 ps; flat +14.8 ps
+     - +18.1 ps
+     - +98.4 ps; flat +12.3 ps
    * - Hold slack, every corner and mode
      - at least 0
-     - +11.4 ps
-     - +3.5 ps (FF); flat +4.1 ps (FF, shift)
+     - +13.6 ps
+     - +2.7 ps (FF); flat +3.0 ps (FF)
    * - Insertion delay; skew
      - 350 and 595 ps; 80 and 100 ps
-     - 247.0 ps; 27.3 ps
-     - 387.5 ps; 53.0 ps
+     - 239.8 ps; 34.3 ps
+     - 377.4 ps; 61.3 ps
    * - Hold buffers, share of cell area
      - under 8% slice, at most 7.0% top
-     - 1.62%: crossing 0.38, macro 0.76, scan 0.18, remainder 0.30
-     - 4.28%: crossing 3.40, macro 0.30, scan 0.41, remainder 0.17
+     - 1.11%: 557 buffers (crossing 133, macro 313, scan 104, remainder 7)
+     - 2.96%: 844 buffers (crossing 587, macro 159, scan 77, remainder 21)
    * - Starting utilization
      - 58% slice, 52% top, within one point
      - 58.76%
@@ -294,19 +298,19 @@ level; its release run, which makes it release 1.6, has not been run.
    * - Static IR drop
      - 1% slice, 2% top
      - 0.09%
-     - 1.24%
+     - 1.23%
    * - Workload power, TT (D0's goal)
      - 20.94 and 125.86 mW
-     - 18.75 mW
-     - 100.45 mW
+     - 18.64 mW
+     - 100.02 mW
    * - Cell power, TT (recorded)
      - none
-     - 11.99 mW
-     - 9.67 mW
+     - 11.88 mW
+     - 9.68 mW
    * - Cell area (D0's goal)
      - 4,253.0 and 2,412.7 um2
-     - 4,101.0 um2
-     - 2,403.6 um2
+     - 4,074.9 um2
+     - 2,391.1 um2
 
 Every power figure is an estimate, as for C0, since the memories have typical-only views.
 

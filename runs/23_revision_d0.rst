@@ -6,9 +6,10 @@ derived from D0's own netlists (Fennec-DPD specification, section Revision D0: a
 RTL is C0's copy with the patch of ``eco/d0/`` (``make d0-source``), synthesized with more effort
 and an area goal, and sized by the floorplan script's outline search with 9.936-um channels and
 B0's spare areas. The measures and their trial syntheses are in run 22. The slice was signed off
-as first laid out. The tile took four layouts, about three minutes each, two of them to correct the
-outline search. Both first passing sign-offs were recorded with ``--record`` on the two levels
-alone.
+as first laid out and the tile on its fourth layout; both were recorded with ``--record`` on the two
+levels alone. Run 25 then found D0's pin order broken, and both levels were laid out a last time
+with the reference pin maps scaled to D0's edges, signed off again and recorded again. The figures
+below are those of that last layout.
 
 Bench, equivalence and checks on the RTL
 ----------------------------------------
@@ -57,11 +58,18 @@ Layouts of the tile
        it worse and was taken back.
    * - 4
      - 313.2 x 196.02
-     - routed with no violation
+     - routed with no violation, signed off
      - The search places the column at 0.54 um on the strap pitch, as in the released tile
        (x = 283.5 um). The spare plan was placed again for the moved column.
+   * - 5
+     - 313.2 x 196.02
+     - routed with no violation, signed off
+     - The pin order comparison, first run in run 25, failed on 160 tile pins and 2 slice pins:
+       spread over spans of their own, the buses of the south edges interleaved in another order.
+       Each signal pin now stands at its reference position scaled by the edge ratio (release
+       1.2's tile, release 1.0's slice), and both comparisons pass (1,059 and 297 pins).
 
-The slice (59.184 x 185.76 um) routed clean on its first layout. Global route of the final tile
+The slice (59.184 x 185.76 um) routed clean on its first layout and again with the scaled pins. Global route of the final tile
 ended with 143 congested gcells (M4 72, M6 31, M2 25, M7 15), all cleared by the detailed router.
 
 Sign-off
@@ -72,13 +80,14 @@ Both levels give SIGNOFF PASS, recorded in ``runs/signoff.csv``::
     SIGNOFF PASS dpd_slice_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dpd_tile_d0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The sign-offs took 9 min (slice) and 13 min (tile) at ``-j 8``. The project's checks (``make
+The sign-offs took 9 min (slice) and 13 to 16 min (tile) at ``-j 8``. The project's checks (``make
 d0-checks``) pass on both levels: targets, flat timing in both modes at SS, TT and FF, scan shift
 through every chain, the four-state reset and gate checks, the clock plan, and the floorplan and
-spare checks. D0's pins keep their sides, order and layers against release 1.2's tile and release
-1.0's slice (``make d0-pin-compare``).
+spare checks. On the last layout D0's pins keep their sides, order and layers against release 1.2's
+tile and release 1.0's slice (``make d0-pin-compare``: ``pin order: PASS, 1059 pins`` and ``297
+pins``).
 
-.. list-table:: C0 (run 21) against D0 (run 23)
+.. list-table:: C0 (run 21) against D0 (run 23, last layout)
    :header-rows: 1
 
    * - Figure
@@ -118,19 +127,19 @@ spare checks. D0's pins keep their sides, order and layers against release 1.2's
      - +288.0
    * - Sizing, repair, port buffers
      - +133.0
-     - +120.4
+     - +118.5
      - +203.8
-     - +195.0
+     - +205.2
    * - Hold buffers
      - +47.2
-     - +66.3
+     - +45.4
      - +96.0
-     - +102.8
+     - +70.7
    * - Clock tree, lockup latches, scan trees
      - +109.5
-     - +105.7
+     - +102.3
      - +185.9
-     - +178.9
+     - +188.3
    * - Spares
      - +41.6
      - +41.6
@@ -138,95 +147,91 @@ spare checks. D0's pins keep their sides, order and layers against release 1.2's
      - +34.4
    * - Cell area (sign-off), goal
      - 4,253.0
-     - 4,101.0, at most 4,253.0
+     - 4,074.9, at most 4,253.0
      - 2,412.7
-     - 2,403.6, at most 2,412.7
+     - 2,391.1, at most 2,412.7
    * - Workload power at TT (mW), goal
      - 19.15
-     - 18.75, at most 20.94
+     - 18.64, at most 20.94
      - 102.46
-     - 100.45, at most 125.86
+     - 100.02, at most 125.86
    * - Cell power (mW)
      - 12.39
-     - 11.99
+     - 11.88
      - 10.08
-     - 9.67
+     - 9.68
    * - Hold buffers: crossing, macro, scan, remainder
      - 185, 269, 114, 10
-     - 173, 334, 99, 169
+     - 133, 313, 104, 7
      - 919, 115, 83, 21
-     - 942, 87, 122, 48
+     - 587, 159, 77, 21
    * - Hold-buffer share (limit)
      - 1.11% (under 8%)
-     - 1.62%
+     - 1.11%
      - 3.98% (7.0%)
-     - 4.28%
+     - 2.96%
    * - Setup slack at SS (sign-off)
      - +22.7 ps
-     - +21.0 ps
+     - +18.1 ps
      - +108.9 ps
-     - +94.6 ps
+     - +98.4 ps
    * - Hold slack (sign-off, worst corner)
      - +12.9 ps
-     - +11.4 ps
+     - +13.6 ps
      - +7.3 ps
-     - +3.5 ps (FF)
+     - +2.7 ps (FF)
    * - Flat hold at FF, func / shift
      -
      -
      - +4.0 / +8.5 ps
-     - +5.2 / +4.1 ps
+     - +3.0 / +3.1 ps
    * - Skew (limit)
      - 26.6 ps (80)
-     - 27.3 ps
+     - 34.3 ps
      - 55.7 ps top to slices (100)
-     - 53.0 ps
+     - 61.3 ps
    * - Insertion delay (limit)
      - 240.5 ps (350)
-     - 247.0 ps
+     - 239.8 ps
      - 393.3 ps (595)
-     - 387.5 ps
+     - 377.4 ps
    * - Static IR drop (limit)
      - 0.10% (1%)
      - 0.09%
      - 0.94% (2%)
-     - 1.24%
+     - 1.23%
    * - SLVT share (limit 32%)
      - 19.3%
-     - 29.0%
+     - 26.9%
      - 3.7%
-     - 3.6%
+     - 4.8%
 
 The flow's additions are read by ``make area-breakdown AREA_REVISION=d0`` as in run 22 (sizing,
 repair and port buffers with rebuilt logic and split ties). The slice's SLVT share rose from 19.3%
-to 29.0% of its cells under the area goal, within the specification's 32%. Power figures rest on
+to 26.9% of its cells under the area goal, within the specification's 32%. Power figures rest on
 the typical-only SRAM views and are estimates; macro power is 6.76 mW a slice, as in C0. The
-tile's macro figure, 90.77 mW, holds its six macros and the four slices at the slice's sign-off
-power. The slice's workload power fell by 0.40 mW, all of it in cells (154 fewer
-flops in the coupling unit, 44 in the beamformer and 32 in the basis unit). The tile's IR drop rose
+tile's macro figure holds its six macros and the four slices at the slice's sign-off power. The
+slice's workload power fell by 0.51 mW, all of it in cells (154 fewer flops in the coupling unit, 44
+in the beamformer and 32 in the basis unit). The tile's IR drop rose
 with the smaller mesh over the same load and stays within the top's 2% share.
 
 Slack by unit
 ~~~~~~~~~~~~~
 
-With sign-off's extraction at SS, the slice's worst paths through each unit are: basis 21.0 ps,
-corrector 22.4, beamformer 23.8, envelope 23.8, precoder 26.9, coupling 33.6 and store 72.4 ps. The
-coupling unit gained 3.4 ps against C0, and the basis unit, whose register change sits off its
-paths, lost 2.7 ps to the placement of the denser outline.
+With sign-off's extraction at SS, the slice's worst paths through each unit are: corrector 18.1 ps,
+envelope 21.9, coupling 23.4, precoder 25.9, basis 27.6, beamformer 30.5 and store 85.4 ps. The
+corrector, which D0 did not change, lost 4.6 ps against C0 to the placement of the denser outline.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-* **Crossing** (942 at the top, 442 of them shift mode alone): clk_fab and clk_dsp in shift mode,
-  where one test clock drives both trees, and the port registers against the budgets' mean
-  arrival, as in C0.
-* **Macro** (334 in the slice, 87 at the top): the memories' 50-ps input hold in their views plus
+* **Crossing** (587 at the top, 133 in the slice): clk_fab and clk_dsp in shift mode, where one test
+  clock drives both trees, and the port registers against the budgets' mean arrival, as in C0.
+* **Macro** (313 in the slice, 159 at the top): the memories' 50-ps input hold in their views plus
   10 ps of uncertainty, on the paths from the registers that launch into each gated memory.
 * **Scan**: the chains' SI pins between neighbouring flops on different branches.
-* **Remainder** (169 in the slice, 10 in C0): copies from the shadow words into the active copies of
-  the beamformer, coupling unit and precoder, each between two gated branches (the shadow word's
-  and the active copy's gate), which the denser slice tree balanced with more spread at FF. They
-  are 12.3 um2 (0.30% of the slice's cells).
+* **Remainder** (7 in the slice, 21 at the top): short paths inside one domain between branches
+  behind different gates, as in C0.
 
 Thinnest hold
 ~~~~~~~~~~~~~
@@ -234,12 +239,13 @@ Thinnest hold
 C0's tile reached +4.0 ps of flat hold at FF in func mode on ``u_summer/word[157]`` to
 ``scan_out[9]``: the last flop of top chain 9 drives the port through one output buffer (69 ps of
 path), and the port's 30-ps hold budget counts from the mean clk_dsp arrival (211.9 ps), 29 ps
-after the flop's own clock (182.8 ps). In D0 that path is no longer among the worst, and the
-thinnest flat hold is +4.1 ps in shift mode at FF on ``u_passthrough/south_stage[16]`` to
-``rx_out[16]``, of the same cause: the south pass-through flop is clocked 23.5 ps before the mean
-(187.2 against 210.6 ps) and its path is 61 ps long. In func mode at FF D0 has +5.2 ps, on the
-transmit capture's write data into ``u_tx_capture/u_ram_1`` (macro input hold, an estimate). Sign-off's
-own worst hold on the tile is that macro path at +3.5 ps. No hold target is missed.
+after the flop's own clock (182.8 ps). D0 is thinner. Its flat hold at FF is +3.0 ps in func mode
+on ``u_passthrough/south_stage[45]`` to ``rx_out[45]``, of the same cause: the south pass-through
+flop is clocked 20.1 ps before the mean (179.4 against 199.5 ps). In shift mode it is +3.1 ps, on
+``u_control/u_registers/capture_delay[14]`` to ``u_obs_capture/delay[14]``: the capture flop,
+behind ``u_obs_capture/u_gate_delay``, is clocked 29.7 ps after the launch flop behind
+``u_gate_capture_control`` (201.6 against 171.8 ps), and the path is a flop and an inverter (49 ps).
+Sign-off's own worst hold on the tile is that path at +2.7 ps, in both modes at FF. No hold target is missed, and no buffer was added by hand.
 
 Not run here: the hand-off views, the port comparison, workload power at SS and FF and the two-tile
 trial of D0 (run 24), and the release pass of all twelve levels.

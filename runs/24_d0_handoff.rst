@@ -3,7 +3,8 @@ Run 24: hand-off views, port comparison, power and two-tile trial of D0
 
 Run 24 wrote D0's hand-off views from the signed-off layouts of run 23 and checked them as C0's
 were in run 21: ``make d0-handoff``, ``d0-liberty-ports``, ``d0-power-corners`` and ``d0-pair``,
-each alone, with at most 4 threads beside other work.
+each alone, beside other work. It ran first on the fourth layout and again on the fifth, and the
+figures are those of the fifth.
 
 Views
 -----
@@ -16,56 +17,22 @@ keeps its side, layer and order against release 1.2's tile (``make d0-pin-compar
 Port comparison
 ---------------
 
-The first comparison, with C0's hold margins, failed on 54 pin checks. With the margins taken off,
-the hold arcs of 23 tile inputs and of the slice's ``scan_en`` were more than 4 ps optimistic:
+The first comparison, with C0's hold margins, failed on 54 pin checks: the hold arcs of tile inputs
+with long nets from the pin to their first cell, which the views carry as pin capacitance, came out
+optimistic, by up to 13.6 ps, and some inputs by 4 to 6 ps because the views are timed with no
+driver on the clock pins (a trial session with the driver taken off moved those slacks by 3.4 ps).
+The slice's ``scan_en`` arc was 9.2 ps optimistic at SS. Margins set pin by pin then passed it.
 
-- Six tile inputs have long nets from the pin to their first cell (21.8 to 31.5 fF in the views,
-  about 9 fF at the other ``rx_in`` pins). Their hold arcs were up to 13.6 ps optimistic
-  (``rx_in[201]`` at SS) and their setup arcs up to 17.1 ps pessimistic.
-- Sixteen more ``rx_in`` pins were 4.1 to 5.8 ps optimistic and the tile's ``scan_en`` 4.9 ps,
-  because the views are timed with no driver on the clock pins. A trial session with the driver
-  taken off moved these slacks by 3.4 ps.
-- The slice's ``scan_en`` arc was 9.2 ps optimistic at SS.
+After run 25 the pins were placed again (run 23, fifth layout), and the views were written again.
+With the old margins the comparison failed on 27 pin checks: ``rx_in[255]`` now has a long net (hold
+9.5 ps optimistic at SS), three margined pins came out pessimistic by up to 7.1 ps, and the reset
+arcs of ``rst_obs_n`` in shift mode were 31.7 ps pessimistic. D0's margins
+(``D0_HANDOFF_TILE_HOLD_MARGINS``) are now 8 ps on ``rx_in[255]`` and ``rx_in[254]``, 6 ps on
+``rx_in[201]``, ``rx_in[203]``, ``rx_in[11]`` and ``obs_valid``, 5 ps on ``rx_in[205]``, 3 ps on
+sixteen more ``rx_in`` pins and on ``scan_en``, and 7 ps on the slice's ``scan_en``. The pessimistic
+differences have D0's own reasons in ``scripts/release_reasons_d0.toml``. The comparison passes::
 
-D0's margins are set pin by pin (``D0_HANDOFF_TILE_HOLD_MARGINS``): 11 ps on ``rx_in[201]`` and
-``rx_in[203]``, 9 on ``rx_in[11]``, 8 on ``rx_in[254]``, 6 on ``obs_valid``, 5 on ``rx_in[205]``,
-3 on the sixteen other pins and on ``scan_en``, and 7 ps on the slice's ``scan_en``. C0's margins on
-``ch_*`` and ``scan_in*`` are not needed. The pessimistic differences have D0's own reasons in
-``scripts/release_reasons_d0.toml``. The comparison then passes::
-
-    liberty ports: PASS: 16176 pin checks, largest optimistic +4.6 ps (dpd_tile shift SS scan_out[42] hold against the routed level, within the limit), largest pessimistic -17.1 ps (dpd_tile shift SS rx_in[201] setup against the routed level, long input net) (36 sessions, 189 s)
-
-.. list-table:: Largest optimistic difference (ps) by level, mode and corner
-   :header-rows: 1
-
-   * - Level, mode
-     - SS
-     - TT
-     - FF
-   * - slice func
-     - +0.3
-     - +0.1
-     - +0.1
-   * - slice shift
-     - +0.2
-     - +0.1
-     - +0.1
-   * - slice, ``scan_en`` free
-     - +2.2
-     - +0.6
-     - none
-   * - tile func
-     - +4.6
-     - +3.6
-     - +3.3
-   * - tile shift
-     - +4.6
-     - +3.5
-     - +3.3
-   * - tile, ``scan_en`` free
-     - +1.9
-     - +1.8
-     - +1.6
+    liberty ports: PASS: 16176 pin checks, largest optimistic +4.7 ps (dpd_tile func TT rx_in[151] hold against the sign-off report, within the limit), largest pessimistic -31.7 ps (dpd_tile shift SS rst_obs_n setup against the routed level, reset margin) (36 sessions, 237 s)
 
 Power
 -----

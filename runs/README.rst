@@ -368,13 +368,14 @@ a macro is an estimate.
      - ``22_area_breakdown.rst``
    * - 23
      - dpd_slice_d0, dpd_tile_d0
-     - routed, SIGNOFF PASS on both (recorded), project checks passing; four tile layouts
-     - slice +21.0, tile +94.6
+     - routed, SIGNOFF PASS on both (recorded), project checks passing; five tile layouts, the
+       last with the scaled pin maps after run 25
+     - slice +18.1, tile +98.4
      - 0
-     - slice +11.4, tile +3.5
-     - tile 143 congested gcells at global route, cleared
+     - slice +13.6, tile +2.7
+     - tile 143 congested gcells at global route (fourth layout), cleared
      - 0 (router); deck clean but for stock rules
-     - slice 4,101.0, top 2,403.6; dies 10,994.0 and 61,393.5 um2
+     - slice 4,074.9, top 2,391.1; dies 10,994.0 and 61,393.5 um2
      - ``23_revision_d0.rst``
    * - 24
      - dpd_slice_d0, dpd_tile_d0
@@ -387,3 +388,14 @@ a macro is an estimate.
      - pair: 0
      - as run 23
      - ``24_d0_handoff.rst``
+   * - 25
+     - all twelve levels
+     - ``make signoff`` from a clean checkout at ``052e402`` (1 h 56 min): SIGNOFF PASS and record
+       check on every level; D0's pin order comparison failed (fixed in run 23's fifth layout)
+     - as runs 12 to 24
+     - 0
+     - as runs 12 to 24
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - as runs 12 to 24
+     - ``25_signoff_rehearsal.rst``
