@@ -447,9 +447,9 @@ C0's power goals.
      - 10.08 mW
      - 9.68 mW
 
-At SS, TT and FF the D0 tile draws 93.4, 100.4 and 117.7 mW in the workload, and a slice 17.4, 18.7
-and 22.3 mW (``make d0-power-corners``, run 24; C0: 93.4, 102.1 and 120.1 mW). At TT the run is within
-0.3% of sign-off for the slice and the tile. Two D0 tiles draw about 201 mW at TT.
+At SS, TT and FF the D0 tile draws 92.8, 99.9 and 117.2 mW in the workload, and a slice 17.3, 18.6
+and 22.2 mW (``make d0-power-corners``, run 24; C0: 93.4, 102.1 and 120.1 mW). At TT the run is within
+0.3% of sign-off for the slice and the tile. Two D0 tiles draw about 200 mW at TT.
 
 Two tiles
 ~~~~~~~~~
@@ -468,7 +468,7 @@ SRAM figures
 
 D0 has C0's memories and gates, so every SRAM figure of D0 is an estimate, as in C0 (section What
 rests on typical-only SRAM views). That holds for the memories' timing at every corner, for the macro
-power, 42.8 mW of the tile's 100.4 mW at TT in the workload, and for the IR drop that carries it.
+power, 42.8 mW of the tile's 99.9 mW at TT in the workload, and for the IR drop that carries it.
 C0's memory saving stays an upper bound for D0 as well.
 
 Outline

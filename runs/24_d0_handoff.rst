@@ -39,9 +39,9 @@ Power
 
 ::
 
-    power corners: PASS: slice 17.4 / 18.7 / 22.3 mW, tile 93.4 / 100.4 / 117.7 mW at SS / TT / FF, estimates (1513 s)
+    power corners: PASS: slice 17.3 / 18.6 / 22.2 mW, tile 92.8 / 99.9 / 117.2 mW at SS / TT / FF, estimates (1723 s)
 
-The TT figures are within 0.3% of sign-off's (18.75 and 100.45 mW). The memories draw 42.8 mW of the
+The TT figures are within 0.3% of sign-off's (18.64 and 100.02 mW). The memories draw 42.8 mW of the
 tile at TT, so every figure is an estimate. C0's were 17.3 / 19.0 / 22.8 and 93.4 / 102.1 /
 120.1 mW (run 21).
 
