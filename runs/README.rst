@@ -379,7 +379,7 @@ a macro is an estimate.
      - ``23_revision_d0.rst``
    * - 24
      - dpd_slice_d0, dpd_tile_d0
-     - hand-off views written and read back, port comparison (16,176 pin checks, +4.6 ps at most),
+     - hand-off views written and read back, port comparison (16,176 pin checks, +4.7 ps at most),
        power at SS, TT and FF, two-tile trial at 236.032 um
      - as run 23
      - n/a
