@@ -292,7 +292,8 @@ Requests that meet
    * - LOAD and a symbol boundary in the same cycle
      - a swap that was due goes first; the load is issued one cycle later
    * - SLICE_ENABLE write and LOAD
-     - the load goes to the slices enabled when the COMMAND write takes effect
+     - the load goes to every slice whose bit is set, or whose disable has not yet taken effect at a
+       boundary, when the COMMAND write takes effect
    * - access to a slice macro (a read or a highest-lane write) and a shadow load of that slice
      - An access whose transfer has completed before the COMMAND write with LOAD starts comes
        first. One whose transfer starts after that COMMAND write has completed reaches the slice

@@ -107,6 +107,7 @@ Basis, once per sample::
     b5 = (sat(rnd(y.I*m4, 11), 16), sat(rnd(y.Q*m4, 11), 16))
 
 A delay line keeps ``b1``, ``b3`` and ``b5`` of the previous ``TAPS-1`` samples of the slice.
+A reset clears the delay line, so the terms of samples before the first one after a reset are zero.
 
 Coupling, for the other beams ``j`` in the order of ``env_in`` (``r`` = 0, 1, 2 for beams
 ``(s+1) mod 4``, ``(s+2) mod 4``, ``(s+3) mod 4``)::
@@ -222,7 +223,8 @@ Loading
 ~~~~~~~
 
 The COMMAND register's LOAD bit asks for a set change. The sequencer then sends ``seq_load`` with
-the slice's NEXT_SET indices to every enabled slice, and remembers that a swap is wanted.
+the slice's NEXT_SET indices to every slice whose bit is set or whose disable has not yet taken
+effect at a boundary, and remembers that a swap is wanted.
 
 - A slice lowers ``seq_ready`` no later than two cycles after ``seq_load`` and raises it when both
   sets are in its shadow. A load completes within 24 clk_dsp cycles, unless a swap is still
@@ -270,7 +272,8 @@ samples down the pipeline:
   the enable).
 - Clearing the bit takes effect at the next symbol boundary: ``seq_enable`` falls beside phase 0 of
   that boundary's sample, and the slice is not live from that sample on. The slice also forgets its
-  shadow, so a later enable needs a new load.
+  shadow, so a later enable needs a new load. A bit set again before that boundary cancels the
+  disable: ``seq_enable`` does not fall and the shadow is kept.
 - The beamformer, the envelope and the delay line keep running on every sample while the gate is
   open, live or not, so a slice that becomes live has a current delay line. While the gate is
   closed the slice's pipeline holds still.
