@@ -743,7 +743,9 @@ Clocks
 
 The slice clocks are gated branches of clk_dsp inside the tile, so the chip sees only the four
 pins. No clock may run faster than its period above, and the minimum reset length was set from
-these periods.
+these periods. clk_obs and clk_fab may run slower than these periods, and clk_obs may stop while no
+capture runs. Each reset is then held for 45 clk_dsp, 22 clk_obs, 15 clk_fab and 11 clk_dac cycles
+as well as 40 ns.
 
 clk_dac must be frequency-locked to clk_dsp at exactly a quarter of its frequency, for example
 divided by four from the same PLL. The converter FIFO absorbs a fixed phase but no lasting frequency
@@ -1391,6 +1393,8 @@ Open items
   comparison time the tile from its own pins.
 - Dynamic IR drop and electromigration were not analysed. The kit gives no current-density rules,
   so there is nothing to check electromigration against.
+- Crosstalk was not analysed. The router's noise repair is off at the tile, and every timing
+  figure is without coupling.
 - The two-tile trial was routed but not timed, and its layout was not run through DRC or LVS. A
   tile in MX was routed in the trial and has not been signed off.
 - Every SRAM figure rests on typical-only views, and C0's power saving at the memories is an upper

@@ -189,9 +189,10 @@ Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero and 
      - STATUS
      - RO
      - 0
-     - 3:0 slice ready, 4 swap wanted, 8 capture busy, 9 transmit capture done, 10 observation
-       capture done, 11 first ``ch_sync`` seen, 19:16 FIFO level at the last trigger, 27:24 slice
-       clock gate open
+     - 3:0 slice counted ready for a swap (a load since its last enable has completed and its
+       ``seq_ready`` is high), 4 swap wanted, 8 capture busy, 9 transmit capture done,
+       10 observation capture done, 11 first ``ch_sync`` seen, 19:16 FIFO level at the last
+       trigger, 27:24 slice clock gate open
    * - 0x0024
      - FLAGS
      - RW1C
@@ -218,8 +219,8 @@ Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero and 
      - OUT_STAMP
      - RO
      - 0
-     - CYCLE_COUNT in the cycle in which the word of that ``ch_sync``'s sample was written to the
-       FIFO
+     - CYCLE_COUNT in the cycle in which the word of that ``ch_sync``'s sample was presented to
+       the FIFO (T+34), whether or not the FIFO takes it
    * - 0x0038
      - CYCLE_COUNT
      - RO
@@ -228,12 +229,12 @@ Offsets are byte addresses on ``ahb_haddr``. Fields not listed read as zero and 
    * - 0x2000 + 0x800s + 8w + 4l
      - CONFIG_s
      - RW
-     - undefined
+     - undefined at power-up, kept across every reset
      - lane l (0, 1) of word w (0 to 255) of slice s's configuration memory
    * - 0x4000 + 0x1000s + 16w + 4l
      - COEF_s
      - RW
-     - undefined
+     - undefined at power-up, kept across every reset
      - lane l (0 to 3) of word w of slice s's coefficient memory
    * - 0x8000 + 4k
      - TX_CAPTURE
@@ -305,7 +306,8 @@ Requests that meet
      - the lane buffer is shared by all words of a macro: lanes are written in ascending order, and
        the highest lane writes the word
    * - read of a capture window while that capture is running
-     - returns either the old or the new sample (the order is free)
+     - returns the old or the new sample (the order is free); an observation sample read while
+       it is being written is undefined
    * - ARM while a capture is not done
      - ignored, ARM_WHILE_BUSY set
    * - CAPTURE_CONTROL write while a capture runs

@@ -248,7 +248,8 @@ Swapping
 At each symbol boundary, if a swap is wanted and every enabled slice is ready, one registered
 ``seq_swap`` reaches all four slices in the same cycle, together with phase 0 of the first sample of
 the new symbol. If a swap is wanted but some enabled slice is not ready, the sequencer sets the
-sticky flag LATE_SWAP and tries again at the next boundary.
+sticky flag LATE_SWAP and tries again at the next boundary. A slice whose SLICE_ENABLE bit is clear
+is not counted, even when its disable takes effect at this boundary.
 
 A slice whose ``seq_enable`` is low ignores ``seq_swap``, because its shadow has been forgotten;
 its active copies stay as they were. If the group that carries the swap is dropped by a misplaced
@@ -282,7 +283,8 @@ samples down the pipeline:
 - The top closes the gate 48 cycles after ``seq_enable`` falls, once the last live sample has left
   the slice. The gate is also open while the slice's reset is asserted and while a configuration
   access or a load for it is pending, so a disabled slice can be reset, configured and loaded. The
-  gate opens two cycles before the access reaches the slice.
+  gate opens two cycles before the access reaches the slice. A disabled slice's gate closes again
+  as soon as that access or load is done, without the 48-cycle wait.
 - Reset leaves each gate's close counter at 48, the value that a fall of ``seq_enable`` loads, and
   the counter steps down with CYCLE_COUNT from its first cycle after the release. The gates of
   disabled slices therefore read open in STATUS up to CYCLE_COUNT 47 and closed from 48 on. A reset
@@ -300,8 +302,8 @@ AHB writes and reads of a slice's macros reach the slice as one cycle pulses on 
 The slice combines 32-bit writes into macro words: a write to a lower lane of a word is held in the
 slice's lane buffer for that macro, and the write to the highest lane (lane 1 of a configuration
 word, lane 3 of a coefficient word) writes the whole word to the macro, taking the lower lanes from
-the buffer. The buffer is not tied to an address, so firmware writes the lanes of one word in
-ascending order. A read returns the addressed lane from the macro, not from the buffer.
+the buffer. The buffer is not tied to an address and has no reset, so firmware writes the lanes of
+one word in ascending order. A read returns the addressed lane from the macro, not from the buffer.
 
 A configuration access and a shadow load that meet on one macro are served in a fixed order: an
 access that reaches the slice before ``seq_load`` is made first; otherwise the load's reads go
@@ -379,9 +381,13 @@ in STATUS.
   bits, and capture busy stands for armed or either capture running.
 - If a misplaced ``ch_sync`` drops the boundary sample, the transmit capture starts with the next
   word written.
-- The observation capture starts ``D + 2`` clk_obs cycles after the trigger has passed its
-  synchronizer. A trigger that arrives while the observation side is in reset reports done and
-  OBS_ABORTED at once.
+- The trigger toggles at the clk_dsp edge that ends port cycle T+2 of the boundary's ``ch_sync``
+  and passes three clk_obs flops. The first sample written is the first with ``obs_valid`` high
+  that is sampled at or after the (D+5)th rising clk_obs edge after that toggle (the (D+6)th when
+  the toggle meets the synchronizer's setup window). A trigger that arrives while the observation
+  side is in reset reports done and OBS_ABORTED at once.
+- After an aborted or abandoned capture, the samples of its window are undefined until the next
+  capture completes.
 - The observation start is aligned to the trigger to within one clk_obs cycle. Firmware refines the
   alignment by correlation.
 
@@ -833,7 +839,9 @@ synchronizer (three cycles of its own clock) and for its own release (two cycles
 No port accepts a transfer while the logic behind it is in reset: ``ch_*`` and ``obs_*`` are
 ignored, AHB-Lite transfers during ``rst_fab_n`` are ignored with HREADYOUT high, and transfers
 while clk_dsp is in reset get ERROR. Inputs are accepted from the first cycle after the reset's
-release has reached the logic behind the port.
+release has reached the logic behind the port. That is at most four rising edges of the port's
+clock after the pin rises. A transfer before it is ignored: ``ch_sync`` and ``obs_valid`` have no
+effect, and an AHB-Lite transfer gets OKAY with no wait state and no effect.
 
 Floorplan and clock plan
 ------------------------
