@@ -10,6 +10,7 @@ include eco/c0/c0.mk
 include eco/c0/c0_handoff.mk
 include eco/d0/d0.mk
 include eco/d0/d0_handoff.mk
+include eco/d0/d0_bench.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
@@ -142,7 +143,8 @@ ci: tools-present lint model-test vectors-check bench-self-test bench reset-chec
     eco2-released-sources-case b0-spare-cases eco2-mapping-cases \
     c0-released-sources c0-released-sources-case c0-bench \
     clock-plan-synth clock-plan-synth-case reset-check-gates reset-check-gates-cases \
-    d0-lint d0-bench d0-released-sources d0-released-sources-case floorplan-released-sizes \
+    d0-lint d0-model-test d0-vectors-check d0-bench d0-fault-cases d0-released-sources d0-released-sources-case \
+    floorplan-released-sizes \
     ci-signoff-checks floorplan-search-case floorplan-strip-case
 
 # SIGN-OFF CHECKS OF CI, SIDE BY SIDE
