@@ -70,7 +70,7 @@ D0_VARIABLES = SLICE_DESIGN=designs/$(D0_SLICE).json SLICE_SYNTH_DIR=$(D0_SLICE_
     LAYOUT_CONFIG_dpd_slice=flow/$(D0_SLICE)/config.mk LAYOUT_CONFIG_dpd_tile=flow/$(D0_TILE)/config.mk \
     LAYOUT_SLICE_FLOORPLAN_FILES='$(D0_SLICE_PIN_FILES)' LAYOUT_TILE_FLOORPLAN_FILES='$(D0_TILE_PIN_FILES)' \
     LAYOUT_SLICE_GRID_FILES='$(B0_SPARE_FILES) $(D0_SLICE_PLAN)' LAYOUT_SLICE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl' \
-    LAYOUT_TILE_GRID_FILES='$(B0_SPARE_FILES) $(D0_TILE_PLAN)' LAYOUT_TILE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl flow/dpd_tile_c0/cts_prepare.tcl flow/dpd_tile_c0/route_prepare.tcl flow/dpd_tile_d0/cts_fabric.tcl tools/layout_repair.tcl'
+    LAYOUT_TILE_GRID_FILES='$(B0_SPARE_FILES) $(D0_TILE_PLAN)' LAYOUT_TILE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl flow/dpd_tile_c0/cts_prepare.tcl flow/dpd_tile_c0/route_prepare.tcl flow/dpd_tile_d0/cts_fabric.tcl flow/dpd_tile_d0/route_hold.tcl tools/layout_repair.tcl'
 D0_MAKE = $(MAKE) --no-print-directory $(D0_VARIABLES)
 
 # d0-TARGET runs TARGET of the 1.125 GHz rules on D0's levels, for example d0-layout-slice-place.
