@@ -63,19 +63,19 @@ dpd_slice_c0,wire_length_um,154418
 dpd_slice_d0,bench_cycles,19452
 dpd_slice_d0,bench_latency_cycles,34
 dpd_slice_d0,bench_samples_per_cycle,2
-dpd_slice_d0,cell_area_um2,4074.88
-dpd_slice_d0,cell_power_mw,11.8772
+dpd_slice_d0,cell_area_um2,4100.58
+dpd_slice_d0,cell_power_mw,11.8939
 dpd_slice_d0,core_area_um2,10469.6
 dpd_slice_d0,die_area_um2,10994
 dpd_slice_d0,excepted_endpoints,0
 dpd_slice_d0,exceptions,2
-dpd_slice_d0,hold_slack_ns,0.01363
+dpd_slice_d0,hold_slack_ns,0.01254
 dpd_slice_d0,period_ns,0.8889
-dpd_slice_d0,power_mw,18.6381
-dpd_slice_d0,setup_slack_ns,0.01812
-dpd_slice_d0,synth_cells,23822
-dpd_slice_d0,timed_endpoints,15394
-dpd_slice_d0,wire_length_um,153900
+dpd_slice_d0,power_mw,18.6549
+dpd_slice_d0,setup_slack_ns,0.023768
+dpd_slice_d0,synth_cells,23917
+dpd_slice_d0,timed_endpoints,15402
+dpd_slice_d0,wire_length_um,154698
 dpd_tile,bench_cycles,19452
 dpd_tile,bench_latency_cycles,34
 dpd_tile,bench_samples_per_cycle,2
@@ -160,20 +160,20 @@ dpd_tile_c0,wire_length_um,320895
 dpd_tile_d0,bench_cycles,19452
 dpd_tile_d0,bench_latency_cycles,34
 dpd_tile_d0,bench_samples_per_cycle,2
-dpd_tile_d0,cell_area_um2,2391.13
-dpd_tile_d0,cell_power_mw,9.68472
+dpd_tile_d0,cell_area_um2,2386.63
+dpd_tile_d0,cell_power_mw,9.79464
 dpd_tile_d0,core_area_um2,59212.3
 dpd_tile_d0,die_area_um2,61393.5
-dpd_tile_d0,excepted_endpoints,2788
+dpd_tile_d0,excepted_endpoints,2792
 dpd_tile_d0,exceptions,20
-dpd_tile_d0,hold_slack_ns,0.00273
+dpd_tile_d0,hold_slack_ns,0.007096
 dpd_tile_d0,max_delays_ns,5.8889
 dpd_tile_d0,period_ns,0.8889
-dpd_tile_d0,power_mw,100.018
-dpd_tile_d0,setup_slack_ns,0.098363
-dpd_tile_d0,synth_cells,8725
-dpd_tile_d0,timed_endpoints,19896
-dpd_tile_d0,wire_length_um,313796
+dpd_tile_d0,power_mw,100.128
+dpd_tile_d0,setup_slack_ns,0.068327
+dpd_tile_d0,synth_cells,8637
+dpd_tile_d0,timed_endpoints,19904
+dpd_tile_d0,wire_length_um,312079
 dpd_tile_eco1,bench_cycles,19452
 dpd_tile_eco1,bench_latency_cycles,34
 dpd_tile_eco1,bench_samples_per_cycle,2
