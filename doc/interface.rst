@@ -11,10 +11,13 @@ power). Nothing in this document changes with it: the ports, their timing, the r
 cycle of every access and every response, and the order of requests that meet are those of
 revision B1.
 
-Revision D0 (``dpd_tile_d0``, ``dpd_slice_d0``) has C0's function in smaller outlines
-(Fennec-DPD specification, section Revision D0: area recovery). Nothing in this document changes
-with it either. Only the pins' positions along each edge move with the new edge lengths; every pin
-keeps its side, layer and order, and the integration notes give the new positions.
+Revision D0 (``dpd_tile_d0``, ``dpd_slice_d0``) has C0's function in smaller outlines, with two
+corrections (Fennec-DPD specification, section Revision D0: area recovery). This document states
+D0's behaviour. The earlier revisions differ from it in two cases: after a reset their first
+sample takes terms from a delay line that the reset did not clear, and a LOAD skips a slice whose
+disable waits for a boundary (row "SLICE_ENABLE write and LOAD"). Only the pins' positions along
+each edge move with the new edge lengths; every pin keeps its side, layer and order, and the
+integration notes give the new positions.
 
 Tile ports
 ----------

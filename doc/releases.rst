@@ -34,6 +34,25 @@ release run signs all of them off again.
      - ``dpd_slice_d0``, ``dpd_tile_d0`` (revision D0)
      - not yet run
 
+Faults of releases 1.0 to 1.5
+-----------------------------
+
+Every level of releases 1.0 to 1.5 keeps two faults at the tile's ports, and is failing in these two
+cases. Revision D0 corrects both (Fennec-DPD specification, section Revision D0: area recovery), and
+its runs ``resets`` and ``slice_enable`` check them; on the earlier RTL both runs fail (``make
+d0-fault-cases``). No released level has been mended.
+
+- A reset does not clear the basis delay line. A slice that is enabled, loaded and swapped in before
+  the first sample after ``rst_dsp_n`` forms that sample's older terms from whatever the line held
+  before the reset or at power-up. The word can be wrong at full scale and can set CLIPPED and
+  CLIP_CHAIN. Firmware avoids it by starting the stream before a slice's first swap after a reset,
+  so that at least one sample passes the enabled slice first (TAPS 2).
+- A LOAD skips a slice whose disable waits for a boundary. If the slice's bit is then set again
+  before that boundary, the slice stays live with the shadow of its earlier load: the next swap
+  gives it those sets, SWAP_COUNT counts the swap and LATE_SWAP stays 0, and other slices in the same
+  swap take the new load. Firmware avoids it by sending no LOAD and setting no bit again while a
+  disable waits for its boundary.
+
 Release 1.0
 -----------
 

@@ -721,10 +721,22 @@ Revision D0: area recovery
 --------------------------
 
 Revision D0 is the all-layer revision after C0. It has C0's function and gates (TAPS 2, latency
-34, 2.000 samples a cycle), the 1.125 GHz clocks and constraints, and outlines derived again from
-its own netlists, at least 5% smaller than C0's at both levels. Its levels are ``dpd_slice_d0`` and
-``dpd_tile_d0``. Nothing visible at the ports changes: every port, register and cycle count is as
-in C0, and the twelve bench runs give the same outputs on the same cycles.
+34, 2.000 samples a cycle) with two corrections, the 1.125 GHz clocks and constraints, and outlines
+derived again from its own netlists, at least 5% smaller than C0's at both levels. Its levels are
+``dpd_slice_d0`` and ``dpd_tile_d0``. Every port, register and cycle count is as in C0.
+
+The corrections change what the ports show in two cases, which C0 and the earlier revisions get
+wrong:
+
+- A reset clears the basis delay line and the cube register (192 flops a slice), so the first
+  sample after a reset has no terms of samples from before it (section Corrector). In C0 those
+  terms come from whatever the line held.
+- A LOAD also reaches a slice whose disable still waits for a boundary, and setting the bit again
+  before that boundary keeps the slice live with the new load (sections Loading and Slice enable).
+  In C0 such a slice was skipped by the load and then swapped its used shadow, without LATE_SWAP.
+
+The twelve bench runs give C0's outputs on the same cycles, except for the checks of these two
+cases in the runs ``resets`` and ``slice_enable``, which C0's RTL fails (``make d0-fault-cases``).
 
 Three changes inside the slice make its synthesized area smaller. Each gives the same bits at the
 unit's outputs on the same cycles.
