@@ -16,15 +16,14 @@ $(D0_TILE_SPEF): $(D0_TILE_RESULTS)/6_final.def $(D0_SLICE_LEF) scripts/handoff_
 	$(call handoff_extract,$<,$(D0_SLICE_LEF),$@)
 
 # HOLD MARGINS
-# With the pin maps scaled to D0's edges, seven tile inputs have long nets from the pin to their first cell, which
-# the views carry as pin capacitance, and the views make their hold path faster than the routed tile: without
-# margins rx_in[255] is 9.5 ps optimistic at SS, rx_in[201] and rx_in[203] 6.6 ps, rx_in[11] 4.7 ps, rx_in[254]
-# 11 ps and rx_in[205] 6.8 ps; they take 8, 6, 6, 6, 8 and 5 ps, and obs_valid 6 ps. Sixteen more rx_in pins and
-# the tile's scan_en take 3 ps, since the views are timed with no driver on the clock pins (the driver alone moves
-# these slacks by 3.4 ps). The slice's scan_en arc is 9.2 ps optimistic at SS and takes 7 ps. Two patterns that match
-# one pin would not add up, so the pins are listed singly.
-D0_HANDOFF_TILE_HOLD_MARGINS ?= rx_in[255]=8 rx_in[201]=6 rx_in[203]=6 rx_in[11]=6 rx_in[254]=8 obs_valid=6 \
-    rx_in[205]=5 $(foreach bit,21 69 84 88 96 99 122 129 148 194 195 199 200 207 210 211,rx_in[$(bit)]=3) scan_en=3
+# With the pin maps scaled to D0's edges, some tile inputs have long nets from the pin to their first cell, which the
+# views carry as pin capacitance, and the views make their hold path faster than the routed tile. On the mended tile
+# (run 26) without margins rx_in[256] is 12.6 ps optimistic at SS, rx_in[255] 11.5 ps, rx_in[201] 6.9 ps, rx_in[200]
+# 6.6 ps and rx_in[94] 5.2 ps at TT; they take 9, 8, 3, 3 and 2 ps, which leaves each within 5 ps on both sides at
+# every corner. The tile's scan_en takes 3 ps, since the views are timed with no driver on the clock pins (6.4 ps
+# without). The slice's scan_en arc is 9.2 ps optimistic at SS and takes 7 ps. Two patterns that match one pin would
+# not add up, so the pins are listed singly.
+D0_HANDOFF_TILE_HOLD_MARGINS ?= rx_in[256]=9 rx_in[255]=8 rx_in[201]=3 rx_in[200]=3 rx_in[94]=2 scan_en=3
 D0_HANDOFF_SLICE_HOLD_MARGINS ?= scan_en=7
 
 # VIEWS
