@@ -191,15 +191,12 @@ layout-slice-final: $(LAYOUT_SLICE_LATE_INPUTS)
 # The routed slice's GDS, LEF and one Liberty view a corner, each corner in a session of its own: with several
 # corners loaded, every view takes the slow corner's clock-to-output. The views are written aside and copied only
 # where their content changed, since the top's flow goes by their dates.
-# LAYOUT_SLICE_LAYOUT_SPEF, where set, gives the views parasitics of their own in place of the routed results' SPEF.
 LAYOUT_SLICE_VIEW_FILES = dpd_slice.lef dpd_slice_slow.lib dpd_slice_typ.lib dpd_slice_fast.lib
-LAYOUT_SLICE_LAYOUT_SPEF ?=
-layout-slice-views: layout-slice-final $(LAYOUT_SLICE_LAYOUT_SPEF)
+layout-slice-views: layout-slice-final
 	@mkdir -p $(LAYOUT_SLICE_VIEWS) $(LAYOUT_SLICE_HOME)/views_new
 	for corner in slow typ fast; do \
 	    $(LAYOUT_SLICE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner VIEW_STAGE=6_final \
-	        VIEW_DIR=$(CURDIR)/$(LAYOUT_SLICE_HOME)/views_new RUN_LOG_NAME_STEM=views_$$corner \
-	        $(if $(LAYOUT_SLICE_LAYOUT_SPEF),VIEW_SPEF=$(CURDIR)/$(LAYOUT_SLICE_LAYOUT_SPEF)) || exit 1; \
+	        VIEW_DIR=$(CURDIR)/$(LAYOUT_SLICE_HOME)/views_new RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	@cp $(LAYOUT_SLICE_RESULTS)/6_final.gds $(LAYOUT_SLICE_HOME)/views_new/dpd_slice.gds
 	@for file in $(LAYOUT_SLICE_VIEW_FILES) dpd_slice.gds; do \
