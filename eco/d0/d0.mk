@@ -59,11 +59,6 @@ D0_SIZES_OPTIONS := --search --channel $(D0_CHANNEL) --slice-spares $(D0_SLICE_S
 D0_SLICE_PIN_FILES := flow/$(D0_SLICE)/floorplan.tcl flow/scripts/scaled_pins.tcl tests/cases/pins/dpd_slice_1_0.pins
 D0_TILE_PIN_FILES := flow/$(D0_TILE)/floorplan.tcl flow/scripts/scaled_pins.tcl tests/cases/pins/dpd_tile_1_2.pins
 D0_SLICE_PLAN := flow/$(D0_SLICE)/spares.txt
-# The slice's views, which the tile is built and signed off with, take the slice's parasitics extracted as sign-off
-# extracts (the hand-off's SPEF). From the router's own extraction, the arc from clk to scan_out[2] came out 5 ps
-# later than in the hand-off's slice view, so the tile's sign-off and its routed level differed by 5.3 ps at the
-# tile pins of every slice's chain 2.
-D0_SLICE_VIEW_SPEF = $(D0_SLICE_SPEF)
 D0_TILE_PLAN := flow/$(D0_TILE)/spares.txt
 
 D0_VARIABLES = SLICE_DESIGN=designs/$(D0_SLICE).json SLICE_SYNTH_DIR=$(D0_SLICE_HOME)/synth \
@@ -72,7 +67,6 @@ D0_VARIABLES = SLICE_DESIGN=designs/$(D0_SLICE).json SLICE_SYNTH_DIR=$(D0_SLICE_
     SYN_DIR=$(D0_HOME)/syn SYNTH_STRATEGY='$(D0_SYNTH_STRATEGY)' \
     LAYOUT_SIZES=$(D0_SIZES) LAYOUT_SIZES_OPTIONS='$(D0_SIZES_OPTIONS)' LAYOUT_SIZES_FILES='$(D0_SIZES_FILES)' \
     LAYOUT_SLICE_HOME=$(D0_SLICE_HOME)/layout LAYOUT_TILE_HOME=$(D0_TILE_HOME)/layout \
-    LAYOUT_SLICE_LAYOUT_SPEF=$(D0_SLICE_VIEW_SPEF) \
     LAYOUT_CONFIG_dpd_slice=flow/$(D0_SLICE)/config.mk LAYOUT_CONFIG_dpd_tile=flow/$(D0_TILE)/config.mk \
     LAYOUT_SLICE_FLOORPLAN_FILES='$(D0_SLICE_PIN_FILES)' LAYOUT_TILE_FLOORPLAN_FILES='$(D0_TILE_PIN_FILES)' \
     LAYOUT_SLICE_GRID_FILES='$(B0_SPARE_FILES) $(D0_SLICE_PLAN)' LAYOUT_SLICE_CTS_FILES='flow/scripts/spares_cts.tcl flow/scripts/cts_prepare_gated.tcl' \
