@@ -281,15 +281,17 @@ Revision D0
 -----------
 
 Revision D0 (``dpd_tile_d0`` with ``dpd_slice_d0``) has C0's function, clock gates and constraints in
-smaller outlines, derived from D0's own netlists (Fennec-DPD specification, section Revision D0: area
-recovery). Both levels were signed off in run 23. Run 24 wrote and read back their views, compared
-them with sign-off, ran the workload at three corners and laid out two D0 tiles as the radio places
-them.
+smaller outlines, derived from D0's own netlists, with two faults at the ports corrected (Fennec-DPD
+specification, section Revision D0: area recovery). Run 26 signed both levels off, wrote and read
+back their views, compared them with sign-off, ran the workload at three corners and laid out two D0
+tiles as the radio places them.
 
 For the chip, D0 keeps:
 
-- C0's function, register map, ports, port budgets and cycle counts, with latency 34 (Fennec-DPD
-  interface);
+- C0's register map, ports, port budgets and cycle counts, with latency 34 (Fennec-DPD interface),
+  and C0's function except in two cases: a reset clears each slice's delay line, and a LOAD reaches
+  a slice whose disable waits for a boundary. Firmware written for the earlier revisions' rules
+  (release notes, section Faults of releases 1.0 to 1.5) runs unchanged on D0;
 - the clocks, both modes and their constraints, the clock gates, and the scan chains (24 at the top,
   16 in each slice);
 - every pin's side, layer, shape and order along its edge, against release 1.2's tile and release
@@ -335,7 +337,7 @@ pins keep their order along every edge. D0's hand-off LEF is the pin table, and 
 read from it. Pins on the east and west edges
 are on M6, those on the north and south edges on M7.
 
-.. list-table:: Signal pins of D0's tile (hand-off LEF, run 24)
+.. list-table:: Signal pins of D0's tile (hand-off LEF, run 26, as in run 24)
    :header-rows: 1
 
    * - Ports
@@ -408,28 +410,33 @@ Views and port timing
 
 ``make d0-handoff`` writes D0's views into ``build/handoff_d0/``, also reached as
 ``build/handoff/dpd_tile_d0/`` and ``build/handoff/dpd_slice_d0/``, and reads them back (PASS at both
-levels, run 24). They are written as C0's are, with sign-off's extraction in the views and the SPEF,
+levels, run 26). They are written as C0's are, with sign-off's extraction in the views and the SPEF,
 and with the reference arrivals of D0's own sign-off runs in the SDCs. ``make d0-liberty-ports``
-compares every pin with sign-off and the routed levels: 16,176 pin checks, PASS, largest optimistic
-+4.7 ps (``rx_in[151]`` hold at TT), largest pessimistic -31.7 ps (``rst_obs_n`` setup in shift mode
-at SS, the reset arcs' margin).
+compares every pin with sign-off and the routed levels. Of 16,176 pin checks, 24 fail, all at SS on
+the tile pins of the slices' chain 2 (``scan_out[26]``, ``scan_out[42]``, ``scan_out[58]`` and
+``scan_out[74]``), where the hold arcs are up to 6.0 ps optimistic against the routed tile and
+within 0.4 ps of sign-off. The tile is built and signed off with slice views from the router's
+extraction, whose arc to the slice's ``scan_out[2]`` is 5.0 ps later than sign-off's extraction
+gives. The chip should take 6 ps off the hold margin of those four scan outputs. Every other pin is
+within 5 ps on the optimistic side; the largest pessimistic difference is -29.7 ps (``rst_obs_n``
+setup in shift mode at SS, the reset arcs' margin).
 
-Seven tile inputs have long nets from the pin to their first cell, which the views carry as pin
+Some tile inputs have long nets from the pin to their first cell, which the views carry as pin
 capacitance: ``rx_in[11]``, ``rx_in[201]``, ``rx_in[203]``, ``rx_in[205]``, ``rx_in[254]``,
-``rx_in[255]`` and ``obs_valid``. The views make their hold paths faster than the routed tile's, by
-up to 11 ps, and their setup paths slower. Their hold arcs carry margins of 5 to 8 ps, sixteen other
-``rx_in`` pins and the tile's ``scan_en`` 3 ps, and the slice's ``scan_en`` 7 ps, so that no hold
-arc is more than 5 ps optimistic. The setup arcs of those inputs stay pessimistic by up to 19 ps, so
-the chip gives up that much setup margin there when it times them with the views. C0's margins at
+``rx_in[255]``, ``rx_in[256]`` and ``obs_valid``. The views make their hold paths faster than the
+routed tile's, by up to 12.6 ps, and their setup paths slower. The hold arcs of ``rx_in[256]``,
+``rx_in[255]``, ``rx_in[201]``, ``rx_in[200]`` and ``rx_in[94]`` carry margins of 9, 8, 3, 3 and 2 ps,
+the tile's ``scan_en`` 3 ps and the slice's ``scan_en`` 7 ps, so that no other hold arc is more
+than 5 ps optimistic. The setup arcs of the long-net inputs stay pessimistic by up to 19 ps, so the
+chip gives up that much setup margin there when it times them with the views. C0's margins at
 ``ch_*`` and ``scan_in`` are not needed in D0.
 
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-D0's sign-off (run 23) gives setup slack of +18.1 ps in the slice and +98.4 ps at the top at SS, hold
-slack of +13.6 ps and +2.7 ps (the top's at FF, between two gated groups of the capture control), and
-a static IR drop of 0.09% in the slice and 1.23% at the top, 1.32% of the 3%. Both levels meet D0's goals, which hold
-C0's power goals.
+D0's sign-off (run 26) gives setup slack of +23.8 ps in the slice and +68.3 ps at the top at SS, hold
+slack of +12.5 ps and +7.1 ps (the top's at FF), and a static IR drop of 0.11% in the slice and 1.23%
+at the top, 1.34% of the 3%. Both levels meet D0's goals, which hold C0's power goals.
 
 .. list-table:: Workload power at TT (sign-off, estimates)
    :header-rows: 1
@@ -439,22 +446,22 @@ C0's power goals.
      - D0
    * - Slice
      - 19.15 mW
-     - 18.64 mW
+     - 18.65 mW
    * - Tile, slices included
      - 102.46 mW
-     - 100.02 mW
+     - 100.13 mW
    * - Tile cells alone
      - 10.08 mW
-     - 9.68 mW
+     - 9.79 mW
 
-At SS, TT and FF the D0 tile draws 92.8, 99.9 and 117.2 mW in the workload, and a slice 17.3, 18.6
-and 22.2 mW (``make d0-power-corners``, run 24; C0: 93.4, 102.1 and 120.1 mW). At TT the run is within
+At SS, TT and FF the D0 tile draws 92.7, 100.2 and 117.6 mW in the workload, and a slice 17.2, 18.6
+and 22.3 mW (``make d0-power-corners``, run 26; C0: 93.4, 102.1 and 120.1 mW). At TT the run is within
 0.3% of sign-off for the slice and the tile. Two D0 tiles draw about 200 mW at TT.
 
 Two tiles
 ~~~~~~~~~
 
-Run 24 laid out two D0 tiles as in section Two tiles, from D0's hand-off LEF, with a channel of at
+Run 26 laid out two D0 tiles as in section Two tiles, from D0's hand-off LEF, with a channel of at
 least 40 um. The pitch snaps to 236.032 um with both tiles in R0 (channel 40.012 um) and to
 236.052 um with the south tile in MX (channel 40.032 um). Both placements routed without global-route
 overflow or detailed-route violations, with all 1,057 signal pins of each tile joined and on their
@@ -468,7 +475,8 @@ SRAM figures
 
 D0 has C0's memories and gates, so every SRAM figure of D0 is an estimate, as in C0 (section What
 rests on typical-only SRAM views). That holds for the memories' timing at every corner, for the macro
-power, 42.8 mW of the tile's 99.9 mW at TT in the workload, and for the IR drop that carries it.
+power, 42.8 mW of the tile's 100.1 mW at TT in the workload (sign-off), and for the IR drop that
+carries it.
 C0's memory saving stays an upper bound for D0 as well.
 
 Outline
@@ -1395,6 +1403,10 @@ Open items
   so there is nothing to check electromigration against.
 - Crosstalk was not analysed. The router's noise repair is off at the tile, and every timing
   figure is without coupling.
+- D0's tile views are up to 6.0 ps optimistic in hold at SS at the slices' chain 2 scan outputs
+  (section Revision D0, Views and port timing).
+- Every level of releases 1.0 to 1.5 keeps two faults at the ports that D0 corrects (release notes,
+  section Faults of releases 1.0 to 1.5).
 - The two-tile trial was routed but not timed, and its layout was not run through DRC or LVS. A
   tile in MX was routed in the trial and has not been signed off.
 - Every SRAM figure rests on typical-only views, and C0's power saving at the memories is an upper

@@ -83,6 +83,10 @@ Target                        What it does
 ``make c0-power-corners``     C0's workload power at SS, TT and FF (``make power-corners`` runs it)
 ``make reset-check-gates``    the four-state check of every clock gate and memory clock in C0
 ``make d0-bench``             the 12 runs on D0's copy with C0's gate checkers bound in
+``make d0-model-test``        the model's tests on D0's copy
+``make d0-vectors-check``     D0's run folders against those that D0's model writes
+``make d0-fault-cases``       the runs ``resets`` and ``slice_enable`` on D0's copy without its two
+                              RTL corrections, each of which must fail on its checked word
 ``make d0-sizes``             D0's floorplan sizes by the outline search on D0's netlists
 ``make d0-spare-plans``       D0's spare plans from global placements of D0's netlists without
                               spares (the slice's first, then the tile's on D0's slice views)
@@ -179,8 +183,10 @@ inputs of each.
   copy as its bad input), runs the bench on C0's copy with the gate checkers bound in, the clock
   pin rule on C0's synthesized netlists with one gate's clock left out as its bad input, and the
   four-state reset check of every clock gate with a gate held open as its bad input.
-- For revision D0 it runs lint and the bench on D0's copy with C0's gate checkers bound in, the
-  sign-off command's lock, design and bench checks and its early checks on both configurations,
+- For revision D0 it runs lint, the model test, the vector check and the bench on D0's copy with
+  C0's gate checkers bound in, and the two runs that check D0's corrections on D0's copy without
+  them, each of which must fail on its checked word. It runs the sign-off command's lock, design
+  and bench checks and its early checks on both configurations,
   and checks that no D0 file reaches the sources of the released levels, C0 included (with D0's
   copy as its bad input). It holds the released levels' floorplan sizes to their committed hashes,
   and runs the outline search's two bad inputs: C0's netlists under D0's goals, which give no

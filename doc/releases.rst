@@ -267,8 +267,8 @@ and its gates replaced the enable multiplexers that those outlines were sized fo
 Revision D0, release 1.6
 ------------------------
 
-Revision D0 is C0's function and gates in outlines derived again from its own netlists (Fennec-DPD
-specification, section Revision D0: area recovery). Its patches are kept in ``eco/d0/`` and applied
+Revision D0 is C0's function and gates, with two faults at the ports corrected, in outlines derived
+again from its own netlists (Fennec-DPD specification, section Revision D0: area recovery). Its patches are kept in ``eco/d0/`` and applied
 to a copy of C0's copy, so the released levels build as before, and the floorplan sizes of the
 released levels stay byte for byte (``make floorplan-released-sizes``). D0 is signed off level by
 level; its release run, which makes it release 1.6, has not been run.
@@ -282,8 +282,12 @@ level; its release run, which makes it release 1.6, has not been run.
   with its record check) and found D0's pin order broken on the south edges. D0's pins now keep the
   reference pin maps scaled to its edges, and both levels were laid out, signed off and recorded
   again (run 23, fifth layout).
+- Run 26 mended two faults at the tile's ports in D0's RTL (a reset clears the basis delay line, and
+  a LOAD reaches a slice whose disable waits for a boundary), added their checks to the runs
+  ``resets`` and ``slice_enable``, laid both levels out again with a hold repair on the routed tile,
+  and signed them off and recorded them again.
 
-.. list-table:: Revision D0 (run 23, fifth layout)
+.. list-table:: Revision D0 (run 26)
    :header-rows: 1
 
    * - Target
@@ -296,40 +300,40 @@ level; its release run, which makes it release 1.6, has not been run.
      - 61,393.5 um2 (313.2 x 196.02 um)
    * - Setup slack, SS
      - at least 0
-     - +18.1 ps
-     - +98.4 ps; flat +12.3 ps
+     - +23.8 ps
+     - +68.3 ps; flat +17.3 ps
    * - Hold slack, every corner and mode
      - at least 0
-     - +13.6 ps
-     - +2.7 ps (FF); flat +3.0 ps (FF)
+     - +12.5 ps
+     - +7.1 ps (FF); flat +4.6 ps (FF, shift)
    * - Insertion delay; skew
      - 350 and 595 ps; 80 and 100 ps
-     - 239.8 ps; 34.3 ps
-     - 377.4 ps; 61.3 ps
+     - 240.5 ps; 37.7 ps
+     - 405.6 ps; 64.1 ps
    * - Hold buffers, share of cell area
      - under 8% slice, at most 7.0% top
-     - 1.11%: 557 buffers (crossing 133, macro 313, scan 104, remainder 7)
-     - 2.96%: 844 buffers (crossing 587, macro 159, scan 77, remainder 21)
+     - 0.98%: 466 buffers (crossing 128, macro 222, scan 100, remainder 16)
+     - 3.00%: 830 buffers (crossing 638, macro 104, scan 81, remainder 7)
    * - Starting utilization
      - 58% slice, 52% top, within one point
-     - 58.76%
-     - 52.66%
+     - 58.90%
+     - 52.56%
    * - Static IR drop
      - 1% slice, 2% top
-     - 0.09%
+     - 0.11%
      - 1.23%
    * - Workload power, TT (D0's goal)
      - 20.94 and 125.86 mW
-     - 18.64 mW
-     - 100.02 mW
+     - 18.65 mW
+     - 100.13 mW
    * - Cell power, TT (recorded)
      - none
-     - 11.88 mW
-     - 9.68 mW
+     - 11.89 mW
+     - 9.79 mW
    * - Cell area (D0's goal)
      - 4,253.0 and 2,412.7 um2
-     - 4,074.9 um2
-     - 2,391.1 um2
+     - 4,100.6 um2
+     - 2,386.6 um2
 
 Every power figure is an estimate, as for C0, since the memories have typical-only views.
 

@@ -810,8 +810,13 @@ on the nearest free track of its layer. Spreading each bus over its own span, as
 levels do, would interleave the pass-through bus, the scan ports and the slices' chain ports in
 another order on the south edge, and ``con_data`` and the scan ports on the slice's.
 
-What stays as in C0: the function, the ports and their budgets, the constraints of both modes, the
-clock gates and the clock tree's structure and limits, the spare plan's types, clocks and counts
+At the top, hold is repaired once more after detailed routing, on the routed tile extracted as
+sign-off extracts it, with a 5-ps margin, and only the nets that the repair touches are routed
+again. The repair before routing times estimated wires, and on scan links between clock leaves it
+was up to 10 ps more optimistic than sign-off.
+
+What stays as in C0: the function apart from the two corrections above, the ports and their
+budgets, the constraints of both modes, the clock gates and the clock tree's structure and limits, the spare plan's types, clocks and counts
 (clusters placed again from D0's own placement), the power grid's rules and the SRAM models. Every
 SRAM timing and power figure of D0 is an estimate, as in C0.
 

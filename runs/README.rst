@@ -399,3 +399,15 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - as runs 12 to 24
      - ``25_signoff_rehearsal.rst``
+   * - 26
+     - D0 slice and tile
+     - both port faults mended; routed, signed off and recorded; hand-off, port comparison, power and
+       pair on the new layouts. The first tile missed hold by 0.4 ps on a scan link at FF, cleared by a
+       hold repair on the routed tile
+     - +23.8 / +68.3
+     - 0
+     - +12.5 / +7.1
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - 4,100.6 / 2,386.6
+     - ``26_d0_port_faults.rst``

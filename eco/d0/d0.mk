@@ -31,7 +31,7 @@ $(D0_STAMP): $(D0_HOME)/source.sha
 d0-source: $(D0_STAMP)
 
 # PATCHED RTL AND BENCH
-# C0's bench, unchanged, on D0's RTL with C0's gate checkers bound in.
+# D0's bench (C0's with the checks of D0's two corrections) on D0's RTL, with C0's gate checkers bound in.
 .PHONY: d0-lint d0-bench
 d0-lint: $(D0_STAMP)
 	verilator --lint-only -Wall --top-module dpd_tile $(sort $(D0_SOURCES)) tb/macros/*.v
