@@ -11,6 +11,7 @@ include eco/c0/c0_handoff.mk
 include eco/d0/d0.mk
 include eco/d0/d0_handoff.mk
 include eco/d0/d0_bench.mk
+include eco/fix/fix.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
