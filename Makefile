@@ -12,6 +12,7 @@ include eco/d0/d0.mk
 include eco/d0/d0_handoff.mk
 include eco/d0/d0_bench.mk
 include eco/fix/fix.mk
+include eco/fix/fix_bench.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
@@ -67,70 +68,55 @@ signoff-early: layout-slice-global-place $(SYNTH_tile)
 	signoff run signoff/dpd_tile.toml --early $(SYNTH_tile)
 
 # FULL SIGN-OFF
-# Every level from its sources to GDS, then ECO 1 on the routed tile, the sign-off command on the slice, the
-# release's tile and the ECO, and the project's own checks on the release and on the ECO, with the clock plan and
-# cell breakdown that the documents quote. The 1.2 GHz grade's two levels follow, built, signed off and checked,
-# then revision B0's two levels and B1 on B0's tile, then the two levels of revisions C0 and D0. Each step runs even
-# when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
-# The levels run in two lanes side by side: lane A holds release 1.0, ECO 1, the grade and revision D0, lane B
-# revisions B0, B1 and C0. Their only shared inputs are the floorplan sizes and the patched copies, which are built
-# once before the lanes start, and release 1.0's slice LEF, which lane A writes first and the pin comparisons read at
-# their end. Each lane runs its steps one after another (-j1), as the serial target did, with the layout's and
-# sign-off's thread counts unchanged, so two lanes keep 16 threads busy.
+# Every handed-over level from its sources to GDS: the two levels of each of releases 1.2.1, 1.3.1, 1.4.1 and
+# 1.5.1 and of revision D0, each release with the sign-off command on its slice and then its tile, and the project's
+# checks and pin comparisons on them. Each step runs even when an earlier one fails, and the target fails if any
+# did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# The levels run in two lanes side by side: lane A holds releases 1.2.1 and 1.3.1 and revision D0, lane B releases
+# 1.4.1 and 1.5.1. Their only shared inputs are the floorplan sizes and the patched copies, which are built once
+# before the lanes start. Each lane runs its steps one after another (-j1), with the layout's and sign-off's thread
+# counts unchanged, so two lanes keep 16 threads busy.
 SIGNOFF_ARGS ?=
 SIGNOFF_LANES ?= 2
-.PHONY: signoff release signoff-lane-a signoff-lane-b signoff-release-levels release-lane-a release-lane-b
-signoff: layout-sizes eco-source eco2-source c0-source d0-source
+.PHONY: signoff release signoff-lane-a signoff-lane-b release-lane-a release-lane-b
+signoff: layout-sizes fix-sources d0-source
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-lane-a signoff-lane-b
 
 signoff-lane-a:
 	status=0; \
-	$(MAKE) --no-print-directory -j1 signoff-release-levels || status=1; \
-	$(MAKE) --no-print-directory -j1 grade-signoff GRADE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory -j1 fix-121-signoff FIX_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory -j1 fix-131-signoff FIX_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	$(MAKE) --no-print-directory -j1 d0-signoff D0_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
-	echo "signoff lane A (release 1.0, ECO 1, grade, D0): exit $$status"; exit $$status
+	echo "signoff lane A (releases 1.2.1 and 1.3.1, D0): exit $$status"; exit $$status
 
 signoff-lane-b:
 	status=0; \
-	$(MAKE) --no-print-directory -j1 revision-signoff REVISION_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
-	$(MAKE) --no-print-directory -j1 c0-signoff C0_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
-	echo "signoff lane B (B0, B1, C0): exit $$status"; exit $$status
-
-signoff-release-levels: layout-slice-views layout-tile-final
-	status=0; \
-	$(MAKE) --no-print-directory layout-eco || status=1; \
-	signoff run signoff/dpd_slice.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/dpd_tile.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(ECO_NAME).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	for check in targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources eco-checks; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -j1 fix-141-signoff FIX_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	$(MAKE) --no-print-directory -j1 fix-151-signoff FIX_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	echo "signoff lane B (releases 1.4.1 and 1.5.1): exit $$status"; exit $$status
 
 # The bad inputs of the project's checks that read routed layouts: each must make its check fail.
 .PHONY: cases
 cases: targets-case targets-hold-case targets-domain-case flat-timing-cases clock-plan-cases handoff-cases release-cases pair-cases \
-    b0-spare-cases eco2-mapping-cases eco2-released-sources-case c0-cases d0-released-sources-case
+    b0-spare-cases eco2-released-sources-case c0-cases d0-released-sources-case
 
-# The release bars on the slice, on the ECO's tile, on the grade's two levels and on revisions B0, B1, C0 and D0, on
-# what make signoff and make handoff left, in the same two lanes as make signoff (the bars only read).
+# The release bars on every handed-over level, on what make signoff and make handoff left, in the same two lanes as
+# make signoff (the bars only read).
 release:
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) release-lane-a release-lane-b
 
 release-lane-a:
 	status=0; \
-	signoff run signoff/dpd_slice.toml -j 8 --release || status=1; \
-	signoff run signoff/$(ECO_NAME).toml -j 8 --release || status=1; \
-	$(MAKE) --no-print-directory -j1 grade-release || status=1; \
+	$(MAKE) --no-print-directory -j1 fix-121-release || status=1; \
+	$(MAKE) --no-print-directory -j1 fix-131-release || status=1; \
 	$(MAKE) --no-print-directory -j1 d0-release || status=1; \
-	echo "release lane A (release 1.0, ECO 1, grade, D0): exit $$status"; exit $$status
+	echo "release lane A (releases 1.2.1 and 1.3.1, D0): exit $$status"; exit $$status
 
 release-lane-b:
 	status=0; \
-	$(MAKE) --no-print-directory -j1 revision-release || status=1; \
-	$(MAKE) --no-print-directory -j1 c0-release || status=1; \
-	echo "release lane B (B0, B1, C0): exit $$status"; exit $$status
+	$(MAKE) --no-print-directory -j1 fix-141-release || status=1; \
+	$(MAKE) --no-print-directory -j1 fix-151-release || status=1; \
+	echo "release lane B (releases 1.4.1 and 1.5.1): exit $$status"; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's front and early checks of the revisions run side by side near the end (below); everything
@@ -138,13 +124,15 @@ release-lane-b:
 .PHONY: ci
 ci: tools-present lint model-test vectors-check bench-self-test bench reset-check reset-check-cases \
     layout-slice-check layout-check-cases equiv-slice scan-check scan-check-cases signoff-early cell-sources-case \
-    eco-lint eco-model-test eco-vectors-check eco-bench eco-cones-case pair-track-case \
+    eco-lint eco-model-test eco-vectors-check eco-bench pair-track-case \
     liberty-ports-case $(filter-out signoff-grade-front,$(GRADE_BENCH_CI)) grade-bench-self-test \
     eco2-lint eco2-model-test eco2-vectors-check eco2-bench eco2-released-sources \
-    eco2-released-sources-case b0-spare-cases eco2-mapping-cases \
+    eco2-released-sources-case b0-spare-cases \
     c0-released-sources c0-released-sources-case c0-bench \
     clock-plan-synth clock-plan-synth-case reset-check-gates reset-check-gates-cases \
     d0-lint d0-model-test d0-vectors-check d0-bench d0-fault-cases d0-released-sources d0-released-sources-case \
+    fix-lint fix-eco1-model-test fix-eco1-vectors-check fix-eco1-bench fix-eco2-model-test fix-eco2-vectors-check \
+    fix-eco2-bench fix-c0-vectors-check fix-c0-bench fix-grade-vectors-check fix-grade-bench fix-fault-cases \
     floorplan-released-sizes \
     ci-signoff-checks floorplan-search-case floorplan-strip-case
 
@@ -155,14 +143,15 @@ ci: tools-present lint model-test vectors-check bench-self-test bench reset-chec
 # CI_SIGNOFF_JOBS at a time, each with its output kept together. The release's early checks write the same folders
 # as its front checks and stay in the ordered list above, before them.
 CI_SIGNOFF_JOBS ?= 4
-CI_SIGNOFF_CHECKS := signoff-front signoff-eco-front signoff-grade-front grade-signoff-early signoff-eco2-front \
-    signoff-b0-front b0-signoff-early signoff-c0-front c0-signoff-early signoff-d0-front d0-signoff-early
+CI_SIGNOFF_CHECKS := signoff-front $(FIX_CI_SIGNOFF_CHECKS) signoff-d0-front d0-signoff-early
 
 .PHONY: ci-signoff-inputs ci-signoff-checks
-ci-signoff-inputs: layout-sizes eco-source eco2-source c0-source d0-source
-	$(GRADE_MAKE) synth-slice synth-tile
-	$(B0_MAKE) synth-slice synth-tile
+ci-signoff-inputs: layout-sizes fix-sources d0-source
 	$(C0_MAKE) synth-slice synth-tile
+	$(FIX_121_MAKE) synth-slice synth-tile
+	$(FIX_131_MAKE) synth-slice synth-tile
+	$(FIX_141_MAKE) synth-slice synth-tile
+	$(FIX_151_MAKE) synth-slice synth-tile
 	$(D0_MAKE) synth-slice synth-tile
 
 ci-signoff-checks: ci-signoff-inputs

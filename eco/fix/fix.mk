@@ -41,3 +41,179 @@ $(eval $(call fix_copy,c0,$(C0_SRC),$(C0_STAMP),$(C0_HOME)/source.sha,$(FIX_ECO2
 
 .PHONY: fix-sources
 fix-sources: fix-eco1-source fix-eco2-source fix-c0-source
+
+# LEVELS
+# Release R's levels are dpd_slice_R and dpd_tile_R. Each release is built by the make call of the levels that it
+# fixes, with the design files and build folders pointed at its own; the outlines are the release's floorplan sizes.
+# $(1) release
+fix_level_variables = SLICE_DESIGN=designs/dpd_slice_$(1).json SLICE_SYNTH_DIR=build/dpd_slice_$(1)/synth \
+    SYNTH_slice=build/dpd_slice_$(1)/synth/netlist.v TILE_DESIGN=designs/dpd_tile_$(1).json \
+    TILE_SYNTH_DIR=build/dpd_tile_$(1)/synth SYNTH_tile=build/dpd_tile_$(1)/synth/netlist.v \
+    SYN_DIR=$(FIX_HOME)/$(1)/syn LAYOUT_SLICE_HOME=build/dpd_slice_$(1)/layout \
+    LAYOUT_TILE_HOME=build/dpd_tile_$(1)/layout LAYOUT_SLICE_AREA=$(LAYOUT_SLICE_AREA) \
+    LAYOUT_TILE_AREA=$(LAYOUT_TILE_AREA)
+fix_check_variables = TARGETS_BUILD=$(FIX_HOME)/$(1)/targets FLAT_BUILD=$(FIX_HOME)/$(1)/flat \
+    CLOCK_PLAN_BUILD=$(FIX_HOME)/$(1)/clock_plan CHECKS_DIR=$(FIX_HOME)/$(1)/checks CELLS_BUILD=$(FIX_HOME)/$(1)/cells
+fix_slice_results = build/dpd_slice_$(1)/layout/results/asap7/dpd_slice/base
+fix_tile_results = build/dpd_tile_$(1)/layout/results/asap7/dpd_tile/base
+fix_slice_lef = build/dpd_slice_$(1)/layout/views/dpd_slice.lef
+
+FIX_RELEASES := 121 131 141 151
+FIX_COPY_121 := eco1
+FIX_COPY_131 := eco1
+FIX_COPY_141 := eco2
+FIX_COPY_151 := c0
+
+# Release 1.2.1: release 1.0's slice and release 1.2's tile (ECO 1's function) at 1.125 GHz.
+FIX_121_MAKE = $(MAKE) --no-print-directory $(call fix_level_variables,121)
+FIX_121_CHECK_VARIABLES = $(call fix_check_variables,121)
+FIX_121_CHECKS := targets-slice targets-tile flat-timing scan-check reset-check clock-plan cell-sources
+
+# Release 1.3.1: the 1.2 GHz grade.
+FIX_131_MAKE = $(MAKE) --no-print-directory $(GRADE_VARIABLES) $(call fix_level_variables,131)
+FIX_131_CHECK_VARIABLES = $(GRADE_CHECK_VARIABLES) $(call fix_check_variables,131)
+FIX_131_CHECKS := $(GRADE_CHECKS)
+
+# Release 1.4.1: B0's slice and B1's function on B0's tile, with B0's spare plans.
+FIX_141_MAKE = $(MAKE) --no-print-directory $(B0_VARIABLES) $(call fix_level_variables,141)
+FIX_141_CHECK_VARIABLES = $(call fix_check_variables,141)
+FIX_141_CHECKS := $(B0_CHECKS)
+
+# Release 1.5.1: C0's clock gates, outlines and spare plans. The cell power is held to C0's baseline, and the
+# gated netlists' checks are C0's.
+FIX_151_MAKE = $(MAKE) --no-print-directory $(C0_VARIABLES) $(call fix_level_variables,151)
+FIX_151_TARGETS_SLICE_OPTIONS = --hold-sdc shift=constraints/$(C0_SLICE).shift.sdc \
+    --power-report build/signoff/dpd_slice_151/report.json --power-baseline $(C0_POWER_BASELINE) \
+    --power-level $(C0_SLICE) --open utilization=$(C0_UTILIZATION_ROW)
+FIX_151_TARGETS_TILE_OPTIONS = --hold-sdc shift=constraints/$(C0_TILE).shift.sdc --hold-share-limit $(C0_TILE_HOLD_SHARE) \
+    --power-report build/signoff/dpd_tile_151/report.json --power-baseline $(C0_POWER_BASELINE) \
+    --power-level $(C0_TILE) --open utilization=$(C0_UTILIZATION_ROW)
+FIX_151_CHECK_VARIABLES = $(C0_CHECK_VARIABLES) $(call fix_check_variables,151) \
+    TARGETS_SLICE_OPTIONS='$(FIX_151_TARGETS_SLICE_OPTIONS)' TARGETS_TILE_OPTIONS='$(FIX_151_TARGETS_TILE_OPTIONS)' \
+    SCAN_SLICE_NETLIST=$(call fix_slice_results,151)/6_final.v SCAN_TILE_NETLIST=$(call fix_tile_results,151)/6_final.v
+FIX_151_CHECKS := $(C0_CHECKS)
+
+# fix-R-TARGET runs TARGET of the released rules on release R's levels, for example fix-151-layout-tile-final.
+define fix_release
+fix-$(1)-%: layout-sizes fix-$(FIX_COPY_$(1))-source
+	$$(FIX_$(1)_MAKE) $$*
+
+.PHONY: fix-$(1)-layout fix-$(1)-checks
+fix-$(1)-layout: layout-sizes fix-$(FIX_COPY_$(1))-source
+	$$(FIX_$(1)_MAKE) layout-tile-final
+endef
+$(foreach release,$(FIX_RELEASES),$(eval $(call fix_release,$(release))))
+
+# PROJECT CHECKS
+# The checks of the levels that each release fixes, on its routed levels and sources, each into a folder of its
+# own. Release 1.4.1 also runs B0's spare check, and release 1.5.1 C0's reset and spare checks, on their levels.
+FIX_CHECK_TARGETS := $(addprefix fix-,$(addsuffix -checks,$(FIX_RELEASES)))
+.PHONY: fix-checks $(FIX_CHECK_TARGETS)
+
+fix-121-checks: layout-sizes fix-eco1-source
+	status=0; for check in $(FIX_121_CHECKS); do \
+	    $(FIX_121_MAKE) $(FIX_121_CHECK_VARIABLES) $$check || status=1; \
+	done; exit $$status
+
+fix-131-checks: grade-constraints layout-sizes fix-eco1-source
+	status=0; for check in $(FIX_131_CHECKS); do \
+	    $(FIX_131_MAKE) $(FIX_131_CHECK_VARIABLES) $$check || status=1; \
+	done; exit $$status
+
+fix-141-checks: layout-sizes fix-eco2-source
+	@mkdir -p $(FIX_HOME)/141/checks
+	status=0; for check in $(FIX_141_CHECKS); do \
+	    $(FIX_141_MAKE) $(FIX_141_CHECK_VARIABLES) $$check || status=1; \
+	done; \
+	$(call b0_floorplan_check,dpd_slice,$(call fix_slice_results,141)/6_final.def,$(call fix_slice_results,141)/2_floorplan.def) \
+	    > $(FIX_HOME)/141/checks/spares_dpd_slice.txt || status=1; \
+	$(call b0_floorplan_check,dpd_tile,$(call fix_tile_results,141)/6_final.def,$(call fix_tile_results,141)/2_floorplan.def,\
+	    --lef $(call fix_slice_lef,141)) > $(FIX_HOME)/141/checks/spares_dpd_tile.txt || status=1; \
+	cat $(FIX_HOME)/141/checks/spares_dpd_slice.txt $(FIX_HOME)/141/checks/spares_dpd_tile.txt; exit $$status
+
+fix-151-checks: layout-sizes fix-c0-source c0-constraints
+	@mkdir -p $(FIX_HOME)/151/checks
+	status=0; for check in $(FIX_151_CHECKS); do \
+	    $(FIX_151_MAKE) $(FIX_151_CHECK_VARIABLES) RESET_GATES_SOURCE_DIR=$(FIX_c0_SRC) \
+	        RESET_GATES_SOURCE_TARGET=fix-c0-source $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory reset-check CHECKS_DIR=$(FIX_HOME)/151/checks \
+	    TILE_SOURCES='$(call design_files,designs/dpd_tile_151.json)' \
+	    SLICE_SOURCES='$(call design_files,designs/dpd_slice_151.json) tb/macros/ICGx1_ASAP7_75t_R.v' || status=1; \
+	$(call c0_floorplan_check,dpd_slice,$(call fix_slice_results,151)/6_final.def,$(call fix_slice_results,151)/2_floorplan.def) \
+	    > $(FIX_HOME)/151/checks/spares_dpd_slice.txt || status=1; \
+	$(call c0_floorplan_check,dpd_tile,$(call fix_tile_results,151)/6_final.def,$(call fix_tile_results,151)/2_floorplan.def,\
+	    --lef $(call fix_slice_lef,151)) > $(FIX_HOME)/151/checks/spares_dpd_tile.txt || status=1; \
+	cat $(FIX_HOME)/151/checks/spares_dpd_slice.txt $(FIX_HOME)/151/checks/spares_dpd_tile.txt; exit $$status
+
+fix-checks:
+	status=0; for check in $(FIX_CHECK_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# PINS
+# Every release keeps the pins of release 1.2's tile and of release 1.0's slice, held to the committed tables. The
+# tile's LEF is written from the routed tile as the hand-off writes it.
+FIX_SLICE_PINS := tests/cases/pins/dpd_slice_1_0.pins
+
+define fix_pins
+.PHONY: fix-$(1)-pin-compare
+fix-$(1)-pin-compare: layout-sizes fix-$(FIX_COPY_$(1))-source
+	$$(FIX_$(1)_MAKE) HANDOFF_WORK=$(FIX_HOME)/$(1)/handoff_work LAYOUT_TILE_ROUTED=layout-tile-final \
+	    LAYOUT_ECO_VARIANT=base layout-tile-views
+	status=0; \
+	$$(PIN_COMPARE) compare $$(PINS_TABLE) $(FIX_HOME)/$(1)/handoff_work/dpd_tile/views/dpd_tile.lef || status=1; \
+	$$(PIN_COMPARE) compare $(FIX_SLICE_PINS) $(call fix_slice_lef,$(1)) || status=1; \
+	exit $$status
+endef
+$(foreach release,$(FIX_RELEASES),$(eval $(call fix_pins,$(release))))
+
+# SIGN-OFF
+# Each release's levels to GDS, the sign-off command on the slice and then on the tile, which reads the slice's
+# report, and the project's checks and pin comparisons. Each step runs even when an earlier one fails, and a failed
+# step leaves a mark that fails the target at its end. FIX_SIGNOFF_ARGS=--record writes the figures.
+FIX_SIGNOFF_ARGS ?=
+
+define fix_signoff
+.PHONY: fix-$(1)-signoff fix-$(1)-release
+fix-$(1)-signoff:
+	@mkdir -p $(FIX_HOME)/$(1) && rm -f $(FIX_HOME)/$(1)/signoff.failed
+	$$(MAKE) --no-print-directory fix-$(1)-layout || touch $(FIX_HOME)/$(1)/signoff.failed
+	signoff run signoff/dpd_slice_$(1).toml -j 8 $$(FIX_SIGNOFF_ARGS) || touch $(FIX_HOME)/$(1)/signoff.failed
+	signoff run signoff/dpd_tile_$(1).toml -j 8 $$(FIX_SIGNOFF_ARGS) || touch $(FIX_HOME)/$(1)/signoff.failed
+	$$(MAKE) --no-print-directory fix-$(1)-checks || touch $(FIX_HOME)/$(1)/signoff.failed
+	$$(MAKE) --no-print-directory fix-$(1)-pin-compare || touch $(FIX_HOME)/$(1)/signoff.failed
+	@if [ -e $(FIX_HOME)/$(1)/signoff.failed ]; then echo "fix-$(1)-signoff: a step failed"; exit 1; fi
+
+fix-$(1)-release:
+	status=0; \
+	signoff run signoff/dpd_slice_$(1).toml -j 8 --release || status=1; \
+	signoff run signoff/dpd_tile_$(1).toml -j 8 --release || status=1; \
+	exit $$$$status
+endef
+$(foreach release,$(FIX_RELEASES),$(eval $(call fix_signoff,$(release))))
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's front checks of every release's two configurations, and its early checks of their
+# synthesized netlists, each into a folder of its own.
+define fix_ci
+.PHONY: signoff-fix-$(1)-front fix-$(1)-signoff-early
+signoff-fix-$(1)-front: fix-$(FIX_COPY_$(1))-source
+	signoff run signoff/dpd_slice_$(1).toml --only lock,design,bench --out $(FIX_HOME)/front/dpd_slice_$(1)
+	signoff run signoff/dpd_tile_$(1).toml --only lock,design,bench --out $(FIX_HOME)/front/dpd_tile_$(1)
+
+fix-$(1)-signoff-early: layout-sizes fix-$(FIX_COPY_$(1))-source
+	$$(FIX_$(1)_MAKE) synth-slice synth-tile
+	signoff run signoff/dpd_slice_$(1).toml --early build/dpd_slice_$(1)/synth/netlist.v --out $(FIX_HOME)/early/dpd_slice_$(1)
+	signoff run signoff/dpd_tile_$(1).toml --early build/dpd_tile_$(1)/synth/netlist.v --out $(FIX_HOME)/early/dpd_tile_$(1)
+endef
+$(foreach release,$(FIX_RELEASES),$(eval $(call fix_ci,$(release))))
+FIX_CI_SIGNOFF_CHECKS := $(foreach release,$(FIX_RELEASES),signoff-fix-$(release)-front fix-$(release)-signoff-early)
+
+# LINT
+# Each fixed copy's tile with its slice, as the released copies are linted.
+.PHONY: fix-lint
+fix-lint: fix-sources
+	for release in 121 141 151; do \
+	    verilator --lint-only -Wall --top-module dpd_tile \
+	        $$(python3 -c 'import json, sys; print(" ".join(sorted(json.load(open(sys.argv[1]))["files"])))' \
+	        designs/dpd_tile_$$release.json) tb/macros/*.v || exit 1; \
+	done
