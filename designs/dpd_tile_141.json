@@ -110,7 +110,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/dpd_tile_b0/config.mk",
+    "config": "flow/dpd_tile_141/config.mk",
     "sdc": [
       "constraints/dpd_tile.func.sdc"
     ]

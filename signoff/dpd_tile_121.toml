@@ -153,9 +153,9 @@ load_ff = 4
 
 # SLICE CURRENT
 # Each slice draws its own workload power (run case=workload, TT, its two macros included) at its supply pins,
-# so the tile's drop analysis carries the whole load of the mesh.
+# so the tile's drop analysis carries the whole load of the mesh. The figure is release 1.2.1's slice sign-off power.
 [power]
-macro_mw.dpd_slice = 26.06
+macro_mw.dpd_slice = 26.21
 
 # STRUCTURE
 [[allow]]

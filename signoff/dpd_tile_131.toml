@@ -155,7 +155,7 @@ load_ff = 4
 # Each slice draws its own workload power (run case=workload, TT, its two macros included) at its supply pins,
 # so the tile's drop analysis carries the whole load of the mesh. The figure is release 1.3.1's slice sign-off power.
 [power]
-macro_mw.dpd_slice = 28.29
+macro_mw.dpd_slice = 28.27
 
 # STRUCTURE
 [[allow]]

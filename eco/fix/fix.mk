@@ -72,12 +72,18 @@ FIX_121_CHECKS := targets-slice targets-tile flat-timing scan-check reset-check 
 # Release 1.3.1: the 1.2 GHz grade.
 FIX_131_MAKE = $(MAKE) --no-print-directory $(GRADE_VARIABLES) $(call fix_level_variables,131)
 FIX_131_CHECK_VARIABLES = $(GRADE_CHECK_VARIABLES) $(call fix_check_variables,131)
-FIX_131_CHECKS := $(GRADE_CHECKS)
+FIX_131_CHECKS = $(GRADE_CHECKS)
 
-# Release 1.4.1: B0's slice and B1's function on B0's tile, with B0's spare plans.
-FIX_141_MAKE = $(MAKE) --no-print-directory $(B0_VARIABLES) $(call fix_level_variables,141)
-FIX_141_CHECK_VARIABLES = $(call fix_check_variables,141)
-FIX_141_CHECKS := $(B0_CHECKS)
+# Release 1.4.1: B0's slice and B1's function on B0's tile, with B0's spare plans. The tile's flow settings are
+# B0's with a clock offset of its own at the slice clock pins.
+FIX_141_MAKE = $(MAKE) --no-print-directory $(B0_VARIABLES) $(call fix_level_variables,141) \
+    LAYOUT_CONFIG_dpd_tile=flow/dpd_tile_141/config.mk \
+    LAYOUT_TILE_CTS_FILES='flow/scripts/spares_cts.tcl flow/dpd_tile_141/cts_prepare.tcl'
+# The tile's starting utilization is an open item of the pending list: while its row stands, a miss there is
+# reported as open and does not fail the checks.
+FIX_141_UTILIZATION_ROW := fix141_utilization
+FIX_141_CHECK_VARIABLES = $(call fix_check_variables,141) TARGETS_TILE_OPTIONS='--open utilization=$(FIX_141_UTILIZATION_ROW)'
+FIX_141_CHECKS = $(B0_CHECKS)
 
 # Release 1.5.1: C0's clock gates, outlines and spare plans. The cell power is held to C0's baseline, and the
 # gated netlists' checks are C0's.
@@ -128,7 +134,8 @@ fix-141-checks: layout-sizes fix-eco2-source
 	$(call b0_floorplan_check,dpd_slice,$(call fix_slice_results,141)/6_final.def,$(call fix_slice_results,141)/2_floorplan.def) \
 	    > $(FIX_HOME)/141/checks/spares_dpd_slice.txt || status=1; \
 	$(call b0_floorplan_check,dpd_tile,$(call fix_tile_results,141)/6_final.def,$(call fix_tile_results,141)/2_floorplan.def,\
-	    --lef $(call fix_slice_lef,141)) > $(FIX_HOME)/141/checks/spares_dpd_tile.txt || status=1; \
+	    --lef $(call fix_slice_lef,141) --open 'starting utilization=$(FIX_141_UTILIZATION_ROW)') \
+	    > $(FIX_HOME)/141/checks/spares_dpd_tile.txt || status=1; \
 	cat $(FIX_HOME)/141/checks/spares_dpd_slice.txt $(FIX_HOME)/141/checks/spares_dpd_tile.txt; exit $$status
 
 fix-151-checks: layout-sizes fix-c0-source c0-constraints
@@ -162,7 +169,7 @@ fix-$(1)-pin-compare: layout-sizes fix-$(FIX_COPY_$(1))-source
 	status=0; \
 	$$(PIN_COMPARE) compare $$(PINS_TABLE) $(FIX_HOME)/$(1)/handoff_work/dpd_tile/views/dpd_tile.lef || status=1; \
 	$$(PIN_COMPARE) compare $(FIX_SLICE_PINS) $(call fix_slice_lef,$(1)) || status=1; \
-	exit $$status
+	exit $$$$status
 endef
 $(foreach release,$(FIX_RELEASES),$(eval $(call fix_pins,$(release))))
 
