@@ -66,14 +66,13 @@ handoff-tile-liberty: layout-tile-views layout-tile-mode-views
 	    --record $(HANDOFF_TILE_LIBS)/dpd_tile_shift_$(corner).txt &&) true
 
 .PHONY: handoff handoff-slice handoff-tile handoff-cases
-# The 1.2 GHz grade's views follow, then those of revision B1 with B0's slice and those of revisions C0 and D0. The
-# grade's and B1's tiles must keep every pin of the release's tile.
-handoff: handoff-slice handoff-tile
-	$(MAKE) --no-print-directory grade-handoff
-	$(MAKE) --no-print-directory b1-handoff
-	$(MAKE) --no-print-directory c0-handoff
-	$(MAKE) --no-print-directory d0-handoff
-	$(MAKE) --no-print-directory pin-compare
+# The views of releases 1.2.1 to 1.5.1, then those of revision D0. Each release's rules are in its include, and
+# run even when an earlier one fails.
+handoff:
+	status=0; \
+	for release in $(FIX_RELEASES); do $(MAKE) --no-print-directory fix-$$release-handoff || status=1; done; \
+	$(MAKE) --no-print-directory d0-handoff || status=1; \
+	exit $$status
 
 handoff-slice: $(HANDOFF_SLICE_VIEWS_RULE) layout-slice-sdc handoff-slice-liberty
 	$(call handoff_collect,dpd_slice,$(LAYOUT_SLICE_RESULTS),$(HANDOFF_SLICE_VIEWS),$(HANDOFF_SLICE_VIEWS),\

@@ -13,12 +13,9 @@ define picture_recipe
 endef
 
 .PHONY: picture picture-slice picture-tile
-picture: picture-slice picture-tile
-	cp $(PICTURE_DIR)/dpd_slice.png doc/dpd_slice.png
-	cp $(PICTURE_DIR)/dpd_tile.png doc/dpd_tile.png
-	$(MAKE) --no-print-directory grade-picture
-	$(MAKE) --no-print-directory b1-picture
-	$(MAKE) --no-print-directory c0-picture
+# The handed-over levels: the tiles of releases 1.2.1 to 1.5.1 and release 1.2.1's slice, then D0's tile.
+picture:
+	$(MAKE) --no-print-directory fix-pictures
 	$(MAKE) --no-print-directory d0-picture
 
 picture-slice: layout-slice-final

@@ -36,29 +36,27 @@ PORTS_ARGS = --timer $(PORTS_TIMER) --handoff $(RELEASE_HANDOFF) $(RELEASE_FILES
     --shift-gates $(PORTS_SHIFT_GATES)
 
 .PHONY: power-corners liberty-ports release-cases liberty-ports-case
-# Both grades and revision B1 side by side, since each spends most of its time in its own workload simulation, then
-# revisions C0 and D0 one after the other; the target fails if any does. The ECO copies that they share are made
+# Releases 1.2.1 and 1.3.1 side by side, then releases 1.4.1 and 1.5.1, since each spends most of its time in its
+# own workload simulation, then revision D0; the target fails if any does. The copies that they share are made
 # first, so that no two of them build one.
 power-corners:
 	@mkdir -p $(RELEASE_BUILD)
-	$(MAKE) --no-print-directory eco2-source
-	$(MAKE) --no-print-directory grade-power-corners > $(RELEASE_BUILD)/grade_power_corners.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory b1-power-corners > $(RELEASE_BUILD)/b1_power_corners.log 2>&1 & revision=$$!; \
+	$(MAKE) --no-print-directory fix-sources d0-source
 	status=0; \
-	python3 scripts/power_corners.py $(POWER_ARGS) --build $(RELEASE_BUILD) || status=1; \
-	wait $$grade || status=1; \
-	wait $$revision || status=1; \
-	cat $(RELEASE_BUILD)/grade_power_corners.log $(RELEASE_BUILD)/b1_power_corners.log; \
-	$(MAKE) --no-print-directory c0-power-corners || status=1; \
+	for pair in "121 131" "141 151"; do \
+	    set -- $$pair; \
+	    $(MAKE) --no-print-directory fix-$$1-power-corners > $(RELEASE_BUILD)/fix_$$1_power_corners.log 2>&1 & first=$$!; \
+	    $(MAKE) --no-print-directory fix-$$2-power-corners > $(RELEASE_BUILD)/fix_$$2_power_corners.log 2>&1 & second=$$!; \
+	    wait $$first || status=1; \
+	    wait $$second || status=1; \
+	    cat $(RELEASE_BUILD)/fix_$$1_power_corners.log $(RELEASE_BUILD)/fix_$$2_power_corners.log; \
+	done; \
 	$(MAKE) --no-print-directory d0-power-corners || status=1; \
 	exit $$status
 
 liberty-ports:
 	status=0; \
-	python3 scripts/liberty_ports.py $(PORTS_ARGS) --build $(RELEASE_BUILD) || status=1; \
-	$(MAKE) --no-print-directory grade-liberty-ports || status=1; \
-	$(MAKE) --no-print-directory b1-liberty-ports || status=1; \
-	$(MAKE) --no-print-directory c0-liberty-ports || status=1; \
+	for release in $(FIX_RELEASES); do $(MAKE) --no-print-directory fix-$$release-liberty-ports || status=1; done; \
 	$(MAKE) --no-print-directory d0-liberty-ports || status=1; \
 	exit $$status
 

@@ -224,3 +224,26 @@ fix-lint: fix-sources
 	        $$(python3 -c 'import json, sys; print(" ".join(sorted(json.load(open(sys.argv[1]))["files"])))' \
 	        designs/dpd_tile_$$release.json) tb/macros/*.v || exit 1; \
 	done
+
+# PICTURES
+# Each release's routed tile with its slices' abstracts, and release 1.2.1's slice, from their final DEFs.
+define fix_picture
+.PHONY: fix-$(1)-picture
+fix-$(1)-picture:
+	@mkdir -p $(FIX_HOME)/$(1)/pictures
+	$$(PICTURE_PYTHON) scripts/floorplan_picture.py --design dpd_tile --def $(call fix_tile_results,$(1))/6_final.def \
+	    --lef $$(PICTURE_CELL_LEFS) $$(ASAP7_DIR)/lef/fakeram_256x64.lef $$(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+	    $(call fix_slice_lef,$(1)) --width 800 --out $(FIX_HOME)/$(1)/pictures/dpd_tile_$(1).png \
+	    2> $(FIX_HOME)/$(1)/pictures/dpd_tile_$(1).log || { cat $(FIX_HOME)/$(1)/pictures/dpd_tile_$(1).log; exit 1; }
+	cp $(FIX_HOME)/$(1)/pictures/dpd_tile_$(1).png doc/dpd_tile_$(1).png
+endef
+$(foreach release,$(FIX_RELEASES),$(eval $(call fix_picture,$(release))))
+
+.PHONY: fix-pictures
+fix-pictures: $(foreach release,$(FIX_RELEASES),fix-$(release)-picture)
+	@mkdir -p $(FIX_HOME)/121/pictures
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --design dpd_slice --def $(call fix_slice_results,121)/6_final.def \
+	    --lef $(PICTURE_CELL_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+	    --width 440 --out $(FIX_HOME)/121/pictures/dpd_slice.png 2> $(FIX_HOME)/121/pictures/dpd_slice.log \
+	    || { cat $(FIX_HOME)/121/pictures/dpd_slice.log; exit 1; }
+	cp $(FIX_HOME)/121/pictures/dpd_slice.png doc/dpd_slice.png
