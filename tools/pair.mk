@@ -75,7 +75,14 @@ define pair_checks
 endef
 
 .PHONY: pair pair-views pair-r0 pair-mx
-pair: pair-views pair-r0 pair-mx pair-picture d0-pair
+# The trial of each handed-over release at the pitch of its own LEF, the channel's picture from release 1.2.1's,
+# then D0's.
+pair:
+	status=0; \
+	for release in $(FIX_RELEASES); do $(MAKE) --no-print-directory fix-$$release-pair || status=1; done; \
+	$(MAKE) --no-print-directory PAIR_DIR=$(FIX_HOME)/121/pair HANDOFF_DIR=build/handoff_121 pair-picture || status=1; \
+	$(MAKE) --no-print-directory d0-pair || status=1; \
+	exit $$status
 
 pair-views:
 	@for view in $(PAIR_VIEWS); do [ -f $$view ] || { echo "pair: missing hand-off view $$view"; exit 1; }; done
