@@ -247,3 +247,52 @@ fix-pictures: $(foreach release,$(FIX_RELEASES),fix-$(release)-picture)
 	    --width 440 --out $(FIX_HOME)/121/pictures/dpd_slice.png 2> $(FIX_HOME)/121/pictures/dpd_slice.log \
 	    || { cat $(FIX_HOME)/121/pictures/dpd_slice.log; exit 1; }
 	cp $(FIX_HOME)/121/pictures/dpd_slice.png doc/dpd_slice.png
+
+# CASES
+# The bad inputs of the project's checks that read routed layouts, on the levels that are built: the 1.125 GHz
+# rules' cases on release 1.2.1's levels, and C0's on release 1.5.1's.
+FIX_121_CASES := targets-case targets-hold-case flat-timing-cases clock-plan-cases
+
+.PHONY: fix-cases fix-121-cases fix-151-cases fix-151-domain-case fix-151-open-case
+fix-cases:
+	status=0; \
+	$(MAKE) --no-print-directory fix-121-cases || status=1; \
+	$(MAKE) --no-print-directory fix-151-cases || status=1; \
+	exit $$status
+
+fix-121-cases: layout-sizes fix-eco1-source
+	status=0; for case in $(FIX_121_CASES); do \
+	    $(FIX_121_MAKE) $(FIX_121_CHECK_VARIABLES) $$case || status=1; \
+	done; exit $$status
+
+fix-151-cases: layout-sizes fix-c0-source c0-constraints
+	status=0; \
+	$(FIX_151_MAKE) $(FIX_151_CHECK_VARIABLES) targets-power-case \
+	    TARGETS_POWER_CASE_REPORT=build/signoff/dpd_slice_151/report.json TARGETS_POWER_CASE_LEVEL=$(C0_SLICE) || status=1; \
+	$(MAKE) --no-print-directory clock-plan-c0-case CLOCK_PLAN_BUILD=$(FIX_HOME)/151/clock_plan \
+	    CLOCK_PLAN_C0_SLICE_RESULTS=$(call fix_slice_results,151) CLOCK_PLAN_C0_TILE_RESULTS=$(call fix_tile_results,151) \
+	    || status=1; \
+	$(MAKE) --no-print-directory fix-151-domain-case || status=1; \
+	$(MAKE) --no-print-directory fix-151-open-case || status=1; \
+	exit $$status
+
+# The slice's hold classes with a second clock on the slice pin after the gate clocks are defined: they must stop.
+fix-151-domain-case: layout-sizes fix-c0-source c0-constraints
+	@mkdir -p $(FIX_HOME)/151/cases
+	@if $(FIX_151_MAKE) $(FIX_151_CHECK_VARIABLES) TARGETS_BUILD=$(FIX_HOME)/151/cases/domain \
+	    TARGETS_SLICE_OPTIONS='$(FIX_151_TARGETS_SLICE_OPTIONS) --hold-sdc shift=$(TARGETS_DOMAIN_CASE_SDC)' \
+	    targets-slice > $(FIX_HOME)/151/cases/domain.txt 2>&1; then \
+	    echo "case gate_two_masters.sdc: the hold classes took a gate clock with two masters"; exit 1; fi
+	@grep -E '^dpd_slice hold buffers +cannot compute .*FAIL$$' $(FIX_HOME)/151/cases/domain.txt && \
+	    grep -E 'has the masters \{clk clk_twin\}' $(FIX_HOME)/151/cases/domain.txt || \
+	    { echo "case gate_two_masters.sdc: the two masters were not the failure"; \
+	    tail -20 $(FIX_HOME)/151/cases/domain.txt; exit 1; }
+
+# The spare check with a row that the pending list does not hold: the utilization must fail again.
+fix-151-open-case:
+	@mkdir -p $(FIX_HOME)/151/cases
+	@if $(call c0_floorplan_check,dpd_slice,$(call fix_slice_results,151)/6_final.def,\
+	    $(call fix_slice_results,151)/2_floorplan.def,--open 'starting utilization=no_such_row') \
+	    > $(FIX_HOME)/151/cases/open.txt; then \
+	    echo "case no_such_row: the check passed a utilization miss with no pending row"; exit 1; fi
+	@grep -E '^fault: starting utilization' $(FIX_HOME)/151/cases/open.txt
