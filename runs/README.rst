@@ -411,3 +411,15 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - 4,100.6 / 2,386.6
      - ``26_d0_port_faults.rst``
+   * - 27
+     - releases 1.2.1 to 1.5.1, eight levels
+     - both port fixes in the levels of releases 1.2 to 1.5, laid out again in their outlines and
+       flows; routed, signed off and recorded. 1.4.1's first tile missed the hold-buffer target
+       (10.23%), met with the slice clock pins clocked 12 ps later (9.73%)
+     - slices +20.9 to +26.6; tiles +43.3 to +111.7
+     - 0
+     - slices +11.2 to +13.3; tiles +4.4 to +13.2
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - slices 4,247.9 to 4,481.4; tiles 2,437.7 to 2,785.7
+     - ``27_port_fixes.rst``
