@@ -6,29 +6,31 @@ The radio carries two ``dpd_tile`` instances, one per polarization. A tile is a 
 chains, and it is built and signed off on its own. The chip reaches it only through its edge pins
 and the supply shapes on M9.
 
-These notes are for release 1.4, which adds revision B0, a respin of the 1.125 GHz tile with spare
-cells, and revision B1, a metal-only change on it (section Revisions B0 and B1). Run 18, the
-release run of 1.4, rebuilt all eight levels from a clean checkout and reproduced the recorded
-figures of every level. Release 1.3 added the 1.2 GHz grade (section 1.2 GHz grade) and left the
-1.125 GHz tile of release 1.2 as it is. That tile is the tile of release 1.1, the tile of
-release 1.0 with ECO 1 applied to its routed database (section Release 1.1 below), and release 1.2
-adds hand-off views, scripts and the two-tile trial without changing a layout. Run 15, the
-release run of 1.3, rebuilt all five levels from a clean checkout and reproduced the recorded
-figures of both grades. Figures of the layout are from run
-12, the release run of release 1.1 (the routed tile, its sign-off and the project's own checks),
-unless a table says otherwise. Run 13, the release run of release 1.2, rebuilt every level from a
-clean checkout and reproduced them within sign-off's record, and its figures are those of the
-views, the port comparison and the two-tile trial. Tables marked run 10 give figures of the 1.0
-layout that ECO 1 does not change. Where run 12 measured them again on the ECO's tile (clock
-arrivals, insertion delays and IR drop), they agree within 0.3 ps and 0.01%.
+We hand over the tiles and slices of releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 and of revision D0.
+Each of the four releases replaces the levels that release 1.2, 1.3, 1.4 or 1.5 handed over, with
+the pins, outline, clocks and constraints of the level it replaces and revision D0's two
+corrections at the ports (section Releases 1.2.1 to 1.5.1). Revision D0 has outlines and pin
+positions of its own (section Revision D0).
+
+The sections from Outline on describe the 1.125 GHz tile of release 1.2, which is the tile of
+release 1.0 with ECO 1 applied to its routed database (section Release 1.1). Their figures are
+from run 12, the release run of 1.1 (the routed tile, its sign-off and the project's own checks),
+unless a table says otherwise. Run 13, the release run of 1.2, reproduced them within sign-off's
+record, and its figures are those of the views, the port comparison and the two-tile trial. Tables
+marked run 10 give figures of the 1.0 layout that ECO 1 does not change. Where run 12 measured
+them again on the ECO's tile (clock arrivals, insertion delays and IR drop), they agree within
+0.3 ps and 0.01%. Release 1.2.1 keeps that tile's outline, pins, supply, clocks and constraints,
+and its own figures are in section Releases 1.2.1 to 1.5.1.
 
 Views
 -----
 
-``make handoff`` writes the views of the tile into ``build/handoff/dpd_tile/`` and those of the slice
-into ``build/handoff/dpd_slice/``, from the routed results that ``make signoff`` leaves. The tile's
-views are written from the ECO's database, and the slice's are those of 1.0. It then reads every
-view back and fails on a mismatch.
+``make handoff`` writes the views of each of releases 1.2.1 to 1.5.1 into
+``build/handoff_R/dpd_tile/`` and ``build/handoff_R/dpd_slice/`` (R is 121, 131, 141 or 151), and
+D0's into ``build/handoff_d0/``, from the routed results that ``make signoff`` leaves. It then reads
+every view back and fails on a mismatch. This section describes the views of release 1.2, written
+into ``build/handoff/`` from the ECO's tile and the 1.0 slice. Those of the handed-over releases
+have the same files and are written by C0's rules (section Revision C0).
 
 .. list-table:: Hand-off files of a level (LEVEL is ``dpd_tile`` or ``dpd_slice``)
    :header-rows: 1
@@ -67,6 +69,182 @@ of both modes and the netlist carry the same 1,057 signal pins at the tile and 2
 The read-back does not compare the GDS with the LEF pin by pin or run DRC or LVS on the views.
 ``make liberty-ports`` times each level's Liberty views at its ports against the routed level
 (section Liberty views against sign-off).
+
+Releases 1.2.1 to 1.5.1
+-----------------------
+
+Releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 replace the levels that releases 1.2 to 1.5 handed over
+(Fennec-DPD specification, section Releases 1.2.1 to 1.5.1). Each is a new layout of the replaced
+levels' function with D0's two corrections, built by their flow settings, outlines, pins, spare
+plans and constraints. Run 27 signed off all eight levels.
+
+.. list-table:: Handed-over releases
+   :header-rows: 1
+
+   * - Release
+     - Tile, slice
+     - Replaces
+     - Views
+   * - 1.2.1
+     - ``dpd_tile_121``, ``dpd_slice_121``
+     - release 1.2's tile (ECO 1) and slice (release 1.0's)
+     - ``build/handoff_121/``
+   * - 1.3.1
+     - ``dpd_tile_131``, ``dpd_slice_131``
+     - the 1.2 GHz grade of release 1.3
+     - ``build/handoff_131/``
+   * - 1.4.1
+     - ``dpd_tile_141``, ``dpd_slice_141``
+     - B1's tile and B0's slice (release 1.4)
+     - ``build/handoff_141/``
+   * - 1.5.1
+     - ``dpd_tile_151``, ``dpd_slice_151``
+     - C0's tile and slice (release 1.5)
+     - ``build/handoff_151/``
+
+For the chip, each release keeps from the levels it replaces:
+
+- the outline, the origin and every pin of release 1.2's tile (1,059 pins), and every pin of
+  release 1.0's slice (297 pins), with the same layers and shapes (``make fix-R-pin-compare``
+  against the committed pin tables). The sections Outline, Pins, Supply and Two tiles hold for every
+  release;
+- the clocks, modes, constraints, port budgets and cycle counts, with latency 34: those of sections
+  Clocks and Port timing in 1.2.1, 1.4.1 and 1.5.1, and the grade's in 1.3.1 (section 1.2 GHz
+  grade);
+- the register map and the function, except that a reset clears each slice's delay line and a
+  LOAD reaches a slice whose disable waits for a boundary (Fennec-DPD interface). CLIP_CHAIN is in
+  1.4.1 and 1.5.1 alone;
+- 24 top scan chains and 16 in each slice, C0's clock gates in 1.5.1 (section Revision C0) and B0's
+  spare plan in 1.4.1 and 1.5.1.
+
+The GDS, netlists, SPEF and Liberty views are new, and so are the clock arrivals and the scan
+order. The tile of 1.4.1 has a clock tree of its own, which clocks the slice clock pins 12 ps late,
+as C0's does.
+
+.. list-table:: Figures of releases 1.2.1 to 1.5.1 (sign-off and the project's checks, run 27)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.1
+   * - Setup slack at SS, slice; tile (flat)
+     - +20.9; +59.0 (+15.8) ps
+     - +22.4; +43.3 (+18.6) ps
+     - +26.6; +73.1 (+21.0) ps
+     - +22.2; +111.7 (+16.4) ps
+   * - Hold slack, slice; tile (flat), worst at FF
+     - +13.2; +12.4 (+13.4) ps
+     - +13.0; +12.0 (+12.7) ps
+     - +13.3; +13.2 (+13.5) ps
+     - +11.2; +4.4 (+8.2) ps
+   * - clk_dsp mean arrival at the port registers, SS / TT / FF
+     - 294.6 / 220.8 / 179.3 ps
+     - 300.7 / 223.3 / 179.3 ps
+     - 284.1 / 212.8 / 173.0 ps
+     - 317.7 / 236.1 / 190.3 ps
+   * - clk_dsp port registers, largest offset from that mean at SS
+     - 16.6 ps
+     - 15.9 ps
+     - 20.8 ps
+     - 22.2 ps
+   * - Insertion delay; skew top to slices, at SS
+     - 350.6; 64.9 ps
+     - 364.4; 69.9 ps
+     - 328.3; 49.2 ps
+     - 375.7; 62.6 ps
+   * - Static IR drop, slice + top (VDD)
+     - 0.22 + 1.28 = 1.50%
+     - 0.23 + 1.38 = 1.61%
+     - 0.22 + 1.29 = 1.51%
+     - 0.09 + 0.94 = 1.03%
+   * - Workload power at TT, slice; tile
+     - 26.21; 157.08 mW
+     - 28.27; 169.06 mW
+     - 26.37; 158.09 mW
+     - 19.11; 102.24 mW
+
+The power figures are sign-off's and estimates, as every SRAM figure is (section What rests on
+typical-only SRAM views). ``make fix-R-power-corners`` gives the workload at SS, TT and FF, within
+0.7% of sign-off at TT:
+
+.. list-table:: Workload power at SS / TT / FF (mW, estimates, run 27)
+   :header-rows: 1
+
+   * - Release
+     - Slice
+     - Tile
+   * - 1.2.1
+     - 23.8 / 26.1 / 30.4
+     - 145.4 / 156.9 / 177.8
+   * - 1.3.1
+     - 26.0 / 28.1 / 32.9
+     - 157.6 / 168.9 / 191.6
+   * - 1.4.1
+     - 24.1 / 26.2 / 30.7
+     - 146.9 / 157.9 / 179.2
+   * - 1.5.1
+     - 17.3 / 19.0 / 22.8
+     - 93.2 / 102.0 / 119.9
+
+.. list-table:: Scan chains of releases 1.2.1 to 1.5.1 (the project's scan check, run 27)
+   :header-rows: 1
+
+   * - Release
+     - Top chains: longest (flops), lockup latches
+     - Top chains that do not invert
+     - Slice chains: longest, chains that invert
+   * - 1.2.1
+     - 168 (chain 16), 37 in 17 chains
+     - 2, 3, 9, 16
+     - 240, chain 15 alone
+   * - 1.3.1
+     - 167 (chain 15), 33 in 15 chains
+     - 1, 3, 9, 17
+     - 240, chain 15 alone
+   * - 1.4.1
+     - 169 (chain 13), 39 in 18 chains
+     - 1, 3, 8, 16
+     - 243, all but chain 15
+   * - 1.5.1
+     - 169 (chain 15), 169 in 23 chains
+     - 1, 3, 10, 11
+     - 243, all but chain 15
+
+Each release's test patterns must follow its own row, since the chains were stitched again in every
+layout. The slice chains of 1.5.1 hold 93 lockup latches in 10 chains, and those of the other
+releases hold none.
+
+``make fix-R-handoff`` writes each release's views as C0's are written (section Revision C0), with
+sign-off's extraction in the views and the SPEF and the reference arrivals of the release's own
+sign-off runs in the SDCs. Each release keeps the constraints, reset bound and reset margin of the
+levels it replaces: the reset arcs of 1.3.1 are bounded by one grade period, 833.3 ps, and take a
+margin of 15 ps, those of 1.4.1 take 20 ps and those of 1.2.1 and 1.5.1 take 5 ps.
+
+The views of every release read back without a mismatch. ``make fix-R-liberty-ports`` compares every
+pin with sign-off and the routed levels, as for C0, and every release passed its 16,176 pin checks
+with no arc more than 5 ps optimistic (the closest, ``rx_in[118]`` hold of 1.4.1 at SS, 4.98 ps).
+The largest pessimistic differences are at the reset pins (the reset margin): -14.1 ps in 1.2.1,
+-28.5 ps in 1.3.1, -31.1 ps in 1.4.1 and -23.3 ps in 1.5.1. Some tile inputs have long nets from
+the pin to their input buffer, 10.6 to 27.4 fF against 1 to 8 fF on the other pins, which the views
+carry as pin capacitance, so their hold arcs carry margins that bring them within 5 ps:
+
+- in 1.2.1, eight inputs by 1 to 4 ps (4 ps at ``scan_in[15]``, 3 ps at ``scan_in[11]`` and
+  ``scan_in[12]``);
+- in 1.3.1, 25 inputs by 1 to 8 ps (8 ps at ``rx_in[203]`` and ``scan_in[11]``, 5 ps at
+  ``scan_in[12]``, 4 ps at ``rx_in[202]``);
+- in 1.4.1, eight inputs by 1 to 7 ps (7 ps at ``scan_in[12]``, 4 ps at ``scan_in[11]``);
+- in 1.5.1, ``ch_sync`` by 3 ps (21.8 fF at the pin), ``rx_in[187]`` by 2 ps, and ``rx_in[198]``,
+  ``rx_in[86]``, ``rx_in[134]`` and ``ahb_haddr[7]`` by 1 ps each.
+
+The slice's ``scan_en`` hold arc of 1.5.1 carries 3 ps as well, since the view session left it
+7.0 ps optimistic at SS against the routed slice. The hand-off include lists every margin with the
+figure that set it.
+
+Two tiles of every release were laid out from its hand-off LEF as in section Two tiles (``make
+fix-R-pair``). Each pair routed without global-route overflow or detailed-route violations at
+242.816 um in R0/R0 and at 242.802 um with the south tile in MX, with every signal pin joined.
 
 Release 1.2
 -----------
@@ -156,9 +334,9 @@ the 1.125 GHz tile only as follows.
 - Power and IR drop are higher with the clock. The grade's sign-off counts 4.3 mW for each
   256x128 macro and 2.7 mW for each other macro, its workload power at TT is 169.2 mW a tile and
   28.3 mW a slice, and the static drop is 0.20% in the slice and 1.38% at the top (VDD), 1.58% of
-  the 3%. ``make power-corners`` gives the grade's workload at SS, TT and FF on run 14's layout:
-  156.9, 169.0 and 191.8 mW a tile, 25.8, 28.2 and 32.9 mW a slice, within 0.4% of sign-off at TT.
-  Every figure is an estimate, since 93.4 mW of the tile is SRAM power. Two tiles draw about
+  the 3%. ``make grade-power-corners`` gives the grade's workload at SS, TT and FF on run 14's
+  layout: 156.9, 169.0 and 191.8 mW a tile, 25.8, 28.2 and 32.9 mW a slice, within 0.4% of sign-off
+  at TT. Every figure is an estimate, since 93.4 mW of the tile is SRAM power. Two tiles draw about
   338 mW at TT, about 483 mA at 0.7 V.
 - The views are written as for release 1.2, from the grade's routed levels, into
   ``build/handoff_1g2/dpd_tile/`` and ``build/handoff_1g2/dpd_slice/``, which are also reached as
@@ -167,24 +345,24 @@ the 1.125 GHz tile only as follows.
   sign-off's delay from a reset pin exceeded the routed session's by up to 13.8 ps at single
   endpoints of the grade (rst_dsp_n in shift mode). At SS the functional arc of rst_dsp_n is 271.2
   to 331.9 ps against clk_dsp over 0 to 320 ps of input transition.
-- ``make liberty-ports`` compares the grade's views pin by pin as for 1.2, with the grade's own
-  written reasons: 16,176 pin checks passed on run 14's views. The Liberty is optimistic by up to
-  18.8 ps (``rx_in[10]`` hold at SS against sign-off) and 16.2 ps (``rx_in[149]`` hold against the
-  routed level), against 17.3 ps at 1.2, so the chip should keep that much hold margin at the
+- ``make grade-liberty-ports`` compares the grade's views pin by pin as for 1.2, with the grade's
+  own written reasons: 16,176 pin checks passed on run 14's views. The Liberty is optimistic by up
+  to 18.8 ps (``rx_in[10]`` hold at SS against sign-off) and 16.2 ps (``rx_in[149]`` hold against
+  the routed level), against 17.3 ps at 1.2, so the chip should keep that much hold margin at the
   ``rx_in`` pins when it times them with the views. The largest pessimism is -27.7 ps at
   ``rst_obs_n`` (setup against the routed level, the reset margin).
-- ``make handoff`` holds the grade's tile LEF to the tile LEF of release 1.2 pin by pin: every pin
-  with the same name, direction, use, layer and shapes, and the same size and origin. The chip
+- ``make pin-compare`` holds the grade's tile LEF to the tile LEF of release 1.2 pin by pin: every
+  pin with the same name, direction, use, layer and shapes, and the same size and origin. The chip
   floorplan, the pin and supply positions of sections Pins and Supply and the two-tile trial of
-  section Two tiles therefore hold for both grades. The trial was not routed again with the
-  grade's LEF.
+  section Two tiles therefore hold for both grades. The trial was not routed again with the grade's
+  LEF.
 
 Revisions B0 and B1
 -------------------
 
 Revision B0 (``dpd_tile_b0`` with ``dpd_slice_b0``) is a respin of the 1.125 GHz tile with spare
 cells at both levels, and revision B1 (``dpd_tile_b1``) is ECO 2 made on B0 in the metal layers
-alone (the Fennec-DPD specification, sections Revision B0 and Revision B1). Release 1.4 hands
+alone (the Fennec-DPD specification, sections Revision B0 and Revision B1). Release 1.4 handed
 over B1's tile with B0's slice. ``make b1-handoff`` writes their views into ``build/handoff_b1/``
 and reads them back, and ``make b1-liberty-ports`` compares every pin with sign-off and the routed
 levels (16,176 pin checks, PASS, largest optimistic +17.2 ps at rx_in setup against the sign-off
@@ -222,7 +400,7 @@ Revision C0
 Revision C0 (``dpd_tile_c0`` with ``dpd_slice_c0``) is the next all-layer revision after B1. It
 has B1's function and gates the clocks of its 18 memory clock pins and of the register groups that
 load rarely (Fennec-DPD specification, section Revision C0: clock gating for power). Both levels
-were signed off in run 20 and again in run 21, the release run of 1.5, which hands C0 over.
+were signed off in run 20 and again in run 21, the release run of 1.5, which handed C0 over.
 
 For the chip, C0 keeps:
 
@@ -281,7 +459,7 @@ Revision D0
 -----------
 
 Revision D0 (``dpd_tile_d0`` with ``dpd_slice_d0``) has C0's function, clock gates and constraints in
-smaller outlines, derived from D0's own netlists, with two faults at the ports corrected (Fennec-DPD
+smaller outlines, derived from D0's own netlists, with two corrections at the ports (Fennec-DPD
 specification, section Revision D0: area recovery). Run 26 signed both levels off, wrote and read
 back their views, compared them with sign-off, ran the workload at three corners and laid out two D0
 tiles as the radio places them.
@@ -290,8 +468,7 @@ For the chip, D0 keeps:
 
 - C0's register map, ports, port budgets and cycle counts, with latency 34 (Fennec-DPD interface),
   and C0's function except in two cases: a reset clears each slice's delay line, and a LOAD reaches
-  a slice whose disable waits for a boundary. Firmware written for the earlier revisions' rules
-  (release notes, section Faults of releases 1.0 to 1.5) runs unchanged on D0;
+  a slice whose disable waits for a boundary;
 - the clocks, both modes and their constraints, the clock gates, and the scan chains (24 at the top,
   16 in each slice);
 - every pin's side, layer, shape and order along its edge, against release 1.2's tile and release
@@ -1167,8 +1344,8 @@ Power
 The sign-off computes power on the bench's ``workload`` run, sustained traffic through all four
 slices with their own sets, in functional mode at TT, and counts each slice at its own workload
 power. ``make power-corners`` gives the same workload at SS, TT and FF: the bench's workload run is
-simulated on the routed netlists of the slice and of the ECO's tile, and each corner's cell
-Liberty and the routed parasitics time both levels flat.
+simulated on the routed netlists of a release's slice and tile, and each corner's cell Liberty and
+the routed parasitics time both levels flat.
 
 .. list-table:: Workload power (mW, run 12)
    :header-rows: 1
@@ -1405,11 +1582,12 @@ Open items
   figure is without coupling.
 - D0's tile views are up to 6.0 ps optimistic in hold at SS at the slices' chain 2 scan outputs
   (section Revision D0, Views and port timing).
-- Every level of releases 1.0 to 1.5 keeps two faults at the ports that D0 corrects (release notes,
-  section Faults of releases 1.0 to 1.5).
 - The two-tile trial was routed but not timed, and its layout was not run through DRC or LVS. A
   tile in MX was routed in the trial and has not been signed off.
 - Every SRAM figure rests on typical-only views, and C0's power saving at the memories is an upper
   bound (section Revision C0).
 - C0's starting utilization is below the specification's (56.24% in the slice, 50.25% at the top),
-  since C0 keeps B0's outlines and pins while its gates replaced the enable multiplexers.
+  since C0 keeps B0's outlines and pins while its gates replaced the enable multiplexers. Release
+  1.5.1 has the same cause and starts at 56.40% and 50.23%.
+- Release 1.4.1's tile starts at 53.09% utilization, against 52% within one point. It keeps B0's
+  outline and spare plan, and ECO 2's logic, which B1 built from spares, is synthesized cells.

@@ -12,12 +12,15 @@ cycle of every access and every response, and the order of requests that meet ar
 revision B1.
 
 Revision D0 (``dpd_tile_d0``, ``dpd_slice_d0``) has C0's function in smaller outlines, with two
-corrections (Fennec-DPD specification, section Revision D0: area recovery). This document states
-D0's behaviour. The earlier revisions differ from it in two cases: after a reset their first
-sample takes terms from a delay line that the reset did not clear, and a LOAD skips a slice whose
-disable waits for a boundary (row "SLICE_ENABLE write and LOAD"). Only the pins' positions along
-each edge move with the new edge lengths; every pin keeps its side, layer and order, and the
-integration notes give the new positions.
+corrections (Fennec-DPD specification, section Revision D0: area recovery). Only the pins'
+positions along each edge move with the new edge lengths; every pin keeps its side, layer and
+order, and the integration notes give the new positions.
+
+Releases 1.2.1 to 1.5.1 have the ports, pins and register map of the levels that they replace,
+with D0's two corrections (Fennec-DPD specification, section Releases 1.2.1 to 1.5.1). This
+document states the behaviour of these releases and of D0, in which a reset clears each slice's
+delay line (Fennec-DPD specification, section Corrector) and a LOAD reaches a slice whose disable
+waits for a boundary (row "SLICE_ENABLE write and LOAD").
 
 Tile ports
 ----------
@@ -270,8 +273,8 @@ cycle W+1, whether or not the FIFO takes the word). A dropped group sets no bit,
 clears them besides a write of 1. Each bit is cleared by a write of 1 to itself alone: bit 7 clears
 CLIPPED and no CLIP_CHAIN bit, and a write of 0 leaves a bit as it is. Firmware writes back exactly the
 bits that it read as 1, so that a chain that clips between the read and the clear stays flagged.
-Revisions without ECO 2 (releases 1.1 to 1.3 and revision B0) read bits 15:8 as 0 and ignore writes
-to them.
+Levels without ECO 2 (releases 1.2.1 and 1.3.1, as releases 1.1 to 1.3 and revision B0 before them)
+read bits 15:8 as 0 and ignore writes to them.
 
 Requests that meet
 ------------------

@@ -1,10 +1,12 @@
 Fennec-DPD release notes
 ========================
 
-Every release of Fennec-DPD is a set of levels that the sign-off command passed, built in its
-release run from a clean checkout with an empty build folder. A later release leaves the levels of
-the earlier ones as they were built, so ``make`` still rebuilds every signed-off database, and each
-release run signs all of them off again.
+Every release of Fennec-DPD is a set of levels that the sign-off command passed. We hand over the
+levels of releases 1.2.1 to 1.5.1 and of revision D0, and ``make signoff`` builds and signs off
+these ten levels from their sources. The levels of releases 1.0 to 1.5 and the stages of ECO 1 and
+ECO 2 on the routed tiles stay in the tree and are no longer handed over, and ``make signoff`` and
+the steps after it no longer build them. They build and sign off at commit ``c0b1682``, where
+``make signoff`` still runs them.
 
 .. list-table::
    :header-rows: 1
@@ -21,44 +23,40 @@ release run signs all of them off again.
    * - 1.2
      - hand-off views, scripts and notes, no layout
      - run 13
+   * - 1.2.1
+     - ``dpd_slice_121``, ``dpd_tile_121`` (release 1.2 with both port corrections)
+     - not yet run
    * - 1.3
      - ``dpd_slice_1g2``, ``dpd_tile_1g2`` (1.2 GHz grade)
      - run 15
+   * - 1.3.1
+     - ``dpd_slice_131``, ``dpd_tile_131`` (the grade with both port corrections)
+     - not yet run
    * - 1.4
      - ``dpd_slice_b0``, ``dpd_tile_b0`` (revision B0), ``dpd_tile_b1`` (revision B1)
      - run 18
+   * - 1.4.1
+     - ``dpd_slice_141``, ``dpd_tile_141`` (B1's function with both port corrections)
+     - not yet run
    * - 1.5
      - ``dpd_slice_c0``, ``dpd_tile_c0`` (revision C0)
      - run 21
+   * - 1.5.1
+     - ``dpd_slice_151``, ``dpd_tile_151`` (C0 with both port corrections)
+     - not yet run
    * - 1.6
      - ``dpd_slice_d0``, ``dpd_tile_d0`` (revision D0)
      - not yet run
 
-Faults of releases 1.0 to 1.5
------------------------------
-
-Every level of releases 1.0 to 1.5 keeps two faults at the tile's ports, and is failing in these two
-cases. Revision D0 corrects both (Fennec-DPD specification, section Revision D0: area recovery), and
-its runs ``resets`` and ``slice_enable`` check them; on the earlier RTL both runs fail (``make
-d0-fault-cases``). No released level has been mended.
-
-- A reset does not clear the basis delay line. A slice that is enabled, loaded and swapped in before
-  the first sample after ``rst_dsp_n`` forms that sample's older terms from whatever the line held
-  before the reset or at power-up. The word can be wrong at full scale and can set CLIPPED and
-  CLIP_CHAIN. Firmware avoids it by starting the stream before a slice's first swap after a reset,
-  so that at least one sample passes the enabled slice first (TAPS 2).
-- A LOAD skips a slice whose disable waits for a boundary. If the slice's bit is then set again
-  before that boundary, the slice stays live with the shadow of its earlier load: the next swap
-  gives it those sets, SWAP_COUNT counts the swap and LATE_SWAP stays 0, and other slices in the same
-  swap take the new load. Firmware avoids it by sending no LOAD and setting no bit again while a
-  disable waits for its boundary.
+Releases 1.0 to 1.5 were each built in their release run from a clean checkout with an empty build
+folder, and each release run signed off the levels of the earlier releases again.
 
 Release 1.0
 -----------
 
 Release 1.0 is the slice and the tile built from the RTL at 1.125 GHz and signed off in run 10.
-The tile of 1.0 is kept as its own level (``dpd_tile 1.0`` in the targets below), and every
-release run since has rebuilt it and signed it off again.
+The tile of 1.0 is kept as its own level (``dpd_tile 1.0`` in the targets below), and the release
+runs of 1.1 to 1.5 rebuilt it and signed it off again.
 
 Release 1.1
 -----------
@@ -70,7 +68,7 @@ places of the 1.0 cells stayed as they were. We added 34 cells, removed six gate
 read-data logic and routed 122 nets again (runs 11 and 12).
 
 The patches of the RTL, the model and the testbench are in ``eco/`` and are applied to a copy, so
-``make`` still rebuilds the 1.0 databases as they were signed off.
+the sources of 1.0 stay as they were signed off.
 
 The ECO's own goals hold: no base cell moved, 34 cells were added (bound 48) and 122 nets were
 rerouted (bound 144), with the bounds derived from the change's synthesized size in run 11. The
@@ -98,7 +96,7 @@ tile of 1.0 and the ECO's tile are those of release 1.1 and keep their sign-off.
   (integration notes, section Two tiles).
 
 Run 13, the release run of 1.2, rebuilt every level and reproduced run 12's figures. The tile of
-releases 1.1 and 1.2 is drawn in ``doc/dpd_tile.png`` and the slice in ``doc/dpd_slice.png``.
+releases 1.1 and 1.2 is drawn in ``doc/dpd_tile.png``.
 
 Release 1.3
 -----------
@@ -117,9 +115,9 @@ after a reset comes in the first cycle after it.
   and passed the project's checks on them. The slice closed with the 1.125 GHz settings and the
   flow's own repair. The tile's SDC gives clk_dac and clk_obs exact multiples of the clk_dsp
   period, so that the timer finds their common period.
-- ``make handoff`` writes the grade's views into ``build/handoff_1g2/`` and holds the grade's tile
-  LEF to release 1.2's, pin by pin (1,059 pins, identical), so the chip floorplan and the two-tile
-  trial hold for both grades.
+- ``make grade-handoff`` writes the grade's views into ``build/handoff_1g2/``, and ``make
+  pin-compare`` holds the grade's tile LEF to release 1.2's, pin by pin (1,059 pins, identical), so
+  the chip floorplan and the two-tile trial hold for both grades.
 - Run 15, the release run of 1.3, rebuilt all five levels from a clean checkout in one pass and
   reproduced the figures of runs 13 and 14.
 
@@ -134,7 +132,7 @@ alone (``dpd_tile_b1``). ECO 2 adds CLIP_CHAIN, FLAGS bits 15:8, one sticky clip
 chain, each cleared by a write of 1 to itself (Fennec-DPD specification, sections Per-chain
 clipping flags, Revision B0 and Revision B1, and the spare report). ECO 2's patches, copy and
 include are in ``eco/eco2/``, apart from ECO 1's. The 1.2 GHz grade holds no spares. Release 1.4
-hands over B1's tile with B0's slice.
+handed over B1's tile with B0's slice.
 
 - Run 16 built B0 and signed off both levels (SIGNOFF PASS, recorded with ``--record`` on the new
   levels alone). The project's checks passed on them, and B0's tile keeps release 1.2's 1,059
@@ -201,11 +199,11 @@ hands over B1's tile with B0's slice.
 Release 1.5
 -----------
 
-Release 1.5 is revision C0, an all-layer revision with B1's function, outline and pins, in which
-the 18 memory clock pins and the register groups that load rarely are clocked through gates
-(Fennec-DPD specification, section Revision C0: clock gating for power). C0's patches are kept in
-``eco/c0/`` and applied to a copy of ECO 2's copy, so the released levels build as before. Release
-1.5 hands over C0's tile with C0's slice.
+Release 1.5 is revision C0, an all-layer revision with B1's function, outline and pins, in which the
+18 memory clock pins and the register groups that load rarely are clocked through gates (Fennec-DPD
+specification, section Revision C0: clock gating for power). C0's patches are kept in ``eco/c0/``
+and applied to a copy of ECO 2's copy, so the sources of the earlier levels stay as they were.
+Release 1.5 handed over C0's tile with C0's slice.
 
 - Run 19 measured where B0's slice and B1's tile spend their workload power and fixed the baseline
   of C0's cell-power goal (14.334 and 12.631 mW).
@@ -264,13 +262,227 @@ draws the same energy whether or not the memory is enabled (integration notes, s
 C0). The starting utilization stands open in the pending list: C0 keeps B0's outlines and pins,
 and its gates replaced the enable multiplexers that those outlines were sized for.
 
+Releases 1.2.1 to 1.5.1
+-----------------------
+
+Releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 replace the levels that releases 1.2 to 1.5 handed over.
+Each has the function of the levels it replaces with the two corrections at the ports that revision
+D0 made (Fennec-DPD specification, section Releases 1.2.1 to 1.5.1):
+
+- a reset clears the slice's basis delay line and cube register, so the first word after
+  ``rst_dsp_n`` has no terms of samples from before the reset;
+- a LOAD reaches a slice whose disable still waits for a boundary, so a slice whose bit is set
+  again before that boundary stays live with the new load.
+
+Each release is laid out anew from a copy of its release's sources, by the released levels' own
+flow settings, outlines, pins, spare plans and constraints (``make fix-R-layout``). The copy takes
+the two RTL patches (``eco/fix/rtl_slice_reset.patch`` and ``eco/d0/rtl_top.patch``) and the bench
+and model patches that check them: ``eco/fix/eco1/`` for release 1.2's function, and D0's
+``eco/d0/bench.patch`` and ``eco/d0/model.patch`` for B1's and C0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Levels
+     - Replaces
+     - Built as
+   * - 1.2.1
+     - ``dpd_slice_121``, ``dpd_tile_121``
+     - ``dpd_slice``, ``dpd_tile_eco1``
+     - release 1.0's slice and tile flows at 1.125 GHz, the tile with release 1.2's function.
+       ECO 1's CLIPPED is synthesized with the rest, in place of ECO 1's edit on the routed tile.
+   * - 1.3.1
+     - ``dpd_slice_131``, ``dpd_tile_131``
+     - ``dpd_slice_1g2``, ``dpd_tile_1g2``
+     - the 1.2 GHz grade's flows at 833.3 ps, with the grade's runs in ``tests/cases/grade_131``
+   * - 1.4.1
+     - ``dpd_slice_141``, ``dpd_tile_141``
+     - ``dpd_slice_b0``, ``dpd_tile_b1``
+     - B0's slice flow, and B1's function laid out on B0's tile flow with B0's spare plans, in
+       place of ECO 2's metal-only change
+   * - 1.5.1
+     - ``dpd_slice_151``, ``dpd_tile_151``
+     - ``dpd_slice_c0``, ``dpd_tile_c0``
+     - C0's flows, clock gates and outlines
+
+Release 1.4.1's tile has flow settings of its own (``flow/dpd_tile_141/``), which clock the slice
+clock pins 12 ps late, as C0's do. At B0's balance the top's hold buffers came to 10.23% of its cell
+area, over the limit of 10%, nearly all of them on paths across the slice boundary.
+
+- Every fixed copy's bench passes its twelve runs, and the grade's runs pass at 833.3 ps. The runs
+  ``resets`` and ``slice_enable`` check both corrections, and ``make fix-fault-cases`` shows each
+  copy and the grade failing both runs on their checked words without the two RTL patches.
+  Release 1.2's function has no CLIP_CHAIN, so its reset check reads CLIPPED alone.
+- Run 27 signed off all eight levels (SIGNOFF PASS, recorded with ``--record``). The project's
+  checks passed on every release (``make fix-R-checks``): the targets script, flat timing, the
+  scan shift, the reset check and the clock plan, with the cell sources on 1.2.1 to 1.4.1, the
+  spare checks on 1.4.1 and 1.5.1 and the four-state check of every clock gate on 1.5.1.
+- Every tile pin equals release 1.2's pin table and every slice pin release 1.0's (``make
+  fix-R-pin-compare``).
+- ``make fix-R-handoff`` writes each release's views into ``build/handoff_R/`` by C0's rules, with
+  the constraints, reset bound and reset margin of the levels it replaces (integration notes,
+  section Releases 1.2.1 to 1.5.1). The views of every release read back without a mismatch and
+  passed the port comparison (16,176 pin checks each, no arc more than 5 ps optimistic), and two
+  tiles of each routed clean side by side at release 1.2's pitches. ``make fix-R-power-corners``
+  gives each release's workload power at SS, TT and FF, within 0.7% of sign-off at TT.
+
+.. list-table:: Slices of releases 1.2.1 to 1.5.1 (run 27), released slices in parentheses
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - dpd_slice_121 (dpd_slice)
+     - dpd_slice_131 (dpd_slice_1g2)
+     - dpd_slice_141 (dpd_slice_b0)
+     - dpd_slice_151 (dpd_slice_c0)
+   * - Setup slack, SS
+     - at least 0
+     - +20.9 ps (+22.1)
+     - +22.4 ps at 833.3 ps (+19.0)
+     - +26.6 ps (+19.1)
+     - +22.2 ps (+22.7)
+   * - Hold slack, every corner and mode
+     - at least 0
+     - +13.2 ps (+12.4)
+     - +13.0 ps (+14.2)
+     - +13.3 ps (+12.7)
+     - +11.2 ps (+12.9)
+   * - Insertion delay; skew
+     - 350 ps; 80 ps
+     - 213.8; 12.0 ps (204.8; 15.8)
+     - 218.8; 14.7 ps (210.8; 20.0)
+     - 213.3; 21.4 ps (214.7; 11.3)
+     - 240.5; 30.5 ps (240.5; 26.6)
+   * - Hold buffers, share of cell area
+     - under 8%
+     - 1.30% (1.54%)
+     - 1.52% (1.51%)
+     - 1.84% (1.39%)
+     - 1.21% (1.11%)
+   * - Starting utilization
+     - 58%, within one point
+     - 57.80% (57.9%)
+     - 58.56% (58.8%)
+     - 58.18% (58.31%)
+     - 56.40%, open (56.24%)
+   * - Static IR drop
+     - 1%
+     - 0.22% (0.20%)
+     - 0.23% (0.20%)
+     - 0.22% (0.21%)
+     - 0.09% (0.10%)
+   * - Cell area
+     - C0's goal for 1.5.1: 4,444.6 um2
+     - 4,382.5 um2 (4,395.6)
+     - 4,481.4 um2 (4,515.0)
+     - 4,451.4 um2 (4,444.6)
+     - 4,247.9 um2 (4,253.0)
+   * - Workload power, TT
+     - C0's goal for 1.5.1: 20.94 mW
+     - 26.21 mW (26.05)
+     - 28.27 mW (28.29)
+     - 26.37 mW (26.18)
+     - 19.11 mW (19.15)
+   * - Cell power, TT
+     - C0's goal for 1.5.1: 0.9 of 14.334 mW
+     - --
+     - --
+     - --
+     - 12.35 mW, 86.1% (12.39, 86.4%)
+
+.. list-table:: Tiles of releases 1.2.1 to 1.5.1 (run 27), released tiles in parentheses
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - dpd_tile_121 (dpd_tile_eco1)
+     - dpd_tile_131 (dpd_tile_1g2)
+     - dpd_tile_141 (dpd_tile_b1)
+     - dpd_tile_151 (dpd_tile_c0)
+   * - Setup slack, SS
+     - at least 0
+     - +59.0 ps; flat +15.8 (+82.4; +13.9)
+     - +43.3 ps; flat +18.6 at 833.3 ps (+86.0; +14.5)
+     - +73.1 ps; flat +21.0 (+59.3; +13.7)
+     - +111.7 ps; flat +16.4 (+108.9; +18.2)
+   * - Hold slack, every corner and mode
+     - at least 0
+     - +12.4 ps; flat +13.4 (+10.9; +7.3)
+     - +12.0 ps; flat +12.7 (+14.2; +13.3)
+     - +13.2 ps; flat +13.5 (+12.2; +12.8)
+     - +4.4 ps; flat +8.2 (+7.3; +4.0)
+   * - Insertion delay; skew
+     - 595 ps; 100 ps
+     - 350.6; 64.9 ps (368.4; 79.8)
+     - 364.4; 69.9 ps (358.3; 69.3)
+     - 328.3; 49.2 ps (B0's 342.2; 61.5)
+     - 375.7; 62.6 ps (393.3; 55.7)
+   * - Hold buffers, share of cell area
+     - under 10%, at most 7.0% for 1.5.1 (C0's goal)
+     - 9.11% (8.15%)
+     - 8.68% (7.75%)
+     - 9.73% (B0's 9.88%)
+     - 4.87% (3.98%)
+   * - Starting utilization
+     - 52%, within one point
+     - 52.63% (52.6%)
+     - 52.74% (52.7%)
+     - 53.09%, open (B0's 52.99%)
+     - 50.23%, open (50.25%)
+   * - Static IR drop
+     - 2%
+     - 1.28% (1.28%)
+     - 1.38% (1.38%)
+     - 1.29% (1.28%)
+     - 0.94% (0.94%)
+   * - Cell area
+     - C0's goal for 1.5.1: 2,792.4 um2
+     - 2,708.2 um2 (2,694.4)
+     - 2,736.2 um2 (2,705.6)
+     - 2,785.7 um2 (2,792.4)
+     - 2,437.7 um2 (2,412.7)
+   * - Workload power, TT
+     - C0's goal for 1.5.1: 125.86 mW
+     - 157.08 mW (156.43)
+     - 169.06 mW (169.16)
+     - 158.09 mW (157.33)
+     - 102.24 mW (102.46)
+   * - Cell power, TT
+     - C0's goal for 1.5.1: 0.9 of 12.631 mW
+     - --
+     - --
+     - --
+     - 10.03 mW, 79.4% (10.08, 79.8%)
+
+The released figures are those of the tables of releases 1.0 to 1.5 above, and the cell areas and
+powers those recorded by their sign-off. The tiles' slacks are hierarchical and flat, and the worst
+hold slack lies at FF in every level. Release 1.3.1 is held to the grade's limits (Fennec-DPD
+specification, section 1.2 GHz grade) and release 1.5.1 to C0's goals. Every power figure is an
+estimate, since the memories have typical-only views.
+
+The tiles are drawn in ``doc/dpd_tile_121.png``, ``doc/dpd_tile_131.png``, ``doc/dpd_tile_141.png``
+and ``doc/dpd_tile_151.png``, and release 1.2.1's slice in ``doc/dpd_slice.png``.
+
+We note these open items:
+
+- Release 1.4.1's tile starts at 53.09% utilization, against 52% within one point (pending row
+  ``fix141_utilization``). It has B0's outline and spare plan, and ECO 2's logic, which B1 built
+  from spares, is now synthesized cells.
+- Release 1.5.1's starting utilization, 56.40% in the slice and 50.23% at the top, stands open with
+  C0's (pending row ``c0_utilization``).
+- The release run of the four releases, one clean checkout through the release bars, has not been
+  run.
+- Release 1.3.1, as the grade before it, holds no spare cells.
+
 Revision D0, release 1.6
 ------------------------
 
-Revision D0 is C0's function and gates, with two faults at the ports corrected, in outlines derived
-again from its own netlists (Fennec-DPD specification, section Revision D0: area recovery). Its patches are kept in ``eco/d0/`` and applied
-to a copy of C0's copy, so the released levels build as before, and the floorplan sizes of the
-released levels stay byte for byte (``make floorplan-released-sizes``). D0 is signed off level by
+Revision D0 is C0's function and gates with two corrections at the ports, in outlines derived
+again from its own netlists (Fennec-DPD specification, section Revision D0: area recovery). Its
+patches are kept in ``eco/d0/`` and applied to a copy of C0's copy, so the sources of the earlier
+levels stay as they were, and so do their floorplan sizes, byte for byte (``make
+floorplan-released-sizes``). D0 is signed off level by
 level; its release run, which makes it release 1.6, has not been run.
 
 - Run 22 measured where C0's routed levels spend their area and synthesized each measure through
@@ -282,8 +494,8 @@ level; its release run, which makes it release 1.6, has not been run.
   with its record check) and found D0's pin order broken on the south edges. D0's pins now keep the
   reference pin maps scaled to its edges, and both levels were laid out, signed off and recorded
   again (run 23, fifth layout).
-- Run 26 mended two faults at the tile's ports in D0's RTL (a reset clears the basis delay line, and
-  a LOAD reaches a slice whose disable waits for a boundary), added their checks to the runs
+- Run 26 made two corrections at the tile's ports in D0's RTL (a reset clears the basis delay line,
+  and a LOAD reaches a slice whose disable waits for a boundary), added their checks to the runs
   ``resets`` and ``slice_enable``, laid both levels out again with a hold repair on the routed tile,
   and signed them off and recorded them again.
 
@@ -503,11 +715,13 @@ project's own figure (``make power-corners``), because sign-off gives TT only.
 Hand-off views
 --------------
 
-Chip integration takes the tile and one slice. ``make handoff`` writes the views of both levels
-into ``build/handoff/dpd_tile/`` and ``build/handoff/dpd_slice/`` from the routed results that
-``make signoff`` leaves (it builds them first if they are absent), reads every view back and fails
-on a mismatch. The record of what was read, and what was not, is ``readback.txt`` in each folder.
-The views are written from the GDS and databases that sign-off judged, and rewrite neither.
+Chip integration takes the tile and one slice of a release. ``make handoff`` writes the views of
+each of releases 1.2.1 to 1.5.1 into ``build/handoff_R/dpd_tile/`` and
+``build/handoff_R/dpd_slice/`` (R is 121, 131, 141 or 151) and those of D0 into
+``build/handoff_d0/``, from the routed results that ``make signoff`` leaves. It reads every view
+back and fails on a mismatch. The record of what was read, and what was not, is ``readback.txt`` in
+each folder. The views are written from the GDS and databases that sign-off judged, and rewrite
+neither.
 
 ``make handoff-cases`` shows the read-back failing on a slice LEF with one pin left out, on a shift
 view without the arcs of one scan output and on a sign-off report whose reset delay exceeds the
@@ -558,7 +772,13 @@ register clock pin that the helper picks with the slow, typical and fast corners
 register nearest the clock's mean arrival at all three), and a comment gives that mean arrival at
 each corner. The read-back reads both copies on the netlist without the helper.
 
-The figures below are those of the views built in run 13, the tile's from the ECO's database.
+Releases 1.2.1 to 1.5.1 and D0 take C0's rules for the views (integration notes, section Revision
+C0). Their Liberty views and SPEF come from an extraction with sign-off's rules and via
+resistances, and each hand-off SDC carries the early and late arrival of every clock at sign-off's
+reference register, from which the port budgets count.
+
+The figures below are those of release 1.2's views, built in run 13, the tile's from the ECO's
+database.
 
 .. list-table::
    :header-rows: 1

@@ -725,18 +725,17 @@ Revision D0 is the all-layer revision after C0. It has C0's function and gates (
 derived again from its own netlists, at least 5% smaller than C0's at both levels. Its levels are
 ``dpd_slice_d0`` and ``dpd_tile_d0``. Every port, register and cycle count is as in C0.
 
-The corrections change what the ports show in two cases, which C0 and the earlier revisions get
-wrong:
+The two corrections, which releases 1.2.1 to 1.5.1 carry as well (section Releases 1.2.1 to
+1.5.1), change what the ports show in two cases:
 
 - A reset clears the basis delay line and the cube register (192 flops a slice), so the first
-  sample after a reset has no terms of samples from before it (section Corrector). In C0 those
-  terms come from whatever the line held.
+  sample after a reset has no terms of samples from before it (section Corrector).
 - A LOAD also reaches a slice whose disable still waits for a boundary, and setting the bit again
   before that boundary keeps the slice live with the new load (sections Loading and Slice enable).
-  In C0 such a slice was skipped by the load and then swapped its used shadow, without LATE_SWAP.
 
-The twelve bench runs give C0's outputs on the same cycles, except for the checks of these two
-cases in the runs ``resets`` and ``slice_enable``, which C0's RTL fails (``make d0-fault-cases``).
+The twelve bench runs give C0's outputs on the same cycles, apart from these two cases, which the
+runs ``resets`` and ``slice_enable`` check. Both runs fail on D0's RTL without the corrections
+(``make d0-fault-cases``).
 
 Three changes inside the slice make its synthesized area smaller. Each gives the same bits at the
 unit's outputs on the same cycles.
@@ -819,6 +818,21 @@ What stays as in C0: the function apart from the two corrections above, the port
 budgets, the constraints of both modes, the clock gates and the clock tree's structure and limits, the spare plan's types, clocks and counts
 (clusters placed again from D0's own placement), the power grid's rules and the SRAM models. Every
 SRAM timing and power figure of D0 is an estimate, as in C0.
+
+Releases 1.2.1 to 1.5.1
+-----------------------
+
+Releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 replace the levels that releases 1.2 to 1.5 handed over. Each
+has the function of the levels it replaces with D0's two corrections (section Revision D0: area
+recovery), and nothing else of the function changes. Release 1.2.1 has release 1.2's function (the
+RTL of 1.0 with ECO 1) at 1.125 GHz, 1.3.1 is its 1.2 GHz grade, 1.4.1 has B1's function and 1.5.1
+has C0's. Their slices keep three taps, so the reset clears 320 flops of each slice's delay line
+and cube register. Each is synthesized and laid out anew by the flow settings, outlines, pins, spare plans
+and constraints of the levels it replaces, and is held to their targets. CLIPPED in 1.2.1 and
+CLIP_CHAIN in 1.4.1 are synthesized with the rest of the tile, not added on the routed tile. The
+tile of 1.4.1 clocks its slice clock pins 12 ps late, as C0's does (Fennec-DPD release notes,
+section Releases 1.2.1 to 1.5.1). The levels are ``dpd_slice_R`` and ``dpd_tile_R``, with R one of
+121, 131, 141 and 151.
 
 Resets
 ------
