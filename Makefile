@@ -13,6 +13,7 @@ include eco/d0/d0_handoff.mk
 include eco/d0/d0_bench.mk
 include eco/fix/fix.mk
 include eco/fix/fix_bench.mk
+include eco/fix/fix_handoff.mk
 include tools/tools.mk
 include tests/checks.mk
 include scripts/targets.mk
@@ -95,10 +96,9 @@ signoff-lane-b:
 	$(MAKE) --no-print-directory -j1 fix-151-signoff FIX_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
 	echo "signoff lane B (releases 1.4.1 and 1.5.1): exit $$status"; exit $$status
 
-# The bad inputs of the project's checks that read routed layouts: each must make its check fail.
+# The bad inputs of the project's checks that read routed layouts and hand-off views: each must make its check fail.
 .PHONY: cases
-cases: targets-case targets-hold-case targets-domain-case flat-timing-cases clock-plan-cases handoff-cases release-cases pair-cases \
-    b0-spare-cases eco2-released-sources-case c0-cases d0-released-sources-case
+cases: fix-cases fix-handoff-cases b0-spare-cases eco2-released-sources-case d0-released-sources-case
 
 # The release bars on every handed-over level, on what make signoff and make handoff left, in the same two lanes as
 # make signoff (the bars only read).

@@ -89,7 +89,8 @@ handoff-tile: handoff-slice layout-tile-views layout-tile-sdc handoff-tile-liber
 # The case leaves one pin out of the slice's LEF, and the read-back must fail on that pin. The second takes the
 # arcs of scan_out[3] out of the slice's shift view, and the view must be refused for that pin. The third makes
 # sign-off's slack from rst_fab_n at one endpoint 20 ps worse, past the margin over the routed session, and the
-# tile's functional view must be refused.
+# tile's functional view must be refused. With sign-off's extraction in the views the two sessions agree at that
+# endpoint, so the difference is the full 20 ps; with the router's it is a little less.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 handoff-cases: handoff-slice handoff-tile-liberty
 	@mkdir -p $(HANDOFF_CASES)
@@ -115,6 +116,6 @@ handoff-cases: handoff-slice handoff-tile-liberty
 	    --signoff $(HANDOFF_CASES)/worse_reset.tsv --out $(HANDOFF_CASES)/worse_reset.lib \
 	    --record $(HANDOFF_CASES)/worse_reset.txt > /dev/null; then \
 	    echo "case worse_reset.tsv: a reset arc short of sign-off's delay passed"; exit 1; fi
-	@grep -E "^FAIL: sign-off's delay from rst_fab_n to .* exceeds the routed session's by 19\.[0-9] ps" \
+	@grep -E "^FAIL: sign-off's delay from rst_fab_n to .* exceeds the routed session's by (19|20)\.[0-9] ps" \
 	    $(HANDOFF_CASES)/worse_reset.txt || \
 	    { echo "case worse_reset.tsv: the failure was not the reset margin"; cat $(HANDOFF_CASES)/worse_reset.txt; exit 1; }
