@@ -87,6 +87,35 @@ row ``fix141_utilization``). ECO 2's logic adds some 9 um2 of cells at the floor
 Synthesis at high effort with an area goal rated its builds 0.1% worse and kept the same netlist.
 Release 1.5.1 keeps C0's open utilization (pending row ``c0_utilization``): 56.40% and 50.23%.
 
+Hand-off
+--------
+
+Each release's views are written by C0's rules (``make fix-R-handoff``): sign-off's extraction in
+the views and SPEF, the reference arrivals of the release's own sign-off runs, and the constraints,
+reset bound and reset margin of the levels that it replaces. The views of releases 1.2 to 1.4 had
+been written from the router's extraction, with optimistic differences of up to 19 ps under
+written reasons, which the 5 ps rule does not allow. Before hold margins every comparison failed,
+on 114, 330, 120 and 217 of 16,176 pin checks, all at tile inputs whose net from the pin to the
+input buffer holds 10.6 to 27.4 fF, which the views carry as pin capacitance::
+
+    liberty ports: FAIL: 114 failing pin checks of 16176, ... largest optimistic +8.4 ps (dpd_tile func SS scan_in[15] hold against the sign-off report, no reason)
+
+Each such pin takes the margin that brings it within 5 ps, and every release then passed:
+
+=======  =====================================  ==============================  =============================  ====
+Release  Largest optimistic (ps)                Slice power, SS / TT / FF (mW)  Tile power, SS / TT / FF (mW)  Pair
+=======  =====================================  ==============================  =============================  ====
+1.2.1    +4.9, ``ahb_haddr[13]`` hold, func SS  23.8 / 26.1 / 30.4              145.4 / 156.9 / 177.8          PASS
+1.3.1    +4.9, ``rx_in[30]`` hold, func TT      26.0 / 28.1 / 32.9              157.6 / 168.9 / 191.6          PASS
+1.4.1    +5.0, ``rx_in[118]`` hold, func SS     24.1 / 26.2 / 30.7              146.9 / 157.9 / 179.2          PASS
+1.5.1    +4.9, ``rx_in[24]`` hold, shift SS     17.3 / 19.0 / 22.8              93.2 / 102.0 / 119.9           PASS
+=======  =====================================  ==============================  =============================  ====
+
+The power figures are estimates and lie within 0.7% of sign-off at TT. Both placements of each
+pair routed clean at 242.816 um (R0/R0) and 242.802 um (R0/MX). The hand-off's bad-input cases,
+run on release 1.2.1's views, failed on their faults; the reset case now expects the full 20 ps,
+since with sign-off's extraction in the views the two sessions agree at its endpoint.
+
 Floorplan sizes rewritten during the run
 ----------------------------------------
 
