@@ -472,7 +472,8 @@ We note these open items:
 - Release 1.5.1's starting utilization, 56.40% in the slice and 50.23% at the top, stands open with
   C0's (pending row ``c0_utilization``).
 - The release run of the four releases, one clean checkout through the release bars, has not been
-  run.
+  run. Run 28 ran its first step: ``make signoff`` from a clean checkout at ``a865616`` gave SIGNOFF
+  PASS on all ten handed-over levels with their recorded figures, and the project's checks passed.
 - Release 1.3.1, as the grade before it, holds no spare cells.
 
 Revision D0, release 1.6

@@ -423,3 +423,14 @@ a macro is an estimate.
      - 0 (router); deck clean but for stock rules
      - slices 4,247.9 to 4,481.4; tiles 2,437.7 to 2,785.7
      - ``27_port_fixes.rst``
+   * - 28
+     - releases 1.2.1 to 1.5.1 and D0, ten levels
+     - ``make signoff`` from a clean checkout at ``a865616`` (1 h 33 min): SIGNOFF PASS and record
+       check on every level, the project's checks and pin comparisons passing
+     - as runs 26 and 27
+     - 0
+     - as runs 26 and 27
+     - 0
+     - 0 (router); deck clean but for stock rules
+     - as runs 26 and 27
+     - ``28_clean_signoff.rst``
