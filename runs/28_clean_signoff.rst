@@ -1,5 +1,5 @@
 Run 28: make signoff from a clean checkout on releases 1.2.1 to 1.5.1 and D0
-===========================================================================
+============================================================================
 
 Run 28 ran ``make signoff`` in a clean checkout of ``a865616`` with an empty build folder, the
 build of the ten handed-over levels in two lanes: releases 1.2.1 and 1.3.1 and D0 in one, 1.4.1 and
