@@ -15,8 +15,8 @@ build of the ten handed-over levels in two lanes: releases 1.2.1 and 1.3.1 and D
       signoff lane B (releases 1.4.1 and 1.5.1): exit 0
 
 - The project's checks passed on every release and on D0: the targets (three open items, the
-  starting utilization of 1.4.1's tile and of 1.5.1's levels), flat timing in six sessions each,
-  the scan shift of all 20 levels, the reset and gate checks, the clock plans and the spare checks.
+  starting utilization of 1.4.1's tile and of 1.5.1's two levels), flat timing in six sessions each,
+  the scan shift of all ten levels, the reset and gate checks, the clock plans and the spare checks.
   Every tile kept the 1,059 pins of release 1.2's table and every slice the 297 of release 1.0's.
 
 The checkout had no lock folder beside it, so sign-off's lock check had nothing to judge (N/A);
