@@ -826,13 +826,13 @@ Releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 replace the levels that releases 1.2 to 1
 has the function of the levels it replaces with D0's two corrections (section Revision D0: area
 recovery), and nothing else of the function changes. Release 1.2.1 has release 1.2's function (the
 RTL of 1.0 with ECO 1) at 1.125 GHz, 1.3.1 is its 1.2 GHz grade, 1.4.1 has B1's function and 1.5.1
-has C0's. Their slices keep three taps, so the reset clears 320 flops of each slice's delay line
-and cube register. Each is synthesized and laid out anew by the flow settings, outlines, pins, spare plans
-and constraints of the levels it replaces, and is held to their targets. CLIPPED in 1.2.1 and
-CLIP_CHAIN in 1.4.1 are synthesized with the rest of the tile, not added on the routed tile. The
-tile of 1.4.1 clocks its slice clock pins 12 ps late, as C0's does (Fennec-DPD release notes,
-section Releases 1.2.1 to 1.5.1). The levels are ``dpd_slice_R`` and ``dpd_tile_R``, with R one of
-121, 131, 141 and 151.
+has C0's. Their slices keep the shifting delay line with TAPS 2, so the reset clears 224 flops in
+each slice (192 of the delay line and 32 of the cube register). Each is synthesized and laid out
+anew by the flow settings, outlines, pins, spare plans and constraints of the levels it replaces,
+and is held to their targets. CLIPPED in 1.2.1 and CLIP_CHAIN in 1.4.1 are synthesized with the
+rest of the tile, not added on the routed tile. The tile of 1.4.1 clocks its slice clock pins
+12 ps late, as C0's does (Fennec-DPD release notes, section Releases 1.2.1 to 1.5.1). The levels
+are ``dpd_slice_R`` and ``dpd_tile_R``, with R one of 121, 131, 141 and 151.
 
 Resets
 ------

@@ -14,8 +14,9 @@ Fixes and copies
 
 The RTL fixes are those of run 26. The sequencer's patch (``eco/d0/rtl_top.patch``) applies to
 every released copy as it is. The basis unit of the released slices keeps its shifting delay line
-for TAPS 3, so the reset fix is written again in that context (``eco/fix/rtl_slice_reset.patch``):
-the slice's registered reset clears ``basis_line`` and the cube register, 320 flops a slice.
+with TAPS 2, so the reset fix is written again in that context (``eco/fix/rtl_slice_reset.patch``):
+the slice's registered reset clears ``basis_line`` (192 flops) and the cube register (32), 224 flops
+a slice.
 D0's bench and model patches apply to ECO 2's and C0's copies, whose benches are C0's. ECO 1's bench
 has no CLIP_CHAIN, so its patches (``eco/fix/eco1/``) check CLIPPED alone after the reset; the run
 folders were generated again from the patched generator and model, and the grade's
